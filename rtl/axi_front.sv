@@ -1,0 +1,200 @@
+module axi_front
+  import bafoussam_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic enable,
+  input  logic scan_en,
+
+  // AR
+  input  logic arvalid,
+  output logic arready,
+  input  logic [ADDR_BITS-1:0] araddr,
+  input  logic [ID_BITS-1:0] arid,
+  input  logic [7:0] arlen,
+  input  logic [2:0] arsize,
+  input  logic [1:0] arburst,
+
+  // AW and write credits
+  input  logic awvalid,
+  output logic awready,
+  input  logic [ADDR_BITS-1:0] awaddr,
+  input  logic [ID_BITS-1:0] awid,
+  input  logic [7:0] awlen,
+  input  logic [2:0] awsize,
+  input  logic [1:0] awburst,
+  input  logic wburst_done,
+
+  // to the channel fifos
+  output logic [CHANNELS-1:0] out_valid,
+  input  logic [CHANNELS-1:0] out_ready,
+  output logic [WORD_BITS-1:0] out_word
+);
+
+  function automatic logic fits_one_line(input logic [5:0] offset, input logic [7:0] len,
+                                         input logic [2:0] size, input logic [1:0] burst);
+    logic [12:0] bytes;
+    logic [13:0] reach;
+    bytes = {5'd0, len} + 13'd1;
+    bytes = bytes << ((size > 3'd4) ? 3'd4 : size);
+    reach = {8'd0, offset} + {1'b0, bytes};
+    if (burst == 2'b00) begin
+      return 1'b1;
+    end else if (burst == 2'b10) begin
+      return bytes <= 13'd64;
+    end
+    return reach <= 14'd64;
+  endfunction
+
+  logic turn_q;
+  logic [7:0] credits_q;
+  logic active_q;
+  logic write_q;
+  logic [ADDR_BITS-1:0] address_q;
+  logic [ID_BITS-1:0] id_q;
+  logic [7:0] len_q;
+  logic [2:0] size_q;
+  logic [1:0] burst_q;
+  logic [5:0] line_low_q;
+  logic [LINE_BITS-1:0] index_q;
+  logic single_q;
+  logic later_last_q;
+  logic final_line;
+  logic has_credit;
+  logic can_accept;
+  logic ar_fire;
+  logic aw_fire;
+  logic fire;
+  logic advance;
+  logic burst_clk;
+  logic line_clk;
+  request_t request;
+  logic [1:0] channel;
+  logic [LINE_BITS-1:0] last_index;
+  logic [5:0] next_line_low;
+  logic single_line;
+
+  // accept one burst at a time, the next one while the last line leaves
+  assign has_credit = (credits_q != 8'd0);
+  assign advance = active_q && out_ready[channel];
+  assign can_accept = enable && (!active_q || (advance && final_line));
+  assign arready = can_accept && !turn_q;
+  assign awready = can_accept && turn_q && has_credit;
+  assign ar_fire = arvalid && arready;
+  assign aw_fire = awvalid && awready;
+  assign fire = ar_fire || aw_fire;
+
+  // AR and AW take turns, passed on when the holder has nothing to send
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_q <= 1'b0;
+    end else if (ar_fire) begin
+      turn_q <= 1'b1;
+    end else if (aw_fire) begin
+      turn_q <= 1'b0;
+    end else if (can_accept && !turn_q && !arvalid && awvalid && has_credit) begin
+      turn_q <= 1'b1;
+    end else if (can_accept && turn_q && (!awvalid || !has_credit) && arvalid) begin
+      turn_q <= 1'b0;
+    end
+  end
+
+  // write credits, one per buffered write burst
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credits_q <= 8'd0;
+    end else if (wburst_done && !aw_fire && credits_q != 8'hff) begin
+      credits_q <= credits_q + 8'd1;
+    end else if (aw_fire && !wburst_done) begin
+      credits_q <= credits_q - 8'd1;
+    end
+  end
+
+  // burst registers
+  clock_gate u_burst_gate (
+    .clk(clk),
+    .enable(fire),
+    .test_enable(scan_en),
+    .gated_clk(burst_clk)
+  );
+
+  // the turn selects the fields, since only its holder can fire
+  always_ff @(posedge burst_clk) begin
+    write_q <= turn_q;
+    address_q <= turn_q ? awaddr : araddr;
+    id_q <= turn_q ? awid : arid;
+    len_q <= turn_q ? awlen : arlen;
+    size_q <= turn_q ? awsize : arsize;
+    burst_q <= turn_q ? awburst : arburst;
+    single_q <= single_line;
+  end
+
+  // splitter, one line a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+    end else if (fire) begin
+      active_q <= 1'b1;
+    end else if (advance && final_line) begin
+      active_q <= 1'b0;
+    end
+  end
+
+  // the last-line flags are registered so that the readys do not wait for the line count.
+  // the first line takes a short test of the AXI fields, which arrive late in the cycle.
+  assign single_line = turn_q ? fits_one_line(awaddr[5:0], awlen, awsize, awburst)
+                              : fits_one_line(araddr[5:0], arlen, arsize, arburst);
+
+  // no reset on the word's fields, so that a reset can only clear the valid of a word in flight
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      later_last_q <= (index_q + 1'b1 == last_index);
+    end
+  end
+
+  assign final_line = (index_q == '0) ? single_q : later_last_q;
+
+  clock_gate u_line_gate (
+    .clk(clk),
+    .enable(fire || advance),
+    .test_enable(scan_en),
+    .gated_clk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (fire) begin
+      line_low_q <= turn_q ? awaddr[11:6] : araddr[11:6];
+      index_q <= '0;
+    end else begin
+      line_low_q <= next_line_low;
+      index_q <= index_q + 1'b1;
+    end
+  end
+
+  // map and code
+  line_mapper u_mapper (
+    .write(write_q),
+    .address(address_q),
+    .id(id_q),
+    .len(len_q),
+    .size(size_q),
+    .burst(burst_q),
+    .line_low(line_low_q),
+    .index(index_q),
+    .last(final_line),
+    .request(request),
+    .channel(channel),
+    .last_index(last_index),
+    .next_line_low(next_line_low)
+  );
+
+  secded_encode u_encode (
+    .data(request),
+    .word(out_word)
+  );
+
+  for (genvar lane = 0; lane < CHANNELS; lane++) begin : g_lane
+    assign out_valid[lane] = active_q && (channel == 2'(lane));
+  end
+
+endmodule

@@ -1,0 +1,204 @@
+module fifo_write_control
+  import bafoussam_pkg::*;
+#(
+  localparam int POINTER_BITS = 9
+) (
+  input  logic clk,
+  input  logic [2:0] reset,
+  input  logic scan_en,
+
+  // from the front end
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [WORD_BITS-1:0] in_word,
+
+  // sram port a
+  output logic write_enable,
+  output logic [7:0] write_address,
+  output logic [WORD_BITS-1:0] write_data,
+
+  // to the read side
+  output logic [2:0][POINTER_BITS-1:0] write_pointer,
+  output logic [2:0] write_request,
+
+  // from the read side, synchronized
+  input  logic [2:0][POINTER_BITS-1:0] read_pointer_sync,
+  input  logic [2:0] read_need_sync,
+  input  logic [2:0] read_ack_sync
+);
+
+  localparam logic [1:0] W_RUN = 2'b00;
+  localparam logic [1:0] W_REQUEST = 2'b01;
+  localparam logic [1:0] W_DROP = 2'b10;
+
+  function automatic logic [POINTER_BITS-1:0] binary_to_gray(input logic [POINTER_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] gray_to_binary(input logic [POINTER_BITS-1:0] value);
+    logic [POINTER_BITS-1:0] result;
+    result[POINTER_BITS-1] = value[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--) begin
+      result[bit_index] = result[bit_index+1] ^ value[bit_index];
+    end
+    return result;
+  endfunction
+
+  logic reset_voted;
+  logic read_need;
+  logic read_ack;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [1:0] state;
+  logic [1:0] state_next;
+  logic [2:0][1:0] state_copy;
+  logic [POINTER_BITS-1:0] gray;
+  logic [POINTER_BITS-1:0] gray_next;
+  logic [POINTER_BITS-1:0] binary;
+  logic full;
+  logic full_next;
+  logic stage_valid;
+  logic stage_valid_next;
+  logic stage_ready;
+  logic running;
+  logic write_fire;
+  logic stage_clk;
+  logic [WORD_BITS-1:0] stage_word_q;
+
+  // voted inputs
+  tmr_vote u_reset_vote (
+    .copy_a(reset[0]),
+    .copy_b(reset[1]),
+    .copy_c(reset[2]),
+    .majority(reset_voted)
+  );
+
+  tmr_vote u_need_vote (
+    .copy_a(read_need_sync[0]),
+    .copy_b(read_need_sync[1]),
+    .copy_c(read_need_sync[2]),
+    .majority(read_need)
+  );
+
+  tmr_vote u_ack_vote (
+    .copy_a(read_ack_sync[0]),
+    .copy_b(read_ack_sync[1]),
+    .copy_c(read_ack_sync[2]),
+    .majority(read_ack)
+  );
+
+  tmr_vote #(.WIDTH(POINTER_BITS)) u_pointer_vote (
+    .copy_a(read_pointer_sync[0]),
+    .copy_b(read_pointer_sync[1]),
+    .copy_c(read_pointer_sync[2]),
+    .majority(read_pointer)
+  );
+
+  // flush handshake
+  always_comb begin
+    state_next = state;
+    case (state)
+      W_RUN: begin
+        if (reset_voted || read_need) begin
+          state_next = W_REQUEST;
+        end
+      end
+      W_REQUEST: begin
+        if (read_ack && !reset_voted && !read_need) begin
+          state_next = W_DROP;
+        end
+      end
+      W_DROP: begin
+        if (!read_ack) begin
+          state_next = W_RUN;
+        end
+      end
+      default: begin
+        state_next = W_REQUEST;
+      end
+    endcase
+  end
+
+  tmr_register #(.WIDTH(2)) u_state (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(state_next),
+    .q(state),
+    .copy_a(state_copy[0]),
+    .copy_b(state_copy[1]),
+    .copy_c(state_copy[2])
+  );
+
+  assign write_request[0] = state_copy[0][0];
+  assign write_request[1] = state_copy[1][0];
+  assign write_request[2] = state_copy[2][0];
+
+  // write stage
+  assign running = (state == W_RUN) && !reset_voted && !read_need;
+  assign write_fire = stage_valid && !full && running;
+  assign stage_ready = !stage_valid || write_fire;
+  assign in_ready = stage_ready && !reset_voted;
+
+  always_comb begin
+    stage_valid_next = stage_valid;
+    if (reset_voted) begin
+      stage_valid_next = 1'b0;
+    end else if (stage_ready) begin
+      stage_valid_next = in_valid;
+    end
+  end
+
+  tmr_register u_stage_valid (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(stage_valid_next),
+    .q(stage_valid),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  // the word loads whenever the stage is free, not on in_valid, so a reset that clears
+  // in_valid close to the edge can only decide whether the stable word is written
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_ready),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_word_q <= in_word;
+  end
+
+  // gray pointer and full flag
+  assign binary = gray_to_binary(gray);
+  assign gray_next = write_fire ? binary_to_gray(binary + 1'b1) : gray;
+  assign full_next = (gray_next == {~read_pointer[POINTER_BITS-1:POINTER_BITS-2],
+                                    read_pointer[POINTER_BITS-3:0]});
+
+  tmr_register #(.WIDTH(POINTER_BITS)) u_pointer (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(gray_next),
+    .q(gray),
+    .copy_a(write_pointer[0]),
+    .copy_b(write_pointer[1]),
+    .copy_c(write_pointer[2])
+  );
+
+  tmr_register u_full (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(full_next),
+    .q(full),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  // sram port a
+  assign write_enable = write_fire;
+  assign write_address = binary[7:0];
+  assign write_data = stage_word_q;
+
+endmodule

@@ -1,0 +1,86 @@
+(* keep_hierarchy *)
+module switch_copy #(
+  parameter logic FAST = 1'b1
+) (
+  input  logic clk_n,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  // asynchronous inputs of this copy
+  input  logic select_fast,
+  input  logic other_enable,
+
+  // the three copies of this source, for this copy's own voters
+  input  logic [2:0] run_all,
+  input  logic [2:0] select_all,
+  input  logic [2:0] other_all,
+
+  output logic run,
+  output logic select_sync,
+  output logic other_sync,
+  output logic enable
+);
+
+  logic run_voted;
+  logic select_voted;
+  logic other_voted;
+  logic want;
+  logic enable_next;
+  logic enable_q;
+
+  // synchronizers on the falling edge of this source
+  reset_sync u_reset (
+    .clk(clk_n),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(run)
+  );
+
+  sync_2ff u_select_sync (
+    .clk(clk_n),
+    .rst_n(1'b1),
+    .async_in(select_fast),
+    .sync_out(select_sync)
+  );
+
+  sync_2ff u_other_sync (
+    .clk(clk_n),
+    .rst_n(1'b1),
+    .async_in(other_enable),
+    .sync_out(other_sync)
+  );
+
+  tmr_vote u_run_vote (
+    .copy_a(run_all[0]),
+    .copy_b(run_all[1]),
+    .copy_c(run_all[2]),
+    .majority(run_voted)
+  );
+
+  tmr_vote u_select_vote (
+    .copy_a(select_all[0]),
+    .copy_b(select_all[1]),
+    .copy_c(select_all[2]),
+    .majority(select_voted)
+  );
+
+  tmr_vote u_other_vote (
+    .copy_a(other_all[0]),
+    .copy_b(other_all[1]),
+    .copy_c(other_all[2]),
+    .majority(other_voted)
+  );
+
+  // reset selects slow, and an enable opens only once the other source is seen closed.
+  // the reset term asserts asynchronously and can leave the enable flop metastable at a
+  // falling edge. the flop then settles while its clock is low, so the gate does not glitch.
+  assign want = FAST ? (select_voted && run_voted) : !(select_voted && run_voted);
+  assign enable_next = want && !other_voted;
+
+  always_ff @(posedge clk_n) begin
+    enable_q <= enable_next;
+  end
+
+  assign enable = enable_q;
+
+endmodule

@@ -1,0 +1,449 @@
+`timescale 1ns/1ps
+
+// an upset is written into the flop, which keeps it until its next edge
+`define FORCE_FLIP(target) \
+  begin \
+    target = ~target; \
+  end
+
+module clock_switch_tb;
+
+  localparam realtime FAST_PERIOD = 7.273;
+  localparam realtime SLOW_PERIOD = 10.0;
+  localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime MIN_PHASE = 3.636;
+  localparam realtime MAX_GAP = 60.0;
+
+  string test_name;
+  int seed;
+  int break_case;
+  int errors;
+  int switches;
+  logic upset_value;
+
+  logic mc_fast_clk;
+  logic mc_slow_clk;
+  logic scan_clk;
+  logic mc_rst_n;
+  logic test_mode;
+  logic [2:0] select_fast;
+  logic fast_root;
+  logic slow_root;
+  logic switch_clk;
+  logic shadow_clk;
+  logic mc_clk;
+  logic [2:0] fast_enable;
+  logic [2:0] slow_enable;
+  logic [2:0] shadow_fast_enable;
+  logic [2:0] shadow_slow_enable;
+
+  bit checking;
+  bit shadow_check;
+  realtime last_rise;
+  realtime last_fall;
+  realtime min_high;
+  realtime min_low;
+  realtime max_gap;
+  int rises;
+
+  clock_test_mux u_fast_mux (
+    .functional_clk(mc_fast_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .clk_out(fast_root)
+  );
+
+  clock_test_mux u_slow_mux (
+    .functional_clk(mc_slow_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .clk_out(slow_root)
+  );
+
+  clock_switch dut (
+    .fast_clk(fast_root),
+    .slow_clk(slow_root),
+    .rst_n(mc_rst_n),
+    .test_mode(test_mode),
+    .select_fast(select_fast),
+    .clk_out(switch_clk),
+    .fast_enable(fast_enable),
+    .slow_enable(slow_enable)
+  );
+
+  clock_switch shadow (
+    .fast_clk(fast_root),
+    .slow_clk(slow_root),
+    .rst_n(mc_rst_n),
+    .test_mode(test_mode),
+    .select_fast(select_fast),
+    .clk_out(shadow_clk),
+    .fast_enable(shadow_fast_enable),
+    .slow_enable(shadow_slow_enable)
+  );
+
+  clock_test_mux u_mc_mux (
+    .functional_clk(switch_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .clk_out(mc_clk)
+  );
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("ERROR %0t: %s", $realtime, message);
+    end
+  endtask
+
+  // source clocks at a random phase to each other
+  initial begin
+    mc_fast_clk = 1'b0;
+    #($urandom_range(7000) / 1000.0);
+    forever #(FAST_PERIOD / 2) mc_fast_clk = ~mc_fast_clk;
+  end
+
+  initial begin
+    mc_slow_clk = 1'b0;
+    #($urandom_range(9000) / 1000.0);
+    forever #(SLOW_PERIOD / 2) mc_slow_clk = ~mc_slow_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+  end
+
+  // every phase of the output at least half a period of mc_fast, and no long stop
+  always @(posedge mc_clk) begin
+    if (checking) begin
+      if ($realtime - last_fall < MIN_PHASE) begin
+        fail($sformatf("low phase %0.3f ns", $realtime - last_fall));
+      end
+      if ($realtime - last_rise > max_gap) begin
+        max_gap = $realtime - last_rise;
+      end
+      if ($realtime - last_rise > MAX_GAP) begin
+        fail($sformatf("clock stopped for %0.3f ns", $realtime - last_rise));
+      end
+      if ($realtime - last_fall < min_low) begin
+        min_low = $realtime - last_fall;
+      end
+      rises++;
+    end
+    last_rise = $realtime;
+  end
+
+  always @(negedge mc_clk) begin
+    if (checking) begin
+      if ($realtime - last_rise < MIN_PHASE) begin
+        fail($sformatf("high phase %0.3f ns", $realtime - last_rise));
+      end
+      if ($realtime - last_rise < min_high) begin
+        min_high = $realtime - last_rise;
+      end
+    end
+    last_fall = $realtime;
+  end
+
+  // an upset copy must not change the output
+  always @(switch_clk or shadow_clk) begin
+    #0.001;
+    if (shadow_check && switch_clk !== shadow_clk) begin
+      fail("output differs from the shadow switch");
+    end
+  end
+
+  function automatic bit running_fast();
+    return (fast_enable[0] + fast_enable[1] + fast_enable[2] >= 2)
+        && (slow_enable[0] + slow_enable[1] + slow_enable[2] < 2);
+  endfunction
+
+  function automatic bit running_slow();
+    return (slow_enable[0] + slow_enable[1] + slow_enable[2] >= 2)
+        && (fast_enable[0] + fast_enable[1] + fast_enable[2] < 2);
+  endfunction
+
+  // the output follows the selected clock once the switch is done
+  task automatic check_period(bit fast);
+    realtime first;
+    realtime expected;
+    expected = fast ? FAST_PERIOD : SLOW_PERIOD;
+    @(posedge mc_clk);
+    @(posedge mc_clk);
+    first = $realtime;
+    repeat (4) @(posedge mc_clk);
+    if (($realtime - first) / 4 < expected - 0.01 || ($realtime - first) / 4 > expected + 0.01) begin
+      fail($sformatf("period %0.3f ns, expected %0.3f ns", ($realtime - first) / 4, expected));
+    end
+  endtask
+
+  task automatic switch_to(bit fast);
+    int waited;
+    select_fast = {3{fast}};
+    switches++;
+    waited = 0;
+    while (!(fast ? running_fast() : running_slow()) && waited < 200) begin
+      #1;
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("switch to %s not reported", fast ? "fast" : "slow"));
+    end
+    check_period(fast);
+  endtask
+
+  // a reset in a chosen phase of one source, at its minimum length
+  task automatic reset_in_phase(bit on_fast, bit high_phase, bit sequencer_resets);
+    realtime phase;
+    phase = (on_fast ? FAST_PERIOD : SLOW_PERIOD) / 2;
+    if (on_fast) begin
+      if (high_phase) @(posedge mc_fast_clk); else @(negedge mc_fast_clk);
+    end else begin
+      if (high_phase) @(posedge mc_slow_clk); else @(negedge mc_slow_clk);
+    end
+    #($urandom_range(990) * phase / 1000.0);
+    mc_rst_n = 1'b0;
+    if (sequencer_resets) begin
+      select_fast = 3'b000;
+    end
+    #(16 * SLOW_PERIOD);
+    if (!running_slow()) begin
+      fail("reset did not select mc_slow");
+    end
+    mc_rst_n = 1'b1;
+
+    // without the sequencer's reset the select stays fast and the mux returns to it
+    if (!sequencer_resets && select_fast[0]) begin
+      #(10 * SLOW_PERIOD);
+      if (!running_fast()) begin
+        fail("mux did not return to mc_fast after its reset");
+      end
+      check_period(1'b1);
+      switch_to(1'b0);
+    end else begin
+      check_period(1'b0);
+    end
+  endtask
+
+  task automatic upset(int target, int copy);
+    case (target)
+      0: begin
+        case (copy)
+          0: `FORCE_FLIP(dut.u_fast_copy_a.enable_q)
+          1: `FORCE_FLIP(dut.u_fast_copy_b.enable_q)
+          default: `FORCE_FLIP(dut.u_fast_copy_c.enable_q)
+        endcase
+        @(negedge fast_root);
+        #0.01;
+      end
+      1: begin
+        case (copy)
+          0: `FORCE_FLIP(dut.u_slow_copy_a.enable_q)
+          1: `FORCE_FLIP(dut.u_slow_copy_b.enable_q)
+          default: `FORCE_FLIP(dut.u_slow_copy_c.enable_q)
+        endcase
+        @(negedge slow_root);
+        #0.01;
+      end
+      2: begin
+        case (copy)
+          0: `FORCE_FLIP(dut.u_fast_copy_a.u_select_sync.stage1_q)
+          1: `FORCE_FLIP(dut.u_fast_copy_b.u_other_sync.stage2_q)
+          default: `FORCE_FLIP(dut.u_fast_copy_c.u_select_sync.stage2_q)
+        endcase
+        @(negedge fast_root);
+        #0.01;
+      end
+      3: begin
+        case (copy)
+          0: `FORCE_FLIP(dut.u_slow_copy_a.u_other_sync.stage2_q)
+          1: `FORCE_FLIP(dut.u_slow_copy_b.u_select_sync.stage1_q)
+          default: `FORCE_FLIP(dut.u_slow_copy_c.u_other_sync.stage1_q)
+        endcase
+        @(negedge slow_root);
+        #0.01;
+      end
+      4: begin
+        case (copy)
+          0: dut.u_fast_copy_a.u_reset.stage2_q = 1'b0;
+          1: dut.u_fast_copy_b.u_reset.stage1_q = 1'b0;
+          default: dut.u_fast_copy_c.u_reset.stage2_q = 1'b0;
+        endcase
+        @(negedge fast_root);
+        #0.01;
+      end
+      default: begin
+        case (copy)
+          0: dut.u_slow_copy_a.u_reset.stage1_q = 1'b0;
+          1: dut.u_slow_copy_b.u_reset.stage2_q = 1'b0;
+          default: dut.u_slow_copy_c.u_reset.stage1_q = 1'b0;
+        endcase
+        @(negedge slow_root);
+        #0.01;
+      end
+    endcase
+  endtask
+
+  // the enable copies reload from the vote at their next falling edge
+  task automatic check_copies(int target, string where);
+    if (target == 0) begin
+      if (dut.u_fast_copy_a.enable_q !== dut.u_fast_copy_b.enable_q
+          || dut.u_fast_copy_a.enable_q !== dut.u_fast_copy_c.enable_q) begin
+        fail($sformatf("%s: fast enable copies disagree one edge after the upset", where));
+      end
+    end else if (target == 1) begin
+      if (dut.u_slow_copy_a.enable_q !== dut.u_slow_copy_b.enable_q
+          || dut.u_slow_copy_a.enable_q !== dut.u_slow_copy_c.enable_q) begin
+        fail($sformatf("%s: slow enable copies disagree one edge after the upset", where));
+      end
+    end
+    repeat (4) @(negedge slow_root);
+    repeat (4) @(negedge fast_root);
+    if (fast_enable !== shadow_fast_enable || slow_enable !== shadow_slow_enable
+        || dut.fast_select !== shadow.fast_select || dut.slow_select !== shadow.slow_select
+        || dut.fast_other !== shadow.fast_other || dut.slow_other !== shadow.slow_other
+        || dut.fast_run !== shadow.fast_run || dut.slow_run !== shadow.slow_run) begin
+      fail($sformatf("%s: copies disagree after the upset", where));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "switch";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("break=%d", break_case)) begin
+      break_case = 0;
+    end
+    void'($urandom(seed));
+    errors = 0;
+    switches = 0;
+    rises = 0;
+    checking = 1'b0;
+    shadow_check = 1'b0;
+    min_high = 1000.0;
+    min_low = 1000.0;
+    max_gap = 0.0;
+    last_rise = 0.0;
+    last_fall = 0.0;
+    test_mode = 1'b0;
+    select_fast = 3'b000;
+
+    // reset from the random start state
+    mc_rst_n = 1'b0;
+    #(16 * SLOW_PERIOD);
+    mc_rst_n = 1'b1;
+    #(10 * SLOW_PERIOD);
+    if (!running_slow()) begin
+      fail("mc_slow not selected after reset");
+    end
+    checking = 1'b1;
+    shadow_check = (test_name == "upset");
+
+    case (test_name)
+      "switch": begin
+        for (int round = 0; round < 40; round++) begin
+          #($urandom_range(200000) / 1000.0);
+          switch_to(round % 2 == 0);
+        end
+      end
+      "reset": begin
+        for (int round = 0; round < 40; round++) begin
+          bit from_fast;
+          from_fast = (round / 4) % 2;
+          if (from_fast) begin
+            switch_to(1'b1);
+          end
+          #($urandom_range(50000) / 1000.0);
+          reset_in_phase(round % 2, (round / 2) % 2, (round / 8) % 2);
+        end
+      end
+      "test_exit": begin
+        for (int round = 0; round < 6; round++) begin
+          if (round % 2 == 1) begin
+            switch_to(1'b1);
+          end
+          checking = 1'b0;
+          test_mode = 1'b1;
+          // shifting leaves both enables set
+          #(3 * SCAN_PERIOD);
+          force dut.u_fast_copy_a.enable_next = 1'b1;
+          force dut.u_fast_copy_b.enable_next = 1'b1;
+          force dut.u_fast_copy_c.enable_next = 1'b1;
+          force dut.u_slow_copy_a.enable_next = 1'b1;
+          force dut.u_slow_copy_b.enable_next = 1'b1;
+          force dut.u_slow_copy_c.enable_next = 1'b1;
+          #(2 * SCAN_PERIOD + $urandom_range(10000) / 1000.0);
+          test_mode = 1'b0;
+          release dut.u_fast_copy_a.enable_next;
+          release dut.u_fast_copy_b.enable_next;
+          release dut.u_fast_copy_c.enable_next;
+          release dut.u_slow_copy_a.enable_next;
+          release dut.u_slow_copy_b.enable_next;
+          release dut.u_slow_copy_c.enable_next;
+          if (!(fast_enable == 3'b111 && slow_enable == 3'b111)) begin
+            fail("both enables not set at the end of test mode");
+          end
+          select_fast = 3'b000;
+          #(10 * SLOW_PERIOD);
+          if (!running_slow()) begin
+            fail("mux not reset to mc_slow when test mode ended");
+          end
+          @(posedge mc_clk);
+          checking = 1'b1;
+          check_period(1'b0);
+        end
+      end
+      "upset": begin
+        for (int round = 0; round < 48; round++) begin
+          int target;
+          int copy;
+          target = round % 6;
+          copy = (round / 6) % 3;
+          if ((round / 18) % 2 == 1 && !running_fast()) begin
+            switch_to(1'b1);
+          end else if ((round / 18) % 2 == 0 && !running_slow()) begin
+            switch_to(1'b0);
+          end
+          #($urandom_range(30000) / 1000.0);
+          upset(target, copy);
+          check_copies(target, $sformatf("upset target %0d copy %0d", target, copy));
+        end
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    // a fault in all three copies must be caught by the phase check
+    if (break_case == 1) begin
+      @(negedge mc_slow_clk);
+      #1;
+      force dut.u_fast_copy_a.enable_q = 1'b1;
+      force dut.u_fast_copy_b.enable_q = 1'b1;
+      force dut.u_fast_copy_c.enable_q = 1'b1;
+      #(3 * SLOW_PERIOD);
+      #(3 * SLOW_PERIOD);
+    end
+
+    $display("clock switch %s: %0d switches, %0d output cycles, shortest high %0.3f ns, low %0.3f ns, longest gap %0.3f ns, %0d errors",
+             test_name, switches, rises, min_high, min_low, max_gap, errors);
+    if (errors == 0 && rises > 50) begin
+      $display("TEST PASS");
+    end else begin
+      $display("TEST FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("ERROR watchdog");
+    $display("TEST FAIL");
+    $finish;
+  end
+
+endmodule
