@@ -74,10 +74,11 @@ module axi_front
   logic [5:0] next_line_low;
   logic single_line;
 
-  // accept one burst at a time, the next one while the last line leaves
+  // accept one burst at a time, the next one while the last line leaves. the readys fall
+  // with the reset itself and rise only once enable follows its release.
   assign has_credit = (credits_q != 8'd0);
   assign advance = active_q && out_ready[channel];
-  assign can_accept = enable && (!active_q || (advance && final_line));
+  assign can_accept = rst_n && enable && (!active_q || (advance && final_line));
   assign arready = can_accept && !turn_q;
   assign awready = can_accept && turn_q && has_credit;
   assign ar_fire = arvalid && arready;

@@ -232,6 +232,7 @@ module bafoussam_sched
     .slow_clk(slow_clk_root),
     .rst_n(mc_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .select_fast(select_fast),
     .clk_out(switch_clk),
     .fast_enable(fast_enable),
@@ -328,7 +329,7 @@ module bafoussam_sched
   axi_front u_front (
     .clk(sys_clk_root),
     .rst_n(sys_rst_voted_n),
-    .enable(sys_rst_voted_n && !sys_reset_voted),
+    .enable(!sys_reset_voted),
     .scan_en(scan_en),
     .arvalid(axi_arvalid),
     .arready(axi_arready),
@@ -354,6 +355,7 @@ module bafoussam_sched
   request_fifo u_fifo0 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
+    .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
     .in_valid(line_valid[0]),
     .in_ready(line_ready[0]),
@@ -427,6 +429,7 @@ module bafoussam_sched
   request_fifo u_fifo1 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
+    .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
     .in_valid(line_valid[1]),
     .in_ready(line_ready[1]),
@@ -500,6 +503,7 @@ module bafoussam_sched
   request_fifo u_fifo2 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
+    .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
     .in_valid(line_valid[2]),
     .in_ready(line_ready[2]),
@@ -573,6 +577,7 @@ module bafoussam_sched
   request_fifo u_fifo3 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
+    .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
     .in_valid(line_valid[3]),
     .in_ready(line_ready[3]),
@@ -691,6 +696,7 @@ module bafoussam_sched
   // register ring
   sync_bank #(.WIDTH(3)) u_ack_sync (
     .clk(ring_clk_root),
+    .rst_n(ring_rst_sync_n),
     .async_in(rate_ack),
     .sync_out(rate_ack_sync)
   );

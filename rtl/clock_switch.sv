@@ -3,6 +3,7 @@ module clock_switch (
   input  logic slow_clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic [2:0] select_fast,
   output logic clk_out,
   output logic [2:0] fast_enable,
@@ -25,8 +26,10 @@ module clock_switch (
   logic fast_gated;
   logic slow_gated;
 
-  // test mode holds the mux in reset, because shifting can leave both enables set
-  assign mux_rst_n = rst_n & ~test_mode;
+  // shifting can leave both enables set, so test mode holds the mux in reset whenever
+  // scan_en is low and its own synchronizers release it after test_mode falls. during
+  // shift the tester drives the reset on rst_n, so every flop here can shift.
+  assign mux_rst_n = rst_n & (scan_en | ~test_mode);
 
   // falling-edge clocks
   sg13g2_inv_2 u_fast_clk_inv (

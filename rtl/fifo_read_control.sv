@@ -153,23 +153,28 @@ module fifo_read_control
     .copy_c(read_need[2])
   );
 
-  assign flushing = reset_voted || (state != R_RUN) || write_request;
+  // nothing is read from a reset until the write side has answered the flush
+  assign flushing = reset_voted || (state != R_RUN) || write_request || need;
 
-  // gray pointer and empty flag, the pointer following the write side during a flush
+  // gray pointer and empty flag
+  // during a flush the pointer follows the write side, one cycle past the acknowledge, so
+  // that a write pointer cleared just before the request falls is still taken
   assign in_flight = {2'b00, read_valid} + {2'b00, pin_valid} + {1'b0, skid_count};
   assign issue = !empty && !flushing && (in_flight <= 3'd2);
   assign binary = gray_to_binary(gray);
 
   always_comb begin
     gray_next = gray;
-    if (state == R_ACK) begin
+    if (reset_voted && write_request) begin
+      gray_next = '0;
+    end else if (state != R_RUN) begin
       gray_next = write_pointer;
     end else if (issue) begin
       gray_next = binary_to_gray(binary + 1'b1);
     end
   end
 
-  assign empty_next = (gray_next == write_pointer);
+  assign empty_next = reset_voted || (gray_next == write_pointer);
 
   tmr_register #(.WIDTH(POINTER_BITS)) u_pointer (
     .clk(clk),

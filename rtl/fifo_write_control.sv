@@ -4,6 +4,7 @@ module fifo_write_control
   localparam int POINTER_BITS = 9
 ) (
   input  logic clk,
+  input  logic [2:0] rst_n,
   input  logic [2:0] reset,
   input  logic scan_en,
 
@@ -44,6 +45,7 @@ module fifo_write_control
     return result;
   endfunction
 
+  logic rst_voted_n;
   logic reset_voted;
   logic read_need;
   logic read_ack;
@@ -60,11 +62,19 @@ module fifo_write_control
   logic stage_valid_next;
   logic stage_ready;
   logic running;
+  logic accept;
   logic write_fire;
   logic stage_clk;
   logic [WORD_BITS-1:0] stage_word_q;
 
   // voted inputs
+  tmr_vote u_rst_vote (
+    .copy_a(rst_n[0]),
+    .copy_b(rst_n[1]),
+    .copy_c(rst_n[2]),
+    .majority(rst_voted_n)
+  );
+
   tmr_vote u_reset_vote (
     .copy_a(reset[0]),
     .copy_b(reset[1]),
@@ -96,26 +106,30 @@ module fifo_write_control
   // flush handshake
   always_comb begin
     state_next = state;
-    case (state)
-      W_RUN: begin
-        if (reset_voted || read_need) begin
+    if (reset_voted) begin
+      state_next = W_REQUEST;
+    end else begin
+      case (state)
+        W_RUN: begin
+          if (read_need) begin
+            state_next = W_REQUEST;
+          end
+        end
+        W_REQUEST: begin
+          if (read_ack && !read_need) begin
+            state_next = W_DROP;
+          end
+        end
+        W_DROP: begin
+          if (!read_ack) begin
+            state_next = W_RUN;
+          end
+        end
+        default: begin
           state_next = W_REQUEST;
         end
-      end
-      W_REQUEST: begin
-        if (read_ack && !reset_voted && !read_need) begin
-          state_next = W_DROP;
-        end
-      end
-      W_DROP: begin
-        if (!read_ack) begin
-          state_next = W_RUN;
-        end
-      end
-      default: begin
-        state_next = W_REQUEST;
-      end
-    endcase
+      endcase
+    end
   end
 
   tmr_register #(.WIDTH(2)) u_state (
@@ -133,17 +147,20 @@ module fifo_write_control
   assign write_request[2] = state_copy[2][0];
 
   // write stage
+  // the ready falls with the raw reset and the rest stops on the synchronized one, so a
+  // reset close to an edge can only decide whether a stable word is taken
   assign running = (state == W_RUN) && !reset_voted && !read_need;
   assign write_fire = stage_valid && !full && running;
   assign stage_ready = !stage_valid || write_fire;
-  assign in_ready = stage_ready && !reset_voted;
+  assign in_ready = stage_ready && !reset_voted && rst_voted_n;
+  assign accept = in_valid && in_ready;
 
   always_comb begin
     stage_valid_next = stage_valid;
     if (reset_voted) begin
       stage_valid_next = 1'b0;
     end else if (stage_ready) begin
-      stage_valid_next = in_valid;
+      stage_valid_next = accept;
     end
   end
 
@@ -171,10 +188,21 @@ module fifo_write_control
   end
 
   // gray pointer and full flag
+  // the pointer is cleared only while the read side asks for a flush. it reads nothing from
+  // its own reset until it has copied this pointer, so it never takes the jump for entries.
   assign binary = gray_to_binary(gray);
-  assign gray_next = write_fire ? binary_to_gray(binary + 1'b1) : gray;
-  assign full_next = (gray_next == {~read_pointer[POINTER_BITS-1:POINTER_BITS-2],
-                                    read_pointer[POINTER_BITS-3:0]});
+
+  always_comb begin
+    gray_next = gray;
+    if (state == W_REQUEST && read_need) begin
+      gray_next = '0;
+    end else if (write_fire) begin
+      gray_next = binary_to_gray(binary + 1'b1);
+    end
+  end
+
+  assign full_next = reset_voted || (gray_next == {~read_pointer[POINTER_BITS-1:POINTER_BITS-2],
+                                                   read_pointer[POINTER_BITS-3:0]});
 
   tmr_register #(.WIDTH(POINTER_BITS)) u_pointer (
     .clk(clk),

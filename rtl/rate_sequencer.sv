@@ -53,22 +53,26 @@ module rate_sequencer
   logic all_ready;
   logic all_self_refresh;
   logic any_self_refresh;
+  logic rst_voted_n;
 
   // synchronizers, one bank per copy
   sync_bank #(.WIDTH(3)) u_sync_a (
     .clk(clk),
+    .rst_n(rst_n[0]),
     .async_in({rate_request, fast_enable[0], slow_enable[0]}),
     .sync_out({request_sync[0], fast_sync[0], slow_sync[0]})
   );
 
   sync_bank #(.WIDTH(3)) u_sync_b (
     .clk(clk),
+    .rst_n(rst_n[1]),
     .async_in({rate_request, fast_enable[1], slow_enable[1]}),
     .sync_out({request_sync[1], fast_sync[1], slow_sync[1]})
   );
 
   sync_bank #(.WIDTH(3)) u_sync_c (
     .clk(clk),
+    .rst_n(rst_n[2]),
     .async_in({rate_request, fast_enable[2], slow_enable[2]}),
     .sync_out({request_sync[2], fast_sync[2], slow_sync[2]})
   );
@@ -199,6 +203,13 @@ module rate_sequencer
   );
 
   // held request
+  tmr_vote u_rst_vote (
+    .copy_a(rst_n[0]),
+    .copy_b(rst_n[1]),
+    .copy_c(rst_n[2]),
+    .majority(rst_voted_n)
+  );
+
   assign capture = (state == IDLE) && request;
 
   clock_gate u_capture_gate (
@@ -208,10 +219,15 @@ module rate_sequencer
     .gated_clk(capture_clk)
   );
 
-  // no reset, so that one copy's reset synchronizer cannot change a request in progress
-  always_ff @(posedge capture_clk) begin
-    target_q <= rate_target;
-    cfg <= rate_set;
+  // voted reset, so that one copy's reset synchronizer cannot change a request in progress
+  always_ff @(posedge capture_clk or negedge rst_voted_n) begin
+    if (!rst_voted_n) begin
+      target_q <= 1'b0;
+      cfg <= TIMING_SLOW_DEFAULT;
+    end else begin
+      target_q <= rate_target;
+      cfg <= rate_set;
+    end
   end
 
   assign current_rate = select;

@@ -5,6 +5,7 @@ module request_fifo
 
   // write side, sys_clk
   input  logic write_clk,
+  input  logic [2:0] write_rst_n,
   input  logic [2:0] write_reset,
   input  logic in_valid,
   output logic in_ready,
@@ -39,6 +40,7 @@ module request_fifo
 
   fifo_write_control u_write (
     .clk(write_clk),
+    .rst_n(write_rst_n),
     .reset(write_reset),
     .scan_en(scan_en),
     .in_valid(in_valid),
@@ -95,38 +97,46 @@ module request_fifo
   );
 
   // crossings, one synchronizer per copy and bit, each fed by its own copy
+  // the stages have no reset. each follows a flop of the other side within two edges, and
+  // a stage cleared while that side runs would look like a pointer jump.
   sync_bank #(.WIDTH(POINTER_BITS + 1)) u_to_read_a (
     .clk(read_clk),
+    .rst_n(1'b1),
     .async_in({write_request[0], write_pointer[0]}),
     .sync_out({write_request_sync[0], write_pointer_sync[0]})
   );
 
   sync_bank #(.WIDTH(POINTER_BITS + 2)) u_to_write_a (
     .clk(write_clk),
+    .rst_n(1'b1),
     .async_in({read_ack[0], read_need[0], read_pointer[0]}),
     .sync_out({read_ack_sync[0], read_need_sync[0], read_pointer_sync[0]})
   );
 
   sync_bank #(.WIDTH(POINTER_BITS + 1)) u_to_read_b (
     .clk(read_clk),
+    .rst_n(1'b1),
     .async_in({write_request[1], write_pointer[1]}),
     .sync_out({write_request_sync[1], write_pointer_sync[1]})
   );
 
   sync_bank #(.WIDTH(POINTER_BITS + 2)) u_to_write_b (
     .clk(write_clk),
+    .rst_n(1'b1),
     .async_in({read_ack[1], read_need[1], read_pointer[1]}),
     .sync_out({read_ack_sync[1], read_need_sync[1], read_pointer_sync[1]})
   );
 
   sync_bank #(.WIDTH(POINTER_BITS + 1)) u_to_read_c (
     .clk(read_clk),
+    .rst_n(1'b1),
     .async_in({write_request[2], write_pointer[2]}),
     .sync_out({write_request_sync[2], write_pointer_sync[2]})
   );
 
   sync_bank #(.WIDTH(POINTER_BITS + 2)) u_to_write_c (
     .clk(write_clk),
+    .rst_n(1'b1),
     .async_in({read_ack[2], read_need[2], read_pointer[2]}),
     .sync_out({read_ack_sync[2], read_need_sync[2], read_pointer_sync[2]})
   );

@@ -155,6 +155,7 @@ module ring_registers
     end
   end
 
+  // no reset on the held set, since the controller may be loading it when ring_rst_n asserts
   always_ff @(posedge clk) begin
     if (start) begin
       rate_target <= write_data[0];

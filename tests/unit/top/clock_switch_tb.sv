@@ -26,6 +26,7 @@ module clock_switch_tb;
   logic scan_clk;
   logic mc_rst_n;
   logic test_mode;
+  logic scan_en;
   logic [2:0] select_fast;
   logic fast_root;
   logic slow_root;
@@ -38,6 +39,7 @@ module clock_switch_tb;
   logic [2:0] shadow_slow_enable;
 
   bit checking;
+  bit scan_stopped;
   bit shadow_check;
   realtime last_rise;
   realtime last_fall;
@@ -65,6 +67,7 @@ module clock_switch_tb;
     .slow_clk(slow_root),
     .rst_n(mc_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .select_fast(select_fast),
     .clk_out(switch_clk),
     .fast_enable(fast_enable),
@@ -76,6 +79,7 @@ module clock_switch_tb;
     .slow_clk(slow_root),
     .rst_n(mc_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .select_fast(select_fast),
     .clk_out(shadow_clk),
     .fast_enable(shadow_fast_enable),
@@ -109,9 +113,15 @@ module clock_switch_tb;
     forever #(SLOW_PERIOD / 2) mc_slow_clk = ~mc_slow_clk;
   end
 
+  // the tester stops scan_clk low between shifting and leaving test mode
   initial begin
     scan_clk = 1'b0;
-    forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+    forever begin
+      #(SCAN_PERIOD / 2);
+      if (!scan_stopped || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
+    end
   end
 
   // every phase of the output at least half a period of mc_fast, and no long stop
@@ -285,6 +295,57 @@ module clock_switch_tb;
     endcase
   endtask
 
+  // scan shift, modelled by loading one value into every flop of the mux
+  task automatic load_flops(bit value);
+    dut.u_fast_copy_a.enable_q = value;
+    dut.u_fast_copy_b.enable_q = value;
+    dut.u_fast_copy_c.enable_q = value;
+    dut.u_slow_copy_a.enable_q = value;
+    dut.u_slow_copy_b.enable_q = value;
+    dut.u_slow_copy_c.enable_q = value;
+    dut.u_fast_copy_a.u_reset.stage1_q = value;
+    dut.u_fast_copy_b.u_reset.stage1_q = value;
+    dut.u_fast_copy_c.u_reset.stage1_q = value;
+    dut.u_slow_copy_a.u_reset.stage1_q = value;
+    dut.u_slow_copy_b.u_reset.stage1_q = value;
+    dut.u_slow_copy_c.u_reset.stage1_q = value;
+    dut.u_fast_copy_a.u_reset.stage2_q = value;
+    dut.u_fast_copy_b.u_reset.stage2_q = value;
+    dut.u_fast_copy_c.u_reset.stage2_q = value;
+    dut.u_slow_copy_a.u_reset.stage2_q = value;
+    dut.u_slow_copy_b.u_reset.stage2_q = value;
+    dut.u_slow_copy_c.u_reset.stage2_q = value;
+    dut.u_fast_copy_a.u_other_sync.stage2_q = 1'b0;
+    dut.u_fast_copy_b.u_other_sync.stage2_q = 1'b0;
+    dut.u_fast_copy_c.u_other_sync.stage2_q = 1'b0;
+    dut.u_slow_copy_a.u_other_sync.stage2_q = 1'b0;
+    dut.u_slow_copy_b.u_other_sync.stage2_q = 1'b0;
+    dut.u_slow_copy_c.u_other_sync.stage2_q = 1'b0;
+  endtask
+
+  task automatic shift_flops();
+    load_flops(1'($urandom_range(1)));
+  endtask
+
+  // in shift every reset pin of the mux follows mc_rst_n, which the tester holds high
+  task automatic check_shift_resets();
+    if (dut.u_fast_copy_a.u_reset.rst_n !== mc_rst_n || dut.u_fast_copy_b.u_reset.rst_n !== mc_rst_n
+        || dut.u_fast_copy_c.u_reset.rst_n !== mc_rst_n || dut.u_slow_copy_a.u_reset.rst_n !== mc_rst_n
+        || dut.u_slow_copy_b.u_reset.rst_n !== mc_rst_n || dut.u_slow_copy_c.u_reset.rst_n !== mc_rst_n
+        || dut.u_fast_copy_a.u_select_sync.rst_n !== 1'b1 || dut.u_slow_copy_c.u_other_sync.rst_n !== 1'b1) begin
+      fail("a reset pin of the mux is asserted during shift");
+    end
+  endtask
+
+  // broken designs: the reset held through test mode, and no reset when it ends
+  always @(mc_rst_n or test_mode or scan_en) begin
+    if (break_case == 2) begin
+      force dut.mux_rst_n = mc_rst_n & ~test_mode;
+    end else if (break_case == 3) begin
+      force dut.mux_rst_n = mc_rst_n;
+    end
+  end
+
   // the enable copies reload from the vote at their next falling edge
   task automatic check_copies(int target, string where);
     if (target == 0) begin
@@ -330,6 +391,8 @@ module clock_switch_tb;
     last_rise = 0.0;
     last_fall = 0.0;
     test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_stopped = 1'b0;
     select_fast = 3'b000;
 
     // reset from the random start state
@@ -362,39 +425,63 @@ module clock_switch_tb;
         end
       end
       "test_exit": begin
-        for (int round = 0; round < 6; round++) begin
+        for (int round = 0; round < 8; round++) begin
+          bit exit_fast;
           if (round % 2 == 1) begin
             switch_to(1'b1);
           end
           checking = 1'b0;
+          @(negedge scan_clk);
           test_mode = 1'b1;
-          // shifting leaves both enables set
-          #(3 * SCAN_PERIOD);
-          force dut.u_fast_copy_a.enable_next = 1'b1;
-          force dut.u_fast_copy_b.enable_next = 1'b1;
-          force dut.u_fast_copy_c.enable_next = 1'b1;
-          force dut.u_slow_copy_a.enable_next = 1'b1;
-          force dut.u_slow_copy_b.enable_next = 1'b1;
-          force dut.u_slow_copy_c.enable_next = 1'b1;
-          #(2 * SCAN_PERIOD + $urandom_range(10000) / 1000.0);
+          scan_en = 1'b1;
+
+          // shifting loads every flop of the mux, so none may be held in reset
+          repeat (6) begin
+            @(posedge scan_clk);
+            #1;
+            shift_flops();
+            check_shift_resets();
+          end
+
+          // the last pattern leaves both enables set and the synchronizers released
+          scan_stopped = 1'b1;
+          @(negedge scan_clk);
+          #1;
+          load_flops(1'b1);
+          exit_fast = round % 4 >= 2;
+          select_fast = {3{exit_fast}};
+          #(SCAN_PERIOD / 4);
+          scan_en = 1'b0;
+          #(SCAN_PERIOD + $urandom_range(10000) / 1000.0);
           test_mode = 1'b0;
-          release dut.u_fast_copy_a.enable_next;
-          release dut.u_fast_copy_b.enable_next;
-          release dut.u_fast_copy_c.enable_next;
-          release dut.u_slow_copy_a.enable_next;
-          release dut.u_slow_copy_b.enable_next;
-          release dut.u_slow_copy_c.enable_next;
-          if (!(fast_enable == 3'b111 && slow_enable == 3'b111)) begin
+          #0.01;
+          if (fast_enable !== 3'b111 || slow_enable !== 3'b111) begin
             fail("both enables not set at the end of test mode");
           end
-          select_fast = 3'b000;
+          if (dut.fast_run !== 3'b000 || dut.slow_run !== 3'b000) begin
+            fail($sformatf("mux not in reset when test mode ended, run %b %b", dut.fast_run, dut.slow_run));
+          end
+          scan_stopped = 1'b0;
+
+          // the reset closes the fast gate at its next falling edge, whatever the select
+          @(negedge fast_root);
+          #0.01;
+          if (fast_enable !== 3'b000) begin
+            fail($sformatf("fast enable %b one edge after test mode", fast_enable));
+          end
           #(10 * SLOW_PERIOD);
-          if (!running_slow()) begin
-            fail("mux not reset to mc_slow when test mode ended");
+          if (dut.fast_run !== 3'b111 || dut.slow_run !== 3'b111) begin
+            fail("mux reset not released after test mode");
+          end
+          if (!(exit_fast ? running_fast() : running_slow())) begin
+            fail($sformatf("mux not on mc_%s after test mode", exit_fast ? "fast" : "slow"));
           end
           @(posedge mc_clk);
           checking = 1'b1;
-          check_period(1'b0);
+          check_period(exit_fast);
+          if (exit_fast) begin
+            switch_to(1'b0);
+          end
         end
       end
       "upset": begin

@@ -69,6 +69,7 @@ module fifo_harness
   request_fifo u_fifo (
     .scan_en(1'b0),
     .write_clk(write_clk),
+    .write_rst_n(write_async_rst_n),
     .write_reset(write_reset),
     .in_valid(in_valid),
     .in_ready(in_ready),

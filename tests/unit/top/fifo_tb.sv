@@ -41,8 +41,10 @@ module fifo_tb;
   int unsigned received_count;
   int unsigned lost_count;
   realtime accept_time [int unsigned];
+  realtime written_time [int unsigned];
   realtime last_reset_start;
   realtime last_reset_end;
+  realtime flushed_before;
   int write_rate;
   int read_rate;
   bit traffic_on;
@@ -115,6 +117,13 @@ module fifo_tb;
     end
   end
 
+  // the write stage is ahead of the fifo, so a word counts as in the fifo once it is written
+  always @(posedge write_clk) begin
+    if (dut.u_fifo.write_enable) begin
+      written_time[dut.u_fifo.write_data[31:0]] = $realtime;
+    end
+  end
+
   always @(negedge write_clk) begin
     in_valid <= (traffic_on && ($urandom_range(99) < write_rate)) || single_write;
   end
@@ -134,6 +143,8 @@ module fifo_tb;
         fail($sformatf("word %0d was never written", sequence_number));
       end else if (received_any && sequence_number <= last_received) begin
         fail($sformatf("word %0d after %0d: duplicated or reordered", sequence_number, last_received));
+      end else if (written_time.exists(sequence_number) && written_time[sequence_number] < flushed_before) begin
+        fail($sformatf("word %0d, in the fifo when a reset began, delivered after that reset", sequence_number));
       end else begin
         for (int unsigned skipped = received_any ? last_received + 1 : 0; skipped < sequence_number; skipped++) begin
           lost_count++;
@@ -195,6 +206,9 @@ module fifo_tb;
       end
     join
     last_reset_end = $realtime;
+
+    // a reset empties the fifo, so nothing written before it may come out after it
+    flushed_before = last_reset_start;
   endtask
 
   // until the read side has been idle for 40 cycles
@@ -442,6 +456,7 @@ module fifo_tb;
     void'($urandom(seed));
     errors = 0;
     next_sequence = 0;
+    flushed_before = 0.0;
     received_any = 1'b0;
     received_count = 0;
     lost_count = 0;

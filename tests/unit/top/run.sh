@@ -23,7 +23,7 @@ top="rtl/bafoussam_pkg.sv rtl/axi_front.sv rtl/bafoussam_sched.sv rtl/clock_gate
   rtl/line_mapper.sv rtl/rate_sequencer.sv rtl/request_fifo.sv rtl/reset_sync.sv rtl/ring_node.sv
   rtl/ring_registers.sv rtl/secded_encode.sv rtl/sram_2p_256x16.sv rtl/sram_2p_256x32.sv
   rtl/status_crossing.sv rtl/switch_copy.sv rtl/sync_bank.sv rtl/sync_2ff.sv rtl/tmr_copy.sv rtl/tmr_register.sv rtl/tmr_vote.sv
-  $here/sched_channel_stub.sv $here/top_tb.sv"
+  $here/sched_channel_stub.sv"
 
 # the jitter builds replace sync_2ff with a model that settles late at random
 failed=0
@@ -36,7 +36,10 @@ build fifo_jitter fifo_tb $here/sync_2ff_jitter.sv $fifo
 build clock_switch clock_switch_tb rtl/sync_2ff.sv $switch
 build clock_switch_jitter clock_switch_tb $here/sync_2ff_jitter.sv $switch
 build ring ring_tb $ring
-build top top_tb $top
+build top top_tb $top $here/top_tb.sv
+build reset reset_tb $top $here/reset_tb.sv
+echo "build four_state"
+sh $here/four_state.sh || { echo "FAIL build four_state"; failed=1; }
 
 passes=0
 misses=0
@@ -57,7 +60,7 @@ run() {
   else
     result=fail
   fi
-  summary=$(grep "^fifo \|^clock switch \|^ring: \|^top: " "$log" | tail -2 | tr '\n' ' ')
+  summary=$(grep "^fifo \|^clock switch \|^ring: \|^top: \|^reset: \|^four state: " "$log" | tail -2 | tr '\n' ' ')
   if [ "$result" = "$expect" ]; then
     passes=$((passes + 1))
     echo "ok    $bench $* ($result) $summary"
@@ -82,18 +85,26 @@ run pass clock_switch_jitter +test=switch +seed=2 $random +verilator+seed+9
 run pass clock_switch_jitter +test=reset +seed=1 $random +verilator+seed+10
 run pass clock_switch_jitter +test=reset +seed=2 $random +verilator+seed+11
 run pass clock_switch_jitter +test=test_exit +seed=1 $random +verilator+seed+12
+run pass clock_switch_jitter +test=test_exit +seed=2 $random +verilator+seed+19
 run pass clock_switch +test=upset +seed=1 $random +verilator+seed+13
 run pass clock_switch +test=upset +seed=2 $random +verilator+seed+14
 run pass ring
 run pass top +seed=1 $random +verilator+seed+15
 run pass top +seed=2 +ready_rate=30 $random +verilator+seed+16
+run pass reset +seed=1 $random +verilator+seed+20
+run pass reset +seed=2 $random +verilator+seed+21
+run pass four_state
 
 # each check must fail on a broken design
 run fail fifo_jitter +test=traffic +seed=1 +break=1
 run fail fifo_jitter +test=reset_sweep +seed=1 +break=2
 run fail clock_switch_jitter +test=switch +seed=1 +break=1
+run fail clock_switch_jitter +test=test_exit +seed=1 +break=2
+run fail clock_switch_jitter +test=test_exit +seed=1 +break=3
 run fail ring +break=1
 run fail top +seed=1 +break=1
+run fail reset +seed=1 +break=1
+run fail four_state +break=1
 
 echo "unit_top: $passes as expected, $misses missed"
 if [ $failed -ne 0 ] || [ $misses -ne 0 ]; then
