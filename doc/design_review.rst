@@ -1,0 +1,203 @@
+bafoussam-sched design review
+=============================
+
+The plan was reviewed before any design work by readers who had no part in writing it and were given
+only the requirements and the plan. They worked concrete cases through it and reported only faults
+that they could show with a failing case. Findings R1 to R14 came from that review, and R15 to R20
+from a second reading of the plan. The specification carries all the fixes.
+
+No covering test or run has been made yet. The last column names the test or run and the later work
+that will run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A refill takes four edges. With one look-ahead entry a one-bank hit stream then gets a column
+       every three to four cycles (25 to 33 per 100) against the 50 required. With two entries the
+       rate is met with no slack, and a cycle is lost whenever another bank's refill takes the
+       single SRAM port.
+     - serious
+     - ``LOOKAHEAD`` is 2 or 3, chosen by the port schedule and then the cell count. The refill
+       pipeline is part of the specification.
+     - The workload run on a one-bank hit stream, alone and with a second bank trickling requests,
+       at the chosen ``LOOKAHEAD``. The testbench will run it.
+   * - R2
+     - A bank holds e0 and e1 in flops and e2 in the SRAM. The refill read of e2 and a later write e3
+       to the same line arrive at one edge, and e3 can take the head slot ahead of e2. A write that
+       loses the port after the tail has moved lets a refill read a slot not yet written.
+     - serious
+     - A per-bank count of entries from enqueue until they leave the flops, with reads and writes in
+       flight. The tail moves only when the write is done, and a request bypasses the SRAM only when
+       its bank has nothing in the SRAM and nothing in flight.
+     - Both cases in the pipeline model, and as directed tests in the ordering run. The model runs
+       and the testbench will run them.
+   * - R3
+     - A refresh costs about 26 cycles in a hit stream (read to precharge, tRP, tRFC of 18 cycles,
+       tRCD). The best long-run rate is then 48.9 per 100, and a request at an idle channel just after
+       a REFRESH takes about 25 controller cycles. Both figures counted this.
+     - moderate
+     - The rate is counted on read-only and write-only hit streams in segments cut at each refresh,
+       mode-register and self-refresh command. An idle channel has no refresh due or in progress.
+       The bench prints what it left out and the sustained rate.
+     - The two figures of the workload run, and a directed test in the refresh run of a request
+       arriving during tRFC. The testbench will run them.
+   * - R4
+     - With one rotating pointer, a hit stream in bank 7 makes bank 7 the last grant before each
+       odd cycle, so the non-hit search always starts at bank 0 and banks 0 to 6 are served in a
+       fixed order. An older head can also lose to a younger one in another bank.
+     - moderate
+     - Age is decided within each bank. The hit and non-hit classes rotate with separate pointers.
+       A wait count per bank head lifts heads past the threshold into an aged class above the hits.
+     - The fairness run, which streams hits in one bank and holds the other banks' heads to the
+       bound of 130 column commands. The testbench will run it.
+   * - R5
+     - Correction gates that compared each register with the voted next state put about 2.2 ns
+       (XOR, OR-reduce, gate setup and gate delay) after the voter, inside the one-cycle loop.
+     - moderate
+     - The gate compares each register group with the majority of the three current values, off the
+       loop, and the next state keeps a hold term.
+     - The loop's placed timing at the slow corner, from the partition's placement, and the upset
+       test of a gated register group in the unit tests.
+   * - R6
+     - Clearing the mux enables asynchronously on reset cuts a phase short (1.3 ns high against
+       3.64 ns), stops ``mc_clk_out`` during reset, and leaves nothing to release a reset
+       synchronizer that the mux output clocks.
+     - serious
+     - The mux has reset synchronizers on the falling edge of each source. Reset sets the
+       select to ``mc_slow``, the mux switches by its normal sequence, and no enable is cleared
+       asynchronously.
+     - The rate-switch run with reset asserted in each phase of both clocks and each phase of
+       ``mc_clk_out`` measured. The testbench will run it.
+   * - R7
+     - One upset outside the copies corrupts all three. An upset mux enable gives cycles of 4.0 ns
+       and 3.27 ns with a 0.27 ns low phase, below the SRAM's 0.4 ns minimum pulse width. One flip
+       in the controller reset synchronizer clears all three copies. One flipped Gray bit can replay 181
+       stale entries, each a valid SEC-DED word.
+     - serious
+     - The mux enables and their synchronizers, a reset synchronizer per copy, and the FIFO pointers
+       with their synchronizers and flags are held in three copies and voted. The front end ahead of
+       the encoder and the ring's register file are listed as exposed.
+     - Upset injection into each mux flop, each copy's reset synchronizer and each FIFO pointer copy,
+       in the unit tests with upset injection.
+   * - R8
+     - The mux's flops, clocked by ``mc_fast`` and ``mc_slow``, get no ``scan_clk`` edge in
+       shift. A chain through them stops, and in mode ``shift`` they are unclocked endpoints.
+     - serious
+     - Test muxes on ``mc_fast`` and ``mc_slow`` ahead of the glitch-free mux as well as after it.
+       The mux's falling-edge flops head their chain, and the mux is reset when test mode ends.
+     - The scan shift simulation through every chain, and a clean ``check_setup`` in mode
+       ``shift``. Both follow scan insertion.
+   * - R9
+     - With both pointers at 37, ``sys_rst_n`` clears the write Gray pointer, the read side's
+       synchronizer captures a mixed value, the FIFO looks non-empty and the old word in slot 37 is
+       issued before the flush request arrives.
+     - serious
+     - Each side's reset starts a flush handshake in which the write side holds while the read side
+       moves its pointer to the synchronized write pointer. No pointer is cleared, and R19 gives the
+       final form of the handshake.
+     - The resets run, with each reset asserted in each controller cycle around a pointer update,
+       with the FIFO empty and with one entry. The testbench will run it.
+   * - R10
+     - The rate select into the mux synchronizers was not a listed crossing. In mode ``fast`` both
+       ends are ``mc_fast``, so timing sees a half-cycle path from a register at about 5 ns of
+       insertion to a falling-edge flop at 0.3 ns, with about -1.2 ns of slack.
+     - moderate
+     - The select is a listed crossing, bounded by pin with ``set_max_delay`` and
+       ``set_false_path -hold``, with a written reason.
+     - Placed and signed-off timing in modes ``fast`` and ``slow``, at the top's placement and
+       sign-off.
+   * - R11
+     - An insertion of 5.1 ns was written as a ceiling, but the chip matches the neighbours to
+       5.1 ns. An unpadded tree of about 3 ns gives about -1.5 ns of DFI hold at the PHYs and cuts the
+       data-path input budget from 2.55 ns to 0.45 ns.
+     - serious
+     - 5.1 ns is the target. At the slow corner the mean insertion to the controller registers of
+       both levels is 5.1 ns within 0.1 ns, all within a 0.8 ns window, with the padding at the root
+       after the test mux.
+     - The project's flat clock script on the final layout at each corner and mode, after routing of
+       both levels.
+   * - R12
+     - The loop was given 6.2 ns, but clock to output (0.37 ns), setup (0.34 ns), uncertainty and
+       derates leave 6.0 ns at zero skew and about 5.2 ns at 0.8 ns of skew. Nothing tied bit n of
+       copy A near bit n of copy C, which could be 640 um apart.
+     - serious
+     - About 5.6 ns for the loop, with 0.2 ns of skew among the copies' flops. Stripes 30 to 40 um
+       wide with gaps of at least 22 um, and the copies of each register group bound to one triplet
+       of stripes and one band of rows, so that voter wires stay under about 130 um.
+     - The partition's placed timing at the slow corner, its skew report and the copy-separation
+       check, from the partition's placement and clock tree.
+   * - R13
+     - The FIFO read data was counted as reaching the partition's input register in the same cycle.
+       A derated access of 5.66 ns, about 0.25 ns of wire to the far bit, setup and uncertainty leave
+       0.81 ns, which the 0.8 ns skew allowance and the clock derate turn negative.
+     - serious
+     - The read data is registered at the SRAM pins in the top and again at the partition input,
+       within the 12-cycle latency.
+     - Signed-off timing of the FIFO read path at the top's sign-off, and the figure
+       ``idle_activate_mc_cycles`` from the workload run.
+   * - R14
+     - With both ports on one edge, the back-to-back stack points one port of each SRAM away from its
+       logic (72 nets a channel across 274 um of SRAM). Metal5 runs east to west and cannot cross the
+       stack, and a side-by-side pair would need 4,491 um.
+     - moderate
+     - Each SRAM's port registers sit on its pin side, the registered buses cross in the 127 um gaps
+       between stacks or on TopMetal1, and the stacks are back to back.
+     - The top's global route, with no overflow over the north arm, at the top's first placement.
+   * - R15
+     - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
+       the data-path block held its data.
+     - serious
+     - The data-path block pulses ``axi_wburst_done`` for each complete buffered burst, and
+       ``axi_awready`` is high only while the front end holds such a credit.
+     - The write-data run, which checks that no AW is accepted without a credit. The testbench will
+       run it.
+   * - R16
+     - A class above the hits did not help an aged head or a due refresh that waits for a timer each
+       hit restarts, such as ``t_wr`` before the PRECHARGE it needs, and a hit stream could hold it
+       off indefinitely.
+     - serious
+     - The blocking rule. One due refresh or aged head is selected at a time, and until it is served
+       no column command that would restart a timer it waits for is issued.
+     - The fairness run, and the refresh run under a hit stream with at most 8 refreshes postponed.
+       The testbench will run them.
+   * - R17
+     - A controller reset alone cleared the scheduler's bank and rank state while the DRAM kept its
+       open rows and mode registers, and the first commands after the reset broke DDR2 rules.
+     - serious
+     - A full DDR2 initialization after every ``mc_rst_n``, with DRAM contents lost, and no command
+       for a request before ``sts_ready``.
+     - The resets run with ``mc_rst_n`` alone in mid-traffic, checked by the DDR2 timing and state
+       checker. The testbench will run it.
+   * - R18
+     - One upset in a top-level reset synchronizer reset all three FIFO pointer copies at once and
+       defeated their triplication.
+     - serious
+     - A reset synchronizer per copy in the top, and the rate select and flush flags in three copies.
+     - Upset injection into each copy of the top's reset synchronizers and flush flags, in the unit
+       tests with upset injection.
+   * - R19
+     - The FIFO flush flag was asserted asynchronously into live logic of the other domain, which
+       could leave its pointer logic in a mixed state at the next edge.
+     - serious
+     - Flush requests cross through two-flop synchronizers, and the FIFO logic takes its reset at a
+       clock edge. No pointer is cleared. The read pointer is moved to the write pointer while the
+       write side holds.
+     - The resets run, with each reset at its minimum length in each cycle of a transfer between
+       clocks, and the clock-domain crossing check at sign-off.
+   * - R20
+     - The top's triplicated flops had no 20 um separation, and one multi-bit upset could reach two
+       copies of a FIFO pointer or mux enable.
+     - serious
+     - Placement regions per copy at the top, and a copy-separation check at both levels.
+     - The copy-separation check on the top's placement and on the partition's, at their first
+       placement.
+
+The review also worked these cases and found no fault: the IR-drop split of 2% plus 1%, the 30 um
+channels, the pin counts per edge and the scan chain lengths at 25 MHz.

@@ -1,0 +1,808 @@
+bafoussam-sched interface
+=========================
+
+``bafoussam_sched`` is seen through the AXI4 read and write address channels in ``sys_clk``, four DFI
+command ports and four tag links to the data-path block in the controller clock, the register ring
+in ``ring_clk``, and its clock, reset and test pins. Its partition ``sched_channel`` is seen through
+a request port, a timing-set and control port, the tag link and the DFI port of one channel. The
+design behind the ports, the timing-set values and the bench figures are in the Specification.
+
+Ports of bafoussam_sched
+------------------------
+
+Budgets are the external delays at the ports, counted from the mean clock arrival at the registers.
+A percentage is of the period of the named clock in the mode being timed. In the constraints the
+inputs are driven by an ``sg13g2_buf_4`` and the outputs have a load of 20 fF. N is the channel, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 24 30
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget
+   * - ``sys_clk``
+     - 1
+     - in
+     - 10.000 ns
+     -
+   * - ``mc_fast_clk``
+     - 1
+     - in
+     - 7.273 ns
+     -
+   * - ``mc_slow_clk``
+     - 1
+     - in
+     - 10.000 ns
+     -
+   * - ``ring_clk``
+     - 1
+     - in
+     - 50.000 ns
+     -
+   * - ``scan_clk``
+     - 1
+     - in
+     - 40.000 ns
+     -
+   * - ``mc_clk_out``
+     - 1
+     - out
+     - the controller clock
+     -
+   * - ``sys_rst_n``
+     - 1
+     - in
+     - asynchronous assert, released in ``sys_clk``
+     - 7.273 ns maximum delay
+   * - ``mc_rst_n``
+     - 1
+     - in
+     - asynchronous assert, released in the controller clock
+     - 7.273 ns maximum delay
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - asynchronous assert, released in ``ring_clk``
+     - 7.273 ns maximum delay
+   * - ``test_mode``, ``scan_en``
+     - 1
+     - in
+     - static in each mode
+     -
+   * - ``scan_in``
+     - 8
+     - in
+     - ``scan_clk`` in shift, the chain's clock in capture
+     - 30%
+   * - ``scan_out``
+     - 8
+     - out
+     - ``scan_clk`` in shift, the chain's clock in capture
+     - 30%
+   * - ``axi_arvalid``, ``axi_awvalid``
+     - 1
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_arready``, ``axi_awready``
+     - 1
+     - out
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_araddr``, ``axi_awaddr``
+     - 33
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_arid``, ``axi_awid``
+     - 8
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_arlen``, ``axi_awlen``
+     - 8
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_arsize``, ``axi_awsize``
+     - 3
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_arburst``, ``axi_awburst``
+     - 2
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``axi_wburst_done``
+     - 1
+     - in
+     - ``sys_clk``
+     - 5.0 ns
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ``ring_clk``
+     - 40%
+   * - ``ring_in_data``
+     - 8
+     - in
+     - ``ring_clk``
+     - 40%
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ``ring_clk``
+     - 40%
+   * - ``ring_out_data``
+     - 8
+     - out
+     - ``ring_clk``
+     - 40%
+   * - ``dpN_tag_valid``
+     - 1
+     - out
+     - controller
+     - 35%
+   * - ``dpN_tag_ready``
+     - 1
+     - in
+     - controller
+     - 35%
+   * - ``dpN_tag_write``, ``dpN_tag_last``
+     - 1
+     - out
+     - controller
+     - 35%
+   * - ``dpN_tag_id``
+     - 8
+     - out
+     - controller
+     - 35%
+   * - ``dpN_tag_line``
+     - 6
+     - out
+     - controller
+     - 35%
+   * - ``dfiN_address_p0``, ``dfiN_address_p1``
+     - 14
+     - out
+     - controller
+     - 45%
+   * - ``dfiN_bank_p0``, ``dfiN_bank_p1``
+     - 3
+     - out
+     - controller
+     - 45%
+   * - ``dfiN_ras_n_p0``, ``dfiN_cas_n_p0``, ``dfiN_we_n_p0`` and the same for ``_p1``
+     - 1
+     - out
+     - controller
+     - 45%
+   * - ``dfiN_cs_n_p0``, ``dfiN_cs_n_p1``
+     - 2
+     - out
+     - controller
+     - 45%
+   * - ``dfiN_cke_p0``, ``dfiN_cke_p1``
+     - 2
+     - out
+     - controller
+     - 45%
+   * - ``dfiN_odt_p0``, ``dfiN_odt_p1``
+     - 2
+     - out
+     - controller
+     - 45%
+
+The controller clock is ``mc_fast`` in mode ``fast`` and ``mc_slow`` in mode ``slow``.
+``mc_clk_out`` is a forwarded clock, constrained as a generated clock on its port. In mode ``shift``
+all budgets are 30% of ``scan_clk``. Bit r of a two-bit DFI field belongs to rank r.
+
+Ports of sched_channel
+----------------------
+
+All ports except ``rst_n``, ``test_mode`` and ``scan_en`` are in the domain of ``clk``, the
+controller clock. In mode ``shift`` all budgets are 30% of ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 8 22 30
+
+   * - port
+     - width
+     - dir
+     - clock
+     - budget
+   * - ``clk``
+     - 1
+     - in
+     - ``mc_fast``, ``mc_slow`` or ``scan_clk``
+     -
+   * - ``rst_n``
+     - 1
+     - in
+     - asynchronous, synchronized per copy
+     - 5.0 ns maximum delay
+   * - ``test_mode``, ``scan_en``
+     - 1
+     - in
+     - static in each mode
+     -
+   * - ``scan_in``
+     - 4
+     - in
+     - ``clk``
+     - 30%
+   * - ``scan_out``
+     - 4
+     - out
+     - ``clk``
+     - 30%
+   * - ``req_valid``
+     - 1
+     - in
+     - ``clk``
+     - 30%
+   * - ``req_ready``
+     - 1
+     - out
+     - ``clk``
+     - 30%
+   * - ``req_word``
+     - 48
+     - in
+     - ``clk``
+     - 30%
+   * - ``cfg_load``
+     - 1
+     - in
+     - ``clk``
+     - 30%
+   * - ``cfg_`` and a timing-set field name
+     - as the field
+     - in
+     - ``clk``
+     - 30%
+   * - ``ctl_self_refresh``
+     - 1
+     - in
+     - ``clk``
+     - 30%
+   * - ``sts_ready``, ``sts_self_refresh``
+     - 1
+     - out
+     - ``clk``
+     - 30%
+   * - ``sts_disagree_count``, ``sts_corrected_count``, ``sts_uncorrectable_count``
+     - 16
+     - out
+     - ``clk``
+     - 30%
+   * - ``dp_tag_valid``, ``dp_tag_write``, ``dp_tag_last``
+     - 1
+     - out
+     - ``clk``
+     - 35% + 1.5 ns
+   * - ``dp_tag_ready``
+     - 1
+     - in
+     - ``clk``
+     - 35% + 1.5 ns
+   * - ``dp_tag_id``
+     - 8
+     - out
+     - ``clk``
+     - 35% + 1.5 ns
+   * - ``dp_tag_line``
+     - 6
+     - out
+     - ``clk``
+     - 35% + 1.5 ns
+   * - ``dfi_*_p0``, ``dfi_*_p1``
+     - as at the top
+     - out
+     - ``clk``
+     - 45% + 0.25 ns
+
+In RTL the scan outputs are tied low, and the chains are inserted by the flow.
+
+Address map
+-----------
+
+An AXI byte address has 33 bits and is mapped per 64-byte line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address bits
+     - field
+   * - [5:0]
+     - byte in the line, ignored
+   * - [7:6]
+     - channel
+   * - [14:8]
+     - column line (DFI column address {column, 3'b000})
+   * - [17:15]
+     - bank
+   * - [18]
+     - rank
+   * - [32:19]
+     - row
+
+Consecutive lines go to consecutive channels, which spreads a long burst over all four.
+
+AXI address channels
+--------------------
+
+A transfer on AR or AW happens at a rising edge of ``sys_clk`` with valid and ready both high. With
+the fabric's 128-bit data bus, ``size`` is at most 4, and no burst crosses a 4 KB boundary.
+The front end accepts one burst at a time. ``axi_arready`` and ``axi_awready`` are high only while the
+front end is out of reset and the splitter is idle or sending the last line of a burst. AR and AW
+take turns, and only the channel holding the turn has its ready high. The turn passes after each
+accepted burst, and also, one cycle later, when its holder is not valid (or is AW without a credit)
+and the other channel is valid. AR holds the turn after reset.
+
+Write credits
+~~~~~~~~~~~~~
+
+``axi_wburst_done`` is a one-cycle pulse from the data-path block each time it has buffered a
+complete write burst (its WLAST). The front end counts these credits up to 255, and ``axi_awready``
+is high only while at least one credit is held. Each accepted AW takes one credit, and a pulse in the
+same cycle as an AW transfer leaves the count unchanged. Because of this, a WRITE never reaches DFI
+before its data has been buffered. A pulse while 255 credits are held is lost, so the data-path block
+must not run more than 255 bursts ahead. An AW that waits for a credit does not hold back AR.
+
+Burst splitting
+~~~~~~~~~~~~~~~
+
+A burst is split into one line request per 64-byte line that it covers, at most 64, at one line per
+``sys_clk`` cycle. The lines are numbered 0 to n-1 in issue order (the ``line`` field), and the last
+one is flagged ``last``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - burst
+     - lines covered, in issue order
+   * - INCR (1)
+     - the lines holding a byte from addr to addr + ((len + 1) << size) - 1, in ascending order
+   * - WRAP (2)
+     - the lines of the aligned window of (len + 1) << size bytes that holds addr, starting at the
+       line holding addr and wrapping at the top of the window. A window of 64 bytes or less is
+       the one line holding addr.
+   * - FIXED (0)
+     - the line holding addr only
+
+For example, an INCR burst at 0x030 with len 3 and size 4 covers bytes 0x030 to 0x06F and gives two
+requests, line 0 to channel 0 and line 1 (last) to channel 1. The outcome of ``size`` above 4, of the
+reserved burst type 3 and of a burst that crosses 4 KB is not specified.
+
+A line whose channel FIFO is full waits, and the splitter stalls with it. Nothing is dropped. Because
+one burst is split at a time, the lines for other channels wait as well.
+
+Request word
+~~~~~~~~~~~~
+
+Each line request is a 48-bit word, with data in word[40:0] and the Hsiao check bits in
+word[47:41] (Specification, section SEC-DED code). The data is ``request_t`` of the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - content
+   * - [47:41]
+     - check
+     - SEC-DED check bits
+   * - [40]
+     - ``write``
+     - 1 for AW, 0 for AR
+   * - [39]
+     - ``rank``
+     - address[18]
+   * - [38:36]
+     - ``bank``
+     - address[17:15]
+   * - [35:22]
+     - ``row``
+     - address[32:19]
+   * - [21:15]
+     - ``column``
+     - address[14:8]
+   * - [14:7]
+     - ``id``
+     - the burst's AXI id
+   * - [6:1]
+     - ``line``
+     - the line's number in the burst
+   * - [0]
+     - ``last``
+     - 1 on the burst's last line
+
+The request FIFO holds word[31:0] in its 256x32 SRAM and word[47:32] in its 256x16 SRAM.
+
+Tag link
+--------
+
+Each channel sends one tag per column command, in DFI command order, carrying that request's
+``write``, ``id``, ``line`` and ``last``. A tag is transferred at a rising edge of the controller clock
+with ``dp_tag_valid`` and ``dp_tag_ready`` both high. While valid is high and ready low, valid stays
+high and the fields hold. A tag is presented from the cycle after its command is on DFI, or later
+when older tags are still waiting.
+
+Tags wait in a tag FIFO of ``TAG_FIFO_DEPTH`` (4) entries. A column command is not issued while the
+FIFO, together with a tag still in the DFI output register, holds 4 tags, so at most 4 column
+commands have tags not yet taken. Holding ``dp_tag_ready`` low delays tags and, once 4 are waiting,
+further column commands, but never a command that has already been issued. The data-path block
+therefore takes its data timing from the DFI commands and uses the tags to identify them in order.
+
+DFI
+---
+
+DFI runs at a 1:2 ratio. Each controller cycle carries one command in phase 0, and phase 1 is always
+deselect with ``cke`` and ``odt`` equal to phase 0. An idle phase 0 is deselect as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 30 12 12
+
+   * - command
+     - ``cs_n``
+     - ras, cas, we
+     - ``address``
+     - ``bank``
+     - ``cke`` of the rank
+   * - deselect
+     - 11
+     - 111
+     - 0
+     - 0
+     - as held
+   * - ACTIVATE
+     - rank
+     - 011
+     - row
+     - bank
+     - 1
+   * - READ
+     - rank
+     - 101
+     - [9:0] = {column, 3'b000}, [13:10] = 0
+     - bank
+     - 1
+   * - WRITE
+     - rank
+     - 100
+     - [9:0] = {column, 3'b000}, [13:10] = 0
+     - bank
+     - 1
+   * - PRECHARGE
+     - rank
+     - 010
+     - 0
+     - bank
+     - 1
+   * - PRECHARGE all
+     - rank
+     - 010
+     - [10] = 1, others 0
+     - 0
+     - 1
+   * - REFRESH
+     - rank
+     - 001
+     - 0
+     - 0
+     - 1
+   * - self-refresh entry
+     - rank
+     - 001
+     - 0
+     - 0
+     - 0 in the same cycle
+   * - self-refresh exit
+     - 11
+     - 111
+     - 0
+     - 0
+     - rises
+   * - MODE REGISTER SET
+     - rank
+     - 000
+     - register value
+     - MR select
+     - 1
+
+"rank" in the ``cs_n`` column means low for the target rank only (10 for rank 0, 01 for rank 1).
+READ and WRITE never auto-precharge. ``dfi_odt[r]`` is high in the cycle of a WRITE to rank r and
+the 3 following cycles. ``dfi_cke[r]`` is low during initialization's wait and in self-refresh, and
+high otherwise.
+
+Commands keep the spacing of the active timing set, with the rules and values in the
+Specification, section DDR2 commands and timing sets. A checker must also hold these rules: a
+READ or WRITE goes only to an open row, an ACTIVATE only to an idle bank, a REFRESH only with all
+banks of the rank precharged and ``t_rp`` met, and each rank gets one REFRESH per ``t_refi`` on
+average with at most 8 postponed. The mode-register values, the initialization sequence after
+a controller reset and the self-refresh sequences are in the same section of the Specification.
+No command for a request is issued before ``sts_ready``.
+
+Register ring
+-------------
+
+The ring carries frames of 4 bytes on ``ring_in_data``, with ``ring_in_valid`` high on 4 consecutive
+``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - node address
+   * - 1
+     - {write, register[6:0]}
+   * - 2
+     - data[7:0]
+   * - 3
+     - data[15:8]
+
+Each byte is forwarded on ``ring_out_data`` one ``ring_clk`` cycle later, and ``ring_out_valid`` is
+``ring_in_valid`` delayed by one cycle. When byte 0 equals ``RING_NODE_ADDRESS`` (8'h3a), a write
+frame writes the register when its fourth byte arrives, and its bytes are forwarded unchanged. A read
+frame to this node leaves with bytes 2 and 3 replaced by the register's value, both taken from one
+sample. Frames to other addresses pass unchanged.
+
+A cycle without ``ring_in_valid`` ends a frame. A frame shorter than 4 bytes does nothing, although a
+short read frame may leave with byte 2 replaced. Frames may follow each other without a gap, and the
+fifth byte of a run of valid bytes is byte 0 of the next frame. Reads of unmapped registers return 0,
+and writes to read-only or unmapped registers are ignored.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x00 to 0x10
+     - ``TIMING_SLOW``
+     - rw
+     - one field each, in the order below, reset to ``TIMING_SLOW_DEFAULT``
+   * - 0x20 to 0x30
+     - ``TIMING_FAST``
+     - rw
+     - the same order, reset to ``TIMING_FAST_DEFAULT``
+   * - 0x40
+     - ``RATE_CONTROL``
+     - rw
+     - bit 0 target rate (0 slow, 1 fast), reset 0
+   * - 0x41
+     - ``RATE_STATUS``
+     - ro
+     - bit 0 current rate, bit 1 change in progress, bit 2 all channels ready
+   * - 0x50 + 4n
+     - ``DISAGREE_n``
+     - ro
+     - channel n ``sts_disagree_count``
+   * - 0x51 + 4n
+     - ``CORRECTED_n``
+     - ro
+     - channel n ``sts_corrected_count``
+   * - 0x52 + 4n
+     - ``UNCORRECTABLE_n``
+     - ro
+     - channel n ``sts_uncorrectable_count``
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - field
+     - bits
+   * - 0x00
+     - ``cas_latency``
+     - 3
+   * - 0x01
+     - ``write_recovery``
+     - 3
+   * - 0x02
+     - ``t_rcd``
+     - 4
+   * - 0x03
+     - ``t_rp``
+     - 4
+   * - 0x04
+     - ``t_ras``
+     - 5
+   * - 0x05
+     - ``t_rc``
+     - 5
+   * - 0x06
+     - ``t_rrd``
+     - 4
+   * - 0x07
+     - ``t_faw``
+     - 5
+   * - 0x08
+     - ``t_wr``
+     - 4
+   * - 0x09
+     - ``t_wtr``
+     - 4
+   * - 0x0a
+     - ``t_rtw``
+     - 4
+   * - 0x0b
+     - ``t_rtp``
+     - 4
+   * - 0x0c
+     - ``t_rfc``
+     - 7
+   * - 0x0d
+     - ``t_refi``
+     - 12
+   * - 0x0e
+     - ``t_xsr``
+     - 8
+   * - 0x0f
+     - ``t_mrd``
+     - 3
+   * - 0x10
+     - ``t_rtr``
+     - 3
+
+Fields are right-aligned. Unused bits read 0 and are not written. A timing field must be at least
+1, and the outcome of a zero field is not specified.
+
+A write of ``RATE_CONTROL`` starts a rate change when the written target differs from
+``RATE_STATUS`` bit 0 and bit 1 reads 0. The change waits until all channels are ready. Any other
+write only stores the target. The change uses the target's timing set as the registers hold it when
+the change starts, and a later write to a timing register takes effect at the next change to that
+rate. A write of the current rate starts nothing, so new slow values are used only after a change to
+fast and back.
+
+``RATE_STATUS`` bit 1 reads 1 from the cycle after the frame that starts a change until all channels
+have left self-refresh with the new set and two fresh status samples have reached the ring domain.
+Bit 0 shows the rate select, which changes once all channels are in self-refresh, before the mux has
+switched. Bit 2 is the AND of the four channels' ``sts_ready``. Status reaches the ring domain
+through a handshake that takes a new sample every few ``ring_clk`` cycles.
+
+The count registers are saturating 16-bit counts from the partitions. A read returns one value that
+the count held while the frame passed, never a mix of two. They are cleared by ``mc_rst_n`` and not by
+``ring_rst_n``. With no upset injected, all of them read 0.
+
+Partition interface
+-------------------
+
+A request is transferred at a rising edge of ``clk`` with ``req_valid`` and ``req_ready`` both high.
+``req_ready`` is low during reset and in the two cycles after it. The input register has a spare
+behind it, and ``req_ready`` is also low while both hold a word because the older one waits for room
+in its bank, which holds 32 entries. A word with an uncorrectable error is dropped and counted, and
+gives no command and no tag.
+
+``cfg_*`` carries a timing set, sampled in the cycle of the one-cycle ``cfg_load``, which loads it into
+the active sets of all three copies. The sequencer loads a set only in self-refresh. A load at any
+other time takes effect at once, and timers that are already running keep their count.
+
+``ctl_self_refresh`` is a level. When it is set, the channel stops issuing commands for requests,
+precharges all banks of both ranks, enters self-refresh on both ranks and then sets
+``sts_self_refresh``. When it is cleared, the channel exits self-refresh, waits ``t_xsr``,
+writes MR with DLL reset and the active set's CAS latency and write recovery, clears
+``sts_self_refresh`` and resumes. Queued requests stay queued. If ``ctl_self_refresh`` is cleared
+before ``sts_self_refresh`` has been set, the entry completes first and the exit follows.
+
+``sts_ready`` is set when DRAM initialization after reset has finished, and stays set until the next
+reset. ``sts_disagree_count`` counts cycles in which the three copies disagree in any voted register.
+``sts_corrected_count`` and ``sts_uncorrectable_count`` count words with a corrected and an
+uncorrectable error at each decoder. All three saturate at 0xFFFF and reset to 0.
+
+Resets at the ports
+-------------------
+
+Each reset takes effect at once when asserted, and no port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ports
+     - during ``sys_rst_n``
+     - during ``mc_rst_n``
+     - during ``ring_rst_n``
+   * - ``axi_arready``, ``axi_awready``
+     - 0
+     - as usual, lines wait in the FIFOs
+     - as usual
+   * - ``dfiN_*``
+     - as usual
+     - deselect, ``cke`` 0, ``odt`` 0
+     - as usual
+   * - ``dpN_tag_valid``
+     - as usual
+     - 0
+     - as usual
+   * - ``ring_out_valid``
+     - as usual
+     - as usual
+     - 0
+   * - ``mc_clk_out``
+     - running
+     - running, switching to ``mc_slow``
+     - running
+
+After ``sys_rst_n`` is released, the AXI readys stay low through the first four rising edges of
+``sys_clk``, and the first transfer can happen at the fifth. ``axi_awready`` then waits for the first
+credit, because the credit count restarts at 0 and pulses during reset are not counted. Lines of
+bursts accepted before the flush handshakes have closed wait at the FIFO inputs. After
+``mc_rst_n`` the DRAM is initialized as in the Specification, section Initialization, and
+``RATE_STATUS`` shows the slow rate. After ``ring_rst_n``, bytes presented at the first two rising
+edges of ``ring_clk`` are not taken, so a frame that starts there reaches the next node short and does
+nothing. The partition's ``req_ready`` rises no earlier than the third rising edge of ``clk`` after
+``rst_n`` is released.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two requests to one line, read or write
+     - issued in acceptance order on their channel
+   * - requests to different lines, also of one burst
+     - order free
+   * - AR and AW valid together
+     - alternate, AR first after reset
+   * - AW valid with no credit
+     - AW waits, AR is accepted meanwhile
+   * - a line for a full FIFO
+     - the splitter stalls and the readys stay low, nothing is dropped
+   * - a full bank queue in a partition
+     - the word waits at the partition input, and the FIFO fills behind it
+   * - tag FIFO full
+     - column commands wait, and PRECHARGE, ACTIVATE and REFRESH continue
+   * - a due refresh against traffic
+     - once selected, the refresh goes ahead of all traffic, and no ACTIVATE, READ or WRITE goes to
+       its rank until it is issued. Traffic to the other rank continues.
+   * - a bank head against a hit stream
+     - a request whose bank holds no older request is served within 130 column commands of its
+       acceptance (Specification, section Aging and the blocking rule)
+   * - a rate change against traffic
+     - AXI keeps accepting, no command for a request is issued from self-refresh entry until exit,
+       and queued requests are kept and issued after it with the new set
+   * - a ``RATE_CONTROL`` write during a change
+     - stored, starts nothing. After a ``ring_rst_n`` during a change, the outcome of a write made
+       before bit 1 reads 0 again is free.
+   * - a ``RATE_CONTROL`` write before all channels are ready
+     - the change starts once they are ready
+   * - a timing-register write during a change
+     - taken at the next change to that rate
+   * - ``sys_rst_n`` against an AXI transfer
+     - no transfer at or after the edge where reset is seen. Requests in the front end or a FIFO
+       are lost, and requests already in a partition complete.
+   * - ``mc_rst_n`` against traffic
+     - requests accepted before release are each either lost or issued once, in order, and those
+       in a queue at assertion are lost. Requests accepted after release are kept. Waiting tags and
+       DRAM contents are lost, and the rate returns to slow. A rate change already acknowledged is
+       abandoned, and a request not yet acknowledged is served after initialization.
+   * - ``ring_rst_n`` against a frame
+     - the frame in progress does nothing, and a rate change already captured completes
+   * - any reset against a word crossing a FIFO
+     - the flush handshake empties both sides, and no stale word is read
+
+Write data buffered for lost requests is never asked for by a tag. The data-path block is therefore
+expected to be reset together with the reset that lost them.

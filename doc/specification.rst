@@ -1,0 +1,1067 @@
+bafoussam-sched specification
+=============================
+
+bafoussam_sched is the DDR2 command scheduler of the four-channel memory controller in a
+radiation-hardened payload processor, built in IHP SG13G2. It accepts read and write addresses on
+AXI4, splits each burst into 64-byte line requests, protects each request with a SEC-DED code and
+passes it through a two-clock FIFO to the scheduler of its channel. Each channel queues its requests
+per bank, and three scheduler copies, voted against each other, pick one legal DDR2 command per
+controller cycle. Commands leave on DFI at a 1:2 ratio, and a completion tag for each column command
+goes to the data-path block.
+
+The design is hardened as two levels. The top level, ``bafoussam_sched``, holds the front end, the
+clock mux, the register ring node and eight two-port SRAMs. The partition, ``sched_channel``, holds one
+channel's queue and its three scheduler copies, and is placed four times as ``u_channel0`` to
+``u_channel3`` from west to east. Everything seen at the ports and registers is specified in the
+Interface document.
+
+Data flow
+---------
+
+A request moves north to south through its channel's column of the floorplan, from the AXI pins
+through its FIFO to its partition and out of the DFI pins below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - unit
+     - level
+     - clock
+     - function
+   * - AXI front end
+     - top
+     - ``sys_clk``
+     - accepts AR and AW, holds the write-data credits, splits bursts into lines, maps each line
+       and adds the SEC-DED check bits
+   * - request FIFO (four)
+     - top
+     - ``sys_clk`` to controller
+     - 256 entries in a 256x32 and a 256x16 two-port SRAM, Gray pointers with two-flop
+       synchronizers, flush handshake
+   * - clock mux
+     - top
+     - ``mc_fast``, ``mc_slow``
+     - glitch-free mux for the controller clock, test muxes and the mux's reset synchronizers
+   * - rate sequencer
+     - top
+     - controller
+     - runs the rate change and drives ``cfg_*`` and ``ctl_self_refresh``
+   * - ring node
+     - top
+     - ``ring_clk``
+     - register ring node and register file
+   * - queue
+     - partition
+     - controller
+     - input register, SEC-DED correction, steering to the bank, 32 entries per bank in a 256x48
+       single-port SRAM, refill into the look-ahead flops
+   * - scheduler copies
+     - partition
+     - controller
+     - ``u_copy_a``, ``u_copy_b``, ``u_copy_c``, each with a voter and its bank and rank state
+   * - outputs
+     - partition
+     - controller
+     - DFI output registers, with the tag of each column command, in three copies and voted, then the
+       tag FIFO
+
+The front end accepts one burst at a time and splits it at one line per ``sys_clk`` cycle. Each line
+is mapped to channel, rank, bank, row and column, coded into a 48-bit word (41 data bits and 7 check
+bits) and written into its channel's FIFO. The FIFO is written on port A in ``sys_clk`` and read on
+port B in the controller clock. Its read data is registered at the SRAM pins in the top and again at
+the partition input.
+
+In the partition the word is corrected, coded again, steered to its bank and enqueued in the queue
+SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those in the look-ahead
+flops. The oldest ``LOOKAHEAD`` entries of each bank are held in flops, and each scheduler
+copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted, registered and sent on DFI, and
+each column command's tag passes through the tag FIFO to the data-path block.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - period (ns)
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+     - source
+   * - ``sys_clk``
+     - ``sys_clk``
+     - 10.000
+     - 0.300
+     - 0.050
+     - fabric
+   * - ``mc_fast``
+     - ``mc_fast_clk``
+     - 7.273
+     - 0.219
+     - 0.050
+     - clock generator
+   * - ``mc_slow``
+     - ``mc_slow_clk``
+     - 10.000
+     - 0.300
+     - 0.050
+     - clock generator
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50.000
+     - 1.500
+     - 0.050
+     - register ring
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 40.000
+     - 1.200
+     - 0.050
+     - tester
+
+The setup uncertainty is 3% of each period. The controller clock is the output of the glitch-free
+mux between ``mc_fast`` and ``mc_slow``, and it also leaves the top on ``mc_clk_out`` for the PHYs and
+the data-path block. The DRAM runs at twice the controller clock, 275 MHz at the fast rate and 200 MHz
+at the slow one. ``sys_clk``, ``ring_clk`` and the controller clock are mutually asynchronous, and
+``mc_fast`` and ``mc_slow`` are asynchronous to each other.
+
+The mux holds an enable flop for each source, with a two-flop synchronizer in that source's domain.
+These flops switch on the falling edge and are held in three copies, voted at each AND gate. A source
+is enabled only after the other one's enable has been seen low, so no output phase is shorter than
+half a period of ``mc_fast`` (3.636 ns). No enable is ever cleared asynchronously. A controller reset
+sets the select to ``mc_slow``, the mux switches by its normal sequence, and ``mc_clk_out`` keeps
+running through the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - controller clock
+     - how the constraints set it
+   * - ``fast``
+     - ``mc_fast``
+     - the slow enable is held at 0 by case analysis
+   * - ``slow``
+     - ``mc_slow``
+     - the fast enable is held at 0 by case analysis
+   * - ``shift``
+     - ``scan_clk``
+     - test muxes held by ``test_mode`` pass ``scan_clk`` at five roots
+
+In mode ``shift`` the five roots are ``sys_clk``, ``ring_clk``, ``mc_fast`` and ``mc_slow`` ahead of
+the glitch-free mux, so that the mux's flops shift, and the controller clock after it. No generated
+clock is created on the mux. The partition's clock port ``clk`` carries ``mc_fast``, ``mc_slow`` or
+``scan_clk`` by mode, under those names.
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` together with
+``set_false_path -hold``, never by clock groups. The crossings are these:
+
+- the four request FIFOs, from ``sys_clk`` to the controller clock, with their flush handshakes both
+  ways,
+- the timing-set and rate handshake from ``ring_clk`` to the controller clock,
+- status from the controller clock to ``ring_clk``,
+- the rate select from the controller clock into the mux synchronizers of both sources,
+- the mux enables between the two sources.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and released through a
+two-flop synchronizer in its domain. The partitions take ``mc_rst_n`` raw on ``rst_n`` and synchronize
+it once for each copy, in that copy's stripes. In test mode the reset synchronizers pass the raw
+reset, and the tester controls the resets directly.
+
+The FIFO logic takes each reset through a second two-flop stage after the reset synchronizer, so
+the reset reaches it at a clock edge both when asserted and when released. A FIFO is emptied by a
+four-phase flush handshake. On a reset of its side, the write side stops writing and raises a flush
+request, which the read side takes through a two-flop synchronizer. While the request is up, the read
+side holds its pointer equal to the synchronized write pointer, which discards all words in the FIFO,
+and acknowledges. The write side writes again once the acknowledge has fallen. A reset of the read
+side first asks the write side for the same handshake. Neither side clears logic of the other domain,
+and the pointers themselves have no reset, because a pointer that jumps to 0 would cross as a mixed
+value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - reset
+     - minimum length
+     - what it clears
+     - why the length is enough
+   * - ``sys_rst_n``
+     - 8 ``sys_clk`` cycles (80 ns)
+     - the front end, the write-data credits, the write sides of the four FIFOs. Requests in the
+       front end or in a FIFO are lost, and those already in a partition complete.
+     - The write sides raise their flush requests 3 cycles after assertion (30 ns). The read sides
+       take them and acknowledge within 4 controller cycles (40 ns at the slow rate), and the FIFOs
+       are emptied while the reset is still asserted, with 10 ns to spare. The handshake closes after
+       release, and writing resumes when it has.
+   * - ``mc_rst_n``
+     - 16 ``mc_slow_clk`` cycles (160 ns)
+     - the rate select (back to slow), the sequencer, the read sides of the four FIFOs, the
+       partitions. Requests in a FIFO or a queue are lost, DRAM contents are lost, and the DRAM is
+       initialized again.
+     - The mux disables ``mc_fast`` at its next falling edge and enables ``mc_slow`` after three
+       falling edges of it (about 37 ns). The read sides then take the reset through the second
+       stage and ask the write sides to hold (3 cycles, 30 ns), which they do within 4 ``sys_clk``
+       cycles (40 ns). All four write sides stop writing within about 107 ns, with 53 ns to spare,
+       and the read sides discard the FIFO contents after release.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (200 ns)
+     - the ring node and the register file, back to their reset values. A rate change already
+       captured by the controller completes.
+     - The ring side drops its status request at assertion, and the controller side lowers the
+       acknowledge within 3 controller cycles (30 ns). The ring side therefore leaves reset with
+       the status handshake closed, and its first sample after reset is coherent. A rate handshake
+       already acknowledged is left to finish.
+
+The lengths are the package constants ``SYS_RESET_CYCLES``, ``MC_RESET_CYCLES`` and
+``RING_RESET_CYCLES``. The figures in nanoseconds are estimates from the synchronizer depths and are
+to be confirmed in simulation.
+
+When resets overlap, each domain behaves as it would alone, and both flush handshakes of a FIFO run
+until both sides are out of reset. After the last release the FIFOs and queues are empty, the rate
+is slow with the default slow timing set active, the register file holds its reset values and the
+DRAM is initialized again if ``mc_rst_n`` was among them. The order in which overlapping resets are
+released does not change this end state.
+
+Rate change
+-----------
+
+The rate changes only while all ranks of all channels are in self-refresh. A change runs in these
+steps:
+
+1. A ring write of ``RATE_CONTROL`` with a target that differs from the current rate starts a change,
+   unless one is in progress. The ring side captures the target's timing set and passes target and
+   set to the controller domain by a handshake.
+2. Once all channels are ready, the sequencer sets ``ctl_self_refresh`` on all four channels.
+3. Each channel stops issuing commands for requests, precharges all banks of both ranks, enters
+   self-refresh on both ranks and sets ``sts_self_refresh``.
+4. When all four channels report self-refresh, the sequencer changes the rate select (held in three
+   copies), and the mux switches by its normal sequence.
+5. When the mux reports the new clock, the sequencer drives the new set on ``cfg_*`` with one cycle
+   of ``cfg_load``, which loads it into the active sets of all three copies.
+6. The sequencer clears ``ctl_self_refresh``. Each channel exits self-refresh, waits ``t_xsr``,
+   writes the mode register with DLL reset and the new CAS latency and write recovery, clears
+   ``sts_self_refresh`` and resumes.
+7. When all four channels have cleared ``sts_self_refresh``, the change is complete and
+   ``RATE_STATUS`` shows it.
+
+Requests keep being accepted on AXI during a change, and queued requests stay queued. After any
+reset of the controller domain the rate is slow and ``TIMING_SLOW_DEFAULT`` is active, whatever the
+register file holds.
+
+Scheduler
+---------
+
+Each scheduler copy holds a full set of look-ahead fields, queue pointers, bank state (open row and
+timers), rank state (``t_rrd``, ``t_faw`` window, ``t_wtr``, refresh and power state), bus state and
+active timing set. Timers are down counters whose expiry flags are registered one cycle ahead, so the
+select-and-vote loop reads flags and not comparisons.
+
+Per bank, the candidate is the oldest row hit among the bank's look-ahead entries. If there is none,
+it is the head entry's PRECHARGE (another row is open) or ACTIVATE (the bank is idle). The head is the
+oldest entry of the bank, which decides age within each bank. Across banks the classes are served in
+this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - order
+     - class
+     - members
+   * - 1
+     - maintenance
+     - a due REFRESH and the PRECHARGE all ahead of it
+   * - 2
+     - aged
+     - bank heads whose wait count has reached ``AGE_THRESHOLD``
+   * - 3
+     - hit
+     - banks whose candidate is a row hit (READ or WRITE)
+   * - 4
+     - non-hit
+     - banks whose candidate is a PRECHARGE or ACTIVATE
+
+Initialization, self-refresh entry and exit, and their mode-register writes run as sequences during
+which no command for a request is issued. Only legal commands take part. A candidate whose timing
+rule is not met, whose rank is held by the blocking rule below, or that is a column command while
+the tag FIFO is full is masked out, and the cycle goes to the next class. Within the aged, hit and
+non-hit classes a masked rotating-priority encoder (the arbiter of the paper on an area-efficient
+3-D NoC switch, section "Arbitration logic") grants from the bank after the last one granted in that
+class. The three classes have separate pointers, so a hit stream in one bank does not freeze the
+rotation of the non-hit class.
+
+Aging and the blocking rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank head has a wait count of the column commands issued on the channel while it is the head.
+``AGE_THRESHOLD`` is 16 column commands, and the over-threshold flag is registered a cycle ahead.
+One due refresh or aged head is selected at a time, and when both are waiting the refresh is taken
+first. Until the selected one has been served, any column command that would restart a timer it
+waits for is blocked:
+
+- while a selected head waits for its PRECHARGE, no column command goes to its bank,
+- while a selected head waits for its column command, no other column command is issued,
+- while a refresh of rank r is selected, no ACTIVATE, READ or WRITE goes to rank r.
+
+This makes aging and refresh real bounds. The fairness bound below is derived for the fast default
+set, which is the worst of the two defaults. It counts column commands on the channel from the
+acceptance of a request whose bank holds no older request to its column command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part of the wait
+     - column commands
+   * - front end, FIFO and queue pipeline (12 controller cycles)
+     - 6
+   * - wait count up to ``AGE_THRESHOLD``
+     - 16
+   * - eight aged heads served in rotation, each leaving at most 19 cycles for other columns
+       (``t_wr`` 7, ``t_rp`` 3, ``t_faw`` 6, ``t_rcd`` 3)
+     - 80
+   * - one refresh per rank, each leaving 28 cycles for columns to the other rank
+       (``t_wr`` 7, ``t_rp`` 3, ``t_rfc`` 18)
+     - 28
+   * - bound
+     - 130
+
+The fairness run holds each watched request to this bound of 130 column commands.
+
+Refresh
+~~~~~~~
+
+Each rank has an interval counter and an owed count. The owed count grows by one every ``t_refi``
+cycles and falls by one with each REFRESH to the rank, and a refresh is due while it is nonzero. A
+due refresh issues PRECHARGE all to the rank once all its open banks allow it, and REFRESH ``t_rp``
+later. Because refresh comes first and is protected by the blocking rule, the owed count stays far
+below the DDR2 limit of 8 postponed refreshes, at which it saturates. The counters start when
+initialization ends. Self-refresh entry issues no separate REFRESH, and its REFRESH with CKE low
+counts against the owed count. The counters restart at self-refresh exit with nothing owed.
+
+Same-address order
+~~~~~~~~~~~~~~~~~~
+
+Two requests to one address (same rank, bank, row and column) are never reordered, and reads and
+writes to one address issue in acceptance order. Such requests share a bank and a hit status, they
+reach the look-ahead flops in arrival order, and the oldest hit of a bank wins. Order between
+different addresses is free.
+
+Queue and refill pipeline
+-------------------------
+
+The queue SRAM port makes one access per cycle. Refill reads go first, and enqueue writes take the
+other cycles. Each bank keeps a count of its entries from enqueue until they leave the flops,
+including reads and writes in flight. The SRAM tail advances only when the write is done. A request
+bypasses the SRAM into a free look-ahead slot only when its bank has nothing in the SRAM and no read or
+write in flight, so entries reach the flops in arrival order. These rules are checked in the pipeline
+model (see Verification).
+
+A refill takes four edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - t
+     - a column command is selected and frees a look-ahead slot
+   * - t+1
+     - the refill address leaves the voted pointers
+   * - t+2
+     - the SRAM reads, and its output is registered at the end of the cycle
+   * - t+3
+     - the word is corrected and loaded into the look-ahead flops at the end of the cycle
+   * - t+4
+     - the new entry is a candidate
+
+A row-hit stream in one bank issues at t, t+2, t+4 and so on. With ``LOOKAHEAD`` of 1 the next entry
+is ready only at t+4, and the stream gets one column every three to four cycles (25 to 33 per 100
+cycles) and cannot reach 50. ``LOOKAHEAD`` 1 is ruled out. With 2 the stream holds 50 per 100 with no
+slack, and it loses a cycle whenever another bank's refill takes the port at t+1.
+
+``LOOKAHEAD`` is set to 2 or 3 by this rule. A value qualifies when the throughput run, a one-bank
+hit stream with a second bank trickling requests in, holds 50 column commands per 100 cycles with it.
+If both values qualify, the one whose partition cell count comes nearer to 17,000 is taken. The
+package now has 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOOKAHEAD``
+     - hit columns per 100 cycles
+     - partition cells at first synthesis
+   * - 2
+     - to be measured
+     - to be measured
+   * - 3
+     - to be measured
+     - to be measured
+
+Triple modular redundancy
+-------------------------
+
+Three copies of the scheduler run in lockstep. Each copy has a voter, and its state registers
+load the majority of the three copies' next states, so an upset copy is corrected at the next edge.
+The partition's shared logic takes the majority of the three. The DFI outputs and the tag of each
+column command are registered in three copies and voted. The DFI ports take the vote directly, and
+the tags pass from it through the tag FIFO. All TMR state in the partition has a reset. In the top,
+the FIFO pointers, flags and handshake state and the mux enables have none. The flush handshake
+brings the pointers into step, and the mux's reset term sets the enables at a clock edge. Synthesis
+must keep the three copies apart, because it merges equal registers.
+
+The clock gates of a copy's register groups also open whenever a group differs from the majority of
+the three current values. That comparison settles one voter delay after the edge and stays off the
+loop. The next state keeps a hold term, so a group opened only for correction reloads the voted
+value.
+
+Each partition counts the cycles in which the copies disagree and the corrected and uncorrectable
+SEC-DED words. The counts are readable over the ring, and the testbench requires them to be zero when
+no upset is injected, so that a fault in one copy is not hidden by the voting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - level
+     - held in three copies and voted
+   * - partition
+     - the scheduler copies with their voters and correction gates, a reset synchronizer per copy,
+       the DFI and tag output registers
+   * - top
+     - the FIFO Gray pointers, their synchronizers, the empty and full flags, the write stage and
+       read pipeline valid flags, the flush requests and acknowledges with their synchronizers, the
+       mux enables and their synchronizers, the sequencer's state with ``ctl_self_refresh``,
+       ``cfg_load`` and the rate select, and a reset synchronizer per copy for each of these groups
+
+Words in the FIFO SRAMs, the queue SRAM and the registers that carry coded words (the FIFO write
+stage, the SRAM read registers and skid buffer, the partition input register and the refill register)
+are protected by the SEC-DED code instead. The following parts are neither triplicated nor coded and
+are exposed to single upsets:
+
+- the front end ahead of the SEC-DED encoder (AR and AW registers, burst splitter, address map, write
+  credit counter, AR and AW turn), where an upset can corrupt or lose a request or miscount a credit,
+- the ring node and the register file, where an upset changes a timing field or the rate target until
+  it is rewritten,
+- the sequencer's captured target and timing set, which drive ``cfg_*``, where an upset can load a
+  wrong set into all three copies at the next ``cfg_load``,
+- the valid flags of the partition input register and its spare, where an upset can lose or repeat
+  a request,
+- the tag FIFO, which is held once, where an upset can lose, repeat or corrupt a tag,
+- the status counts and the status crossing, which are diagnostic only.
+
+SEC-DED code
+------------
+
+The code is a Hsiao (48,41) code with word[40:0] as data and word[47:41] as check bits. The column of
+data bit j in the parity-check matrix is the j-th 7-bit value in this order: the 35 values of weight 3
+in ascending order, then the 6 smallest values of weight 5 in ascending order (31, 47, 55, 59, 61,
+62). Check bit i is the XOR of the data bits whose column has bit i set. The matrix is
+``SECDED_MATRIX`` in the package.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndrome
+     - outcome
+   * - zero
+     - no error
+   * - equal to a data column
+     - that data bit is corrected, counted as corrected
+   * - of weight 1
+     - a check bit is in error, the data is used as is, counted as corrected
+   * - any other nonzero value
+     - uncorrectable, counted, and the word is dropped with no command and no tag
+
+Single errors are corrected and double errors detected. Words are decoded at the partition input and
+again on each refill from the queue SRAM. The queue stores the corrected word with fresh check bits,
+so an error in the FIFO is counted once. These words can serve as test vectors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data word[40:0]
+     - check word[47:41]
+     - word
+   * - ``41'h000_0000_0001``
+     - ``7'h07``
+     - ``48'h0E00_0000_0001``
+   * - ``41'h100_0000_0000``
+     - ``7'h3E``
+     - ``48'h7D00_0000_0000``
+   * - ``41'h1FF_FFFF_FFFF``
+     - ``7'h40``
+     - ``48'h81FF_FFFF_FFFF``
+
+DDR2 commands and timing sets
+-----------------------------
+
+The address map (Interface, section Address map) fits DDR2 parts of 1 Gb in x8 organization, with 8
+banks, 14 row bits and 10 column bits (a 1 KB page), and eight parts per rank for the 64-bit data bus.
+The fast rate runs such a part at a DRAM clock of 275 MHz (3.636 ns), and the slow rate a DDR2-400
+part at 200 MHz (5.000 ns). All fields are counted in controller cycles, each of two DRAM clocks.
+
+A field is derived from the part's figure in DRAM clocks, rounded up, and then halved and rounded up.
+Write latency is CAS latency less one, and a BL8 burst occupies 4 DRAM clocks. ``t_refi`` is rounded
+down, because it is a maximum average interval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 14 14
+
+   * - field
+     - rule
+     - DRAM figure
+     - slow
+     - fast
+   * - ``cas_latency``
+     - CL, written to MR
+     - tAA 15 ns
+     - 3
+     - 5
+   * - ``write_recovery``
+     - WR, written to MR
+     - tWR 15 ns
+     - 3
+     - 5
+   * - ``t_rcd``
+     - ACTIVATE to READ or WRITE
+     - tRCD 15 ns
+     - 2
+     - 3
+   * - ``t_rp``
+     - PRECHARGE to ACTIVATE
+     - tRP 15 ns
+     - 2
+     - 3
+   * - ``t_ras``
+     - ACTIVATE to PRECHARGE
+     - tRAS 45 ns
+     - 5
+     - 7
+   * - ``t_rc``
+     - ACTIVATE to ACTIVATE
+     - tRC 60 ns
+     - 6
+     - 9
+   * - ``t_rrd``
+     - ACTIVATE to ACTIVATE, other bank of the rank
+     - tRRD 7.5 ns
+     - 1
+     - 2
+   * - ``t_faw``
+     - window holding at most 4 ACTIVATE to a rank
+     - tFAW 37.5 ns
+     - 4
+     - 6
+   * - ``t_wr``
+     - WRITE to PRECHARGE
+     - WL + 4 + WR clocks (9 and 13)
+     - 5
+     - 7
+   * - ``t_wtr``
+     - WRITE to READ, same rank
+     - WL + 4 + tWTR (10 ns slow, 7.5 ns fast) clocks (8 and 11)
+     - 4
+     - 6
+   * - ``t_rtw``
+     - READ to WRITE, any rank
+     - 4 + 2 clocks
+     - 3
+     - 3
+   * - ``t_rtp``
+     - READ to PRECHARGE
+     - 2 + max(tRTP 7.5 ns, 2 clocks) (4 and 5)
+     - 2
+     - 3
+   * - ``t_rfc``
+     - REFRESH to any command to the rank
+     - tRFC 127.5 ns
+     - 13
+     - 18
+   * - ``t_refi``
+     - average interval between REFRESH to a rank
+     - tREFI 7.8 us
+     - 780
+     - 1072
+   * - ``t_xsr``
+     - self-refresh exit to any command
+     - tXSRD 200 clocks
+     - 100
+     - 100
+   * - ``t_mrd``
+     - MODE REGISTER SET to any command
+     - tMRD 2 clocks
+     - 1
+     - 1
+   * - ``t_rtr``
+     - column commands to different ranks
+     - 4 + 2 clocks for the strobe handover between ranks
+     - 3
+     - 3
+
+Rules without a field are fixed: the same bank unless stated, column to column on one rank 2 cycles
+(BL8), at most 8 refreshes postponed, and REFRESH only with all banks of the rank precharged and
+``t_rp`` met. The DFI encoding of each command is in the Interface document, section DFI. Note that
+tREFI of 7.8 us holds for a DRAM case temperature up to 85 C. Above it the ring must load half the
+count (390 slow, 536 fast).
+
+The reset values are ``TIMING_SLOW_DEFAULT`` and ``TIMING_FAST_DEFAULT`` in the package.
+
+Mode registers
+~~~~~~~~~~~~~~
+
+The mode registers are written with BL8, sequential bursts, additive latency 0 and the active set's
+CAS latency and write recovery. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ``dfi_bank``
+     - ``dfi_address``
+     - slow default
+     - fast default
+   * - MR with DLL reset
+     - 0
+     - [2:0] = 3, [6:4] = CL, [8] = 1, [11:9] = WR - 1
+     - ``14'h0533``
+     - ``14'h0953``
+   * - MR
+     - 0
+     - as above with [8] = 0
+     - ``14'h0433``
+     - ``14'h0853``
+   * - EMR1
+     - 1
+     - [2] = 1 (75 ohm termination, DLL enabled, full drive strength, OCD exit)
+     - ``14'h0004``
+     - ``14'h0004``
+   * - EMR2
+     - 2
+     - 0
+     - ``14'h0000``
+     - ``14'h0000``
+   * - EMR3
+     - 3
+     - 0
+     - ``14'h0000``
+     - ``14'h0000``
+
+Initialization
+~~~~~~~~~~~~~~
+
+After every reset of the controller domain, each channel initializes its DRAM as follows. Each step
+is issued to rank 0 and then to rank 1, and the spacing of the timing set applies after each command.
+
+1. CKE is held low for ``INIT_CKE_CYCLES`` (20,000) controller cycles, which is 200 us at the slow
+   rate that a controller reset selects.
+2. CKE rises, and after ``t_xsr`` cycles PRECHARGE all is issued.
+3. EMR2, EMR3 and EMR1 (DLL enabled) are written.
+4. MR is written with DLL reset.
+5. PRECHARGE all is issued, followed by two REFRESH per rank.
+6. MR is written without DLL reset.
+7. After ``t_xsr`` cycles, ``sts_ready`` is set.
+
+No command for a request is issued before ``sts_ready``. DRAM contents do not survive a controller
+reset, because the DRAM is initialized again even when only ``mc_rst_n`` was asserted. This keeps the
+DRAM and the scheduler's bank and rank state in step.
+
+Self-refresh
+~~~~~~~~~~~~
+
+Self-refresh entry issues PRECHARGE all to a rank that has an open bank, and then REFRESH with CKE
+low, rank 0 first when both are ready. While in self-refresh, phase 0 is deselect and CKE stays low.
+Exit raises CKE on both ranks with deselect, waits ``t_xsr``, writes MR with DLL reset to rank 0 and
+then rank 1, ``t_mrd`` apart, and resumes ``t_mrd`` after the second write. The exit sequence uses the
+set that ``cfg_load`` has just loaded.
+
+Note that DDR2 asks for 200 DRAM clocks between a DLL reset and the first READ. The exit sequence
+waits only ``t_mrd`` after the mode-register write, so a READ can follow too early. A wait of
+``t_xsr`` after that write would meet the rule.
+
+Floorplan
+---------
+
+The outline is an L around the data-path block, which holds the southeast notch. The die is the L's
+bounding box, and the notch has no rows, cells, pins or wires. The figures below are a first cut from
+estimates and are derived again from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - region
+     - size
+     - contents
+   * - partition
+     - 800 x 1,030 um
+     - queue SRAM at the north edge with its pins facing south, queue logic below it, copies in
+       stripes, DFI voters along the south edge
+   * - south leg
+     - 3,310 x 1,040 um
+     - the four partitions in a row, 10 um from the south edge, with 30 um plain channels
+   * - north arm
+     - full width x 400 um
+     - per channel a 256x32 (R0, pins south) and a 256x16 (MX, pins north) back to back above its
+       partition, a strip below for the read side and the partition interface, a strip above for the
+       write side and the AXI front end
+   * - notch
+     - about 700 x 1,040 um
+     - the data-path block, not part of this design
+   * - die
+     - about 4,010 x 1,440 um
+     - the bounding box
+
+The main sizes follow from the SRAMs and the cell estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - size
+     - derivation
+   * - partition area
+     - The 256x48 SRAM is 596.48 x 118.78 um and blocks about 86,900 um² with its halo. The core of
+       800 x 1,030 um leaves about 729,000 um² of rows, which at 53% holds 386,000 um² of cells.
+       That fits 17,000 cells at about 23 um² each, an estimate for a design that is about one
+       quarter scan flops (69 um²) and three quarters small gates.
+   * - partition width and channels
+     - Four partitions of 800 um, three channels of 30 um and 10 um at each end fill the 3,310 um
+       leg. The channels stay under the 40 um allowed for plain channels.
+   * - gaps between FIFO stacks
+     - A stack is 702.83 um wide (the 256x32) and 273.94 um tall (two SRAMs of 136.97 um). Centred
+       over the partitions at their pitch of 830 um, the stacks leave gaps of 127.17 um. Side by side
+       the pairs would need 4,491 um, more than the leg.
+   * - north arm
+     - The stacks take 274 um of the 400 um, leaving 126 um for the two strips. With the gaps and
+       the area east and west of the stacks, the front end's 12,000 cells (about 282,000 um² at
+       23 um², estimate) fill about a third of the free area.
+   * - copy stripes
+     - Stripes of 30 to 40 um with gaps of at least 22 um repeat A, B, C across the width, a pitch of
+       52 to 62 um. Copies A and C of one triplet are then 104 to 124 um apart centre to centre,
+       under the 130 um allowed for voter wires.
+
+Both ports of each FIFO SRAM have their pins on one edge, and each SRAM's port registers sit on its pin
+side. The 256x32's write data and address are registered in the lower strip from ``sys_clk``, and the
+256x16's read data and address in the upper strip in the controller clock. These registered buses
+cross the stack through the 127 um gaps on Metal1 to Metal4, or over the SRAMs on TopMetal1, because
+the SRAMs block Metal1 to Metal4 and Metal5 runs east to west. The tags run east in the lower strip
+to the notch's north edge. The glitch-free mux, the test clock muxes, the reset synchronizers and the
+ring node sit at the west end, close to their pins.
+
+In the partition the flops of each copy are held in a separate set of vertical stripes, so that flops
+of different copies stay at least 20 um apart against multi-bit upsets. The three copies of each
+register group (a bank's state, for example) are bound to one triplet of adjacent stripes and one
+band of rows, which keeps the voter wires under about 130 um. Combinational cells, clock buffers and
+shared flops may sit anywhere. In the top, each copy of the triplicated flops is placed in a
+placement region of that copy, with the same 20 um separation. A copy-separation check runs at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins by edge
+   * - top
+     - AXI on the north edge, DFI on the south edge of the leg below each partition, the data-path
+       link on the notch's north edge, ring, clocks, resets and test on the west edge
+   * - partition
+     - DFI on the south edge, all other pins on the north edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - power grid
+   * - partition
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1, with Metal5 straps across the SRAM's Metal4 supply pins
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal1 straps fed from the chip's TopMetal2, which belongs to the chip
+
+Static IR drop is limited to 3% per rail in total. It is shared as 2% (24 mV at 1.2 V) inside the
+partition and 1% (12 mV) from the top's supply pins to the partition's pins and the top's cells,
+because the drops of the two levels add.
+
+Clock tree
+----------
+
+The controller clock has one tree for both rates. The chip matches the neighbours to an insertion of
+5.1 ns, which makes 5.1 ns a target and not a ceiling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, at the slow corner
+     - value
+   * - mean insertion from the mux output to the controller registers of both levels
+     - 5.1 ns within 0.1 ns
+   * - window holding every controller register and SRAM clock pin
+     - 0.8 ns
+   * - skew among the flops of the select-and-vote loop in the partition
+     - 0.2 ns
+
+The padding delay sits at the root after the test mux, where it is common to all internal paths.
+The partition's latency, taken from its abstract, is counted into the top's tree.
+
+Scan and clock gating
+---------------------
+
+All flops are scan flops. Each partition has four chains stitched by location. The top has eight
+scan ports. Ports 0 to 3 carry the partitions' chains in series from ``u_channel0`` to
+``u_channel3``, and ports 4 to 7 carry the top's chains per clock domain, with a lockup latch
+wherever a chain changes domain. No chain ends on the first stage of a synchronizer. The mux's
+falling-edge flops head their chain. The mux is held in reset while ``test_mode`` is high, because
+shifting can leave both enables set, so it starts from ``mc_slow`` when test mode ends. Shift runs at
+25 MHz on ``scan_clk``.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on
+``scan_en``.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+An accepted address must reach ACTIVATE at an idle channel within 3 ``sys_clk`` plus 12 controller
+cycles. An idle channel has empty queues, all banks precharged, and no refresh due or in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - ``sys_clk``
+     - controller
+   * - accept, map and code, FIFO write with the Gray pointer update
+     - 3
+     -
+   * - pointer synchronizer
+     -
+     - 2
+   * - empty flag and read address
+     -
+     - 1
+   * - SRAM read (5.3 ns at the slow corner) into the register at its pins
+     -
+     - 1
+   * - partition input register
+     -
+     - 1
+   * - correction and bypass into the look-ahead flops
+     -
+     - 1
+   * - select and vote
+     -
+     - 1
+   * - DFI output register
+     -
+     - 1
+   * - synchronizer phase
+     -
+     - 1
+   * - total against the budget
+     - 3 of 3
+     - 9 of 12
+
+Each SRAM read output goes straight into a flip-flop, because the read access alone takes 5.3 ns of
+the 7.273 ns period at the slow corner.
+
+Select-and-vote loop
+~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from the copies' state flops through the legality flags, the aged, hit and non-hit
+classes, the 8-way masked rotating-priority encoders, the next-state muxes and the voter back to the
+flops, in one cycle of ``mc_fast`` at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - period of ``mc_fast``
+     - 7.273
+   * - scan flop clock to output, 0.37 ns with 5% late derate
+     - -0.389
+   * - scan flop setup
+     - -0.340
+   * - setup uncertainty
+     - -0.219
+   * - skew among the loop's flops
+     - -0.200
+   * - 5% derates on the clock branches that launch and capture do not share (about 2.5 ns of tree,
+       estimate)
+     - -0.250
+   * - left for logic and wires at 5% late derate
+     - 5.876
+   * - left for logic and wires before derate
+     - about 5.6
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, in modes ``fast`` and ``slow``.
+The top's budgets are the external delay at its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - input
+     - output
+     - clock
+     - fast
+     - slow
+   * - ``axi_*``
+     - 5.0 ns
+     - 5.0 ns
+     - ``sys_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``dfi*``
+     -
+     - 45%
+     - controller
+     - 3.273 ns
+     - 4.500 ns
+   * - ``dp*``
+     - 35%
+     - 35%
+     - controller
+     - 2.546 ns
+     - 3.500 ns
+   * - ``ring_*``
+     - 40%
+     - 40%
+     - ``ring_clk``
+     - 20.0 ns
+     - 20.0 ns
+   * - resets
+     - 7.273 ns maximum delay
+     -
+     -
+     -
+     -
+   * - all others
+     - 30%
+     - 30%
+     - their own
+     -
+     -
+
+The resets are asynchronous and get a maximum delay of one ``mc_fast`` period instead of a budget,
+because each reaches controller registers whose three synchronizer copies must see the release
+together. The partition's budgets are the top's, plus an allowance for the top-level path between
+the partition pin and the top's pin or register. The allowances are estimates, to be replaced by the
+delays measured at the first top placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition pins
+     - top budget
+     - top path allowance (estimate)
+     - partition budget
+     - fast
+     - slow
+   * - ``dfi_*`` outputs
+     - 45%
+     - 0.25 ns for the port buffer and 10 um to the south edge
+     - 45% + 0.25 ns
+     - 3.523 ns
+     - 4.750 ns
+   * - ``dp_tag_*`` outputs, ``dp_tag_ready``
+     - 35%
+     - 1.5 ns for up to 3.3 mm of buffered wire east to the notch (``u_channel0``)
+     - 35% + 1.5 ns
+     - 4.046 ns
+     - 5.000 ns
+   * - ``req_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, ``scan_*``
+     - register in the top
+     - 0.45 ns clock to output, 0.35 ns of wire and half of the 0.8 ns clock window
+     - 30%
+     - 2.182 ns
+     - 3.000 ns
+   * - ``rst_n``
+     - 7.273 ns maximum delay
+     - about 2 ns of wire from the west edge to ``u_channel3``
+     - 5.0 ns maximum delay
+     -
+     -
+
+In mode ``shift`` all ports of both levels have 30% of ``scan_clk``.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells (estimate)
+     - sign-off cell setting
+     - SRAMs
+   * - ``sched_channel``
+     - 17,000
+     - 34,000
+     - one RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - ``bafoussam_sched`` front end
+     - 12,000
+     - 24,000
+     - four RM_IHPSG13_2P_256x32_c2_bm_bist, four RM_IHPSG13_2P_256x16_c2_bm_bist
+   * - whole design
+     - 80,000
+     -
+     - 12
+
+The triplicated state and its voters are most of the partition. The cells are counted at the first
+synthesis, and synthesis may not exceed 1.5 times the sign-off setting. If the count stays far from
+the estimate with ``LOOKAHEAD`` set, the planned size in this table is corrected, and no logic is added
+or removed to reach it.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL. Two small Murphi models
+check the ordering rules before the scheduler's RTL is written, and each counterexample becomes a
+bench test. The pipeline model follows the queue and refill pipeline cycle by cycle with the bypass
+and tail rules above, at two banks, two slots, two look-ahead entries and two rows. The second model
+covers the rate-change handshake. Their results are to be recorded here once they have run.
+
+The top-level testbench checks each DFI command against a DDR2 timing and state checker and a
+scoreboard of accepted requests. It prints two figures, which sign-off holds to their bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 58 14
+
+   * - figure
+     - definition
+     - bound
+   * - ``hit_columns_per_100_cycles``
+     - Column commands per 100 controller cycles on read-only and write-only row-hit streams, least
+       over the channels. A channel's stream is cut into segments at each refresh, mode-register and
+       self-refresh command. A segment of n column commands from cycle f to cycle l counts n columns
+       over l - f + 2 cycles, and segments of fewer than 2 columns are left out.
+     - at least 50
+   * - ``idle_activate_mc_cycles``
+     - For a request sent alone to an idle channel, the time from its AXI handshake edge to the
+       controller edge that launches its ACTIVATE on DFI, less 3 ``sys_clk`` periods, in controller
+       cycles rounded up, largest seen. A request whose channel issues any other command in between
+       is left out.
+     - at most 12
+
+The bench also prints, for information, the sustained column rate with refresh and turnarounds and
+the number of requests and columns left out of each figure. The tests that cover each finding of the
+design review are listed in the Design review document.

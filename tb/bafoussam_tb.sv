@@ -1,0 +1,1403 @@
+module bafoussam_tb;
+  import bafoussam_pkg::*;
+  import bafoussam_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime SYS_PERIOD = 10.0;
+  localparam realtime FAST_HIGH = 3.637;
+  localparam realtime FAST_LOW = 3.636;
+  localparam realtime FAST_PERIOD = 7.273;
+  localparam realtime SLOW_PERIOD = 10.0;
+  localparam realtime RING_PERIOD = 50.0;
+
+  // half of the mc_fast period, less one step of the time precision
+  localparam realtime SHORTEST_PHASE = 3.6355;
+  localparam realtime CLOCK_GAP_LIMIT = 200.0;
+
+  localparam int SINK_READY = 0;
+  localparam int SINK_STOPPED = 1;
+  localparam int SINK_RANDOM = 2;
+  localparam int SINK_STRETCHES = 3;
+
+  localparam realtime INIT_TIME = INIT_CKE_CYCLES * SLOW_PERIOD;
+
+  // clocks, resets, test
+  logic sys_clk;
+  logic mc_fast_clk;
+  logic mc_slow_clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic mc_clk_out;
+  logic sys_rst_n;
+  logic mc_rst_n;
+  logic ring_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // AXI
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [ADDR_BITS-1:0] axi_araddr;
+  logic [ID_BITS-1:0] axi_arid;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [ADDR_BITS-1:0] axi_awaddr;
+  logic [ID_BITS-1:0] axi_awid;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wburst_done;
+
+  // ring
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  // data-path link
+  logic dp0_tag_valid;
+  logic dp0_tag_ready;
+  logic dp0_tag_write;
+  logic [ID_BITS-1:0] dp0_tag_id;
+  logic [LINE_BITS-1:0] dp0_tag_line;
+  logic dp0_tag_last;
+  logic dp1_tag_valid;
+  logic dp1_tag_ready;
+  logic dp1_tag_write;
+  logic [ID_BITS-1:0] dp1_tag_id;
+  logic [LINE_BITS-1:0] dp1_tag_line;
+  logic dp1_tag_last;
+  logic dp2_tag_valid;
+  logic dp2_tag_ready;
+  logic dp2_tag_write;
+  logic [ID_BITS-1:0] dp2_tag_id;
+  logic [LINE_BITS-1:0] dp2_tag_line;
+  logic dp2_tag_last;
+  logic dp3_tag_valid;
+  logic dp3_tag_ready;
+  logic dp3_tag_write;
+  logic [ID_BITS-1:0] dp3_tag_id;
+  logic [LINE_BITS-1:0] dp3_tag_line;
+  logic dp3_tag_last;
+
+  // DFI
+  logic [DFI_ADDR_BITS-1:0] dfi0_address_p0;
+  logic [2:0] dfi0_bank_p0;
+  logic dfi0_ras_n_p0;
+  logic dfi0_cas_n_p0;
+  logic dfi0_we_n_p0;
+  logic [RANKS-1:0] dfi0_cs_n_p0;
+  logic [RANKS-1:0] dfi0_cke_p0;
+  logic [RANKS-1:0] dfi0_odt_p0;
+  logic [DFI_ADDR_BITS-1:0] dfi0_address_p1;
+  logic [2:0] dfi0_bank_p1;
+  logic dfi0_ras_n_p1;
+  logic dfi0_cas_n_p1;
+  logic dfi0_we_n_p1;
+  logic [RANKS-1:0] dfi0_cs_n_p1;
+  logic [RANKS-1:0] dfi0_cke_p1;
+  logic [RANKS-1:0] dfi0_odt_p1;
+  logic [DFI_ADDR_BITS-1:0] dfi1_address_p0;
+  logic [2:0] dfi1_bank_p0;
+  logic dfi1_ras_n_p0;
+  logic dfi1_cas_n_p0;
+  logic dfi1_we_n_p0;
+  logic [RANKS-1:0] dfi1_cs_n_p0;
+  logic [RANKS-1:0] dfi1_cke_p0;
+  logic [RANKS-1:0] dfi1_odt_p0;
+  logic [DFI_ADDR_BITS-1:0] dfi1_address_p1;
+  logic [2:0] dfi1_bank_p1;
+  logic dfi1_ras_n_p1;
+  logic dfi1_cas_n_p1;
+  logic dfi1_we_n_p1;
+  logic [RANKS-1:0] dfi1_cs_n_p1;
+  logic [RANKS-1:0] dfi1_cke_p1;
+  logic [RANKS-1:0] dfi1_odt_p1;
+  logic [DFI_ADDR_BITS-1:0] dfi2_address_p0;
+  logic [2:0] dfi2_bank_p0;
+  logic dfi2_ras_n_p0;
+  logic dfi2_cas_n_p0;
+  logic dfi2_we_n_p0;
+  logic [RANKS-1:0] dfi2_cs_n_p0;
+  logic [RANKS-1:0] dfi2_cke_p0;
+  logic [RANKS-1:0] dfi2_odt_p0;
+  logic [DFI_ADDR_BITS-1:0] dfi2_address_p1;
+  logic [2:0] dfi2_bank_p1;
+  logic dfi2_ras_n_p1;
+  logic dfi2_cas_n_p1;
+  logic dfi2_we_n_p1;
+  logic [RANKS-1:0] dfi2_cs_n_p1;
+  logic [RANKS-1:0] dfi2_cke_p1;
+  logic [RANKS-1:0] dfi2_odt_p1;
+  logic [DFI_ADDR_BITS-1:0] dfi3_address_p0;
+  logic [2:0] dfi3_bank_p0;
+  logic dfi3_ras_n_p0;
+  logic dfi3_cas_n_p0;
+  logic dfi3_we_n_p0;
+  logic [RANKS-1:0] dfi3_cs_n_p0;
+  logic [RANKS-1:0] dfi3_cke_p0;
+  logic [RANKS-1:0] dfi3_odt_p0;
+  logic [DFI_ADDR_BITS-1:0] dfi3_address_p1;
+  logic [2:0] dfi3_bank_p1;
+  logic dfi3_ras_n_p1;
+  logic dfi3_cas_n_p1;
+  logic dfi3_we_n_p1;
+  logic [RANKS-1:0] dfi3_cs_n_p1;
+  logic [RANKS-1:0] dfi3_cke_p1;
+  logic [RANKS-1:0] dfi3_odt_p1;
+
+  bafoussam_sched dut (.*);
+
+  // bench state
+  string test_name;
+  int seed;
+  bit checks_on;
+  bit clock_checks;
+  timing_t active_timing;
+  timing_t captured_timing [2];
+  int sink_mode [CHANNELS];
+  logic ring_uncertain;
+
+  logic [CHANNELS-1:0] channel_ready;
+  logic [CHANNELS-1:0] channel_precharged;
+  logic [CHANNELS-1:0] channel_quiet;
+  logic [CHANNELS-1:0] channel_cke_low;
+  logic [CHANNELS-1:0] channel_self_refresh;
+  longint channel_cycle [CHANNELS];
+  longint refresh_gap [CHANNELS];
+
+  // channel monitors
+  ddr2_checker #(.CHANNEL(0)) u_check0 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
+    .address_p0(dfi0_address_p0), .bank_p0(dfi0_bank_p0), .ras_n_p0(dfi0_ras_n_p0), .cas_n_p0(dfi0_cas_n_p0),
+    .we_n_p0(dfi0_we_n_p0), .cs_n_p0(dfi0_cs_n_p0), .cke_p0(dfi0_cke_p0), .odt_p0(dfi0_odt_p0),
+    .address_p1(dfi0_address_p1), .bank_p1(dfi0_bank_p1), .ras_n_p1(dfi0_ras_n_p1), .cas_n_p1(dfi0_cas_n_p1),
+    .we_n_p1(dfi0_we_n_p1), .cs_n_p1(dfi0_cs_n_p1), .cke_p1(dfi0_cke_p1), .odt_p1(dfi0_odt_p1),
+    .ready(channel_ready[0]), .all_precharged(channel_precharged[0]), .quiet(channel_quiet[0]),
+    .cke_low(channel_cke_low[0]), .in_self_refresh(channel_self_refresh[0]), .cycle(channel_cycle[0]),
+    .refresh_gap_worst(refresh_gap[0]));
+
+  ddr2_checker #(.CHANNEL(1)) u_check1 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
+    .address_p0(dfi1_address_p0), .bank_p0(dfi1_bank_p0), .ras_n_p0(dfi1_ras_n_p0), .cas_n_p0(dfi1_cas_n_p0),
+    .we_n_p0(dfi1_we_n_p0), .cs_n_p0(dfi1_cs_n_p0), .cke_p0(dfi1_cke_p0), .odt_p0(dfi1_odt_p0),
+    .address_p1(dfi1_address_p1), .bank_p1(dfi1_bank_p1), .ras_n_p1(dfi1_ras_n_p1), .cas_n_p1(dfi1_cas_n_p1),
+    .we_n_p1(dfi1_we_n_p1), .cs_n_p1(dfi1_cs_n_p1), .cke_p1(dfi1_cke_p1), .odt_p1(dfi1_odt_p1),
+    .ready(channel_ready[1]), .all_precharged(channel_precharged[1]), .quiet(channel_quiet[1]),
+    .cke_low(channel_cke_low[1]), .in_self_refresh(channel_self_refresh[1]), .cycle(channel_cycle[1]),
+    .refresh_gap_worst(refresh_gap[1]));
+
+  ddr2_checker #(.CHANNEL(2)) u_check2 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
+    .address_p0(dfi2_address_p0), .bank_p0(dfi2_bank_p0), .ras_n_p0(dfi2_ras_n_p0), .cas_n_p0(dfi2_cas_n_p0),
+    .we_n_p0(dfi2_we_n_p0), .cs_n_p0(dfi2_cs_n_p0), .cke_p0(dfi2_cke_p0), .odt_p0(dfi2_odt_p0),
+    .address_p1(dfi2_address_p1), .bank_p1(dfi2_bank_p1), .ras_n_p1(dfi2_ras_n_p1), .cas_n_p1(dfi2_cas_n_p1),
+    .we_n_p1(dfi2_we_n_p1), .cs_n_p1(dfi2_cs_n_p1), .cke_p1(dfi2_cke_p1), .odt_p1(dfi2_odt_p1),
+    .ready(channel_ready[2]), .all_precharged(channel_precharged[2]), .quiet(channel_quiet[2]),
+    .cke_low(channel_cke_low[2]), .in_self_refresh(channel_self_refresh[2]), .cycle(channel_cycle[2]),
+    .refresh_gap_worst(refresh_gap[2]));
+
+  ddr2_checker #(.CHANNEL(3)) u_check3 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
+    .address_p0(dfi3_address_p0), .bank_p0(dfi3_bank_p0), .ras_n_p0(dfi3_ras_n_p0), .cas_n_p0(dfi3_cas_n_p0),
+    .we_n_p0(dfi3_we_n_p0), .cs_n_p0(dfi3_cs_n_p0), .cke_p0(dfi3_cke_p0), .odt_p0(dfi3_odt_p0),
+    .address_p1(dfi3_address_p1), .bank_p1(dfi3_bank_p1), .ras_n_p1(dfi3_ras_n_p1), .cas_n_p1(dfi3_cas_n_p1),
+    .we_n_p1(dfi3_we_n_p1), .cs_n_p1(dfi3_cs_n_p1), .cke_p1(dfi3_cke_p1), .odt_p1(dfi3_odt_p1),
+    .ready(channel_ready[3]), .all_precharged(channel_precharged[3]), .quiet(channel_quiet[3]),
+    .cke_low(channel_cke_low[3]), .in_self_refresh(channel_self_refresh[3]), .cycle(channel_cycle[3]),
+    .refresh_gap_worst(refresh_gap[3]));
+
+  tag_sink #(.CHANNEL(0)) u_sink0 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .mode(sink_mode[0]),
+    .tag_valid(dp0_tag_valid), .tag_ready(dp0_tag_ready), .tag_write(dp0_tag_write), .tag_id(dp0_tag_id),
+    .tag_line(dp0_tag_line), .tag_last(dp0_tag_last));
+
+  tag_sink #(.CHANNEL(1)) u_sink1 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .mode(sink_mode[1]),
+    .tag_valid(dp1_tag_valid), .tag_ready(dp1_tag_ready), .tag_write(dp1_tag_write), .tag_id(dp1_tag_id),
+    .tag_line(dp1_tag_line), .tag_last(dp1_tag_last));
+
+  tag_sink #(.CHANNEL(2)) u_sink2 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .mode(sink_mode[2]),
+    .tag_valid(dp2_tag_valid), .tag_ready(dp2_tag_ready), .tag_write(dp2_tag_write), .tag_id(dp2_tag_id),
+    .tag_line(dp2_tag_line), .tag_last(dp2_tag_last));
+
+  tag_sink #(.CHANNEL(3)) u_sink3 (
+    .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .mode(sink_mode[3]),
+    .tag_valid(dp3_tag_valid), .tag_ready(dp3_tag_ready), .tag_write(dp3_tag_write), .tag_id(dp3_tag_id),
+    .tag_line(dp3_tag_line), .tag_last(dp3_tag_last));
+
+  ring_monitor u_ring_monitor (
+    .clk(ring_clk), .rst_n(ring_rst_n), .enable(checks_on), .uncertain(ring_uncertain),
+    .in_valid(ring_in_valid), .in_data(ring_in_data), .out_valid(ring_out_valid), .out_data(ring_out_data));
+
+  // clock generation at random start phases, scan_clk held low
+  initial begin
+    realtime phase [4];
+    sys_clk = 0;
+    mc_fast_clk = 0;
+    mc_slow_clk = 0;
+    ring_clk = 0;
+    scan_clk = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    for (int index = 0; index < 4; index++) phase[index] = real'($urandom_range(9999, 0)) / 1000.0;
+    fork
+      begin
+        #(phase[0]);
+        forever begin
+          sys_clk = 1;
+          #(SYS_PERIOD / 2);
+          sys_clk = 0;
+          #(SYS_PERIOD / 2);
+        end
+      end
+      begin
+        #(phase[1] * 0.7);
+        forever begin
+          mc_fast_clk = 1;
+          #(FAST_HIGH);
+          mc_fast_clk = 0;
+          #(FAST_LOW);
+        end
+      end
+      begin
+        #(phase[2]);
+        forever begin
+          mc_slow_clk = 1;
+          #(SLOW_PERIOD / 2);
+          mc_slow_clk = 0;
+          #(SLOW_PERIOD / 2);
+        end
+      end
+      begin
+        #(phase[3] * 5.0);
+        forever begin
+          ring_clk = 1;
+          #(RING_PERIOD / 2);
+          ring_clk = 0;
+          #(RING_PERIOD / 2);
+        end
+      end
+    join_none
+  end
+
+  // controller clock phases, stops and rate changes
+  realtime mc_rise_at;
+  realtime mc_fall_at;
+  realtime mc_edge_at;
+  int observed_rate;
+  int candidate_rate;
+  int candidate_count;
+  int rate_switches;
+  int requested_rate;
+  realtime shortest_high;
+  realtime shortest_low;
+
+  initial begin
+    mc_rise_at = 0.0;
+    mc_fall_at = 0.0;
+    mc_edge_at = 0.0;
+    observed_rate = 0;
+    candidate_rate = 0;
+    candidate_count = 0;
+    rate_switches = 0;
+    requested_rate = 0;
+    shortest_high = 1000.0;
+    shortest_low = 1000.0;
+  end
+
+  always @(posedge mc_clk_out) begin
+    realtime period;
+    int rate;
+    period = $realtime - mc_rise_at;
+    if (clock_checks) begin
+      if ($realtime - mc_fall_at < shortest_low) shortest_low = $realtime - mc_fall_at;
+      if ($realtime - mc_fall_at < SHORTEST_PHASE) begin
+        fail($sformatf("mc_clk_out low phase of %0.3f ns", $realtime - mc_fall_at));
+      end
+    end
+    rate = -1;
+    if (period > FAST_PERIOD - 0.01 && period < FAST_PERIOD + 0.01) rate = 1;
+    if (period > SLOW_PERIOD - 0.01 && period < SLOW_PERIOD + 0.01) rate = 0;
+    if (rate >= 0 && rate == candidate_rate) begin
+      candidate_count++;
+    end else begin
+      candidate_rate = rate;
+      candidate_count = 1;
+    end
+    if (rate >= 0 && candidate_count == 2 && rate != observed_rate) begin
+      if (clock_checks && channel_cke_low != '1) begin
+        fail($sformatf("controller clock changed to %s while cke is high (channels %b)", rate ? "mc_fast" : "mc_slow",
+                       ~channel_cke_low));
+      end
+      if (clock_checks && rate == 1 && channel_ready != '1) begin
+        fail("rate change started before every channel finished initialization");
+      end
+      if (clock_checks && requested_rate >= 0 && rate != requested_rate) begin
+        fail($sformatf("controller clock changed to %s, which no RATE_CONTROL write or reset asked for",
+                       rate ? "mc_fast" : "mc_slow"));
+      end
+      observed_rate = rate;
+      rate_switches++;
+      active_timing = captured_timing[rate];
+      board.controller_period = rate ? FAST_PERIOD : SLOW_PERIOD;
+    end
+    mc_rise_at = $realtime;
+    mc_edge_at = $realtime;
+  end
+
+  always @(negedge mc_clk_out) begin
+    if (clock_checks) begin
+      if ($realtime - mc_rise_at < shortest_high) shortest_high = $realtime - mc_rise_at;
+      if ($realtime - mc_rise_at < SHORTEST_PHASE) begin
+        fail($sformatf("mc_clk_out high phase of %0.3f ns", $realtime - mc_rise_at));
+      end
+    end
+    mc_fall_at = $realtime;
+    mc_edge_at = $realtime;
+  end
+
+  always @(posedge sys_clk) begin
+    if (clock_checks && $realtime - mc_edge_at > CLOCK_GAP_LIMIT) begin
+      fail($sformatf("mc_clk_out stopped for %0.1f ns", $realtime - mc_edge_at));
+      mc_edge_at = $realtime;
+    end
+  end
+
+  // AXI masters
+  typedef struct {
+    burst_t request;
+    bit probe;
+    bit watch;
+  } job_t;
+
+  job_t read_jobs [$];
+  job_t write_jobs [$];
+  job_t read_current;
+  job_t write_current;
+  bit read_take;
+  bit write_take;
+  bit read_taken;
+  bit write_taken;
+  int credits;
+  int credit_plan;
+  bit auto_credit;
+  int credit_gap;
+  int last_kind;
+  bit other_waiting;
+  int credit_age;
+  realtime sys_reset_at;
+  int sys_edges;
+
+  initial begin
+    axi_arvalid = 0;
+    axi_araddr = '0;
+    axi_arid = '0;
+    axi_arlen = '0;
+    axi_arsize = '0;
+    axi_arburst = '0;
+    axi_awvalid = 0;
+    axi_awaddr = '0;
+    axi_awid = '0;
+    axi_awlen = '0;
+    axi_awsize = '0;
+    axi_awburst = '0;
+    axi_wburst_done = 0;
+    read_take = 0;
+    write_take = 0;
+    read_taken = 0;
+    write_taken = 0;
+    credits = 0;
+    credit_plan = 0;
+    auto_credit = 1;
+    credit_gap = 0;
+    last_kind = -1;
+    other_waiting = 0;
+    credit_age = 0;
+  end
+
+  function automatic int writes_waiting();
+    return write_jobs.size() + (axi_awvalid ? 1 : 0);
+  endfunction
+
+  always @(negedge sys_clk) begin
+    if (read_taken) begin
+      axi_arvalid = 0;
+      read_taken = 0;
+    end
+    if (write_taken) begin
+      axi_awvalid = 0;
+      write_taken = 0;
+    end
+
+    if (!sys_rst_n) begin
+      if (axi_arvalid) read_jobs.push_front(read_current);
+      if (axi_awvalid) write_jobs.push_front(write_current);
+      axi_arvalid = 0;
+      axi_awvalid = 0;
+      axi_wburst_done = 0;
+    end else begin
+      if (!axi_arvalid && read_jobs.size() > 0) begin
+        read_current = read_jobs.pop_front();
+        axi_araddr = read_current.request.address;
+        axi_arid = read_current.request.id;
+        axi_arlen = read_current.request.length;
+        axi_arsize = read_current.request.size;
+        axi_arburst = read_current.request.burst;
+        axi_arvalid = 1;
+      end
+      if (!axi_awvalid && write_jobs.size() > 0) begin
+        write_current = write_jobs.pop_front();
+        axi_awaddr = write_current.request.address;
+        axi_awid = write_current.request.id;
+        axi_awlen = write_current.request.length;
+        axi_awsize = write_current.request.size;
+        axi_awburst = write_current.request.burst;
+        axi_awvalid = 1;
+      end
+
+      // credits from the data path, which pauses while the front end is still in reset
+      if (auto_credit && credits + credit_plan < writes_waiting()) credit_plan = writes_waiting() - credits;
+      axi_wburst_done = 0;
+      if (credit_plan > 0 && credits + 1 < 255 && sys_edges >= 4) begin
+        if (credit_gap == 0) begin
+          axi_wburst_done = 1;
+          credit_plan--;
+          credit_gap = auto_credit ? int'($urandom_range(6, 0)) : 0;
+        end else begin
+          credit_gap--;
+        end
+      end
+    end
+
+    #0.1;
+    read_take = axi_arvalid && axi_arready;
+    write_take = axi_awvalid && axi_awready;
+    if (checks_on && !sys_rst_n && (axi_arready || axi_awready)) begin
+      fail($sformatf("AXI ready high %0.1f ns into sys_rst_n (arready %0d awready %0d)", $realtime - sys_reset_at,
+                     axi_arready, axi_awready));
+    end
+  end
+
+  always @(posedge sys_clk) begin
+    bit other_ok;
+    if (!sys_rst_n) begin
+      credits = 0;
+      last_kind = -1;
+      credit_age = 0;
+      sys_edges = 0;
+    end else begin
+      if (sys_edges < 1000) sys_edges++;
+      if ((read_take || write_take) && sys_edges <= 4) begin
+        fail($sformatf("AXI transfer at rising edge %0d after sys_rst_n, readys must stay low for 4", sys_edges));
+      end
+      if (read_take && write_take) fail("AXI AR and AW accepted in one cycle");
+      if (write_take) begin
+        if (credits <= 0) fail("AXI AW accepted without a write-burst credit");
+        credits--;
+        accepted(write_current);
+        write_taken = 1;
+      end
+      if (read_take) begin
+        accepted(read_current);
+        read_taken = 1;
+      end
+
+      // AR and AW alternate when both are valid
+      if (read_take || write_take) begin
+        if (last_kind == (write_take ? 1 : 0) && other_waiting) begin
+          fail($sformatf("AXI %s accepted twice while %s waited", write_take ? "AW" : "AR", write_take ? "AR" : "AW"));
+        end
+        last_kind = write_take ? 1 : 0;
+        other_waiting = 1;
+      end
+      other_ok = last_kind == 1 ? axi_arvalid : (axi_awvalid && credits > 0 && credit_age > 3);
+      if (!other_ok) other_waiting = 0;
+
+      if (axi_wburst_done && credits < 255 && sys_edges > 4) credits++;
+      credit_age = credits > 0 ? credit_age + 1 : 0;
+    end
+    read_take = 0;
+    write_take = 0;
+  end
+
+  // a line accepted while mc_rst_n is low can still reach a FIFO before its flush, so it may be lost
+  function automatic void accepted(job_t job);
+    logic [ADDR_BITS-7:0] lines [64];
+    int count;
+    request_t fields;
+    int channel;
+    board.accept(job.request, $realtime, !mc_rst_n);
+    if (job.probe || job.watch) begin
+      count = burst_lines(job.request, lines);
+      fields = map_line(lines[0], job.request, 0, 1);
+      channel = int'(lines[0][1:0]);
+      if (job.probe) board.start_probe(channel, fields.rank, fields.bank, fields.row, $realtime);
+      if (job.watch) board.start_watch(channel, fields.rank, fields.bank, fields.row, fields.column);
+    end
+  endfunction
+
+  function automatic burst_t make_burst(bit write, logic [ADDR_BITS-1:0] address, int length, int size,
+                                        logic [1:0] burst, int id);
+    burst_t request;
+    request.write = write;
+    request.address = address;
+    request.length = length[7:0];
+    request.size = size[2:0];
+    request.burst = burst;
+    request.id = id[7:0];
+    return request;
+  endfunction
+
+  task automatic send(burst_t request, bit probe = 0, bit watch = 0, bit urgent = 0);
+    job_t job;
+    job.request = request;
+    job.probe = probe;
+    job.watch = watch;
+    if (request.write) begin
+      if (urgent) write_jobs.push_front(job);
+      else write_jobs.push_back(job);
+    end else begin
+      if (urgent) read_jobs.push_front(job);
+      else read_jobs.push_back(job);
+    end
+  endtask
+
+  // a legal AXI burst: WRAP aligned to its size with 2, 4, 8 or 16 beats, INCR inside its 4 KB page
+  int row_pool [4];
+  int row_pool_size;
+  int column_pool;
+
+  function automatic burst_t random_burst(bit write);
+    burst_t request;
+    int size;
+    int length;
+    int kind;
+    int limit;
+    logic [ADDR_BITS-1:0] address;
+    size = int'($urandom_range(4, 0));
+    kind = int'($urandom_range(9, 0));
+    address = line_address(int'($urandom_range(3, 0)), 1'($urandom_range(1, 0)), int'($urandom_range(7, 0)),
+                           row_pool[$urandom_range(row_pool_size - 1, 0)], int'($urandom_range(column_pool - 1, 0)));
+    address[5:0] = 6'($urandom_range(63, 0));
+    if (kind < 2) begin
+      length = int'($urandom_range(15, 0));
+      return make_burst(write, address, length, size, BURST_FIXED, int'($urandom_range(255, 0)));
+    end
+    if (kind < 4) begin
+      length = (2 << $urandom_range(3, 0)) - 1;
+      address = address & ~((ADDR_BITS)'((1 << size) - 1));
+      return make_burst(write, address, length, size, BURST_WRAP, int'($urandom_range(255, 0)));
+    end
+    limit = ((4096 - int'(address[11:0])) >> size) - 1;
+    if (limit < 0) begin
+      address[11:0] = 12'h000;
+      limit = (4096 >> size) - 1;
+    end
+    if (limit > 255) limit = 255;
+    if (kind < 9) length = int'($urandom_range(7, 0));
+    else length = int'($urandom_range(255, 0));
+    if (length > limit) length = limit;
+    return make_burst(write, address, length, size, BURST_INCR, int'($urandom_range(255, 0)));
+  endfunction
+
+  // background traffic
+  bit traffic_on;
+  int traffic_write_percent;
+  int traffic_depth;
+
+  initial begin
+    traffic_on = 0;
+    traffic_write_percent = 40;
+    traffic_depth = 3;
+    row_pool = '{5, 9, 300, 1200};
+    row_pool_size = 2;
+    column_pool = 8;
+  end
+
+  always @(negedge sys_clk) begin
+    if (traffic_on && sys_rst_n) begin
+      if (read_jobs.size() < traffic_depth && $urandom_range(99, 0) >= traffic_write_percent) send(random_burst(0));
+      if (write_jobs.size() < traffic_depth && $urandom_range(99, 0) < traffic_write_percent) send(random_burst(1));
+    end
+  end
+
+  // register ring master
+  task automatic ring_frame(logic [7:0] node, bit write, logic [6:0] register, logic [15:0] data,
+                            output logic [15:0] response, input int length = 4);
+    logic [7:0] bytes [4];
+    logic [7:0] seen [4];
+    bytes[0] = node;
+    bytes[1] = {write, register};
+    bytes[2] = data[7:0];
+    bytes[3] = data[15:8];
+    for (int index = 0; index <= length; index++) begin
+      @(negedge ring_clk);
+      if (index >= 1) seen[index - 1] = ring_out_data;
+      if (index < length) begin
+        ring_in_valid = 1;
+        ring_in_data = bytes[index];
+      end else begin
+        ring_in_valid = 0;
+        ring_in_data = 8'h00;
+      end
+    end
+    response = {seen[3], seen[2]};
+  endtask
+
+  task automatic ring_pair(int first, logic [15:0] first_data, int second, logic [15:0] second_data);
+    logic [7:0] bytes [8];
+    bytes = '{RING_NODE_ADDRESS, {1'b1, 7'(first)}, first_data[7:0], first_data[15:8],
+              RING_NODE_ADDRESS, {1'b1, 7'(second)}, second_data[7:0], second_data[15:8]};
+    for (int index = 0; index <= 8; index++) begin
+      @(negedge ring_clk);
+      ring_in_valid = index < 8;
+      ring_in_data = index < 8 ? bytes[index] : 8'h00;
+    end
+  endtask
+
+  task automatic ring_write(int register, logic [15:0] data);
+    logic [15:0] response;
+    ring_frame(RING_NODE_ADDRESS, 1, register[6:0], data, response);
+  endtask
+
+  task automatic ring_read(int register, output logic [15:0] data);
+    ring_frame(RING_NODE_ADDRESS, 0, register[6:0], 16'h0, data);
+  endtask
+
+  initial begin
+    ring_in_valid = 0;
+    ring_in_data = 8'h00;
+    ring_uncertain = 0;
+  end
+
+  // resets
+  task automatic hold(realtime span);
+    #(span);
+  endtask
+
+  task automatic reset_front_end(int cycles = SYS_RESET_CYCLES);
+    sys_rst_n = 0;
+    sys_reset_at = $realtime;
+    board.front_end_reset();
+    hold(cycles * SYS_PERIOD);
+    sys_rst_n = 1;
+  endtask
+
+  task automatic reset_controller(int cycles = MC_RESET_CYCLES);
+    mc_rst_n = 0;
+    controller_reset_effects();
+    hold(cycles * SLOW_PERIOD);
+    mc_rst_n = 1;
+  endtask
+
+  function automatic void controller_reset_effects();
+    requested_rate = 0;
+    board.controller_reset();
+    board.drop_probes();
+    captured_timing[0] = TIMING_SLOW_DEFAULT;
+    active_timing = TIMING_SLOW_DEFAULT;
+  endfunction
+
+  task automatic reset_ring(int cycles = RING_RESET_CYCLES);
+    ring_rst_n = 0;
+    board.reset_registers();
+    hold(cycles * RING_PERIOD);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic reset_all();
+    sys_rst_n = 0;
+    sys_reset_at = $realtime;
+    mc_rst_n = 0;
+    ring_rst_n = 0;
+    board.front_end_reset();
+    controller_reset_effects();
+    board.reset_registers();
+    fork
+      begin
+        hold(SYS_RESET_CYCLES * SYS_PERIOD);
+        sys_rst_n = 1;
+      end
+      begin
+        hold(MC_RESET_CYCLES * SLOW_PERIOD);
+        mc_rst_n = 1;
+      end
+      begin
+        hold(RING_RESET_CYCLES * RING_PERIOD);
+        ring_rst_n = 1;
+      end
+    join
+  endtask
+
+  // waits
+  task automatic wait_ready(string what);
+    realtime limit;
+    limit = $realtime + INIT_TIME * 1.5 + 20000.0;
+    while (channel_ready != '1 && $realtime < limit) @(negedge sys_clk);
+    if (channel_ready != '1) begin
+      fail($sformatf("%s: channels %b did not finish DDR2 initialization", what, ~channel_ready));
+      finish_run();
+    end
+  endtask
+
+  function automatic bit settled();
+    return read_jobs.size() == 0 && write_jobs.size() == 0 && !axi_arvalid && !axi_awvalid &&
+           board.required_count() == 0 && board.unpaired() == 0;
+  endfunction
+
+  task automatic wait_settled(string what, realtime span = 100000.0);
+    realtime limit;
+    limit = $realtime + span;
+    while (!settled() && $realtime < limit) @(negedge sys_clk);
+    if (!settled()) begin
+      fail($sformatf("%s: not drained after %0.0f ns (%0d requests waiting, %0d AR and %0d AW bursts queued, %0d unpaired)",
+                     what, span, board.required_count(), read_jobs.size(), write_jobs.size(), board.unpaired()));
+      finish_run();
+    end
+  endtask
+
+  task automatic wait_sent(realtime span = 50000.0);
+    realtime limit;
+    limit = $realtime + span;
+    while ((read_jobs.size() > 0 || write_jobs.size() > 0 || axi_arvalid || axi_awvalid) && $realtime < limit) begin
+      @(negedge sys_clk);
+    end
+  endtask
+
+  task automatic set_sinks(int mode);
+    for (int channel = 0; channel < CHANNELS; channel++) sink_mode[channel] = mode;
+  endtask
+
+  // rate change over the ring
+  task automatic change_rate(bit fast, string what, bit interfere = 0);
+    ring_write(REGISTER_RATE_CONTROL, {15'h0, fast});
+    captured_timing[fast] = board.timing_set(fast);
+    requested_rate = fast;
+    if ($test$plusargs("dfi_log")) begin
+      $display("%0.3f %s: to %s with t_rfc %0d", $realtime, what, fast ? "fast" : "slow", captured_timing[fast].t_rfc);
+    end
+
+    // writes during a change are stored and start nothing, and a new timing field waits for the next change
+    if (interfere) begin
+      ring_write(REGISTER_RATE_CONTROL, {15'h0, !fast});
+      ring_write(REGISTER_TIMING_FAST + 12, 16'd20);
+    end
+    wait_rate(fast, what);
+    if (interfere) begin
+      hold(4000.0);
+      wait_rate(fast, {what, " after a write during the change"});
+    end
+  endtask
+
+  task automatic wait_rate(bit fast, string what);
+    logic [15:0] status;
+    realtime limit;
+    limit = $realtime + 60000.0;
+    do begin
+      ring_read(REGISTER_RATE_STATUS, status);
+    end while ((status[1] || status[0] != fast || observed_rate != int'(fast)) && $realtime < limit);
+    if (status[1] || status[0] != fast || observed_rate != int'(fast)) begin
+      fail($sformatf("%s: rate change to %s not finished (RATE_STATUS 0x%04h, clock %s)", what, fast ? "fast" : "slow",
+                     status, observed_rate ? "mc_fast" : "mc_slow"));
+      finish_run();
+    end
+  endtask
+
+  // error and upset counters read over the ring
+  task automatic read_counters();
+    logic [15:0] value;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < 3; index++) begin
+        ring_read(REGISTER_COUNTERS + 4 * channel + index, value);
+        if (value != 16'h0) begin
+          fail($sformatf("channel %0d %s count is %0d", channel,
+                         index == 0 ? "disagreement" : (index == 1 ? "corrected" : "uncorrectable"), value));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_register(int register, logic [15:0] expected);
+    logic [15:0] value;
+    ring_read(register, value);
+    if (value != expected) fail($sformatf("register 0x%02h reads 0x%04h, expected 0x%04h", register, value, expected));
+  endtask
+
+  task automatic start_run(bit shortest = 0);
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    checks_on = 0;
+    clock_checks = 0;
+    active_timing = TIMING_SLOW_DEFAULT;
+    captured_timing[0] = TIMING_SLOW_DEFAULT;
+    captured_timing[1] = TIMING_FAST_DEFAULT;
+    set_sinks(SINK_READY);
+    if (!$value$plusargs("show=%d", error_limit)) error_limit = 20;
+
+    // from the start state, all three resets together at their minimum lengths
+    if (shortest) begin
+      sys_rst_n = 1;
+      mc_rst_n = 1;
+      ring_rst_n = 1;
+      hold(100.0 + real'($urandom_range(9999, 0)) / 1000.0);
+      sys_rst_n = 0;
+      sys_reset_at = $realtime;
+      mc_rst_n = 0;
+      ring_rst_n = 0;
+      send(make_burst(0, line_address(2, 1, 3, 17, 5), 0, 4, BURST_INCR, 9));
+      fork
+        begin
+          #1.0;
+          checks_on = 1;
+        end
+        begin
+          hold(SYS_RESET_CYCLES * SYS_PERIOD);
+          sys_rst_n = 1;
+        end
+        begin
+          hold(MC_RESET_CYCLES * SLOW_PERIOD);
+          mc_rst_n = 1;
+        end
+        begin
+          hold(RING_RESET_CYCLES * RING_PERIOD);
+          ring_rst_n = 1;
+        end
+      join
+    end else begin
+      sys_rst_n = 0;
+      mc_rst_n = 0;
+      ring_rst_n = 0;
+      #20.0;
+      checks_on = 1;
+      hold(1000.0);
+      sys_rst_n = 1;
+      mc_rst_n = 1;
+      ring_rst_n = 1;
+    end
+    hold(300.0);
+    clock_checks = 1;
+  endtask
+
+  task automatic finish_run();
+    traffic_on = 0;
+    board.final_check();
+    $display("FIGURE rate_switches %0d", rate_switches);
+    $display("FIGURE mc_clk_out_shortest_high_ns %0.3f", shortest_high);
+    $display("FIGURE mc_clk_out_shortest_low_ns %0.3f", shortest_low);
+    $display("FIGURE bursts_accepted %0d", board.bursts_accepted);
+    $display("FIGURE lines_accepted %0d", board.lines_accepted);
+    $display("FIGURE lines_issued %0d", board.lines_issued);
+    $display("FIGURE lines_lost_to_resets %0d", board.lines_lost);
+    $display("FIGURE tags_lost_to_resets %0d", board.tags_lost);
+    if (error_count > error_limit) $display("%0d further failures not shown", error_count - error_limit);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d failures)", error_count);
+    $finish;
+  endtask
+
+  task automatic end_run(bit ready = 1);
+    traffic_on = 0;
+    set_sinks(SINK_READY);
+    auto_credit = 1;
+    wait_settled("end of run");
+    hold(1000.0);
+    read_counters();
+    check_register(REGISTER_RATE_STATUS, {13'h0, ready, 1'b0, observed_rate[0]});
+    finish_run();
+  endtask
+
+  function automatic longint refresh_worst();
+    longint worst;
+    worst = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (refresh_gap[channel] > worst) worst = refresh_gap[channel];
+    end
+    return worst;
+  endfunction
+
+  // idle-channel latency: one read alone at a channel with every bank closed and no refresh near
+  task automatic idle_round();
+    realtime limit;
+    int order [$];
+    int channel;
+    burst_t request;
+    limit = $realtime + 40000.0;
+    while ((channel_precharged != '1 || channel_quiet != '1 || !settled()) && $realtime < limit) @(negedge sys_clk);
+    for (int index = 0; index < CHANNELS; index++) order.push_back(index);
+    order.shuffle();
+    for (int index = 0; index < CHANNELS; index++) begin
+      channel = order[index];
+      if (!channel_precharged[channel] || !channel_quiet[channel] || board.channel_count(channel) != 0) begin
+        board.idle_left_out++;
+        continue;
+      end
+      request = make_burst(0, line_address(channel, 1'($urandom_range(1, 0)), int'($urandom_range(7, 0)),
+                                           int'($urandom_range(16383, 0)), int'($urandom_range(127, 0))),
+                           3, 4, BURST_INCR, int'($urandom_range(255, 0)));
+      send(request, 1);
+      hold(real'($urandom_range(400, 20)) + real'($urandom_range(999, 0)) / 1000.0);
+    end
+    wait_settled("idle requests");
+  endtask
+
+  // row-hit streams built up behind stopped tag sinks, then drained at full rate
+  task automatic hit_stream(bit write, int rank, int bank_a, int bank_b, int row);
+    set_sinks(SINK_STOPPED);
+    for (int page = 0; page < 8; page++) begin
+      send(make_burst(write, line_address(0, rank[0], (page % 2 == 1) ? bank_b : bank_a, row, page * 16), 255, 4,
+                      BURST_INCR, page));
+    end
+    wait_sent();
+    hold(3000.0);
+    board.start_segments();
+    set_sinks(SINK_READY);
+    wait_settled("hit stream");
+    board.stop_segments();
+  endtask
+
+  // one-bank hit stream with single lines for a second bank in between
+  task automatic trickle_stream(int rank, int bank_a, int bank_b, int row);
+    set_sinks(SINK_STOPPED);
+    for (int page = 0; page < 7; page++) begin
+      send(make_burst(0, line_address(0, rank[0], bank_a, row, page * 16), 255, 4, BURST_INCR, page));
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        send(make_burst(0, line_address(channel, rank[0], bank_b, row, page), 0, 4, BURST_INCR, 64 + page));
+      end
+    end
+    wait_sent();
+    hold(3000.0);
+    board.start_segments();
+    set_sinks(SINK_READY);
+    wait_settled("trickle stream");
+    board.stop_segments();
+  endtask
+
+  task automatic sustained_mix();
+    set_sinks(SINK_STOPPED);
+    for (int count = 0; count < 24; count++) send(random_burst(1'($urandom_range(1, 0))));
+    wait_sent();
+    hold(3000.0);
+    board.start_window();
+    set_sinks(SINK_READY);
+    wait_settled("sustained mix");
+    $display("FIGURE sustained_columns_per_100_cycles_%s %0.2f", observed_rate ? "fast" : "slow", board.stop_window());
+  endtask
+
+  task automatic run_workload();
+    start_run();
+    wait_ready("workload");
+    row_pool_size = 3;
+    column_pool = 128;
+    idle_round();
+    change_rate(1, "workload");
+    idle_round();
+    idle_round();
+    hit_stream(0, 0, 1, 1, 100);
+    hit_stream(1, 1, 6, 6, 200);
+    hit_stream(0, 0, 2, 3, 300);
+    hit_stream(1, 1, 4, 5, 400);
+    trickle_stream(0, 6, 7, 500);
+    sustained_mix();
+    $display("FIGURE hit_columns_per_100_cycles %0.2f", board.hit_rate());
+    $display("FIGURE hit_columns_left_out %0d", board.left_out_columns);
+    $display("FIGURE hit_segments_split_by_refresh %0d", board.refresh_breaks);
+    $display("FIGURE idle_activate_mc_cycles %0d", board.idle_worst);
+    $display("FIGURE idle_activate_samples %0d", board.idle_samples);
+    $display("FIGURE idle_requests_left_out %0d", board.idle_left_out);
+    if (board.hit_rate() < 50.0) fail($sformatf("row-hit column rate %0.2f per 100 cycles, below 50", board.hit_rate()));
+    if (board.idle_samples < 6) fail($sformatf("only %0d idle-channel latency samples", board.idle_samples));
+    if (board.idle_worst > 12) fail($sformatf("idle-channel ACTIVATE after %0d controller cycles, above 12", board.idle_worst));
+    end_run();
+  endtask
+
+  // stricter fast set written over the ring, so a controller that keeps its own set shows
+  function automatic timing_t strict_fast_set();
+    timing_t set;
+    set = TIMING_FAST_DEFAULT;
+    set.cas_latency = 3'd6;
+    set.write_recovery = 3'd6;
+    set.t_rcd = 4'd4;
+    set.t_rp = 4'd4;
+    set.t_ras = 5'd9;
+    set.t_rc = 5'd13;
+    set.t_rrd = 4'd3;
+    set.t_faw = 5'd10;
+    set.t_wr = 4'd9;
+    set.t_wtr = 4'd7;
+    set.t_rtw = 4'd5;
+    set.t_rtp = 4'd4;
+    set.t_rfc = 7'd22;
+    set.t_refi = 12'd1000;
+    set.t_xsr = 8'd120;
+    set.t_mrd = 3'd2;
+    set.t_rtr = 3'd4;
+    return set;
+  endfunction
+
+  function automatic timing_t strict_slow_set();
+    timing_t set;
+    set = TIMING_SLOW_DEFAULT;
+    set.cas_latency = 3'd4;
+    set.write_recovery = 3'd4;
+    set.t_rcd = 4'd3;
+    set.t_rp = 4'd3;
+    set.t_ras = 5'd6;
+    set.t_rc = 5'd8;
+    set.t_rrd = 4'd2;
+    set.t_faw = 5'd5;
+    set.t_wr = 4'd6;
+    set.t_wtr = 4'd5;
+    set.t_rtw = 4'd4;
+    set.t_rtp = 4'd3;
+    set.t_rfc = 7'd15;
+    set.t_refi = 12'd700;
+    set.t_xsr = 8'd110;
+    set.t_mrd = 3'd2;
+    set.t_rtr = 3'd4;
+    return set;
+  endfunction
+
+  task automatic write_set(int base, timing_t set);
+    for (int index = 0; index < SET_FIELDS; index++) ring_write(base + index, timing_field(set, index));
+    for (int index = 0; index < SET_FIELDS; index++) check_register(base + index, timing_field(set, index));
+  endtask
+
+  // controller reset asserted while each source is in the given phase (-1 for either)
+  task automatic reset_in_phase(int fast_high, int slow_high);
+    realtime limit;
+    limit = $realtime + 2000.0;
+    do begin
+      #(real'($urandom_range(2999, 1)) / 1000.0);
+    end while (((fast_high >= 0 && mc_fast_clk != fast_high[0]) || (slow_high >= 0 && mc_slow_clk != slow_high[0])) &&
+               $realtime < limit);
+    reset_controller();
+  endtask
+
+  task automatic run_rate_switch();
+    bit target;
+    start_run();
+    wait_ready("rate_switch");
+    set_sinks(SINK_RANDOM);
+    row_pool_size = 2;
+    column_pool = 16;
+    traffic_on = 1;
+    target = 1;
+    for (int change = 0; change < 41; change++) begin
+      hold(real'($urandom_range(1500, 400)) + real'($urandom_range(9999, 0)) / 1000.0);
+      if (change == 12) write_set(REGISTER_TIMING_FAST, strict_fast_set());
+      if (change == 14) write_set(REGISTER_TIMING_SLOW, strict_slow_set());
+      if (change == 30) write_set(REGISTER_TIMING_FAST, TIMING_FAST_DEFAULT);
+      change_rate(target, $sformatf("rate change %0d", change), change == 21);
+      target = !target;
+    end
+
+    // controller resets on mc_fast in its high phase, then on mc_slow in both phases
+    traffic_on = 0;
+    set_sinks(SINK_READY);
+    wait_settled("rate_switch traffic");
+    send(random_burst(0));
+    hold(20.0);
+    reset_in_phase(1, 0);
+    hold(real'($urandom_range(1500, 500)));
+    reset_in_phase(-1, 1);
+    hold(real'($urandom_range(1500, 500)));
+    reset_in_phase(-1, 0);
+    hold(2000.0);
+    end_run(0);
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] value;
+    burst_t request;
+
+    // all three at their minimum lengths from the start state, with a read waiting as they end
+    start_run(1);
+
+    // mc_rst_n in each cycle of a FIFO transfer, while initialization restarts anyway
+    for (int delay = 0; delay < 12; delay++) begin
+      request = make_burst(delay % 2, line_address(delay % 4, 0, 6, 30 + delay, delay), 0, 4, BURST_INCR, 140 + delay);
+      send(request);
+      wait_sent();
+      @(posedge sys_clk);
+      hold(20.0 + delay * SLOW_PERIOD + real'($urandom_range(9000, 500)) / 1000.0);
+      reset_controller();
+      hold(600.0);
+    end
+    set_sinks(SINK_RANDOM);
+    row_pool_size = 2;
+    column_pool = 8;
+    traffic_on = 1;
+
+    // sys_rst_n alone, with an access waiting as it ends
+    hold(3000.0 + real'($urandom_range(9999, 0)) / 1000.0);
+    reset_front_end();
+    send(random_burst(0), 0, 0, 1);
+    hold(3000.0);
+
+    // ring_rst_n alone in mid-frame, then a frame in the first cycle after it
+    fork
+      ring_read(REGISTER_TIMING_FAST + 3, value);
+      begin
+        hold(70.0 + real'($urandom_range(50, 0)));
+        reset_ring();
+      end
+    join
+    @(negedge ring_clk);
+    ring_uncertain = 1;
+    ring_write(REGISTER_TIMING_FAST + 12, 16'd19);
+    hold(4 * RING_PERIOD);
+    ring_read(REGISTER_TIMING_FAST + 12, value);
+    ring_uncertain = 0;
+    if (value != 16'd19 && value != 16'(TIMING_FAST_DEFAULT.t_rfc)) begin
+      fail($sformatf("t_rfc of the fast set reads %0d after a write at the end of ring_rst_n", value));
+    end
+    board.write_register(REGISTER_TIMING_FAST + 12, value);
+    ring_write(REGISTER_TIMING_FAST + 12, 16'(TIMING_FAST_DEFAULT.t_rfc));
+
+    // short frame, a frame for another node, back-to-back frames, read-only and unmapped registers
+    ring_frame(RING_NODE_ADDRESS, 1, 7'(REGISTER_TIMING_FAST + 4), 16'd11, value, 3);
+    ring_frame(8'h12, 1, 7'(REGISTER_TIMING_FAST + 4), 16'd12, value);
+    ring_frame(8'h12, 0, 7'(REGISTER_TIMING_FAST + 4), 16'h5aa5, value);
+    check_register(REGISTER_TIMING_FAST + 4, 16'(TIMING_FAST_DEFAULT.t_ras));
+    check_register('h7f, 16'h0);
+    ring_write('h7f, 16'h1234);
+    ring_write(REGISTER_RATE_STATUS, 16'h0007);
+    ring_write(REGISTER_COUNTERS + 1, 16'h0005);
+    check_register('h7f, 16'h0);
+    check_register(REGISTER_COUNTERS + 1, 16'h0);
+    ring_pair(REGISTER_TIMING_FAST + 4, 16'd8, REGISTER_TIMING_FAST + 11, 16'd5);
+    check_register(REGISTER_TIMING_FAST + 4, 16'd8);
+    check_register(REGISTER_TIMING_FAST + 11, 16'd5);
+    ring_write(REGISTER_TIMING_FAST + 4, 16'(TIMING_FAST_DEFAULT.t_ras));
+    ring_write(REGISTER_TIMING_FAST + 11, 16'(TIMING_FAST_DEFAULT.t_rtp));
+
+    // mc_rst_n alone while traffic waits for initialization, with an access as it ends
+    hold(real'($urandom_range(9999, 0)) / 1000.0);
+    reset_controller();
+    send(random_burst(0), 0, 0, 1);
+    hold(3000.0);
+    traffic_on = 0;
+
+    // a change asked for during initialization starts once every channel is ready
+    ring_write(REGISTER_RATE_CONTROL, 16'h0001);
+    captured_timing[1] = board.timing_set(1);
+    requested_rate = 1;
+    wait_ready("resets after mc_rst_n");
+    wait_rate(1, "change written during initialization");
+    set_sinks(SINK_READY);
+    wait_settled("resets after initialization");
+
+    // sys_rst_n in each cycle of a FIFO transfer, empty and behind a full bank queue
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        set_sinks(SINK_STOPPED);
+        for (int count = 0; count < 40; count++) send(make_burst(0, line_address(1, 0, 2, 77, count), 3, 4, BURST_INCR, count));
+        wait_sent();
+        hold(1500.0);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        request = make_burst(delay % 2, line_address(1, 1, 5, 40 + delay, delay), 0, 4, BURST_INCR, 100 + delay);
+        send(request);
+        wait_sent();
+        @(posedge sys_clk);
+        hold(delay * SYS_PERIOD + real'($urandom_range(9000, 500)) / 1000.0);
+        reset_front_end();
+        hold(700.0);
+      end
+      set_sinks(SINK_READY);
+      hold(2000.0);
+    end
+
+    // ring_rst_n in each cycle of the rate-change handshake, which may or may not complete the change
+    requested_rate = -1;
+    for (int delay = 0; delay < 6; delay++) begin
+      fork
+        ring_write(REGISTER_RATE_CONTROL, {15'h0, observed_rate == 0});
+        begin
+          hold(3 * RING_PERIOD + delay * RING_PERIOD + real'($urandom_range(40000, 1000)) / 1000.0);
+          reset_ring();
+        end
+      join
+      captured_timing[1] = TIMING_FAST_DEFAULT;
+      wait_rate_idle("ring_rst_n in the rate handshake");
+    end
+    requested_rate = observed_rate;
+    set_sinks(SINK_RANDOM);
+    traffic_on = 1;
+    hold(3000.0);
+    end_run();
+  endtask
+
+  task automatic wait_rate_idle(string what);
+    logic [15:0] status;
+    realtime limit;
+    limit = $realtime + 30000.0;
+    do begin
+      hold(500.0);
+      ring_read(REGISTER_RATE_STATUS, status);
+    end while ((status[1] || status[0] != observed_rate[0]) && $realtime < limit);
+    if (status[1] || status[0] != observed_rate[0]) begin
+      fail($sformatf("%s: RATE_STATUS 0x%04h with the clock on %s", what, status, observed_rate ? "mc_fast" : "mc_slow"));
+    end
+  endtask
+
+  task automatic run_traffic();
+    int bank;
+    int column;
+    logic [ROW_BITS-1:0] row;
+    realtime limit;
+    int waits;
+    start_run();
+    wait_ready("traffic");
+
+    // same-address reads and writes of every burst kind under tag stalls
+    set_sinks(SINK_STRETCHES);
+    row_pool_size = 2;
+    column_pool = 2;
+    traffic_write_percent = 50;
+    traffic_on = 1;
+    hold(15000.0);
+    traffic_on = 0;
+    set_sinks(SINK_RANDOM);
+    wait_settled("ordering traffic");
+
+    // a write to the line that a refill read is fetching, swept over the refill's cycles
+    for (int delay = 0; delay < 16; delay++) begin
+      set_sinks(SINK_STOPPED);
+      for (int column_index = 0; column_index < 6; column_index++) begin
+        send(make_burst(0, line_address(0, 0, 5, 500 + delay, column_index), 255, 4, BURST_FIXED, column_index));
+      end
+      for (int channel = 1; channel < CHANNELS; channel++) begin
+        for (int column_index = 0; column_index < 6; column_index++) begin
+          send(make_burst(0, line_address(channel, 1, 5, 500 + delay, column_index), 0, 4, BURST_INCR, 16 + column_index));
+        end
+      end
+      wait_sent();
+      hold(600.0);
+      set_sinks(SINK_READY);
+      hold(delay * SYS_PERIOD);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        send(make_burst(1, line_address(channel, channel != 0, 5, 500 + delay, 4 + delay % 2), 0, 4, BURST_INCR, 32), 0, 0, 1);
+      end
+      wait_settled("refill sweep");
+    end
+
+    // AW held for its credit while reads go on
+    auto_credit = 0;
+    send(make_burst(1, line_address(3, 0, 7, 60, 9), 0, 4, BURST_INCR, 77));
+    for (int count = 0; count < 8; count++) send(make_burst(0, line_address(count % 4, 1, 7, 61, count), 0, 4, BURST_INCR, count));
+    hold(3000.0);
+    if (!axi_awvalid) fail("AW not presented in the credit test");
+    credit_plan = 1;
+    hold(300.0);
+    for (int count = 0; count < 6; count++) begin
+      send(make_burst(1, line_address(count % 4, 0, 6, 62, count), 1, 4, BURST_INCR, 80 + count));
+    end
+    for (int count = 0; count < 6; count++) begin
+      hold(500.0);
+      credit_plan++;
+    end
+    auto_credit = 1;
+    wait_settled("credit test");
+
+    // single-line reads keep channel 0 bank 0 busy with hits, other banks get one request now and then
+    set_sinks(SINK_READY);
+    column = 0;
+    bank = 1;
+    waits = 0;
+    limit = $realtime + 24000.0;
+    while ($realtime < limit) begin
+      if (read_jobs.size() < 6) begin
+        send(make_burst(0, line_address(0, 0, 0, 33, column), 0, 4, BURST_FIXED, 1));
+        column = (column + 1) % 128;
+      end
+      if (waits < 40 && $urandom_range(59, 0) == 0) begin
+        row = 14'($urandom_range(16383, 1000));
+        send(make_burst(0, line_address(0, 1'($urandom_range(1, 0)), bank, int'(row), 3), 0, 4, BURST_INCR, 200), 0, 1, 1);
+        bank = bank == 7 ? 1 : bank + 1;
+        waits++;
+      end
+      @(negedge sys_clk);
+    end
+    wait_settled("fairness stream");
+    $display("FIGURE fairness_watched_requests %0d", board.watch_served);
+    $display("FIGURE fairness_columns_waited_worst %0d", board.watch_worst);
+    $display("FIGURE refresh_interval_worst_cycles %0d", refresh_worst());
+    if (board.watch_served < 20) fail($sformatf("only %0d requests served beside the hit stream", board.watch_served));
+    if (board.watch_worst > 130) begin
+      fail($sformatf("a bank head waited %0d column commands behind a hit stream, bound 130", board.watch_worst));
+    end
+
+    // a request arriving during t_rfc, on each channel
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int seen;
+      seen = board.refreshes[channel];
+      limit = $realtime + 20000.0;
+      while (board.refreshes[channel] == seen && $realtime < limit) @(negedge sys_clk);
+      if (board.refreshes[channel] == seen) fail($sformatf("channel %0d: no refresh in 20 us", channel));
+      send(make_burst(0, line_address(channel, board.refresh_rank[channel], 4, 90, 1), 0, 4, BURST_INCR, 201), 0, 0, 1);
+      wait_settled("request during t_rfc");
+    end
+
+    // long tag stalls under random traffic, then a controller reset on mc_fast in its low phase
+    column_pool = 16;
+    set_sinks(SINK_STRETCHES);
+    traffic_on = 1;
+    hold(12000.0);
+    change_rate(1, "traffic");
+    hold(3000.0);
+    traffic_on = 0;
+    set_sinks(SINK_READY);
+    wait_settled("traffic before mc_rst_n");
+    send(random_burst(1));
+    hold(20.0);
+    reset_in_phase(0, -1);
+    hold(2000.0);
+    end_run(0);
+  endtask
+
+  // watchdog
+  initial begin
+    realtime limit;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    limit = 6000000.0;
+    #(limit);
+    fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, limit));
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    sys_rst_n = test_name == "resets";
+    mc_rst_n = test_name == "resets";
+    ring_rst_n = test_name == "resets";
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    checks_on = 0;
+    clock_checks = 0;
+    #1;
+    $display("bafoussam_tb: test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "rate_switch": run_rate_switch();
+      "resets": run_resets();
+      "traffic": run_traffic();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
