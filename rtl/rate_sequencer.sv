@@ -29,7 +29,7 @@ module rate_sequencer
 );
 
   localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] WAIT_READY = 3'd1;
+  localparam logic [2:0] COMPARE = 3'd1;
   localparam logic [2:0] ENTER = 3'd2;
   localparam logic [2:0] SWITCH = 3'd3;
   localparam logic [2:0] LOAD = 3'd4;
@@ -109,14 +109,14 @@ module rate_sequencer
     state_next = state;
     case (state)
       IDLE: begin
-        if (request) begin
-          state_next = WAIT_READY;
+        if (capture) begin
+          state_next = COMPARE;
         end
       end
-      WAIT_READY: begin
+      COMPARE: begin
         if (target_q == select) begin
           state_next = FINISH;
-        end else if (all_ready) begin
+        end else begin
           state_next = ENTER;
         end
       end
@@ -210,7 +210,9 @@ module rate_sequencer
     .majority(rst_voted_n)
   );
 
-  assign capture = (state == IDLE) && request;
+  // take a request only with every channel ready. A request that the ring dropped just before
+  // an mc_rst_n can still be seen when the reset ends, and taking it then repeats the change.
+  assign capture = (state == IDLE) && request && all_ready;
 
   clock_gate u_capture_gate (
     .clk(clk),

@@ -26,18 +26,22 @@ module ring_registers
 
   localparam logic [6:0] RATE_CONTROL = 7'h40;
   localparam logic [6:0] RATE_STATUS = 7'h41;
-  localparam logic [1:0] IDLE = 2'd0;
-  localparam logic [1:0] LOAD = 2'd1;
-  localparam logic [1:0] REQUEST = 2'd2;
-  localparam logic [1:0] RELEASE = 2'd3;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] LOAD = 3'd1;
+  localparam logic [2:0] REQUEST = 3'd2;
+  localparam logic [2:0] RELEASE = 3'd3;
+  localparam logic [2:0] RESUME = 3'd4;
 
   timing_t slow_q;
   timing_t fast_q;
   logic target_q;
-  logic [1:0] state_q;
+  logic pending_q;
+  logic [2:0] state_q;
   logic [1:0] settle_q;
-  logic busy;
+  logic rate_write;
+  logic decide;
   logic start;
+  logic busy;
   logic [15:0] counter_value;
   logic [7:0] counter_slot;
 
@@ -107,27 +111,47 @@ module ring_registers
   end
 
   // rate control
+  assign rate_write = write && address == RATE_CONTROL;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target_q <= 1'b0;
-    end else if (write && address == RATE_CONTROL) begin
+    end else if (rate_write) begin
       target_q <= write_data[0];
     end
   end
 
-  // a rate change loads the held set, requests, and waits for the controller to finish and
-  // then for two fresh status samples, so that RATE_STATUS never shows a stale rate as done
-  assign start = write && address == RATE_CONTROL && (write_data[0] != current_rate) && !busy;
-  assign busy = (state_q != IDLE) || (settle_q != 2'd0);
+  // a write during a change is kept, and the last target written is compared with the rate
+  // once the status after that change has settled
+  assign decide = (state_q == IDLE) && (settle_q == 2'd0) && pending_q;
+  assign start = decide && (target_q != current_rate);
+  assign busy = (state_q != IDLE) || (settle_q != 2'd0) || pending_q;
 
-  // the request is a flop of its own, since it crosses to the controller clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= IDLE;
+      pending_q <= 1'b0;
+    end else if (rate_write) begin
+      pending_q <= 1'b1;
+    end else if (decide) begin
+      pending_q <= 1'b0;
+    end
+  end
+
+  // after ring_rst_n, wait for a status sample with no change in progress and the acknowledge
+  // low. A change taken before the reset can still be running, and its acknowledge would
+  // answer the next request. change_active is loaded with the acknowledge, so one sample holds both.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= RESUME;
       settle_q <= 2'd0;
       rate_request <= 1'b0;
     end else begin
       case (state_q)
+        RESUME: begin
+          if (status_update && !change_active && !rate_ack_sync) begin
+            state_q <= IDLE;
+          end
+        end
         IDLE: begin
           if (start) begin
             state_q <= LOAD;
@@ -136,6 +160,7 @@ module ring_registers
           end
         end
         LOAD: begin
+          // the request is a flop of its own, since it crosses to the controller clock
           state_q <= REQUEST;
           rate_request <= 1'b1;
         end
@@ -146,6 +171,8 @@ module ring_registers
           end
         end
         default: begin
+          // two fresh status samples before the next decision, so the rate compared and
+          // shown in RATE_STATUS is never the one from before the change
           if (!rate_ack_sync) begin
             state_q <= IDLE;
             settle_q <= 2'd2;
@@ -158,8 +185,8 @@ module ring_registers
   // no reset on the held set, since the controller may be loading it when ring_rst_n asserts
   always_ff @(posedge clk) begin
     if (start) begin
-      rate_target <= write_data[0];
-      rate_set <= write_data[0] ? fast_q : slow_q;
+      rate_target <= target_q;
+      rate_set <= target_q ? fast_q : slow_q;
     end
   end
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit_top/four_state
+out=${UNIT_TOP_OUT:-$root/build/unit_top}/four_state
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 rm -f "$out/four_state" "$out/top.v"

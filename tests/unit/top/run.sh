@@ -1,7 +1,7 @@
 #!/bin/sh
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=tests/unit/top
-out=$root/build/unit_top
+out=${UNIT_TOP_OUT:-$root/build/unit_top}
 logs=$out/logs
 mkdir -p "$logs"
 cd "$root" || exit 1
@@ -22,7 +22,7 @@ top="rtl/bafoussam_pkg.sv rtl/axi_front.sv rtl/bafoussam_sched.sv rtl/clock_gate
   rtl/clock_test_mux.sv rtl/domain_reset.sv rtl/fifo_read_control.sv rtl/fifo_write_control.sv
   rtl/line_mapper.sv rtl/rate_sequencer.sv rtl/request_fifo.sv rtl/reset_sync.sv rtl/ring_node.sv
   rtl/ring_registers.sv rtl/secded_encode.sv rtl/sram_2p_256x16.sv rtl/sram_2p_256x32.sv
-  rtl/status_crossing.sv rtl/switch_copy.sv rtl/sync_bank.sv rtl/sync_2ff.sv rtl/tmr_copy.sv rtl/tmr_register.sv rtl/tmr_vote.sv
+  rtl/status_crossing.sv rtl/switch_copy.sv rtl/sync_bank.sv rtl/tmr_copy.sv rtl/tmr_register.sv rtl/tmr_vote.sv
   $here/sched_channel_stub.sv"
 
 # the jitter builds replace sync_2ff with a model that settles late at random
@@ -36,8 +36,10 @@ build fifo_jitter fifo_tb $here/sync_2ff_jitter.sv $fifo
 build clock_switch clock_switch_tb rtl/sync_2ff.sv $switch
 build clock_switch_jitter clock_switch_tb $here/sync_2ff_jitter.sv $switch
 build ring ring_tb $ring
-build top top_tb $top $here/top_tb.sv
-build reset reset_tb $top $here/reset_tb.sv
+build top top_tb rtl/sync_2ff.sv $top $here/top_tb.sv
+build reset reset_tb rtl/sync_2ff.sv $top $here/reset_tb.sv
+build rate rate_tb rtl/sync_2ff.sv $top $here/rate_tb.sv
+build rate_jitter rate_tb $here/sync_2ff_jitter.sv $top $here/rate_tb.sv
 echo "build four_state"
 sh $here/four_state.sh || { echo "FAIL build four_state"; failed=1; }
 
@@ -60,7 +62,7 @@ run() {
   else
     result=fail
   fi
-  summary=$(grep "^fifo \|^clock switch \|^ring: \|^top: \|^reset: \|^four state: " "$log" | tail -2 | tr '\n' ' ')
+  summary=$(grep "^fifo \|^clock switch \|^ring: \|^top: \|^reset: \|^rate: \|^four state: " "$log" | tail -2 | tr '\n' ' ')
   if [ "$result" = "$expect" ]; then
     passes=$((passes + 1))
     echo "ok    $bench $* ($result) $summary"
@@ -95,6 +97,15 @@ run pass reset +seed=1 $random +verilator+seed+20
 run pass reset +seed=2 $random +verilator+seed+21
 run pass four_state
 
+# rate handshake cases of the protocol model. The second mc_rst_n run uses a two-cycle reset, below
+# the minimum, because only a reset that short ends before a dropped request reaches the sequencer.
+run pass rate +test=mc_reset +seed=1 +init_cycles=400 $random +verilator+seed+22
+run pass rate +test=mc_reset +seed=2 +reset_cycles=2 +init_cycles=400 $random +verilator+seed+23
+run pass rate +test=ring_reset +seed=1 $random +verilator+seed+24
+run pass rate +test=busy_write +seed=1 $random +verilator+seed+25
+run pass rate_jitter +test=mc_reset +seed=3 +reset_cycles=2 $random +verilator+seed+26
+run pass rate_jitter +test=ring_reset +seed=2 $random +verilator+seed+27
+
 # each check must fail on a broken design
 run fail fifo_jitter +test=traffic +seed=1 +break=1
 run fail fifo_jitter +test=reset_sweep +seed=1 +break=2
@@ -105,6 +116,9 @@ run fail ring +break=1
 run fail top +seed=1 +break=1
 run fail reset +seed=1 +break=1
 run fail four_state +break=1
+run fail rate +test=mc_reset +seed=1 +init_cycles=400 +break=1
+run fail rate +test=ring_reset +seed=1 +break=1
+run fail rate +test=busy_write +seed=1 +break=1
 
 echo "unit_top: $passes as expected, $misses missed"
 if [ $failed -ne 0 ] || [ $misses -ne 0 ]; then

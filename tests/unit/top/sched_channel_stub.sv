@@ -61,6 +61,7 @@ module sched_channel
 );
 
   int ready_rate;
+  int init_cycles;
   int init_count;
   int refresh_count;
   int loads;
@@ -72,6 +73,9 @@ module sched_channel
   initial begin
     if (!$value$plusargs("ready_rate=%d", ready_rate)) begin
       ready_rate = 70;
+    end
+    if (!$value$plusargs("init_cycles=%d", init_cycles)) begin
+      init_cycles = 40;
     end
     loads = 0;
     loaded_in_self_refresh = 1'b1;
@@ -86,7 +90,7 @@ module sched_channel
       req_ready <= 1'b0;
     end else begin
       init_count <= init_count + 1;
-      sts_ready <= sts_ready || init_count > 40;
+      sts_ready <= sts_ready || init_count > init_cycles;
       req_ready <= (init_count > 4) && ($urandom_range(99) < ready_rate);
       if (ctl_self_refresh != sts_self_refresh) begin
         refresh_count <= refresh_count + 1;

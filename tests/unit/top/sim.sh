@@ -5,7 +5,7 @@ name=$1
 top=$2
 shift 2
 lib=$PDK_ROOT/ihp-sg13g2/libs.ref
-out=$root/build/unit_top/$name
+out=${UNIT_TOP_OUT:-$root/build/unit_top}/$name
 mkdir -p "$out"
 rm -f "$out/$name"
 cd "$root"
