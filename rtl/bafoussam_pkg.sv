@@ -105,15 +105,273 @@ package bafoussam_pkg;
 
   // reset values of the two timing sets: DDR2-400 at 100 MHz, and 275 MHz DRAM clock
   localparam timing_t TIMING_SLOW_DEFAULT = '{
-    cas_latency: 3'd3, write_recovery: 3'd3,
-    t_rcd: 4'd2, t_rp: 4'd2, t_ras: 5'd5, t_rc: 5'd6, t_rrd: 4'd1, t_faw: 5'd4,
-    t_wr: 4'd5, t_wtr: 4'd4, t_rtw: 4'd3, t_rtp: 4'd2, t_rfc: 7'd13, t_refi: 12'd780,
-    t_xsr: 8'd100, t_mrd: 3'd1, t_rtr: 3'd3};
+    3'd3, 3'd3, 4'd2, 4'd2, 5'd5, 5'd6, 4'd1, 5'd4,
+    4'd5, 4'd4, 4'd3, 4'd2, 7'd13, 12'd780, 8'd100, 3'd1, 3'd3};
 
   localparam timing_t TIMING_FAST_DEFAULT = '{
-    cas_latency: 3'd5, write_recovery: 3'd5,
-    t_rcd: 4'd3, t_rp: 4'd3, t_ras: 5'd7, t_rc: 5'd9, t_rrd: 4'd2, t_faw: 5'd6,
-    t_wr: 4'd7, t_wtr: 4'd6, t_rtw: 4'd3, t_rtp: 4'd3, t_rfc: 7'd18, t_refi: 12'd1072,
-    t_xsr: 8'd100, t_mrd: 3'd1, t_rtr: 3'd3};
+    3'd5, 3'd5, 4'd3, 4'd3, 5'd7, 5'd9, 4'd2, 5'd6,
+    4'd7, 4'd6, 4'd3, 4'd3, 7'd18, 12'd1072, 8'd100, 3'd1, 3'd3};
+
+  // scheduler sizes
+  localparam int AGE_THRESHOLD = 16;
+  localparam int WAIT_BITS = 5;
+  localparam int SLOT_BITS = 5;
+  localparam int COUNT_BITS = 6;
+  localparam int INIT_WAIT_BITS = 15;
+
+  // queue entry: the request without its bank
+  typedef struct packed {
+    logic write;
+    logic rank;
+    logic [ROW_BITS-1:0] row;
+    logic [COLUMN_BITS-1:0] column;
+    logic [ID_BITS-1:0] id;
+    logic [LINE_BITS-1:0] line;
+    logic last;
+  } entry_t;
+
+  // look-ahead slots hold their entries in place; older[pair_index(i, j)] is set while slot i (i < j) holds
+  // the older entry, and each row hit is a flag updated one cycle ahead
+  localparam int LOOKAHEAD_PAIRS = LOOKAHEAD * (LOOKAHEAD - 1) / 2;
+
+  typedef struct packed {
+    logic [LOOKAHEAD-1:0] valid;
+    logic [LOOKAHEAD-1:0] hit;
+    logic [LOOKAHEAD_PAIRS-1:0] older;
+    entry_t [LOOKAHEAD-1:0] entry;
+  } lookahead_t;
+
+  function automatic int pair_index(int first, int second);
+    return first * LOOKAHEAD - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  // one DRAM bank of one rank; each timer has its expiry flag
+  typedef struct packed {
+    logic open;
+    logic [3:0] rcd;
+    logic rcd_done;
+    logic [4:0] precharge_wait;
+    logic precharge_done;
+    logic [4:0] activate_wait;
+    logic activate_done;
+  } dram_bank_t;
+
+  typedef struct packed {
+    dram_bank_t [RANKS-1:0] dram;
+    logic [SLOT_BITS-1:0] head;
+    logic [SLOT_BITS-1:0] tail;
+    logic [COUNT_BITS-1:0] stored;
+    logic [WAIT_BITS-1:0] wait_count;
+    logic aged;
+  } bank_state_t;
+
+  typedef struct packed {
+    lookahead_t lookahead;
+    logic [RANKS-1:0][ROW_BITS-1:0] open_row;
+    bank_state_t state;
+  } bank_group_t;
+
+  typedef struct packed {
+    logic [3:0] rrd;
+    logic rrd_done;
+    logic [3:0][4:0] faw;
+    logic [3:0] faw_done;
+    logic [3:0] wtr;
+    logic wtr_done;
+    logic [2:0] column_gap;
+    logic column_done;
+    logic [7:0] busy;
+    logic busy_done;
+    logic [11:0] refresh_timer;
+    logic [3:0] owed;
+    logic [1:0] odt;
+    logic cke;
+  } rank_state_t;
+
+  typedef enum logic [2:0] {
+    PHASE_CKE,
+    PHASE_SETTLE,
+    PHASE_INIT,
+    PHASE_FINAL,
+    PHASE_READY,
+    PHASE_SR_ENTRY,
+    PHASE_SR,
+    PHASE_SR_EXIT
+  } phase_t;
+
+  typedef struct packed {
+    phase_t phase;
+    logic [4:0] step;
+    logic [INIT_WAIT_BITS-1:0] wait_count;
+    logic wait_done;
+    logic ready;
+    logic self_refresh;
+    logic [2:0] hit_pointer;
+    logic [2:0] miss_pointer;
+    logic target_valid;
+    logic target_refresh;
+    logic target_rank;
+    logic [BANKS-1:0] target_bank;
+    logic [3:0] rtw;
+    logic rtw_done;
+    logic tag_room;
+    logic [1:0] read_valid;
+    logic [1:0][2:0] read_bank;
+  } control_state_t;
+
+  typedef struct packed {
+    control_state_t control;
+    timing_t timing;
+    rank_state_t [RANKS-1:0] rank;
+    bank_group_t [BANKS-1:0] bank;
+  } copy_state_t;
+
+  // functional enables of the gated register groups
+  typedef struct packed {
+    logic [BANKS-1:0] row;
+  } copy_enable_t;
+
+  // per-bank inputs from the copy: rank conditions, then decisions of the cycle
+  typedef struct packed {
+    logic [RANKS-1:0] read_ok;
+    logic [RANKS-1:0] write_ok;
+    logic [RANKS-1:0] activate_ok;
+    logic [RANKS-1:0] precharge_ok;
+    logic [1:0] in_flight;
+  } bank_condition_t;
+
+  typedef struct packed {
+    logic issue_column;
+    logic issue_head;
+    logic [RANKS-1:0] precharge_all;
+    logic column_any;
+    logic enqueue_bypass;
+    logic enqueue_write;
+    logic refill_read;
+    logic refill_load;
+    entry_t enqueue_entry;
+    entry_t refill_entry;
+  } bank_control_t;
+
+  // per-bank candidates and queue conditions
+  typedef struct packed {
+    logic hit_valid;
+    logic hit_legal;
+    entry_t hit_entry;
+    logic head_valid;
+    logic head_hit;
+    logic head_open;
+    logic head_legal;
+    entry_t head_entry;
+    logic aged;
+    logic read_need;
+    logic bypass_room;
+    logic write_room;
+    logic [SLOT_BITS-1:0] head_slot;
+    logic [SLOT_BITS-1:0] tail_slot;
+    logic [RANKS-1:0] closed;
+    logic [RANKS-1:0] precharge_ready;
+    logic [RANKS-1:0] activate_ready;
+  } bank_report_t;
+
+  typedef enum logic [2:0] {
+    COMMAND_NONE,
+    COMMAND_ACTIVATE,
+    COMMAND_READ,
+    COMMAND_WRITE,
+    COMMAND_PRECHARGE,
+    COMMAND_PRECHARGE_ALL,
+    COMMAND_REFRESH,
+    COMMAND_MODE
+  } command_kind_t;
+
+  // one DFI phase-0 command with its tag
+  typedef struct packed {
+    dfi_t dfi;
+    logic tag_valid;
+    tag_t tag;
+  } channel_command_t;
+
+  typedef struct packed {
+    logic done;
+    logic [7:0] count;
+  } countdown_t;
+
+  // timing set as counter loads: each distance less one, and whether the distance is at most one cycle
+  typedef struct packed {
+    logic [3:0] rcd;
+    logic rcd_short;
+    logic [4:0] ras;
+    logic ras_short;
+    logic [3:0] rp;
+    logic rp_short;
+    logic [4:0] rc;
+    logic rc_short;
+    logic [3:0] wr;
+    logic wr_short;
+    logic [3:0] rtp;
+    logic rtp_short;
+    logic [3:0] rrd;
+    logic rrd_short;
+    logic [4:0] faw;
+    logic faw_short;
+    logic [3:0] wtr;
+    logic wtr_short;
+    logic [2:0] rtr;
+    logic rtr_short;
+    logic [6:0] rfc;
+    logic rfc_short;
+    logic [3:0] rtw;
+    logic rtw_short;
+  } timing_load_t;
+
+  function automatic timing_load_t timing_loads(timing_t timing);
+    timing_load_t loads;
+    loads.rcd = (timing.t_rcd == '0) ? '0 : timing.t_rcd - 1'b1;
+    loads.rcd_short = (timing.t_rcd <= 4'd1);
+    loads.ras = (timing.t_ras == '0) ? '0 : timing.t_ras - 1'b1;
+    loads.ras_short = (timing.t_ras <= 5'd1);
+    loads.rp = (timing.t_rp == '0) ? '0 : timing.t_rp - 1'b1;
+    loads.rp_short = (timing.t_rp <= 4'd1);
+    loads.rc = (timing.t_rc == '0) ? '0 : timing.t_rc - 1'b1;
+    loads.rc_short = (timing.t_rc <= 5'd1);
+    loads.wr = (timing.t_wr == '0) ? '0 : timing.t_wr - 1'b1;
+    loads.wr_short = (timing.t_wr <= 4'd1);
+    loads.rtp = (timing.t_rtp == '0) ? '0 : timing.t_rtp - 1'b1;
+    loads.rtp_short = (timing.t_rtp <= 4'd1);
+    loads.rrd = (timing.t_rrd == '0) ? '0 : timing.t_rrd - 1'b1;
+    loads.rrd_short = (timing.t_rrd <= 4'd1);
+    loads.faw = (timing.t_faw == '0) ? '0 : timing.t_faw - 1'b1;
+    loads.faw_short = (timing.t_faw <= 5'd1);
+    loads.wtr = (timing.t_wtr == '0) ? '0 : timing.t_wtr - 1'b1;
+    loads.wtr_short = (timing.t_wtr <= 4'd1);
+    loads.rtr = (timing.t_rtr == '0) ? '0 : timing.t_rtr - 1'b1;
+    loads.rtr_short = (timing.t_rtr <= 3'd1);
+    loads.rfc = (timing.t_rfc == '0) ? '0 : timing.t_rfc - 1'b1;
+    loads.rfc_short = (timing.t_rfc <= 7'd1);
+    loads.rtw = (timing.t_rtw == '0) ? '0 : timing.t_rtw - 1'b1;
+    loads.rtw_short = (timing.t_rtw <= 4'd1);
+    return loads;
+  endfunction
+
+  // down counter that reaches 0 a distance after a load
+  function automatic countdown_t countdown_load(logic [7:0] count, logic load, logic [7:0] load_count,
+      logic load_short);
+    countdown_t result;
+    result.count = load ? load_count : ((count == 8'd0) ? 8'd0 : count - 8'd1);
+    result.done = load ? load_short : (count <= 8'd1);
+    return result;
+  endfunction
+
+  // the same, keeping the later of the running limit and the new one
+  function automatic countdown_t countdown_extend(logic [7:0] count, logic load, logic [7:0] load_count,
+      logic load_short);
+    logic [7:0] decremented;
+    countdown_t result;
+    decremented = (count == 8'd0) ? 8'd0 : count - 8'd1;
+    result.count = (load && (load_count > decremented)) ? load_count : decremented;
+    result.done = (count <= 8'd1) && (!load || load_short);
+    return result;
+  endfunction
 
 endpackage

@@ -69,4 +69,345 @@ module sched_channel
   output logic [RANKS-1:0] dfi_odt_p1
 );
 
+  timing_t cfg_timing;
+  copy_state_t state_a;
+  copy_state_t state_b;
+  copy_state_t state_c;
+  copy_state_t next_a;
+  copy_state_t next_b;
+  copy_state_t next_c;
+  copy_enable_t enable_a;
+  copy_enable_t enable_b;
+  copy_enable_t enable_c;
+  channel_command_t command_a;
+  channel_command_t command_b;
+  channel_command_t command_c;
+  channel_command_t dfi_a;
+  channel_command_t dfi_b;
+  channel_command_t dfi_c;
+  channel_command_t dfi_vote;
+  logic [2:0] sync_rst_n;
+  logic [2:0] in_take;
+  logic [2:0] sram_enable;
+  logic [2:0] sram_write;
+  logic [2:0][7:0] sram_address;
+  logic shared_rst_n;
+  logic take;
+  logic sram_enable_vote;
+  logic sram_write_vote;
+  logic [7:0] sram_address_vote;
+
+  logic [DATA_BITS-1:0] req_data;
+  logic req_corrected;
+  logic req_uncorrectable;
+  logic in_valid;
+  logic [DATA_BITS-1:0] in_data;
+  logic in_corrected;
+  logic in_uncorrectable;
+  logic [WORD_BITS-1:0] store_word;
+  logic [WORD_BITS-1:0] sram_read_data;
+  logic [WORD_BITS-1:0] refill_word_q;
+  logic refill_clk;
+  logic [DATA_BITS-1:0] refill_data;
+  logic refill_corrected;
+  logic refill_uncorrectable;
+  logic refill_capture;
+  logic refill_valid;
+
+  logic [2:0] tag_count;
+  logic [3:0] tags_held;
+  logic [1:0] tag_space;
+  logic ready_vote;
+  logic self_refresh_vote;
+  logic disagree;
+  logic disagree_q;
+
+  assign cfg_timing = {cfg_cas_latency, cfg_write_recovery, cfg_t_rcd, cfg_t_rp, cfg_t_ras, cfg_t_rc, cfg_t_rrd,
+      cfg_t_faw, cfg_t_wr, cfg_t_wtr, cfg_t_rtw, cfg_t_rtp, cfg_t_rfc, cfg_t_refi, cfg_t_xsr, cfg_t_mrd, cfg_t_rtr};
+
+  // scheduler copies
+  sched_copy u_copy_a (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .cfg_load(cfg_load),
+    .cfg_timing(cfg_timing),
+    .ctl_self_refresh(ctl_self_refresh),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_uncorrectable(in_uncorrectable),
+    .refill_data(refill_data),
+    .refill_uncorrectable(refill_uncorrectable),
+    .tag_space(tag_space),
+    .in_take(in_take[0]),
+    .sram_enable(sram_enable[0]),
+    .sram_write(sram_write[0]),
+    .sram_address(sram_address[0]),
+    .command(command_a),
+    .sync_rst_n(sync_rst_n[0]),
+    .state(state_a),
+    .next_state(next_a),
+    .enable(enable_a),
+    .other_state_1(state_b),
+    .other_next_1(next_b),
+    .other_next_2(next_c),
+    .other_enable_1(enable_b),
+    .other_enable_2(enable_c)
+  );
+
+  sched_copy u_copy_b (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .cfg_load(cfg_load),
+    .cfg_timing(cfg_timing),
+    .ctl_self_refresh(ctl_self_refresh),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_uncorrectable(in_uncorrectable),
+    .refill_data(refill_data),
+    .refill_uncorrectable(refill_uncorrectable),
+    .tag_space(tag_space),
+    .in_take(in_take[1]),
+    .sram_enable(sram_enable[1]),
+    .sram_write(sram_write[1]),
+    .sram_address(sram_address[1]),
+    .command(command_b),
+    .sync_rst_n(sync_rst_n[1]),
+    .state(state_b),
+    .next_state(next_b),
+    .enable(enable_b),
+    .other_state_1(state_c),
+    .other_next_1(next_a),
+    .other_next_2(next_c),
+    .other_enable_1(enable_a),
+    .other_enable_2(enable_c)
+  );
+
+  sched_copy u_copy_c (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .cfg_load(cfg_load),
+    .cfg_timing(cfg_timing),
+    .ctl_self_refresh(ctl_self_refresh),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_uncorrectable(in_uncorrectable),
+    .refill_data(refill_data),
+    .refill_uncorrectable(refill_uncorrectable),
+    .tag_space(tag_space),
+    .in_take(in_take[2]),
+    .sram_enable(sram_enable[2]),
+    .sram_write(sram_write[2]),
+    .sram_address(sram_address[2]),
+    .command(command_c),
+    .sync_rst_n(sync_rst_n[2]),
+    .state(state_c),
+    .next_state(next_c),
+    .enable(enable_c),
+    .other_state_1(state_a),
+    .other_next_1(next_a),
+    .other_next_2(next_b),
+    .other_enable_1(enable_a),
+    .other_enable_2(enable_b)
+  );
+
+  // shared logic runs on the majority of the three synchronized resets
+  assign shared_rst_n = (sync_rst_n[0] & sync_rst_n[1]) | (sync_rst_n[1] & sync_rst_n[2])
+      | (sync_rst_n[0] & sync_rst_n[2]);
+  assign take = (in_take[0] & in_take[1]) | (in_take[1] & in_take[2]) | (in_take[0] & in_take[2]);
+
+  // correction ahead of the input register, which then holds the data and its two flags
+  secded_decode u_decode_request (
+    .word(req_word),
+    .data(req_data),
+    .corrected(req_corrected),
+    .uncorrectable(req_uncorrectable)
+  );
+
+  request_input #(.WIDTH(DATA_BITS + 2)) u_input (
+    .clk(clk),
+    .rst_n(shared_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data({req_corrected, req_uncorrectable, req_data}),
+    .take(take),
+    .data_valid(in_valid),
+    .data({in_corrected, in_uncorrectable, in_data})
+  );
+
+  // the queue stores the corrected word, so an error is counted once
+  secded_encode u_encode_request (
+    .data(in_data),
+    .word(store_word)
+  );
+
+  // queue SRAM
+  tmr_vote #(.WIDTH(10)) u_vote_sram (
+    .copy_a({sram_enable[0], sram_write[0], sram_address[0]}),
+    .copy_b({sram_enable[1], sram_write[1], sram_address[1]}),
+    .copy_c({sram_enable[2], sram_write[2], sram_address[2]}),
+    .majority({sram_enable_vote, sram_write_vote, sram_address_vote})
+  );
+
+  sram_1p_256x48 u_sram (
+    .clk(clk),
+    .enable(sram_enable_vote),
+    .write(sram_write_vote),
+    .address(sram_address_vote),
+    .write_data(store_word),
+    .read_data(sram_read_data)
+  );
+
+  // refill register straight at the SRAM output, loaded only after a read
+  tmr_vote #(.WIDTH(2)) u_vote_refill (
+    .copy_a(state_a.control.read_valid),
+    .copy_b(state_b.control.read_valid),
+    .copy_c(state_c.control.read_valid),
+    .majority({refill_valid, refill_capture})
+  );
+
+  clock_gate u_gate_refill (
+    .clk(clk),
+    .enable(refill_capture || !shared_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(refill_clk)
+  );
+
+  always_ff @(posedge refill_clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      refill_word_q <= '0;
+    end else begin
+      refill_word_q <= sram_read_data;
+    end
+  end
+
+  secded_decode u_decode_refill (
+    .word(refill_word_q),
+    .data(refill_data),
+    .corrected(refill_corrected),
+    .uncorrectable(refill_uncorrectable)
+  );
+
+  // DFI command copies
+  dfi_output u_dfi_a (
+    .clk(clk),
+    .rst_n(sync_rst_n[0]),
+    .command_a(command_a),
+    .command_b(command_b),
+    .command_c(command_c),
+    .command_q(dfi_a)
+  );
+
+  dfi_output u_dfi_b (
+    .clk(clk),
+    .rst_n(sync_rst_n[1]),
+    .command_a(command_a),
+    .command_b(command_b),
+    .command_c(command_c),
+    .command_q(dfi_b)
+  );
+
+  dfi_output u_dfi_c (
+    .clk(clk),
+    .rst_n(sync_rst_n[2]),
+    .command_a(command_a),
+    .command_b(command_b),
+    .command_c(command_c),
+    .command_q(dfi_c)
+  );
+
+  tmr_vote #(.WIDTH($bits(channel_command_t))) u_vote_dfi (
+    .copy_a(dfi_a),
+    .copy_b(dfi_b),
+    .copy_c(dfi_c),
+    .majority(dfi_vote)
+  );
+
+  assign dfi_address_p0 = dfi_vote.dfi.address;
+  assign dfi_bank_p0 = dfi_vote.dfi.bank;
+  assign dfi_ras_n_p0 = dfi_vote.dfi.ras_n;
+  assign dfi_cas_n_p0 = dfi_vote.dfi.cas_n;
+  assign dfi_we_n_p0 = dfi_vote.dfi.we_n;
+  assign dfi_cs_n_p0 = dfi_vote.dfi.cs_n;
+  assign dfi_cke_p0 = dfi_vote.dfi.cke;
+  assign dfi_odt_p0 = dfi_vote.dfi.odt;
+
+  // phase 1 is always a deselect
+  assign dfi_address_p1 = '0;
+  assign dfi_bank_p1 = '0;
+  assign dfi_ras_n_p1 = 1'b1;
+  assign dfi_cas_n_p1 = 1'b1;
+  assign dfi_we_n_p1 = 1'b1;
+  assign dfi_cs_n_p1 = '1;
+  assign dfi_cke_p1 = dfi_vote.dfi.cke;
+  assign dfi_odt_p1 = dfi_vote.dfi.odt;
+
+  // tags
+  tag_fifo u_tag_fifo (
+    .clk(clk),
+    .rst_n(shared_rst_n),
+    .push(dfi_vote.tag_valid),
+    .push_tag(dfi_vote.tag),
+    .pop_ready(dp_tag_ready),
+    .pop_valid(dp_tag_valid),
+    .pop_tag({dp_tag_write, dp_tag_id, dp_tag_line, dp_tag_last}),
+    .count(tag_count)
+  );
+
+  // tags held after this edge, not counting a column chosen in this cycle: the copies keep the room for the
+  // next column one cycle ahead from these two flags
+  assign tags_held = 4'(tag_count) + 4'(dfi_vote.tag_valid) - 4'(dp_tag_valid && dp_tag_ready);
+  assign tag_space[0] = (32'(tags_held) < TAG_FIFO_DEPTH);
+  assign tag_space[1] = (32'(tags_held) < TAG_FIFO_DEPTH - 1);
+
+  // status
+  tmr_vote #(.WIDTH(2)) u_vote_status (
+    .copy_a({state_a.control.ready, state_a.control.self_refresh}),
+    .copy_b({state_b.control.ready, state_b.control.self_refresh}),
+    .copy_c({state_c.control.ready, state_c.control.self_refresh}),
+    .majority({ready_vote, self_refresh_vote})
+  );
+
+  assign sts_ready = ready_vote;
+  assign sts_self_refresh = self_refresh_vote;
+
+  assign disagree = |((state_a ^ state_b) | (state_a ^ state_c)) || |((dfi_a ^ dfi_b) | (dfi_a ^ dfi_c));
+
+  always_ff @(posedge clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      disagree_q <= 1'b0;
+    end else begin
+      disagree_q <= disagree;
+    end
+  end
+
+  status_counter u_disagree_count (
+    .clk(clk),
+    .rst_n(shared_rst_n),
+    .increment({1'b0, disagree_q}),
+    .count(sts_disagree_count)
+  );
+
+  status_counter u_corrected_count (
+    .clk(clk),
+    .rst_n(shared_rst_n),
+    .increment(2'(take && in_corrected) + 2'(refill_valid && refill_corrected)),
+    .count(sts_corrected_count)
+  );
+
+  status_counter u_uncorrectable_count (
+    .clk(clk),
+    .rst_n(shared_rst_n),
+    .increment(2'(take && in_uncorrectable) + 2'(refill_valid && refill_uncorrectable)),
+    .count(sts_uncorrectable_count)
+  );
+
+  // chains are inserted by the flow
+  assign scan_out = '0;
+
 endmodule

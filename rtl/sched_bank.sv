@@ -1,0 +1,360 @@
+module sched_bank
+  import bafoussam_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  timing_load_t loads,
+
+  input  bank_condition_t condition,
+  input  bank_control_t control,
+  output bank_report_t report,
+
+  // voting
+  output bank_group_t state,
+  output bank_group_t next_state,
+  output logic enable,
+  input  logic [RANKS-1:0][ROW_BITS-1:0] other_row,
+  input  bank_group_t other_next_1,
+  input  bank_group_t other_next_2,
+  input  logic other_enable_1,
+  input  logic other_enable_2
+);
+
+  localparam int LOOKAHEAD_COUNT_BITS = $clog2(LOOKAHEAD + 1);
+
+  // closed, every timer expired
+  localparam dram_bank_t DRAM_IDLE = {1'b0, 4'd0, 1'b1, 5'd0, 1'b1, 5'd0, 1'b1};
+  localparam bank_state_t STATE_RESET = {{RANKS{DRAM_IDLE}}, {($bits(bank_state_t) - RANKS * $bits(dram_bank_t)){1'b0}}};
+
+  lookahead_t lookahead_q;
+  lookahead_t lookahead_next;
+  lookahead_t lookahead_d;
+  logic [RANKS-1:0][ROW_BITS-1:0] open_row_q;
+  logic [RANKS-1:0][ROW_BITS-1:0] open_row_next;
+  logic [RANKS-1:0][ROW_BITS-1:0] open_row_d;
+  bank_state_t state_q;
+  bank_state_t state_next;
+  bank_state_t state_d;
+
+  logic [LOOKAHEAD-1:0] hit;
+  logic [LOOKAHEAD-1:0] older_than [LOOKAHEAD];
+  logic [LOOKAHEAD-1:0] head_select;
+  logic [LOOKAHEAD-1:0] hit_select;
+  logic [LOOKAHEAD-1:0] free_select;
+  logic [LOOKAHEAD-1:0] slot_legal;
+  logic [LOOKAHEAD-1:0] remove;
+  logic [LOOKAHEAD-1:0] place;
+  logic hit_valid;
+  entry_t hit_entry;
+  entry_t head_entry;
+  logic head_open;
+  logic hit_rank;
+  logic head_rank;
+  logic [LOOKAHEAD_COUNT_BITS-1:0] lookahead_count;
+  logic append;
+  entry_t new_entry;
+  logic new_hit;
+  logic new_match;
+  logic [LOOKAHEAD-1:0] head_match;
+  logic [RANKS-1:0] activate_rank;
+  logic [RANKS-1:0] precharge_rank;
+  logic head_leaves;
+  logic enable_majority;
+  logic row_clk;
+
+  assign hit = lookahead_q.hit;
+
+  // age order: older_than[i][j] is set when slot i holds an older entry than slot j
+  always_comb begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (i < j) begin
+          older_than[i][j] = lookahead_q.older[pair_index(i, j)];
+        end else if (i > j) begin
+          older_than[i][j] = !lookahead_q.older[pair_index(j, i)];
+        end else begin
+          older_than[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // head, oldest hit and the first free slot, all one-hot
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      head_select[i] = lookahead_q.valid[i];
+      hit_select[i] = hit[i];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (lookahead_q.valid[j] && older_than[j][i]) begin
+          head_select[i] = 1'b0;
+        end
+        if (hit[j] && older_than[j][i]) begin
+          hit_select[i] = 1'b0;
+        end
+      end
+      free_select[i] = !lookahead_q.valid[i] && !taken;
+      taken = taken || !lookahead_q.valid[i];
+    end
+  end
+
+  always_comb begin
+    hit_entry = '0;
+    head_entry = '0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      hit_entry = hit_entry | ({$bits(entry_t){hit_select[i]}} & lookahead_q.entry[i]);
+      head_entry = head_entry | ({$bits(entry_t){head_select[i]}} & lookahead_q.entry[i]);
+      slot_legal[i] = state_q.dram[lookahead_q.entry[i].rank].rcd_done
+          && (lookahead_q.entry[i].write
+              ? condition.write_ok[lookahead_q.entry[i].rank]
+              : condition.read_ok[lookahead_q.entry[i].rank]);
+    end
+  end
+
+  assign hit_valid = |hit;
+  assign hit_rank = hit_entry.rank;
+  assign report.hit_legal = |(hit_select & slot_legal);
+
+  // head command when it misses
+  assign report.head_valid = |lookahead_q.valid;
+  assign report.head_hit = |(head_select & hit);
+  assign head_rank = head_entry.rank;
+  assign head_open = state_q.dram[head_rank].open;
+  assign report.head_legal = head_open
+      ? (state_q.dram[head_rank].precharge_done && condition.precharge_ok[head_rank])
+      : (state_q.dram[head_rank].activate_done && condition.activate_ok[head_rank]);
+
+  assign report.aged = state_q.aged;
+  assign report.hit_valid = hit_valid;
+  assign report.hit_entry = hit_entry;
+  assign report.head_entry = head_entry;
+  assign report.head_open = head_open;
+
+  // queue conditions
+  always_comb begin
+    lookahead_count = '0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      lookahead_count = lookahead_count + LOOKAHEAD_COUNT_BITS'(lookahead_q.valid[i]);
+    end
+  end
+
+  assign report.read_need = (state_q.stored != '0)
+      && ((32'(lookahead_count) + 32'(condition.in_flight)) < LOOKAHEAD);
+  assign report.bypass_room = (state_q.stored == '0) && (condition.in_flight == '0)
+      && (32'(lookahead_count) < LOOKAHEAD);
+
+  // the flops and the reads in flight hold at most LOOKAHEAD entries, so this bound keeps a bank within
+  // QUEUE_DEPTH entries
+  assign report.write_room = (32'(state_q.stored) < QUEUE_DEPTH - LOOKAHEAD);
+  assign report.head_slot = state_q.head;
+  assign report.tail_slot = state_q.tail;
+
+  for (genvar r = 0; r < RANKS; r++) begin : rank_summary
+    assign report.closed[r] = !state_q.dram[r].open;
+    assign report.precharge_ready[r] = !state_q.dram[r].open || state_q.dram[r].precharge_done;
+    assign report.activate_ready[r] = state_q.dram[r].activate_done;
+  end
+
+  // look-ahead slots: an issued entry only clears its valid flag, and a new entry takes a slot that is
+  // free at the start of the cycle, so the entry fields never wait for the select
+  assign append = control.enqueue_bypass || control.refill_load;
+  assign new_entry = control.enqueue_bypass ? control.enqueue_entry : control.refill_entry;
+  assign remove = {LOOKAHEAD{control.issue_column}} & hit_select;
+  assign place = {LOOKAHEAD{append}} & free_select;
+
+  // row compares on the present state, so the hit flags of the next cycle only need muxes: an entry keeps
+  // its flag, hits after an activate when it matches the head's row, and misses after a precharge
+  assign new_hit = state_q.dram[new_entry.rank].open && (new_entry.row == open_row_q[new_entry.rank]);
+  assign new_match = (new_entry.rank == head_rank) && (new_entry.row == head_entry.row);
+
+  always_comb begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      head_match[i] = (lookahead_q.entry[i].rank == head_rank) && (lookahead_q.entry[i].row == head_entry.row);
+    end
+    for (int r = 0; r < RANKS; r++) begin
+      activate_rank[r] = control.issue_head && !head_open && (head_rank == r[0]);
+      precharge_rank[r] = (control.issue_head && head_open && (head_rank == r[0])) || control.precharge_all[r];
+    end
+  end
+
+  always_comb begin
+    logic slot_rank;
+    logic keep_hit;
+    logic activate_hit;
+    lookahead_next = lookahead_q;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (place[i]) begin
+        lookahead_next.entry[i] = new_entry;
+        lookahead_next.valid[i] = 1'b1;
+      end else if (remove[i]) begin
+        lookahead_next.valid[i] = 1'b0;
+      end
+      for (int j = i + 1; j < LOOKAHEAD; j++) begin
+        if (place[i]) begin
+          lookahead_next.older[pair_index(i, j)] = 1'b0;
+        end else if (place[j]) begin
+          lookahead_next.older[pair_index(i, j)] = 1'b1;
+        end
+      end
+      slot_rank = place[i] ? new_entry.rank : lookahead_q.entry[i].rank;
+      keep_hit = place[i] ? new_hit : hit[i];
+      activate_hit = place[i] ? new_match : head_match[i];
+      if (activate_rank[slot_rank]) begin
+        lookahead_next.hit[i] = lookahead_next.valid[i] && activate_hit;
+      end else if (precharge_rank[slot_rank]) begin
+        lookahead_next.hit[i] = 1'b0;
+      end else begin
+        lookahead_next.hit[i] = lookahead_next.valid[i] && keep_hit;
+      end
+    end
+  end
+
+  // open rows
+  always_comb begin
+    open_row_next = open_row_q;
+    if (control.issue_head && !head_open) begin
+      open_row_next[head_rank] = head_entry.row;
+    end
+  end
+
+  // DRAM bank timers
+  always_comb begin
+    countdown_t rcd_step;
+    countdown_t precharge_after_activate;
+    countdown_t precharge_after_column;
+    countdown_t activate_idle;
+    countdown_t activate_after_activate;
+    countdown_t activate_after_precharge;
+    logic activate;
+    logic precharge;
+    logic column;
+    state_next = state_q;
+    for (int r = 0; r < RANKS; r++) begin
+      activate = activate_rank[r];
+      precharge = precharge_rank[r];
+      column = control.issue_column && (hit_rank == r[0]);
+
+      rcd_step = countdown_load(8'(state_q.dram[r].rcd), activate, 8'(loads.rcd), loads.rcd_short);
+      precharge_after_activate = countdown_load(8'(state_q.dram[r].precharge_wait), 1'b1, 8'(loads.ras),
+          loads.ras_short);
+      precharge_after_column = countdown_extend(8'(state_q.dram[r].precharge_wait), column,
+          hit_entry.write ? 8'(loads.wr) : 8'(loads.rtp), hit_entry.write ? loads.wr_short : loads.rtp_short);
+      activate_idle = countdown_load(8'(state_q.dram[r].activate_wait), 1'b0, 8'd0, 1'b0);
+      activate_after_activate = countdown_load(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rc),
+          loads.rc_short);
+      activate_after_precharge = countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp),
+          loads.rp_short);
+
+      state_next.dram[r].rcd = rcd_step.count[3:0];
+      state_next.dram[r].rcd_done = rcd_step.done;
+      if (activate) begin
+        state_next.dram[r].open = 1'b1;
+        state_next.dram[r].precharge_wait = precharge_after_activate.count[4:0];
+        state_next.dram[r].precharge_done = precharge_after_activate.done;
+        state_next.dram[r].activate_wait = activate_after_activate.count[4:0];
+        state_next.dram[r].activate_done = activate_after_activate.done;
+      end else if (precharge) begin
+        state_next.dram[r].open = 1'b0;
+        state_next.dram[r].precharge_wait = precharge_after_column.count[4:0];
+        state_next.dram[r].precharge_done = precharge_after_column.done;
+        state_next.dram[r].activate_wait = activate_after_precharge.count[4:0];
+        state_next.dram[r].activate_done = activate_after_precharge.done;
+      end else begin
+        state_next.dram[r].precharge_wait = precharge_after_column.count[4:0];
+        state_next.dram[r].precharge_done = precharge_after_column.done;
+        state_next.dram[r].activate_wait = activate_idle.count[4:0];
+        state_next.dram[r].activate_done = activate_idle.done;
+      end
+    end
+
+    // queue pointers and counts
+    state_next.head = state_q.head + SLOT_BITS'(control.refill_read);
+    state_next.tail = state_q.tail + SLOT_BITS'(control.enqueue_write);
+    state_next.stored = state_q.stored + COUNT_BITS'(control.enqueue_write) - COUNT_BITS'(control.refill_read);
+
+    // head wait count, its flag set one cycle ahead
+    if (!(|lookahead_q.valid) || head_leaves) begin
+      state_next.wait_count = '0;
+      state_next.aged = 1'b0;
+    end else if (control.column_any) begin
+      state_next.wait_count = (32'(state_q.wait_count) == AGE_THRESHOLD)
+          ? state_q.wait_count : state_q.wait_count + 1'b1;
+      state_next.aged = state_q.aged || (32'(state_q.wait_count) == AGE_THRESHOLD - 1);
+    end
+  end
+
+  assign head_leaves = |(remove & head_select);
+
+  // voting
+  assign enable = control.issue_head && !head_open;
+
+  tmr_vote #(.WIDTH(1)) u_vote_enable (
+    .copy_a(enable),
+    .copy_b(other_enable_1),
+    .copy_c(other_enable_2),
+    .majority(enable_majority)
+  );
+
+  tmr_vote #(.WIDTH($bits(lookahead_t))) u_vote_lookahead (
+    .copy_a(lookahead_next),
+    .copy_b(other_next_1.lookahead),
+    .copy_c(other_next_2.lookahead),
+    .majority(lookahead_d)
+  );
+
+  tmr_vote #(.WIDTH(RANKS * ROW_BITS)) u_vote_row (
+    .copy_a(open_row_next),
+    .copy_b(other_next_1.open_row),
+    .copy_c(other_next_2.open_row),
+    .majority(open_row_d)
+  );
+
+  tmr_vote #(.WIDTH($bits(bank_state_t))) u_vote_state (
+    .copy_a(state_next),
+    .copy_b(other_next_1.state),
+    .copy_c(other_next_2.state),
+    .majority(state_d)
+  );
+
+  // the open rows change only on an activate, so they are clock gated. the gate also opens when the rows
+  // differ from another copy: an upset copy differs from both others, so one of them is enough, and the
+  // compare stays off the select loop. it opens during reset too, so a simulation that starts with reset
+  // already low still applies it.
+  clock_gate u_gate_row (
+    .clk(clk),
+    .enable(enable_majority || (open_row_q != other_row) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  // registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookahead_q <= '0;
+    end else begin
+      lookahead_q <= lookahead_d;
+    end
+  end
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_row_q <= '0;
+    end else begin
+      open_row_q <= open_row_d;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= STATE_RESET;
+    end else begin
+      state_q <= state_d;
+    end
+  end
+
+  assign state = {lookahead_q, open_row_q, state_q};
+  assign next_state = {lookahead_next, open_row_next, state_next};
+
+endmodule

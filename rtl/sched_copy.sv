@@ -1,0 +1,866 @@
+(* keep_hierarchy *)
+module sched_copy
+  import bafoussam_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+
+  input  logic cfg_load,
+  input  timing_t cfg_timing,
+  input  logic ctl_self_refresh,
+
+  // shared queue logic
+  input  logic in_valid,
+  input  logic [DATA_BITS-1:0] in_data,
+  input  logic in_uncorrectable,
+  input  logic [DATA_BITS-1:0] refill_data,
+  input  logic refill_uncorrectable,
+  input  logic [1:0] tag_space,
+  output logic in_take,
+  output logic sram_enable,
+  output logic sram_write,
+  output logic [7:0] sram_address,
+
+  output channel_command_t command,
+  output logic sync_rst_n,
+
+  // voting
+  output copy_state_t state,
+  output copy_state_t next_state,
+  output copy_enable_t enable,
+  input  copy_state_t other_state_1,
+  input  copy_state_t other_next_1,
+  input  copy_state_t other_next_2,
+  input  copy_enable_t other_enable_1,
+  input  copy_enable_t other_enable_2
+);
+
+  // phase, step, wait, flags, pointers, target, bus spacing, tag room, refill pipeline
+  localparam control_state_t CONTROL_RESET = {PHASE_CKE, 5'd0, INIT_WAIT_BITS'(INIT_CKE_CYCLES - 1), 1'b0, 1'b0, 1'b0,
+      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 1'b1, 2'd0, 6'd0};
+
+  // extended mode register 1: DLL enabled, full drive, 75 ohm termination
+  localparam logic [DFI_ADDR_BITS-1:0] EMR1_VALUE = 14'h0004;
+  localparam logic [DFI_ADDR_BITS-1:0] PRECHARGE_ALL_ADDRESS = 14'h0400;
+
+  logic copy_rst_n;
+
+  control_state_t control_q;
+  control_state_t control_next;
+  control_state_t control_d;
+  timing_t timing_q;
+  timing_t timing_next;
+  timing_t timing_d;
+  timing_load_t loads;
+  logic timing_clk;
+
+  rank_state_t [RANKS-1:0] rank_state;
+  rank_state_t [RANKS-1:0] rank_next;
+  logic [RANKS-1:0] rank_activate;
+  logic [RANKS-1:0] rank_read;
+  logic [RANKS-1:0] rank_write;
+  logic [RANKS-1:0] rank_column_other;
+  logic [RANKS-1:0] rank_refresh;
+  logic [RANKS-1:0] rank_self_refresh_entry;
+  logic rank_clock_enable;
+  logic refresh_count;
+  logic refresh_restart;
+  logic [RANKS-1:0] rank_activate_ok;
+  logic [RANKS-1:0] column_done;
+  logic [RANKS-1:0] wtr_done;
+  logic [RANKS-1:0] busy_done;
+  logic [RANKS-1:0] cke;
+  logic [RANKS-1:0] refresh_due;
+  logic [RANKS-1:0] odt_active;
+
+  bank_condition_t [BANKS-1:0] bank_condition;
+  bank_control_t [BANKS-1:0] bank_control;
+  bank_report_t [BANKS-1:0] bank_report;
+  bank_group_t [BANKS-1:0] bank_state;
+  bank_group_t [BANKS-1:0] bank_next;
+  logic [BANKS-1:0] bank_enable;
+
+  logic request_enable;
+  logic target_aged;
+  logic [RANKS-1:0] target_refresh_rank;
+  logic [RANKS-1:0] read_ok;
+  logic [RANKS-1:0] write_ok;
+  logic [RANKS-1:0] activate_ok;
+  logic [RANKS-1:0] precharge_ok;
+  logic [BANKS-1:0] is_target;
+  logic block_other_columns;
+  logic [BANKS-1:0] hit_request;
+  logic [BANKS-1:0] miss_request;
+  logic [BANKS-1:0] aged_vector;
+  logic aged_ready;
+  logic [BANKS-1:0] hit_grant;
+  logic [BANKS-1:0] miss_grant;
+  logic [2:0] hit_index;
+  logic [2:0] miss_index;
+  logic hit_any;
+  logic miss_any;
+
+  logic [RANKS-1:0] all_closed;
+  logic [RANKS-1:0] all_precharge_ready;
+  logic [RANKS-1:0] all_activate_ready;
+  logic [RANKS-1:0] precharge_all_legal;
+  logic [RANKS-1:0] refresh_legal;
+  logic [RANKS-1:0] self_refresh_go;
+  logic maint_go;
+  command_kind_t maint_kind;
+  logic maint_rank;
+  logic [2:0] maint_bank;
+  logic [DFI_ADDR_BITS-1:0] maint_address;
+  logic [RANKS-1:0] maint_precharge_all;
+
+  logic aged_issue;
+  logic hit_issue;
+  logic miss_issue;
+  logic [BANKS-1:0] issue_column;
+  logic [BANKS-1:0] issue_head;
+  logic column_issue;
+  logic head_issue;
+  entry_t column_entry;
+  logic [2:0] column_bank;
+  entry_t head_entry;
+  logic head_open;
+  logic [2:0] head_bank;
+  command_kind_t kind;
+  logic command_rank;
+  logic [2:0] command_bank;
+  logic [DFI_ADDR_BITS-1:0] command_address;
+
+  request_t in_request;
+  entry_t in_entry;
+  request_t refill_request;
+  entry_t refill_entry;
+  logic [BANKS-1:0] read_need;
+  logic [BANKS-1:0] bypass_room;
+  logic [BANKS-1:0] write_room;
+  logic read_go;
+  logic [2:0] read_select;
+  logic bypass_go;
+  logic write_go;
+
+  // own reset synchronizer
+  reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(copy_rst_n)
+  );
+
+  assign sync_rst_n = copy_rst_n;
+
+  // active timing set
+  assign timing_next = cfg_load ? cfg_timing : timing_q;
+
+  tmr_vote #(.WIDTH($bits(timing_t))) u_vote_timing (
+    .copy_a(timing_next),
+    .copy_b(other_next_1.timing),
+    .copy_c(other_next_2.timing),
+    .majority(timing_d)
+  );
+
+  clock_gate u_gate_timing (
+    .clk(clk),
+    .enable(cfg_load || (timing_q != other_state_1.timing) || !copy_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(timing_clk)
+  );
+
+  always_ff @(posedge timing_clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      timing_q <= TIMING_SLOW_DEFAULT;
+    end else begin
+      timing_q <= timing_d;
+    end
+  end
+
+  assign loads = timing_loads(timing_q);
+
+  // rank and bank state
+  sched_rank rank_0 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .timing(timing_q),
+    .loads(loads),
+    .activate(rank_activate[0]),
+    .read(rank_read[0]),
+    .write(rank_write[0]),
+    .column_other(rank_column_other[0]),
+    .refresh(rank_refresh[0]),
+    .self_refresh_entry(rank_self_refresh_entry[0]),
+    .clock_enable(rank_clock_enable),
+    .refresh_count(refresh_count),
+    .refresh_restart(refresh_restart),
+    .activate_ok(rank_activate_ok[0]),
+    .column_done(column_done[0]),
+    .wtr_done(wtr_done[0]),
+    .busy_done(busy_done[0]),
+    .cke(cke[0]),
+    .refresh_due(refresh_due[0]),
+    .odt_active(odt_active[0]),
+    .state(rank_state[0]),
+    .next_state(rank_next[0]),
+    .other_next_1(other_next_1.rank[0]),
+    .other_next_2(other_next_2.rank[0])
+  );
+
+  sched_rank rank_1 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .timing(timing_q),
+    .loads(loads),
+    .activate(rank_activate[1]),
+    .read(rank_read[1]),
+    .write(rank_write[1]),
+    .column_other(rank_column_other[1]),
+    .refresh(rank_refresh[1]),
+    .self_refresh_entry(rank_self_refresh_entry[1]),
+    .clock_enable(rank_clock_enable),
+    .refresh_count(refresh_count),
+    .refresh_restart(refresh_restart),
+    .activate_ok(rank_activate_ok[1]),
+    .column_done(column_done[1]),
+    .wtr_done(wtr_done[1]),
+    .busy_done(busy_done[1]),
+    .cke(cke[1]),
+    .refresh_due(refresh_due[1]),
+    .odt_active(odt_active[1]),
+    .state(rank_state[1]),
+    .next_state(rank_next[1]),
+    .other_next_1(other_next_1.rank[1]),
+    .other_next_2(other_next_2.rank[1])
+  );
+
+  sched_bank bank_0 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[0]),
+    .control(bank_control[0]),
+    .report(bank_report[0]),
+    .state(bank_state[0]),
+    .next_state(bank_next[0]),
+    .enable(bank_enable[0]),
+    .other_row(other_state_1.bank[0].open_row),
+    .other_next_1(other_next_1.bank[0]),
+    .other_next_2(other_next_2.bank[0]),
+    .other_enable_1(other_enable_1.row[0]),
+    .other_enable_2(other_enable_2.row[0])
+  );
+
+  sched_bank bank_1 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[1]),
+    .control(bank_control[1]),
+    .report(bank_report[1]),
+    .state(bank_state[1]),
+    .next_state(bank_next[1]),
+    .enable(bank_enable[1]),
+    .other_row(other_state_1.bank[1].open_row),
+    .other_next_1(other_next_1.bank[1]),
+    .other_next_2(other_next_2.bank[1]),
+    .other_enable_1(other_enable_1.row[1]),
+    .other_enable_2(other_enable_2.row[1])
+  );
+
+  sched_bank bank_2 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[2]),
+    .control(bank_control[2]),
+    .report(bank_report[2]),
+    .state(bank_state[2]),
+    .next_state(bank_next[2]),
+    .enable(bank_enable[2]),
+    .other_row(other_state_1.bank[2].open_row),
+    .other_next_1(other_next_1.bank[2]),
+    .other_next_2(other_next_2.bank[2]),
+    .other_enable_1(other_enable_1.row[2]),
+    .other_enable_2(other_enable_2.row[2])
+  );
+
+  sched_bank bank_3 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[3]),
+    .control(bank_control[3]),
+    .report(bank_report[3]),
+    .state(bank_state[3]),
+    .next_state(bank_next[3]),
+    .enable(bank_enable[3]),
+    .other_row(other_state_1.bank[3].open_row),
+    .other_next_1(other_next_1.bank[3]),
+    .other_next_2(other_next_2.bank[3]),
+    .other_enable_1(other_enable_1.row[3]),
+    .other_enable_2(other_enable_2.row[3])
+  );
+
+  sched_bank bank_4 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[4]),
+    .control(bank_control[4]),
+    .report(bank_report[4]),
+    .state(bank_state[4]),
+    .next_state(bank_next[4]),
+    .enable(bank_enable[4]),
+    .other_row(other_state_1.bank[4].open_row),
+    .other_next_1(other_next_1.bank[4]),
+    .other_next_2(other_next_2.bank[4]),
+    .other_enable_1(other_enable_1.row[4]),
+    .other_enable_2(other_enable_2.row[4])
+  );
+
+  sched_bank bank_5 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[5]),
+    .control(bank_control[5]),
+    .report(bank_report[5]),
+    .state(bank_state[5]),
+    .next_state(bank_next[5]),
+    .enable(bank_enable[5]),
+    .other_row(other_state_1.bank[5].open_row),
+    .other_next_1(other_next_1.bank[5]),
+    .other_next_2(other_next_2.bank[5]),
+    .other_enable_1(other_enable_1.row[5]),
+    .other_enable_2(other_enable_2.row[5])
+  );
+
+  sched_bank bank_6 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[6]),
+    .control(bank_control[6]),
+    .report(bank_report[6]),
+    .state(bank_state[6]),
+    .next_state(bank_next[6]),
+    .enable(bank_enable[6]),
+    .other_row(other_state_1.bank[6].open_row),
+    .other_next_1(other_next_1.bank[6]),
+    .other_next_2(other_next_2.bank[6]),
+    .other_enable_1(other_enable_1.row[6]),
+    .other_enable_2(other_enable_2.row[6])
+  );
+
+  sched_bank bank_7 (
+    .clk(clk),
+    .rst_n(copy_rst_n),
+    .scan_en(scan_en),
+    .loads(loads),
+    .condition(bank_condition[7]),
+    .control(bank_control[7]),
+    .report(bank_report[7]),
+    .state(bank_state[7]),
+    .next_state(bank_next[7]),
+    .enable(bank_enable[7]),
+    .other_row(other_state_1.bank[7].open_row),
+    .other_next_1(other_next_1.bank[7]),
+    .other_next_2(other_next_2.bank[7]),
+    .other_enable_1(other_enable_1.row[7]),
+    .other_enable_2(other_enable_2.row[7])
+  );
+
+  // rank conditions
+  assign request_enable = (control_q.phase == PHASE_READY);
+  assign target_aged = control_q.target_valid && !control_q.target_refresh;
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      target_refresh_rank[r] = control_q.target_valid && control_q.target_refresh && (control_q.target_rank == r[0]);
+      read_ok[r] = column_done[r] && wtr_done[r] && busy_done[r] && cke[r] && control_q.tag_room
+          && !target_refresh_rank[r];
+      write_ok[r] = column_done[r] && control_q.rtw_done && busy_done[r] && cke[r] && control_q.tag_room
+          && !target_refresh_rank[r];
+      activate_ok[r] = rank_activate_ok[r] && !target_refresh_rank[r];
+      precharge_ok[r] = busy_done[r] && cke[r];
+    end
+  end
+
+  // candidates by class; the aged target is one-hot, so its terms need no decode
+  always_comb begin
+    block_other_columns = 1'b0;
+    aged_ready = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      is_target[k] = target_aged && control_q.target_bank[k];
+      block_other_columns = block_other_columns || (is_target[k] && bank_report[k].head_hit);
+      aged_ready = aged_ready || (is_target[k] && bank_report[k].head_valid
+          && (bank_report[k].head_hit ? bank_report[k].hit_legal : bank_report[k].head_legal));
+    end
+    aged_ready = aged_ready && request_enable;
+  end
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      hit_request[k] = request_enable && bank_report[k].hit_valid && bank_report[k].hit_legal
+          && !(block_other_columns && !is_target[k])
+          && !(is_target[k] && !bank_report[k].head_hit);
+      miss_request[k] = request_enable && !bank_report[k].hit_valid && bank_report[k].head_valid
+          && bank_report[k].head_legal;
+      aged_vector[k] = bank_report[k].aged;
+    end
+  end
+
+  priority_encoder #(.WIDTH(BANKS), .INDEX_BITS(3)) u_hit_arbiter (
+    .request(hit_request),
+    .last_grant(control_q.hit_pointer),
+    .grant(hit_grant),
+    .grant_index(hit_index),
+    .any(hit_any)
+  );
+
+  priority_encoder #(.WIDTH(BANKS), .INDEX_BITS(3)) u_miss_arbiter (
+    .request(miss_request),
+    .last_grant(control_q.miss_pointer),
+    .grant(miss_grant),
+    .grant_index(miss_index),
+    .any(miss_any)
+  );
+
+  // refresh, self-refresh and mode-register commands
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      all_closed[r] = 1'b1;
+      all_precharge_ready[r] = 1'b1;
+      all_activate_ready[r] = 1'b1;
+      for (int k = 0; k < BANKS; k++) begin
+        all_closed[r] = all_closed[r] && bank_report[k].closed[r];
+        all_precharge_ready[r] = all_precharge_ready[r] && bank_report[k].precharge_ready[r];
+        all_activate_ready[r] = all_activate_ready[r] && bank_report[k].activate_ready[r];
+      end
+      precharge_all_legal[r] = all_precharge_ready[r] && busy_done[r] && cke[r];
+      refresh_legal[r] = all_closed[r] && all_activate_ready[r] && busy_done[r] && cke[r];
+      self_refresh_go[r] = cke[r] && (all_closed[r] ? refresh_legal[r] : precharge_all_legal[r]);
+    end
+  end
+
+  always_comb begin
+    logic rank_pick;
+    maint_go = 1'b0;
+    maint_kind = COMMAND_NONE;
+    maint_rank = 1'b0;
+    maint_bank = '0;
+    maint_address = '0;
+    rank_pick = 1'b0;
+    case (control_q.phase)
+      PHASE_INIT: begin
+        maint_go = control_q.wait_done;
+        maint_rank = control_q.step[0];
+        case (control_q.step[4:1])
+          4'd0, 4'd5: begin
+            maint_kind = COMMAND_PRECHARGE_ALL;
+            maint_address = PRECHARGE_ALL_ADDRESS;
+          end
+          4'd1: begin
+            maint_kind = COMMAND_MODE;
+            maint_bank = 3'd2;
+          end
+          4'd2: begin
+            maint_kind = COMMAND_MODE;
+            maint_bank = 3'd3;
+          end
+          4'd3: begin
+            maint_kind = COMMAND_MODE;
+            maint_bank = 3'd1;
+            maint_address = EMR1_VALUE;
+          end
+          4'd4: begin
+            maint_kind = COMMAND_MODE;
+            maint_address = mode_register(1'b1);
+          end
+          4'd6, 4'd7: begin
+            maint_kind = COMMAND_REFRESH;
+          end
+          default: begin
+            maint_kind = COMMAND_MODE;
+            maint_address = mode_register(1'b0);
+          end
+        endcase
+      end
+      PHASE_READY: begin
+        rank_pick = control_q.target_rank;
+        maint_rank = rank_pick;
+        if (control_q.target_valid && control_q.target_refresh) begin
+          if (!all_closed[rank_pick]) begin
+            maint_go = precharge_all_legal[rank_pick];
+            maint_kind = COMMAND_PRECHARGE_ALL;
+            maint_address = PRECHARGE_ALL_ADDRESS;
+          end else begin
+            maint_go = refresh_legal[rank_pick];
+            maint_kind = COMMAND_REFRESH;
+          end
+        end
+      end
+      PHASE_SR_ENTRY: begin
+        rank_pick = !self_refresh_go[0];
+        maint_rank = rank_pick;
+        maint_go = self_refresh_go[rank_pick];
+        if (all_closed[rank_pick]) begin
+          maint_kind = COMMAND_REFRESH;
+        end else begin
+          maint_kind = COMMAND_PRECHARGE_ALL;
+          maint_address = PRECHARGE_ALL_ADDRESS;
+        end
+      end
+      PHASE_SR_EXIT: begin
+        maint_go = control_q.wait_done && !control_q.step[1];
+        maint_rank = control_q.step[0];
+        maint_kind = COMMAND_MODE;
+        maint_address = mode_register(1'b1);
+      end
+      default: begin
+        maint_go = 1'b0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      maint_precharge_all[r] = maint_go && (maint_kind == COMMAND_PRECHARGE_ALL) && (maint_rank == r[0]);
+      rank_refresh[r] = maint_go && (maint_kind == COMMAND_REFRESH) && (maint_rank == r[0]);
+      rank_self_refresh_entry[r] = rank_refresh[r] && (control_q.phase == PHASE_SR_ENTRY);
+    end
+  end
+
+  assign rank_clock_enable = ((control_q.phase == PHASE_CKE) && control_q.wait_done)
+      || ((control_q.phase == PHASE_SR) && !ctl_self_refresh);
+  assign refresh_count = (control_q.phase == PHASE_READY) || (control_q.phase == PHASE_SR_ENTRY);
+  assign refresh_restart = control_q.wait_done
+      && ((control_q.phase == PHASE_FINAL) || ((control_q.phase == PHASE_SR_EXIT) && control_q.step[1]));
+
+  // select: maintenance, then the aged head, then hits, then the rest
+  assign aged_issue = !maint_go && aged_ready;
+  assign hit_issue = !maint_go && !aged_ready && hit_any;
+  assign miss_issue = !maint_go && !aged_ready && !hit_any && miss_any;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      issue_column[k] = (aged_issue && is_target[k] && bank_report[k].head_hit) || (hit_issue && hit_grant[k]);
+      issue_head[k] = (aged_issue && is_target[k] && !bank_report[k].head_hit) || (miss_issue && miss_grant[k]);
+    end
+  end
+
+  assign column_issue = |issue_column;
+  assign head_issue = |issue_head;
+
+  always_comb begin
+    column_entry = '0;
+    column_bank = '0;
+    head_entry = '0;
+    head_open = 1'b0;
+    head_bank = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      column_entry = column_entry | ({$bits(entry_t){issue_column[k]}} & bank_report[k].hit_entry);
+      column_bank = column_bank | ({3{issue_column[k]}} & 3'(k));
+      head_entry = head_entry | ({$bits(entry_t){issue_head[k]}} & bank_report[k].head_entry);
+      head_open = head_open | (issue_head[k] & bank_report[k].head_open);
+      head_bank = head_bank | ({3{issue_head[k]}} & 3'(k));
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      rank_activate[r] = head_issue && !head_open && (head_entry.rank == r[0]);
+      rank_read[r] = column_issue && !column_entry.write && (column_entry.rank == r[0]);
+      rank_write[r] = column_issue && column_entry.write && (column_entry.rank == r[0]);
+      rank_column_other[r] = column_issue && (column_entry.rank != r[0]);
+    end
+  end
+
+  // command
+  always_comb begin
+    kind = COMMAND_NONE;
+    command_rank = 1'b0;
+    command_bank = '0;
+    command_address = '0;
+    if (maint_go) begin
+      kind = maint_kind;
+      command_rank = maint_rank;
+      command_bank = maint_bank;
+      command_address = maint_address;
+    end else if (column_issue) begin
+      kind = column_entry.write ? COMMAND_WRITE : COMMAND_READ;
+      command_rank = column_entry.rank;
+      command_bank = column_bank;
+      command_address = {4'd0, column_entry.column, 3'd0};
+    end else if (head_issue) begin
+      kind = head_open ? COMMAND_PRECHARGE : COMMAND_ACTIVATE;
+      command_rank = head_entry.rank;
+      command_bank = head_bank;
+      command_address = head_open ? '0 : head_entry.row;
+    end
+  end
+
+  always_comb begin
+    command.dfi.address = command_address;
+    command.dfi.bank = command_bank;
+    command.dfi.cs_n = (kind == COMMAND_NONE) ? 2'b11 : ~(2'b01 << command_rank);
+    case (kind)
+      COMMAND_ACTIVATE: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b011;
+      COMMAND_READ: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b101;
+      COMMAND_WRITE: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b100;
+      COMMAND_PRECHARGE, COMMAND_PRECHARGE_ALL: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b010;
+      COMMAND_REFRESH: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b001;
+      COMMAND_MODE: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b000;
+      default: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b111;
+    endcase
+    command.dfi.cke = {rank_next[1].cke, rank_next[0].cke};
+    command.dfi.odt = odt_active;
+    command.tag_valid = column_issue;
+    command.tag.write = column_entry.write;
+    command.tag.id = column_entry.id;
+    command.tag.line = column_entry.line;
+    command.tag.last = column_entry.last;
+  end
+
+  // queue port: refill reads first, enqueue writes in the other cycles
+  assign in_request = request_t'(in_data);
+  assign in_entry = {in_request.write, in_request.rank, in_request.row, in_request.column, in_request.id,
+      in_request.line, in_request.last};
+  assign refill_request = request_t'(refill_data);
+  assign refill_entry = {refill_request.write, refill_request.rank, refill_request.row, refill_request.column,
+      refill_request.id, refill_request.line, refill_request.last};
+
+  always_comb begin
+    read_select = '0;
+    for (int k = BANKS - 1; k >= 0; k--) begin
+      read_need[k] = bank_report[k].read_need;
+      bypass_room[k] = bank_report[k].bypass_room;
+      write_room[k] = bank_report[k].write_room;
+      if (read_need[k]) begin
+        read_select = 3'(k);
+      end
+    end
+  end
+
+  assign read_go = |read_need;
+  assign bypass_go = in_valid && !in_uncorrectable && bypass_room[in_request.bank];
+  assign write_go = in_valid && !in_uncorrectable && !bypass_room[in_request.bank]
+      && write_room[in_request.bank] && !read_go;
+  assign in_take = in_valid && (in_uncorrectable || bypass_go || write_go);
+  assign sram_enable = read_go || write_go;
+  assign sram_write = write_go;
+  assign sram_address = read_go
+      ? {read_select, bank_report[read_select].head_slot}
+      : {in_request.bank, bank_report[in_request.bank].tail_slot};
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      bank_condition[k].read_ok = read_ok;
+      bank_condition[k].write_ok = write_ok;
+      bank_condition[k].activate_ok = activate_ok;
+      bank_condition[k].precharge_ok = precharge_ok;
+      bank_condition[k].in_flight = 2'(control_q.read_valid[0] && (control_q.read_bank[0] == 3'(k)))
+          + 2'(control_q.read_valid[1] && (control_q.read_bank[1] == 3'(k)));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      bank_control[k].issue_column = issue_column[k];
+      bank_control[k].issue_head = issue_head[k];
+      bank_control[k].precharge_all = maint_precharge_all;
+      bank_control[k].column_any = column_issue;
+      bank_control[k].enqueue_bypass = bypass_go && (in_request.bank == 3'(k));
+      bank_control[k].enqueue_write = write_go && (in_request.bank == 3'(k));
+      bank_control[k].refill_read = read_go && (read_select == 3'(k));
+      bank_control[k].refill_load = control_q.read_valid[1] && (control_q.read_bank[1] == 3'(k))
+          && !refill_uncorrectable;
+      bank_control[k].enqueue_entry = in_entry;
+      bank_control[k].refill_entry = refill_entry;
+    end
+  end
+
+  // sequencer, target, pointers and bus spacing
+  always_comb begin
+    countdown_t rtw_step;
+    logic wait_start;
+    logic [7:0] wait_distance;
+    control_next = control_q;
+    wait_start = 1'b0;
+    wait_distance = '0;
+
+    if (control_q.wait_count != '0) begin
+      control_next.wait_count = control_q.wait_count - 1'b1;
+    end
+    control_next.wait_done = (control_q.wait_count <= INIT_WAIT_BITS'(1));
+
+    case (control_q.phase)
+      PHASE_CKE: begin
+        if (control_q.wait_done) begin
+          control_next.phase = PHASE_SETTLE;
+          wait_distance = timing_q.t_xsr;
+          wait_start = 1'b1;
+        end
+      end
+      PHASE_SETTLE: begin
+        if (control_q.wait_done) begin
+          control_next.phase = PHASE_INIT;
+          control_next.step = '0;
+        end
+      end
+      PHASE_INIT: begin
+        if (control_q.wait_done) begin
+          control_next.step = control_q.step + 1'b1;
+          if (control_q.step == 5'd17) begin
+            control_next.phase = PHASE_FINAL;
+            wait_distance = timing_q.t_xsr;
+            wait_start = 1'b1;
+          end else if (maint_kind == COMMAND_REFRESH) begin
+            wait_distance = 8'(timing_q.t_rfc);
+            wait_start = 1'b1;
+          end else if (maint_kind == COMMAND_PRECHARGE_ALL) begin
+            wait_distance = 8'(timing_q.t_rp);
+            wait_start = 1'b1;
+          end else begin
+            wait_distance = 8'(timing_q.t_mrd);
+            wait_start = 1'b1;
+          end
+        end
+      end
+      PHASE_FINAL: begin
+        if (control_q.wait_done) begin
+          control_next.phase = PHASE_READY;
+          control_next.ready = 1'b1;
+        end
+      end
+      PHASE_READY: begin
+        if (ctl_self_refresh) begin
+          control_next.phase = PHASE_SR_ENTRY;
+        end
+      end
+      PHASE_SR_ENTRY: begin
+        if (!cke[0] && !cke[1]) begin
+          control_next.phase = PHASE_SR;
+          control_next.self_refresh = 1'b1;
+        end
+      end
+      PHASE_SR: begin
+        if (!ctl_self_refresh) begin
+          control_next.phase = PHASE_SR_EXIT;
+          control_next.step = '0;
+          wait_distance = timing_q.t_xsr;
+          wait_start = 1'b1;
+        end
+      end
+      default: begin
+        if (control_q.wait_done) begin
+          if (control_q.step[1]) begin
+            control_next.phase = PHASE_READY;
+            control_next.self_refresh = 1'b0;
+          end else begin
+            control_next.step = control_q.step + 1'b1;
+            wait_distance = 8'(timing_q.t_mrd);
+            wait_start = 1'b1;
+          end
+        end
+      end
+    endcase
+
+    if (wait_start) begin
+      control_next.wait_count = (wait_distance == 8'd0) ? '0 : INIT_WAIT_BITS'(wait_distance - 8'd1);
+      control_next.wait_done = (wait_distance <= 8'd1);
+    end
+
+    // one due refresh or aged head at a time
+    if (!request_enable) begin
+      control_next.target_valid = 1'b0;
+    end else if (control_q.target_valid) begin
+      if (control_q.target_refresh
+          ? (maint_go && (maint_kind == COMMAND_REFRESH))
+          : (|(issue_column & control_q.target_bank) || !(|(aged_vector & control_q.target_bank)))) begin
+        control_next.target_valid = 1'b0;
+      end
+    end else if (|refresh_due) begin
+      control_next.target_valid = 1'b1;
+      control_next.target_refresh = 1'b1;
+      control_next.target_rank = !refresh_due[0];
+    end else if (|aged_vector) begin
+      control_next.target_valid = 1'b1;
+      control_next.target_refresh = 1'b0;
+      control_next.target_bank = aged_vector & ~(aged_vector - 1'b1);
+    end
+
+    if (hit_issue) begin
+      control_next.hit_pointer = hit_index;
+    end
+    if (miss_issue) begin
+      control_next.miss_pointer = miss_index;
+    end
+
+    rtw_step = countdown_load(8'(control_q.rtw), |rank_read, 8'(loads.rtw), loads.rtw_short);
+    control_next.rtw = rtw_step.count[3:0];
+    control_next.rtw_done = rtw_step.done;
+
+    // room in the tag FIFO for a column in the next cycle, kept one cycle ahead
+    control_next.tag_room = column_issue ? tag_space[1] : tag_space[0];
+
+    // refill pipeline: SRAM read, then its output register
+    control_next.read_valid[0] = read_go;
+    control_next.read_bank[0] = read_select;
+    control_next.read_valid[1] = control_q.read_valid[0];
+    control_next.read_bank[1] = control_q.read_bank[0];
+  end
+
+  tmr_vote #(.WIDTH($bits(control_state_t))) u_vote_control (
+    .copy_a(control_next),
+    .copy_b(other_next_1.control),
+    .copy_c(other_next_2.control),
+    .majority(control_d)
+  );
+
+  always_ff @(posedge clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      control_q <= CONTROL_RESET;
+    end else begin
+      control_q <= control_d;
+    end
+  end
+
+  // state seen by the other copies
+  always_comb begin
+    state.control = control_q;
+    state.timing = timing_q;
+    next_state.control = control_next;
+    next_state.timing = timing_next;
+    for (int r = 0; r < RANKS; r++) begin
+      state.rank[r] = rank_state[r];
+      next_state.rank[r] = rank_next[r];
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      state.bank[k] = bank_state[k];
+      next_state.bank[k] = bank_next[k];
+      enable.row[k] = bank_enable[k];
+    end
+  end
+
+  function automatic logic [DFI_ADDR_BITS-1:0] mode_register(logic dll_reset);
+    logic [DFI_ADDR_BITS-1:0] value;
+    value = '0;
+    value[2:0] = 3'b011;
+    value[6:4] = timing_q.cas_latency;
+    value[8] = dll_reset;
+    value[11:9] = timing_q.write_recovery - 3'd1;
+    return value;
+  endfunction
+
+endmodule
