@@ -665,18 +665,28 @@ Register map
 Fields are right-aligned. Unused bits read 0 and are not written. A timing field must be at least
 1, and the outcome of a zero field is not specified.
 
-A write of ``RATE_CONTROL`` starts a rate change when the written target differs from
-``RATE_STATUS`` bit 0 and bit 1 reads 0. The change waits until all channels are ready. Any other
-write only stores the target. The change uses the target's timing set as the registers hold it when
-the change starts, and a later write to a timing register takes effect at the next change to that
-rate. A write of the current rate starts nothing, so new slow values are used only after a change to
-fast and back.
+A write of ``RATE_CONTROL`` stores the target, which the ring node then compares with the current
+rate (``RATE_STATUS`` bit 0). If they differ, a rate change starts. The change waits until all
+channels are ready, and it uses the target's timing set as the registers hold it when the change
+starts. A write made while a change is in progress is kept. Once that change is complete, the last
+target written is compared with the rate in the same way, so a second change can follow, which takes
+the timing set held when it starts. A later write to a timing register therefore takes effect at the
+next change to that rate. A write of the current rate starts nothing, so new slow values are used only
+after a change to fast and back.
 
-``RATE_STATUS`` bit 1 reads 1 from the cycle after the frame that starts a change until all channels
-have left self-refresh with the new set and two fresh status samples have reached the ring domain.
-Bit 0 shows the rate select, which changes once all channels are in self-refresh, before the mux has
-switched. Bit 2 is the AND of the four channels' ``sts_ready``. Status reaches the ring domain
-through a handshake that takes a new sample every few ``ring_clk`` cycles.
+``RATE_STATUS`` bit 1 reads 1 from the cycle after a ``RATE_CONTROL`` write frame while a write is
+kept or a change is in progress. A change is over when all channels have left self-refresh with the
+new set and two fresh status samples have reached the ring domain. After ``ring_rst_n`` bit 1 also
+reads 1 until the ring node has taken a status sample with no change in progress. Bit 0 shows the
+rate select, which changes once all channels are in self-refresh, before the mux has switched. Bit 2
+is the AND of the four channels' ``sts_ready``. Status reaches the ring domain through a handshake
+that takes a new sample every few ``ring_clk`` cycles.
+
+The rate that a write is compared with is the last status sample. During ``mc_rst_n``, and after it
+until a fresh sample has arrived, that is still the rate from before the reset. A write of fast there,
+after a reset taken at the fast rate, starts nothing, and ``RATE_CONTROL`` reads 1 while the rate stays
+slow. Once a fresh sample has arrived, ``RATE_STATUS`` reads slow with bit 1 at 0, and a second
+write of fast starts the change (Specification, section Known limits).
 
 The count registers are saturating 16-bit counts from the partitions. A read returns one value that
 the count held while the frame passed, never a mix of two. They are cleared by ``mc_rst_n`` and not by
@@ -785,8 +795,9 @@ Where requests meet
      - AXI keeps accepting, no command for a request is issued from self-refresh entry until exit,
        and queued requests are kept and issued after it with the new set
    * - a ``RATE_CONTROL`` write during a change
-     - stored, starts nothing. After a ``ring_rst_n`` during a change, the outcome of a write made
-       before bit 1 reads 0 again is free.
+     - kept. When the change is complete, the last target written starts a second change if it
+       differs from the rate, with the timing set held when that change starts. After a
+       ``ring_rst_n`` during a change, the outcome of a write made before bit 1 reads 0 again is free.
    * - a ``RATE_CONTROL`` write before all channels are ready
      - the change starts once they are ready
    * - a timing-register write during a change

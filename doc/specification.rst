@@ -234,9 +234,10 @@ Rate change
 The rate changes only while all ranks of all channels are in self-refresh. A change runs in these
 steps:
 
-1. A ring write of ``RATE_CONTROL`` with a target that differs from the current rate starts a change,
-   unless one is in progress. The ring side captures the target's timing set and passes target and
-   set to the controller domain by a handshake.
+1. A ring write of ``RATE_CONTROL`` with a target that differs from the current rate starts a change.
+   A write made during a change is kept, and once that change is complete the last target written
+   is compared with the rate in the same way. The ring side captures the target's timing set when
+   the change starts and passes target and set to the controller domain by a handshake.
 2. Once all channels are ready, the sequencer sets ``ctl_self_refresh`` on all four channels.
 3. Each channel stops issuing commands for requests, precharges all banks of both ranks, enters
    self-refresh on both ranks and sets ``sts_self_refresh``.
@@ -1029,6 +1030,18 @@ The triplicated state and its voters are most of the partition. The cells are co
 synthesis, and synthesis may not exceed 1.5 times the sign-off setting. If the count stays far from
 the estimate with ``LOOKAHEAD`` set, the planned size in this table is corrected, and no logic is added
 or removed to reach it.
+
+Known limits
+------------
+
+These weaknesses of the design are known.
+
+- A ``RATE_CONTROL`` write made during ``mc_rst_n``, or after it before a fresh status sample has
+  reached the ring domain, is compared with the rate from before the reset. After a reset taken at
+  the fast rate, a write of fast there is dropped while ``RATE_CONTROL`` reads 1 and the rate stays
+  slow (Interface, section Register map).
+- The parts that are neither triplicated nor coded are exposed to single upsets, as listed in section
+  Triple modular redundancy.
 
 Verification
 ------------

@@ -170,6 +170,7 @@ module bafoussam_tb;
   logic [CHANNELS-1:0] channel_quiet;
   logic [CHANNELS-1:0] channel_cke_low;
   logic [CHANNELS-1:0] channel_self_refresh;
+  logic [CHANNELS-1:0] channel_resumed;
   longint channel_cycle [CHANNELS];
   longint refresh_gap [CHANNELS];
 
@@ -181,8 +182,8 @@ module bafoussam_tb;
     .address_p1(dfi0_address_p1), .bank_p1(dfi0_bank_p1), .ras_n_p1(dfi0_ras_n_p1), .cas_n_p1(dfi0_cas_n_p1),
     .we_n_p1(dfi0_we_n_p1), .cs_n_p1(dfi0_cs_n_p1), .cke_p1(dfi0_cke_p1), .odt_p1(dfi0_odt_p1),
     .ready(channel_ready[0]), .all_precharged(channel_precharged[0]), .quiet(channel_quiet[0]),
-    .cke_low(channel_cke_low[0]), .in_self_refresh(channel_self_refresh[0]), .cycle(channel_cycle[0]),
-    .refresh_gap_worst(refresh_gap[0]));
+    .cke_low(channel_cke_low[0]), .in_self_refresh(channel_self_refresh[0]), .resumed(channel_resumed[0]),
+    .cycle(channel_cycle[0]), .refresh_gap_worst(refresh_gap[0]));
 
   ddr2_checker #(.CHANNEL(1)) u_check1 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
@@ -191,8 +192,8 @@ module bafoussam_tb;
     .address_p1(dfi1_address_p1), .bank_p1(dfi1_bank_p1), .ras_n_p1(dfi1_ras_n_p1), .cas_n_p1(dfi1_cas_n_p1),
     .we_n_p1(dfi1_we_n_p1), .cs_n_p1(dfi1_cs_n_p1), .cke_p1(dfi1_cke_p1), .odt_p1(dfi1_odt_p1),
     .ready(channel_ready[1]), .all_precharged(channel_precharged[1]), .quiet(channel_quiet[1]),
-    .cke_low(channel_cke_low[1]), .in_self_refresh(channel_self_refresh[1]), .cycle(channel_cycle[1]),
-    .refresh_gap_worst(refresh_gap[1]));
+    .cke_low(channel_cke_low[1]), .in_self_refresh(channel_self_refresh[1]), .resumed(channel_resumed[1]),
+    .cycle(channel_cycle[1]), .refresh_gap_worst(refresh_gap[1]));
 
   ddr2_checker #(.CHANNEL(2)) u_check2 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
@@ -201,8 +202,8 @@ module bafoussam_tb;
     .address_p1(dfi2_address_p1), .bank_p1(dfi2_bank_p1), .ras_n_p1(dfi2_ras_n_p1), .cas_n_p1(dfi2_cas_n_p1),
     .we_n_p1(dfi2_we_n_p1), .cs_n_p1(dfi2_cs_n_p1), .cke_p1(dfi2_cke_p1), .odt_p1(dfi2_odt_p1),
     .ready(channel_ready[2]), .all_precharged(channel_precharged[2]), .quiet(channel_quiet[2]),
-    .cke_low(channel_cke_low[2]), .in_self_refresh(channel_self_refresh[2]), .cycle(channel_cycle[2]),
-    .refresh_gap_worst(refresh_gap[2]));
+    .cke_low(channel_cke_low[2]), .in_self_refresh(channel_self_refresh[2]), .resumed(channel_resumed[2]),
+    .cycle(channel_cycle[2]), .refresh_gap_worst(refresh_gap[2]));
 
   ddr2_checker #(.CHANNEL(3)) u_check3 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
@@ -211,8 +212,8 @@ module bafoussam_tb;
     .address_p1(dfi3_address_p1), .bank_p1(dfi3_bank_p1), .ras_n_p1(dfi3_ras_n_p1), .cas_n_p1(dfi3_cas_n_p1),
     .we_n_p1(dfi3_we_n_p1), .cs_n_p1(dfi3_cs_n_p1), .cke_p1(dfi3_cke_p1), .odt_p1(dfi3_odt_p1),
     .ready(channel_ready[3]), .all_precharged(channel_precharged[3]), .quiet(channel_quiet[3]),
-    .cke_low(channel_cke_low[3]), .in_self_refresh(channel_self_refresh[3]), .cycle(channel_cycle[3]),
-    .refresh_gap_worst(refresh_gap[3]));
+    .cke_low(channel_cke_low[3]), .in_self_refresh(channel_self_refresh[3]), .resumed(channel_resumed[3]),
+    .cycle(channel_cycle[3]), .refresh_gap_worst(refresh_gap[3]));
 
   tag_sink #(.CHANNEL(0)) u_sink0 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .mode(sink_mode[0]),
@@ -298,6 +299,8 @@ module bafoussam_tb;
   int candidate_count;
   int rate_switches;
   int requested_rate;
+  int kept_rate;
+  logic [CHANNELS-1:0] resumed_since_switch;
   realtime shortest_high;
   realtime shortest_low;
 
@@ -310,6 +313,8 @@ module bafoussam_tb;
     candidate_count = 0;
     rate_switches = 0;
     requested_rate = 0;
+    kept_rate = -1;
+    resumed_since_switch = '0;
     shortest_high = 1000.0;
     shortest_low = 1000.0;
   end
@@ -345,10 +350,24 @@ module bafoussam_tb;
         fail($sformatf("controller clock changed to %s, which no RATE_CONTROL write or reset asked for",
                        rate ? "mc_fast" : "mc_slow"));
       end
+      if (clock_checks && channel_ready == '1 && resumed_since_switch != '1) begin
+        fail($sformatf("controller clock changed to %s before channels %b had finished the last change",
+                       rate ? "mc_fast" : "mc_slow", ~resumed_since_switch));
+      end
+      resumed_since_switch = '0;
+
+      // a write kept during this change is taken once it is complete
+      if (rate == requested_rate && kept_rate >= 0) begin
+        requested_rate = kept_rate;
+        kept_rate = -1;
+      end
       observed_rate = rate;
       rate_switches++;
       active_timing = captured_timing[rate];
       board.controller_period = rate ? FAST_PERIOD : SLOW_PERIOD;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel_resumed[channel] === 1'b1) resumed_since_switch[channel] = 1'b1;
     end
     mc_rise_at = $realtime;
     mc_edge_at = $realtime;
@@ -701,6 +720,7 @@ module bafoussam_tb;
 
   function automatic void controller_reset_effects();
     requested_rate = 0;
+    kept_rate = -1;
     board.controller_reset();
     board.drop_probes();
     captured_timing[0] = TIMING_SLOW_DEFAULT;
@@ -709,6 +729,7 @@ module bafoussam_tb;
 
   task automatic reset_ring(int cycles = RING_RESET_CYCLES);
     ring_rst_n = 0;
+    kept_rate = -1;
     board.reset_registers();
     hold(cycles * RING_PERIOD);
     ring_rst_n = 1;
@@ -778,32 +799,58 @@ module bafoussam_tb;
   endtask
 
   // rate change over the ring
-  task automatic change_rate(bit fast, string what, bit interfere = 0);
+  localparam int KEEP_NONE = 0;
+  localparam int KEEP_OTHER = 1;
+  localparam int KEEP_SAME = 2;
+
+  task automatic change_rate(bit fast, string what, int keep = KEEP_NONE);
+    bit final_rate;
+    int switches;
+    switches = rate_switches;
     ring_write(REGISTER_RATE_CONTROL, {15'h0, fast});
     captured_timing[fast] = board.timing_set(fast);
     requested_rate = fast;
     if ($test$plusargs("dfi_log")) begin
-      $display("%0.3f %s: to %s with t_rfc %0d", $realtime, what, fast ? "fast" : "slow", captured_timing[fast].t_rfc);
+      $display("%0.3f %s: to %s with CL %0d", $realtime, what, fast ? "fast" : "slow", captured_timing[fast].cas_latency);
     end
 
-    // writes during a change are stored and start nothing, and a new timing field waits for the next change
-    if (interfere) begin
+    // writes during a change are kept, and the last target decides once the change is done.
+    // the cas latency written here is checked exactly at the MR of the next change to fast, never at this one.
+    final_rate = fast;
+    if (keep != KEEP_NONE) begin
       ring_write(REGISTER_RATE_CONTROL, {15'h0, !fast});
-      ring_write(REGISTER_TIMING_FAST + 12, 16'd20);
+      if (keep == KEEP_SAME) ring_write(REGISTER_RATE_CONTROL, {15'h0, fast});
+      ring_write(REGISTER_TIMING_FAST, 16'd4);
+      if (keep == KEEP_OTHER) ring_write(REGISTER_TIMING_FAST + 12, 16'd26);
+      if (rate_switches > switches + 1 || (rate_switches == switches + 1 && resumed_since_switch == '1)) begin
+        fail($sformatf("%s: the change was complete before the writes made during it had ended", what));
+      end
+      if (keep == KEEP_OTHER) begin
+        final_rate = !fast;
+        captured_timing[final_rate] = board.timing_set(final_rate);
+        if (observed_rate == requested_rate) requested_rate = final_rate;
+        else kept_rate = final_rate;
+      end
     end
-    wait_rate(fast, what);
-    if (interfere) begin
+    wait_rate(final_rate, what, 1);
+    if (keep != KEEP_NONE) begin
       hold(4000.0);
-      wait_rate(fast, {what, " after a write during the change"});
+      wait_rate(final_rate, {what, " after the writes during the change"});
     end
   endtask
 
-  task automatic wait_rate(bit fast, string what);
+  // bit 1 stays set from the write until the change and any kept behind it are done
+  task automatic wait_rate(bit fast, string what, bit busy_throughout = 0);
     logic [15:0] status;
     realtime limit;
     limit = $realtime + 60000.0;
     do begin
       ring_read(REGISTER_RATE_STATUS, status);
+      if (busy_throughout && !status[1] && (status[0] != fast || observed_rate != int'(fast))) begin
+        fail($sformatf("%s: RATE_STATUS 0x%04h shows no change in progress before the rate is %s", what, status,
+                       fast ? "fast" : "slow"));
+        busy_throughout = 0;
+      end
     end while ((status[1] || status[0] != fast || observed_rate != int'(fast)) && $realtime < limit);
     if (status[1] || status[0] != fast || observed_rate != int'(fast)) begin
       fail($sformatf("%s: rate change to %s not finished (RATE_STATUS 0x%04h, clock %s)", what, fast ? "fast" : "slow",
@@ -1085,6 +1132,7 @@ module bafoussam_tb;
 
   task automatic run_rate_switch();
     bit target;
+    int keep;
     start_run();
     wait_ready("rate_switch");
     set_sinks(SINK_RANDOM);
@@ -1097,8 +1145,11 @@ module bafoussam_tb;
       if (change == 12) write_set(REGISTER_TIMING_FAST, strict_fast_set());
       if (change == 14) write_set(REGISTER_TIMING_SLOW, strict_slow_set());
       if (change == 30) write_set(REGISTER_TIMING_FAST, TIMING_FAST_DEFAULT);
-      change_rate(target, $sformatf("rate change %0d", change), change == 21);
-      target = !target;
+      keep = KEEP_NONE;
+      if (change == 21) keep = KEEP_OTHER;
+      if (change == 33) keep = KEEP_SAME;
+      change_rate(target, $sformatf("rate change %0d", change), keep);
+      target = observed_rate == 0;
     end
 
     // controller resets on mc_fast in its high phase, then on mc_slow in both phases
@@ -1193,7 +1244,7 @@ module bafoussam_tb;
     captured_timing[1] = board.timing_set(1);
     requested_rate = 1;
     wait_ready("resets after mc_rst_n");
-    wait_rate(1, "change written during initialization");
+    wait_rate(1, "change written during initialization", 1);
     set_sinks(SINK_READY);
     wait_settled("resets after initialization");
 

@@ -31,6 +31,7 @@ module ddr2_checker
   output logic quiet,
   output logic cke_low,
   output logic in_self_refresh,
+  output logic resumed,
   output longint cycle,
   output longint refresh_gap_worst
 );
@@ -504,6 +505,7 @@ module ddr2_checker
             cycle - mode_at[0] > longint'(timing.t_mrd) && cycle - mode_at[1] > longint'(timing.t_mrd);
     cke_low = cke_p0 == 2'b00;
     in_self_refresh = self_refresh[0] && self_refresh[1];
+    resumed = ready && !self_refresh[0] && !self_refresh[1] && !mode_due[0] && !mode_due[1];
   end
 
 endmodule
