@@ -131,11 +131,13 @@ package bafoussam_pkg;
   } entry_t;
 
   // look-ahead slots hold their entries in place; older[pair_index(i, j)] is set while slot i (i < j) holds
-  // the older entry, and each row hit is a flag updated one cycle ahead
+  // the older entry, and each row hit is a flag updated one cycle ahead. held is a copy of valid that only
+  // steers the entry loads, which keeps that wide fanout off the valid flags at the start of the select.
   localparam int LOOKAHEAD_PAIRS = LOOKAHEAD * (LOOKAHEAD - 1) / 2;
 
   typedef struct packed {
     logic [LOOKAHEAD-1:0] valid;
+    logic [LOOKAHEAD-1:0] held;
     logic [LOOKAHEAD-1:0] hit;
     logic [LOOKAHEAD_PAIRS-1:0] older;
     entry_t [LOOKAHEAD-1:0] entry;
@@ -248,6 +250,7 @@ package bafoussam_pkg;
     logic enqueue_bypass;
     logic enqueue_write;
     logic refill_read;
+    logic refill_arrive;
     logic refill_load;
     entry_t enqueue_entry;
     entry_t refill_entry;

@@ -11,40 +11,37 @@ module request_input #(
   output logic [WIDTH-1:0] data
 );
 
-  logic [WIDTH-1:0] data_q;
-  logic data_valid_q;
-  logic [WIDTH-1:0] spare_q;
-  logic spare_valid_q;
+  // two-entry buffer with pointers, so a take moves only the read pointer and never steers the data flops
+  logic [1:0][WIDTH-1:0] slot_q;
+  logic write_pointer_q;
+  logic read_pointer_q;
+  logic [1:0] count_q;
   logic transfer;
-  logic head_free;
+  logic pop;
 
-  // the spare register takes a word that arrives while the head is held
-  assign req_ready = rst_n && !spare_valid_q;
+  assign req_ready = rst_n && (count_q != 2'd2);
   assign transfer = req_valid && req_ready;
-  assign head_free = !data_valid_q || take;
+  assign pop = take && (count_q != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_q <= '0;
-      data_valid_q <= 1'b0;
-      spare_q <= '0;
-      spare_valid_q <= 1'b0;
-    end else if (head_free) begin
-      if (spare_valid_q) begin
-        data_q <= spare_q;
-        data_valid_q <= 1'b1;
-        spare_valid_q <= 1'b0;
-      end else begin
-        data_q <= req_data;
-        data_valid_q <= transfer;
+      slot_q <= '0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      count_q <= '0;
+    end else begin
+      if (transfer) begin
+        slot_q[write_pointer_q] <= req_data;
+        write_pointer_q <= !write_pointer_q;
       end
-    end else if (transfer) begin
-      spare_q <= req_data;
-      spare_valid_q <= 1'b1;
+      if (pop) begin
+        read_pointer_q <= !read_pointer_q;
+      end
+      count_q <= count_q + 2'(transfer) - 2'(pop);
     end
   end
 
-  assign data_valid = data_valid_q;
-  assign data = data_q;
+  assign data_valid = (count_q != 2'd0);
+  assign data = slot_q[read_pointer_q];
 
 endmodule

@@ -157,10 +157,12 @@ module sched_bank
     assign report.activate_ready[r] = state_q.dram[r].activate_done;
   end
 
-  // look-ahead slots: an issued entry only clears its valid flag, and a new entry takes a slot that is
-  // free at the start of the cycle, so the entry fields never wait for the select
+  // look-ahead slots: an issued entry only clears its valid flag, and every slot that is free at the start
+  // of the cycle loads the incoming entry whether or not it is placed. the entry fields then wait for neither
+  // the select nor the enqueue decision. a bypass never meets a refill of its own bank, since bypass needs an
+  // empty pipeline, so the refill flag alone picks the source.
   assign append = control.enqueue_bypass || control.refill_load;
-  assign new_entry = control.enqueue_bypass ? control.enqueue_entry : control.refill_entry;
+  assign new_entry = control.refill_arrive ? control.refill_entry : control.enqueue_entry;
   assign remove = {LOOKAHEAD{control.issue_column}} & hit_select;
   assign place = {LOOKAHEAD{append}} & free_select;
 
@@ -185,12 +187,15 @@ module sched_bank
     logic activate_hit;
     lookahead_next = lookahead_q;
     for (int i = 0; i < LOOKAHEAD; i++) begin
-      if (place[i]) begin
+      if (!lookahead_q.held[i]) begin
         lookahead_next.entry[i] = new_entry;
+      end
+      if (place[i]) begin
         lookahead_next.valid[i] = 1'b1;
       end else if (remove[i]) begin
         lookahead_next.valid[i] = 1'b0;
       end
+      lookahead_next.held[i] = lookahead_next.valid[i];
       for (int j = i + 1; j < LOOKAHEAD; j++) begin
         if (place[i]) begin
           lookahead_next.older[pair_index(i, j)] = 1'b0;

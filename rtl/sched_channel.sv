@@ -121,6 +121,8 @@ module sched_channel
   logic self_refresh_vote;
   logic disagree;
   logic disagree_q;
+  logic [1:0] corrected_increment_q;
+  logic [1:0] uncorrectable_increment_q;
 
   assign cfg_timing = {cfg_cas_latency, cfg_write_recovery, cfg_t_rcd, cfg_t_rp, cfg_t_ras, cfg_t_rc, cfg_t_rrd,
       cfg_t_faw, cfg_t_wr, cfg_t_wtr, cfg_t_rtw, cfg_t_rtp, cfg_t_rfc, cfg_t_refi, cfg_t_xsr, cfg_t_mrd, cfg_t_rtr};
@@ -393,17 +395,28 @@ module sched_channel
     .count(sts_disagree_count)
   );
 
+  // error increments are registered first, which keeps the take decision and the refill decode off the adders
+  always_ff @(posedge clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      corrected_increment_q <= '0;
+      uncorrectable_increment_q <= '0;
+    end else begin
+      corrected_increment_q <= 2'(take && in_corrected) + 2'(refill_valid && refill_corrected);
+      uncorrectable_increment_q <= 2'(take && in_uncorrectable) + 2'(refill_valid && refill_uncorrectable);
+    end
+  end
+
   status_counter u_corrected_count (
     .clk(clk),
     .rst_n(shared_rst_n),
-    .increment(2'(take && in_corrected) + 2'(refill_valid && refill_corrected)),
+    .increment(corrected_increment_q),
     .count(sts_corrected_count)
   );
 
   status_counter u_uncorrectable_count (
     .clk(clk),
     .rst_n(shared_rst_n),
-    .increment(2'(take && in_uncorrectable) + 2'(refill_valid && refill_uncorrectable)),
+    .increment(uncorrectable_increment_q),
     .count(sts_uncorrectable_count)
   );
 

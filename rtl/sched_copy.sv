@@ -116,8 +116,15 @@ module sched_copy
   logic [RANKS-1:0] maint_precharge_all;
 
   logic aged_issue;
+  logic class_open;
+  logic aged_head;
+  logic maint_ras;
+  logic maint_cas;
+  logic maint_we;
   logic hit_issue;
   logic miss_issue;
+  logic [BANKS-1:0] column_pick;
+  logic [BANKS-1:0] head_pick;
   logic [BANKS-1:0] issue_column;
   logic [BANKS-1:0] issue_head;
   logic column_issue;
@@ -127,10 +134,6 @@ module sched_copy
   entry_t head_entry;
   logic head_open;
   logic [2:0] head_bank;
-  command_kind_t kind;
-  logic command_rank;
-  logic [2:0] command_bank;
-  logic [DFI_ADDR_BITS-1:0] command_address;
 
   request_t in_request;
   entry_t in_entry;
@@ -139,6 +142,9 @@ module sched_copy
   logic [BANKS-1:0] read_need;
   logic [BANKS-1:0] bypass_room;
   logic [BANKS-1:0] write_room;
+  logic [BANKS-1:0] in_bank;
+  logic [BANKS-1:0] enqueue_bypass;
+  logic [BANKS-1:0] enqueue_write;
   logic read_go;
   logic [2:0] read_select;
   logic bypass_go;
@@ -549,18 +555,38 @@ module sched_copy
 
   // select: maintenance, then the aged head, then hits, then the rest
   assign aged_issue = !maint_go && aged_ready;
-  assign hit_issue = !maint_go && !aged_ready && hit_any;
-  assign miss_issue = !maint_go && !aged_ready && !hit_any && miss_any;
+  assign class_open = !maint_go && !aged_ready;
+  assign hit_issue = class_open && hit_any;
+  assign miss_issue = class_open && !hit_any && miss_any;
 
+  // a grant implies its class has a request, so the grants are gated by the higher classes only
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      issue_column[k] = (aged_issue && is_target[k] && bank_report[k].head_hit) || (hit_issue && hit_grant[k]);
-      issue_head[k] = (aged_issue && is_target[k] && !bank_report[k].head_hit) || (miss_issue && miss_grant[k]);
+      issue_column[k] = (aged_issue && is_target[k] && bank_report[k].head_hit) || (class_open && hit_grant[k]);
+      issue_head[k] = (aged_issue && is_target[k] && !bank_report[k].head_hit)
+          || (class_open && !hit_any && miss_grant[k]);
     end
   end
 
-  assign column_issue = |issue_column;
-  assign head_issue = |issue_head;
+  // the same as or-ing the grants, taken from the request flags so the wide consumers skip the encoders
+  always_comb begin
+    aged_head = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      aged_head = aged_head || (is_target[k] && !bank_report[k].head_hit);
+    end
+  end
+
+  assign column_issue = (aged_issue && block_other_columns) || (class_open && hit_any);
+  assign head_issue = (aged_issue && aged_head) || (class_open && !hit_any && miss_any);
+
+  // the entry fields are picked by the grants before the class gating, which keeps the wide selects off the
+  // issue flags. only the fields that must be zero when nothing issues are gated again below.
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      column_pick[k] = aged_ready ? (is_target[k] && bank_report[k].head_hit) : hit_grant[k];
+      head_pick[k] = aged_ready ? (is_target[k] && !bank_report[k].head_hit) : miss_grant[k];
+    end
+  end
 
   always_comb begin
     column_entry = '0;
@@ -569,11 +595,11 @@ module sched_copy
     head_open = 1'b0;
     head_bank = '0;
     for (int k = 0; k < BANKS; k++) begin
-      column_entry = column_entry | ({$bits(entry_t){issue_column[k]}} & bank_report[k].hit_entry);
-      column_bank = column_bank | ({3{issue_column[k]}} & 3'(k));
-      head_entry = head_entry | ({$bits(entry_t){issue_head[k]}} & bank_report[k].head_entry);
-      head_open = head_open | (issue_head[k] & bank_report[k].head_open);
-      head_bank = head_bank | ({3{issue_head[k]}} & 3'(k));
+      column_entry = column_entry | ({$bits(entry_t){column_pick[k]}} & bank_report[k].hit_entry);
+      column_bank = column_bank | ({3{column_pick[k]}} & 3'(k));
+      head_entry = head_entry | ({$bits(entry_t){head_pick[k]}} & bank_report[k].head_entry);
+      head_open = head_open | (head_pick[k] & bank_report[k].head_open);
+      head_bank = head_bank | ({3{head_pick[k]}} & 3'(k));
     end
   end
 
@@ -586,43 +612,25 @@ module sched_copy
     end
   end
 
-  // command
+  // command: the three sources are one-hot, so the fields are plain ors with no priority chain behind the grants
   always_comb begin
-    kind = COMMAND_NONE;
-    command_rank = 1'b0;
-    command_bank = '0;
-    command_address = '0;
-    if (maint_go) begin
-      kind = maint_kind;
-      command_rank = maint_rank;
-      command_bank = maint_bank;
-      command_address = maint_address;
-    end else if (column_issue) begin
-      kind = column_entry.write ? COMMAND_WRITE : COMMAND_READ;
-      command_rank = column_entry.rank;
-      command_bank = column_bank;
-      command_address = {4'd0, column_entry.column, 3'd0};
-    end else if (head_issue) begin
-      kind = head_open ? COMMAND_PRECHARGE : COMMAND_ACTIVATE;
-      command_rank = head_entry.rank;
-      command_bank = head_bank;
-      command_address = head_open ? '0 : head_entry.row;
+    logic [RANKS-1:0] maint_select;
+    logic [RANKS-1:0] head_precharge;
+    for (int r = 0; r < RANKS; r++) begin
+      maint_select[r] = maint_go && (maint_rank == r[0]);
+      head_precharge[r] = head_issue && head_open && (head_entry.rank == r[0]);
+      command.dfi.cs_n[r] = !(maint_select[r] || rank_activate[r] || head_precharge[r] || rank_read[r]
+          || rank_write[r]);
     end
-  end
-
-  always_comb begin
-    command.dfi.address = command_address;
-    command.dfi.bank = command_bank;
-    command.dfi.cs_n = (kind == COMMAND_NONE) ? 2'b11 : ~(2'b01 << command_rank);
-    case (kind)
-      COMMAND_ACTIVATE: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b011;
-      COMMAND_READ: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b101;
-      COMMAND_WRITE: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b100;
-      COMMAND_PRECHARGE, COMMAND_PRECHARGE_ALL: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b010;
-      COMMAND_REFRESH: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b001;
-      COMMAND_MODE: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b000;
-      default: {command.dfi.ras_n, command.dfi.cas_n, command.dfi.we_n} = 3'b111;
-    endcase
+    command.dfi.address = ({DFI_ADDR_BITS{maint_go}} & maint_address)
+        | {4'd0, {COLUMN_BITS{column_issue}} & column_entry.column, 3'd0}
+        | ({DFI_ADDR_BITS{head_issue && !head_open}} & head_entry.row);
+    command.dfi.bank = ({3{maint_go}} & maint_bank) | ({3{column_issue}} & column_bank)
+        | ({3{head_issue}} & head_bank);
+    command.dfi.ras_n = !((maint_go && maint_ras) || head_issue);
+    command.dfi.cas_n = !((maint_go && maint_cas) || column_issue);
+    command.dfi.we_n = !((maint_go && maint_we) || (column_issue && column_entry.write)
+        || (head_issue && head_open));
     command.dfi.cke = {rank_next[1].cke, rank_next[0].cke};
     command.dfi.odt = odt_active;
     command.tag_valid = column_issue;
@@ -630,6 +638,16 @@ module sched_copy
     command.tag.id = column_entry.id;
     command.tag.line = column_entry.line;
     command.tag.last = column_entry.last;
+  end
+
+  // maintenance command pins, active high
+  always_comb begin
+    case (maint_kind)
+      COMMAND_PRECHARGE_ALL: {maint_ras, maint_cas, maint_we} = 3'b101;
+      COMMAND_REFRESH: {maint_ras, maint_cas, maint_we} = 3'b110;
+      COMMAND_MODE: {maint_ras, maint_cas, maint_we} = 3'b111;
+      default: {maint_ras, maint_cas, maint_we} = 3'b000;
+    endcase
   end
 
   // queue port: refill reads first, enqueue writes in the other cycles
@@ -653,9 +671,18 @@ module sched_copy
   end
 
   assign read_go = |read_need;
-  assign bypass_go = in_valid && !in_uncorrectable && bypass_room[in_request.bank];
-  assign write_go = in_valid && !in_uncorrectable && !bypass_room[in_request.bank]
-      && write_room[in_request.bank] && !read_go;
+
+  // enqueue decided per bank from its own flags, so no select by the request's bank sits in front of the slots
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      in_bank[k] = in_valid && !in_uncorrectable && (in_request.bank == 3'(k));
+      enqueue_bypass[k] = in_bank[k] && bypass_room[k];
+      enqueue_write[k] = in_bank[k] && !bypass_room[k] && write_room[k] && !read_go;
+    end
+  end
+
+  assign bypass_go = |enqueue_bypass;
+  assign write_go = |enqueue_write;
   assign in_take = in_valid && (in_uncorrectable || bypass_go || write_go);
   assign sram_enable = read_go || write_go;
   assign sram_write = write_go;
@@ -680,11 +707,11 @@ module sched_copy
       bank_control[k].issue_head = issue_head[k];
       bank_control[k].precharge_all = maint_precharge_all;
       bank_control[k].column_any = column_issue;
-      bank_control[k].enqueue_bypass = bypass_go && (in_request.bank == 3'(k));
-      bank_control[k].enqueue_write = write_go && (in_request.bank == 3'(k));
+      bank_control[k].enqueue_bypass = enqueue_bypass[k];
+      bank_control[k].enqueue_write = enqueue_write[k];
       bank_control[k].refill_read = read_go && (read_select == 3'(k));
-      bank_control[k].refill_load = control_q.read_valid[1] && (control_q.read_bank[1] == 3'(k))
-          && !refill_uncorrectable;
+      bank_control[k].refill_arrive = control_q.read_valid[1] && (control_q.read_bank[1] == 3'(k));
+      bank_control[k].refill_load = bank_control[k].refill_arrive && !refill_uncorrectable;
       bank_control[k].enqueue_entry = in_entry;
       bank_control[k].refill_entry = refill_entry;
     end

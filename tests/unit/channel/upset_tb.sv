@@ -324,6 +324,23 @@ module upset_tb;
     injections++;
   endtask
 
+  // held steers the entry loads: cleared on a valid slot, the copy overwrites its own next entry
+  task automatic upset_held();
+    lookahead_t value;
+    @(posedge clk);
+    #1;
+    value = dut.u_copy_b.bank_4.lookahead_q;
+    value.held = ~value.held;
+    force dut.u_copy_b.bank_4.lookahead_q = value;
+    #1;
+    release dut.u_copy_b.bank_4.lookahead_q;
+    expect_disagreement("look-ahead load steering");
+    @(posedge clk);
+    #1;
+    expect_agreement("look-ahead load steering");
+    injections++;
+  endtask
+
   task automatic upset_open_row();
     logic [RANKS-1:0][ROW_BITS-1:0] value;
     @(posedge clk);
@@ -423,6 +440,8 @@ module upset_tb;
       repeat (41) @(posedge clk);
       upset_lookahead();
       repeat (29) @(posedge clk);
+      upset_held();
+      repeat (17) @(posedge clk);
       upset_open_row();
       repeat (53) @(posedge clk);
       upset_timing();
