@@ -9,6 +9,13 @@ gds = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the top's FIFO memories, needed only by the top-level bench that tests this partition where it stands
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "fast"
 sdc = ["constraints/sched_channel/fast.sdc", "constraints/sched_channel/flow.sdc"]
