@@ -44,7 +44,7 @@
     {"port": "mc_slow_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "sys_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "mc_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -240,8 +240,11 @@ module bafoussam_tb;
     .in_valid(ring_in_valid), .in_data(ring_in_data), .out_valid(ring_out_valid), .out_data(ring_out_data));
 
   // clock generation at random start phases, scan_clk held low
+  bit controller_clocks_held;
+
   initial begin
     realtime phase [4];
+    controller_clocks_held = 0;
     sys_clk = 0;
     mc_fast_clk = 0;
     mc_slow_clk = 0;
@@ -267,6 +270,7 @@ module bafoussam_tb;
           #(FAST_HIGH);
           mc_fast_clk = 0;
           #(FAST_LOW);
+          if (controller_clocks_held) wait (!controller_clocks_held);
         end
       end
       begin
@@ -276,6 +280,7 @@ module bafoussam_tb;
           #(SLOW_PERIOD / 2);
           mc_slow_clk = 0;
           #(SLOW_PERIOD / 2);
+          if (controller_clocks_held) wait (!controller_clocks_held);
         end
       end
       begin
@@ -1040,6 +1045,34 @@ module bafoussam_tb;
     $display("FIGURE sustained_columns_per_100_cycles_%s %0.2f", observed_rate ? "fast" : "slow", board.stop_window());
   endtask
 
+  // row, column and id corners in every bank
+  task automatic corner_rows();
+    set_sinks(SINK_READY);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int rank = 0; rank < RANKS; rank++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          send(make_burst(0, line_address(channel, rank[0], bank, 16383, 127), 0, 4, BURST_INCR, 255));
+          send(make_burst(1, line_address(channel, rank[0], bank, 0, 0), 0, 4, BURST_INCR, 0));
+        end
+      end
+    end
+    wait_settled("corner rows");
+  endtask
+
+  // full bank queues and request FIFOs behind stopped tag sinks
+  task automatic fill_fifos();
+    set_sinks(SINK_STOPPED);
+    for (int count = 0; count < 20; count++) begin
+      send(make_burst(count % 2, line_address(0, 1, 3, 700 + count / 8, (count % 8) * 16), 255, 4, BURST_INCR, 40 + count));
+    end
+    hold(16000.0);
+    if (read_jobs.size() + write_jobs.size() == 0 && !axi_arvalid && !axi_awvalid) begin
+      fail("full FIFOs: every burst was accepted while the tag sinks were stopped");
+    end
+    set_sinks(SINK_READY);
+    wait_settled("full FIFOs");
+  endtask
+
   task automatic run_workload();
     start_run();
     wait_ready("workload");
@@ -1064,6 +1097,9 @@ module bafoussam_tb;
     if (board.hit_rate() < 50.0) fail($sformatf("row-hit column rate %0.2f per 100 cycles, below 50", board.hit_rate()));
     if (board.idle_samples < 6) fail($sformatf("only %0d idle-channel latency samples", board.idle_samples));
     if (board.idle_worst > 12) fail($sformatf("idle-channel ACTIVATE after %0d controller cycles, above 12", board.idle_worst));
+    read_counters();
+    corner_rows();
+    fill_fifos();
     end_run();
   endtask
 
@@ -1156,6 +1192,7 @@ module bafoussam_tb;
     traffic_on = 0;
     set_sinks(SINK_READY);
     wait_settled("rate_switch traffic");
+    read_counters();
     send(random_burst(0));
     hold(20.0);
     reset_in_phase(1, 0);
@@ -1233,6 +1270,7 @@ module bafoussam_tb;
     ring_write(REGISTER_TIMING_FAST + 11, 16'(TIMING_FAST_DEFAULT.t_rtp));
 
     // mc_rst_n alone while traffic waits for initialization, with an access as it ends
+    read_counters();
     hold(real'($urandom_range(9999, 0)) / 1000.0);
     reset_controller();
     send(random_burst(0), 0, 0, 1);
@@ -1269,6 +1307,21 @@ module bafoussam_tb;
       hold(2000.0);
     end
 
+    // sys_rst_n with the controller clocks held, so lines accepted after it wait through the flush handshake
+    wait_settled("resets before the held clocks");
+    clock_checks = 0;
+    controller_clocks_held = 1;
+    hold(50.0);
+    reset_front_end();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      send(make_burst(channel % 2, line_address(channel, 0, 2, 90, channel), 0, 4, BURST_INCR, 150 + channel), 0, 0, 1);
+    end
+    hold(600.0);
+    controller_clocks_held = 0;
+    hold(500.0);
+    clock_checks = 1;
+    wait_settled("sys_rst_n with the controller clocks held");
+
     // ring_rst_n in each cycle of the rate-change handshake, which may or may not complete the change
     requested_rate = -1;
     for (int delay = 0; delay < 6; delay++) begin
@@ -1286,7 +1339,73 @@ module bafoussam_tb;
     set_sinks(SINK_RANDOM);
     traffic_on = 1;
     hold(3000.0);
-    end_run();
+    traffic_on = 0;
+    set_sinks(SINK_READY);
+    wait_settled("resets before the reset in test mode");
+    read_counters();
+    check_register(REGISTER_RATE_STATUS, {13'h0, 1'b1, 1'b0, observed_rate[0]});
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int bank = 0; bank < 2 * BANKS; bank++) begin
+        send(make_burst(0, line_address(channel, bank / BANKS, bank % BANKS, 7 + channel, bank), 0, 4, BURST_INCR, 160 + bank));
+      end
+    end
+    wait_settled("open rows before the reset in test mode");
+
+    // channel 1 writes behind a full tag FIFO. the AXI masters stay idle from here, because the front end
+    // sees no sys_clk edge in test mode.
+    set_sinks(SINK_STOPPED);
+    for (int column = 0; column < 8; column++) begin
+      send(make_burst(1, line_address(1, 0, 0, 7 + 1, 16 + column), 0, 4, BURST_INCR, 180 + column));
+    end
+    wait_sent();
+    auto_credit = 0;
+    credit_plan = 0;
+    hold(1000.0);
+    set_sinks(SINK_READY);
+    reset_in_test_mode();
+    end_run(0);
+  endtask
+
+  // mc_rst_n in test mode with scan_clk held clears each register through its reset pin alone, so one
+  // without a reset disagrees with its copies at the next scan_clk edge. the monitors are off meanwhile,
+  // because mc_clk_out runs on scan_clk and the DDR2 checker never sees the reset.
+  task automatic reset_in_test_mode();
+    realtime limit;
+
+    // stop just after a WRITE on channel 1
+    limit = $realtime + 5000.0;
+    do begin
+      @(posedge mc_clk_out);
+      #0.5;
+    end while (!(dfi1_cs_n_p0 != 2'b11 && dfi1_ras_n_p0 && !dfi1_cas_n_p0 && !dfi1_we_n_p0) && $realtime < limit);
+    if ($realtime >= limit) fail("no WRITE on channel 1 ahead of the reset in test mode");
+    checks_on = 0;
+    clock_checks = 0;
+    test_mode = 1;
+    hold(100.0);
+    mc_rst_n = 0;
+    controller_reset_effects();
+    hold(MC_RESET_CYCLES * SLOW_PERIOD);
+    mc_rst_n = 1;
+    hold(100.0);
+    repeat (4) begin
+      scan_clk = 1;
+      hold(20.0);
+      scan_clk = 0;
+      hold(20.0);
+    end
+    test_mode = 0;
+    hold(2000.0);
+    read_counters();
+    fork
+      begin
+        #1.0;
+        checks_on = 1;
+      end
+    join_none
+    reset_controller();
+    hold(1000.0);
+    clock_checks = 1;
   endtask
 
   task automatic wait_rate_idle(string what);
@@ -1361,6 +1480,20 @@ module bafoussam_tb;
     auto_credit = 1;
     wait_settled("credit test");
 
+    // 200 credits ahead of their AW bursts
+    auto_credit = 0;
+    credit_plan = 200;
+    limit = $realtime + 10000.0;
+    while (credits < 200 && $realtime < limit) @(negedge sys_clk);
+    if (credits != 200) fail($sformatf("%0d write-burst credits held, expected 200", credits));
+    for (int count = 0; count < 200; count++) begin
+      send(make_burst(1, line_address(count % 4, count % 2, 1, 62, count % 128), 0, 4, BURST_INCR, count));
+    end
+    wait_sent();
+    if (credits != 0) fail($sformatf("%0d write-burst credits left after their bursts", credits));
+    auto_credit = 1;
+    wait_settled("credits above 128");
+
     // single-line reads keep channel 0 bank 0 busy with hits, other banks get one request now and then
     set_sinks(SINK_READY);
     column = 0;
@@ -1410,6 +1543,7 @@ module bafoussam_tb;
     traffic_on = 0;
     set_sinks(SINK_READY);
     wait_settled("traffic before mc_rst_n");
+    read_counters();
     send(random_burst(1));
     hold(20.0);
     reset_in_phase(0, -1);
