@@ -47,8 +47,15 @@ module axi_front
   endfunction
 
   logic turn_q;
+  logic turn_next;
   logic [7:0] credits_q;
+  logic [7:0] credits_next;
   logic active_q;
+  logic active_next;
+  logic accept_q;
+  logic accept_next;
+  logic arready_q;
+  logic awready_q;
   logic write_q;
   logic [ADDR_BITS-1:0] address_q;
   logic [ID_BITS-1:0] id_q;
@@ -61,7 +68,6 @@ module axi_front
   logic later_last_q;
   logic final_line;
   logic has_credit;
-  logic can_accept;
   logic ar_fire;
   logic aw_fire;
   logic fire;
@@ -74,40 +80,68 @@ module axi_front
   logic [5:0] next_line_low;
   logic single_line;
 
-  // accept one burst at a time, the next one while the last line leaves. the readys fall
-  // with the reset itself and rise only once enable follows its release.
+  // accept one burst at a time
+  // the readys leave flops and are decided a cycle ahead, so a burst is taken only once the
+  // splitter is idle. they are cleared with the reset itself and rise only once enable
+  // follows its release.
   assign has_credit = (credits_q != 8'd0);
   assign advance = active_q && out_ready[channel];
-  assign can_accept = rst_n && enable && (!active_q || (advance && final_line));
-  assign arready = can_accept && !turn_q;
-  assign awready = can_accept && turn_q && has_credit;
-  assign ar_fire = arvalid && arready;
-  assign aw_fire = awvalid && awready;
+  assign arready = arready_q;
+  assign awready = awready_q;
+  assign ar_fire = arvalid && arready_q;
+  assign aw_fire = awvalid && awready_q;
   assign fire = ar_fire || aw_fire;
 
   // AR and AW take turns, passed on when the holder has nothing to send
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      turn_q <= 1'b0;
-    end else if (ar_fire) begin
-      turn_q <= 1'b1;
+  always_comb begin
+    turn_next = turn_q;
+    if (ar_fire) begin
+      turn_next = 1'b1;
     end else if (aw_fire) begin
-      turn_q <= 1'b0;
-    end else if (can_accept && !turn_q && !arvalid && awvalid && has_credit) begin
-      turn_q <= 1'b1;
-    end else if (can_accept && turn_q && (!awvalid || !has_credit) && arvalid) begin
-      turn_q <= 1'b0;
+      turn_next = 1'b0;
+    end else if (accept_q && !turn_q && !arvalid && awvalid && has_credit) begin
+      turn_next = 1'b1;
+    end else if (accept_q && turn_q && (!awvalid || !has_credit) && arvalid) begin
+      turn_next = 1'b0;
     end
   end
 
   // write credits, one per buffered write burst
+  always_comb begin
+    credits_next = credits_q;
+    if (wburst_done && !aw_fire && credits_q != 8'hff) begin
+      credits_next = credits_q + 8'd1;
+    end else if (aw_fire && !wburst_done) begin
+      credits_next = credits_q - 8'd1;
+    end
+  end
+
+  always_comb begin
+    active_next = active_q;
+    if (fire) begin
+      active_next = 1'b1;
+    end else if (advance && final_line) begin
+      active_next = 1'b0;
+    end
+  end
+
+  assign accept_next = enable && !active_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      turn_q <= 1'b0;
       credits_q <= 8'd0;
-    end else if (wburst_done && !aw_fire && credits_q != 8'hff) begin
-      credits_q <= credits_q + 8'd1;
-    end else if (aw_fire && !wburst_done) begin
-      credits_q <= credits_q - 8'd1;
+      active_q <= 1'b0;
+      accept_q <= 1'b0;
+      arready_q <= 1'b0;
+      awready_q <= 1'b0;
+    end else begin
+      turn_q <= turn_next;
+      credits_q <= credits_next;
+      active_q <= active_next;
+      accept_q <= accept_next;
+      arready_q <= accept_next && !turn_next;
+      awready_q <= accept_next && turn_next && (credits_next != 8'd0);
     end
   end
 
@@ -128,17 +162,6 @@ module axi_front
     size_q <= turn_q ? awsize : arsize;
     burst_q <= turn_q ? awburst : arburst;
     single_q <= single_line;
-  end
-
-  // splitter, one line a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active_q <= 1'b0;
-    end else if (fire) begin
-      active_q <= 1'b1;
-    end else if (advance && final_line) begin
-      active_q <= 1'b0;
-    end
   end
 
   // the last-line flags are registered so that the readys do not wait for the line count.

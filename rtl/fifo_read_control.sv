@@ -57,7 +57,16 @@ module fifo_read_control
   logic [POINTER_BITS-1:0] gray;
   logic [POINTER_BITS-1:0] gray_next;
   logic [POINTER_BITS-1:0] binary;
-  logic empty;
+  logic [POINTER_BITS-1:0] binary_next;
+  logic [POINTER_BITS-1:0] binary_ahead;
+  logic [POINTER_BITS-1:0] binary_ahead_next;
+  logic [POINTER_BITS-1:0] gray_ahead;
+  logic [1:0] settle;
+  logic [1:0] settle_next;
+  logic hold_off;
+  logic rebuild;
+  logic same_equal;
+  logic ahead_equal;
   logic empty_next;
   logic issue;
   logic read_valid;
@@ -65,7 +74,9 @@ module fifo_read_control
   logic pin_valid_next;
   logic [1:0] skid_count;
   logic [1:0] skid_count_next;
-  logic [2:0] in_flight;
+  logic [2:0] in_flight_next;
+  logic issue_next;
+  logic issue_compare;
   logic from_skid;
   logic transfer;
   logic pop;
@@ -153,15 +164,30 @@ module fifo_read_control
     .copy_c(read_need[2])
   );
 
-  // nothing is read from a reset until the write side has answered the flush
-  assign flushing = reset_voted || (state != R_RUN) || write_request || need;
+  // the binary pointer and its successor are rebuilt from the gray pointer for two cycles
+  // after a flush, and nothing is read until both are valid again
+  assign hold_off = reset_voted || (state != R_RUN);
+  assign settle_next = {settle[0], hold_off};
 
-  // gray pointer and empty flag
+  tmr_register #(.WIDTH(2)) u_settle (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(settle_next),
+    .q(settle),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  assign rebuild = hold_off || (settle != 2'b00);
+
+  // nothing is read from a reset until the write side has answered the flush
+  assign flushing = rebuild || write_request || need;
+
+  // gray pointer
   // during a flush the pointer follows the write side, one cycle past the acknowledge, so
   // that a write pointer cleared just before the request falls is still taken
-  assign in_flight = {2'b00, read_valid} + {2'b00, pin_valid} + {1'b0, skid_count};
-  assign issue = !empty && !flushing && (in_flight <= 3'd2);
-  assign binary = gray_to_binary(gray);
+  assign gray_ahead = binary_to_gray(binary_ahead);
 
   always_comb begin
     gray_next = gray;
@@ -170,11 +196,9 @@ module fifo_read_control
     end else if (state != R_RUN) begin
       gray_next = write_pointer;
     end else if (issue) begin
-      gray_next = binary_to_gray(binary + 1'b1);
+      gray_next = gray_ahead;
     end
   end
-
-  assign empty_next = reset_voted || (gray_next == write_pointer);
 
   tmr_register #(.WIDTH(POINTER_BITS)) u_pointer (
     .clk(clk),
@@ -186,11 +210,66 @@ module fifo_read_control
     .copy_c(read_pointer[2])
   );
 
-  tmr_register u_empty (
+  // binary pointer and successor
+  always_comb begin
+    binary_next = binary;
+    binary_ahead_next = binary_ahead;
+    if (rebuild) begin
+      binary_next = gray_to_binary(gray);
+      binary_ahead_next = binary + 1'b1;
+    end else if (issue) begin
+      binary_next = binary_ahead;
+      binary_ahead_next = binary_ahead + 1'b1;
+    end
+  end
+
+  tmr_register #(.WIDTH(POINTER_BITS)) u_binary (
     .clk(clk),
     .rst_n(3'b111),
-    .d(empty_next),
-    .q(empty),
+    .d(binary_next),
+    .q(binary),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  tmr_register #(.WIDTH(POINTER_BITS)) u_binary_ahead (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(binary_ahead_next),
+    .q(binary_ahead),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  // emptiness after this cycle, both outcomes compared ahead of the read decision
+  assign same_equal = (gray == write_pointer);
+  assign ahead_equal = (gray_ahead == write_pointer);
+  assign empty_next = hold_off || (issue_compare ? ahead_equal : same_equal);
+
+  // read decision, registered a cycle ahead
+  // a flush stops reads one cycle late, which is safe because the pointer and the word in
+  // flight are both discarded by the flush. the empty mux has its own copy of the decision,
+  // so that it stays off the pointer muxes' fanout.
+  assign in_flight_next = {2'b00, issue_compare} + {2'b00, pin_valid_next} + {1'b0, skid_count_next};
+  assign issue_next = !empty_next && !flushing && (in_flight_next <= 3'd2);
+
+  tmr_register u_issue (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(issue_next),
+    .q(issue),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  tmr_register u_issue_compare (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(issue_next),
+    .q(issue_compare),
     .copy_a(),
     .copy_b(),
     .copy_c()

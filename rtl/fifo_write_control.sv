@@ -46,6 +46,7 @@ module fifo_write_control
   endfunction
 
   logic rst_voted_n;
+  logic reset_far;
   logic reset_voted;
   logic read_need;
   logic read_ack;
@@ -56,6 +57,15 @@ module fifo_write_control
   logic [POINTER_BITS-1:0] gray;
   logic [POINTER_BITS-1:0] gray_next;
   logic [POINTER_BITS-1:0] binary;
+  logic [POINTER_BITS-1:0] binary_next;
+  logic [POINTER_BITS-1:0] binary_ahead;
+  logic [POINTER_BITS-1:0] binary_ahead_next;
+  logic [POINTER_BITS-1:0] gray_ahead;
+  logic [POINTER_BITS-1:0] read_limit;
+  logic clear;
+  logic same_full;
+  logic ahead_full;
+  logic clear_full;
   logic full;
   logic full_next;
   logic stage_valid;
@@ -79,7 +89,19 @@ module fifo_write_control
     .copy_a(reset[0]),
     .copy_b(reset[1]),
     .copy_c(reset[2]),
-    .majority(reset_voted)
+    .majority(reset_far)
+  );
+
+  // the synchronized reset comes from the west end of the arm, so it is registered here
+  // before it fans out to the write logic
+  tmr_register u_reset_hold (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(reset_far),
+    .q(reset_voted),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
   );
 
   tmr_vote u_need_vote (
@@ -190,19 +212,28 @@ module fifo_write_control
   // gray pointer and full flag
   // the pointer is cleared only while the read side asks for a flush. it reads nothing from
   // its own reset until it has copied this pointer, so it never takes the jump for entries.
-  assign binary = gray_to_binary(gray);
+  // the binary pointer and its successor are rebuilt from the gray pointer during a reset,
+  // which lasts longer than the two cycles that takes.
+  assign clear = (state == W_REQUEST) && read_need;
+  assign gray_ahead = binary_to_gray(binary_ahead);
 
   always_comb begin
     gray_next = gray;
-    if (state == W_REQUEST && read_need) begin
+    binary_next = binary;
+    binary_ahead_next = binary_ahead;
+    if (clear) begin
       gray_next = '0;
+      binary_next = '0;
+      binary_ahead_next = POINTER_BITS'(1);
+    end else if (reset_voted) begin
+      binary_next = gray_to_binary(gray);
+      binary_ahead_next = binary + 1'b1;
     end else if (write_fire) begin
-      gray_next = binary_to_gray(binary + 1'b1);
+      gray_next = gray_ahead;
+      binary_next = binary_ahead;
+      binary_ahead_next = binary_ahead + 1'b1;
     end
   end
-
-  assign full_next = reset_voted || (gray_next == {~read_pointer[POINTER_BITS-1:POINTER_BITS-2],
-                                                   read_pointer[POINTER_BITS-3:0]});
 
   tmr_register #(.WIDTH(POINTER_BITS)) u_pointer (
     .clk(clk),
@@ -213,6 +244,45 @@ module fifo_write_control
     .copy_b(write_pointer[1]),
     .copy_c(write_pointer[2])
   );
+
+  // binary pointer and successor
+  tmr_register #(.WIDTH(POINTER_BITS)) u_binary (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(binary_next),
+    .q(binary),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  tmr_register #(.WIDTH(POINTER_BITS)) u_binary_ahead (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(binary_ahead_next),
+    .q(binary_ahead),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  // full after this cycle, each outcome compared ahead of the write decision
+  assign read_limit = {~read_pointer[POINTER_BITS-1:POINTER_BITS-2], read_pointer[POINTER_BITS-3:0]};
+  assign same_full = (gray == read_limit);
+  assign ahead_full = (gray_ahead == read_limit);
+  assign clear_full = (read_limit == '0);
+
+  always_comb begin
+    if (reset_voted) begin
+      full_next = 1'b1;
+    end else if (clear) begin
+      full_next = clear_full;
+    end else if (write_fire) begin
+      full_next = ahead_full;
+    end else begin
+      full_next = same_full;
+    end
+  end
 
   tmr_register u_full (
     .clk(clk),

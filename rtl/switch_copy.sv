@@ -24,6 +24,7 @@ module switch_copy #(
   logic run_voted;
   logic select_voted;
   logic other_voted;
+  logic running;
   logic want;
   logic enable_next;
   logic enable_q;
@@ -74,7 +75,10 @@ module switch_copy #(
   // reset selects slow, and an enable opens only once the other source is seen closed.
   // the reset term asserts asynchronously and can leave the enable flop metastable at a
   // falling edge. the flop then settles while its clock is low, so the gate does not glitch.
-  assign want = FAST ? (select_voted && run_voted) : !(select_voted && run_voted);
+  // test mode closes the fast side as its reset would, so scan_en, which holds the mux
+  // in reset during capture, reaches these flops through their scan pins alone
+  assign running = run_voted && !test_mode;
+  assign want = FAST ? (select_voted && running) : !(select_voted && running);
   assign enable_next = want && !other_voted;
 
   always_ff @(posedge clk_n) begin

@@ -86,8 +86,11 @@ if {$timing_mode eq "shift"} {
     port_budget output ring_clk [expr {0.40 * 50.000}] [get_ports ring_out_*]
 
     # scan ports, each on the clock of its chain in capture
-    port_budget input $controller [expr {0.30 * $period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[7]}]
-    port_budget output $controller [expr {0.30 * $period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[7]}]
+    # Chain 7 starts in the mux's mc_fast flops and ends in its mc_slow flops, in every mode.
+    port_budget input $controller [expr {0.30 * $period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+    port_budget output $controller [expr {0.30 * $period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+    port_budget input mc_fast [expr {0.30 * 7.273}] [get_ports scan_in[7]]
+    port_budget output mc_slow [expr {0.30 * 10.000}] [get_ports scan_out[7]]
     port_budget input sys_clk [expr {0.30 * 10.000}] [get_ports scan_in[5]]
     port_budget output sys_clk [expr {0.30 * 10.000}] [get_ports scan_out[5]]
     port_budget input ring_clk [expr {0.30 * 50.000}] [get_ports scan_in[6]]
@@ -96,6 +99,11 @@ if {$timing_mode eq "shift"} {
     if {$timing_mode eq "flow"} {
         # scan enable, from the tester on scan_clk
         port_budget input scan_clk [expr {0.30 * 40.000}] [get_ports scan_en]
+
+        # scan_en holds the glitch-free mux in reset during capture, but only in test mode, where the enable flops
+        # ignore that reset. Its paths to their data pins are therefore false. Their scan enable pins keep the
+        # half-cycle check to the falling edge.
+        set_false_path -from [get_ports scan_en] -to [get_pins u_clock_switch*copy*enable*/D]
     }
 }
 

@@ -314,9 +314,9 @@ module fifo_tb;
       end
       3: begin
         case (copy)
-          0: `FLIP_BITS(dut.u_fifo.u_read.u_empty.u_copy_a.value_q, 0)
-          1: `FLIP_BITS(dut.u_fifo.u_read.u_empty.u_copy_b.value_q, 0)
-          default: `FLIP_BITS(dut.u_fifo.u_read.u_empty.u_copy_c.value_q, 0)
+          0: `FLIP_BITS(dut.u_fifo.u_read.u_issue.u_copy_a.value_q, 0)
+          1: `FLIP_BITS(dut.u_fifo.u_read.u_issue.u_copy_b.value_q, 0)
+          default: `FLIP_BITS(dut.u_fifo.u_read.u_issue.u_copy_c.value_q, 0)
         endcase
         @(posedge read_clk);
         #0.01;
@@ -433,6 +433,12 @@ module fifo_tb;
     `FLIP_BITS(dut.u_fifo.u_read.u_pointer.u_copy_a.value_q, 7)
     `FLIP_BITS(dut.u_fifo.u_read.u_pointer.u_copy_b.value_q, 7)
     `FLIP_BITS(dut.u_fifo.u_read.u_pointer.u_copy_c.value_q, 7)
+    `FLIP_BITS(dut.u_fifo.u_read.u_binary.u_copy_a.value_q, 7)
+    `FLIP_BITS(dut.u_fifo.u_read.u_binary.u_copy_b.value_q, 7)
+    `FLIP_BITS(dut.u_fifo.u_read.u_binary.u_copy_c.value_q, 7)
+    `FLIP_BITS(dut.u_fifo.u_read.u_binary_ahead.u_copy_a.value_q, 7)
+    `FLIP_BITS(dut.u_fifo.u_read.u_binary_ahead.u_copy_b.value_q, 7)
+    `FLIP_BITS(dut.u_fifo.u_read.u_binary_ahead.u_copy_c.value_q, 7)
     @(posedge read_clk);
     #0.01;
     read_rate = 100;
