@@ -6,8 +6,13 @@ only the requirements and the plan. They worked concrete cases through it and re
 that they could show with a failing case. Findings R1 to R14 came from that review, and R15 to R20
 from a second reading of the plan. The specification carries all the fixes.
 
-No covering test or run has been made yet. The last column names the test or run and the later work
-that will run it.
+The last column names the tests and runs that cover each finding. Bench runs are those of the
+top-level testbench (``workload``, ``rate_switch``, ``resets`` and ``traffic``). Unit tests are named
+as their scripts name them, the top's by bench and test (``fifo_jitter reset_sweep``) and the
+partition's with their ``LOOKAHEAD`` (``channel_hits_la2`` and ``_la3``). Murphi runs are named as in
+the Protocol models document, section Results. Every test and run named here has run on the committed
+sources and passes, unless it is marked not yet run. Those need a placed, routed or signed-off database,
+and later work will run them.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +29,11 @@ that will run it.
        rate is met with no slack, and a cycle is lost whenever another bank's refill takes the
        single SRAM port.
      - serious
-     - ``LOOKAHEAD`` is 2 or 3, chosen by the port schedule and then the cell count. The refill
-       pipeline is part of the specification.
-     - The workload run on a one-bank hit stream, alone and with a second bank trickling requests,
-       at the chosen ``LOOKAHEAD``. The testbench will run it.
+     - ``LOOKAHEAD`` is 2, the least value that the port schedule allows. The refill pipeline is
+       part of the specification.
+     - Bench run ``workload``, with one-bank hit streams alone and with a second bank trickling
+       requests, measured ``hit_columns_per_100_cycles`` of 50 at commit 9af461e (Top level, first
+       mutation run). Unit tests ``channel_hits_la2`` and ``_la3``.
    * - R2
      - A bank holds e0 and e1 in flops and e2 in the SRAM. The refill read of e2 and a later write e3
        to the same line arrive at one edge, and e3 can take the head slot ahead of e2. A write that
@@ -36,8 +42,11 @@ that will run it.
      - A per-bank count of entries from enqueue until they leave the flops, with reads and writes in
        flight. The tail moves only when the write is done, and a request bypasses the SRAM only when
        its bank has nothing in the SRAM and nothing in flight.
-     - Both cases in the pipeline model, and as directed tests in the ordering run. The model runs
-       and the testbench will run them.
+     - Murphi runs ``pipeline``, ``pipeline_queue_3`` and ``pipeline_lookahead_3`` pass, and
+       ``pipeline_bypass``, ``pipeline_tail`` and ``pipeline_both`` show the two cases. Bench run
+       ``traffic`` sweeps a write to the line that a refill read is fetching over the refill's
+       cycles. Unit tests ``channel_ordering_la2`` and ``_la3``. The second case has no directed
+       test and is covered by the model and random traffic only.
    * - R3
      - A refresh costs about 26 cycles in a hit stream (read to precharge, tRP, tRFC of 18 cycles,
        tRCD). The best long-run rate is then 48.9 per 100, and a request at an idle channel just after
@@ -46,8 +55,9 @@ that will run it.
      - The rate is counted on read-only and write-only hit streams in segments cut at each refresh,
        mode-register and self-refresh command. An idle channel has no refresh due or in progress.
        The bench prints what it left out and the sustained rate.
-     - The two figures of the workload run, and a directed test in the refresh run of a request
-       arriving during tRFC. The testbench will run them.
+     - The two figures of bench run ``workload``, which also prints the segments cut by refresh.
+       Bench run ``traffic`` sends a request during ``t_rfc`` on each channel. Unit tests
+       ``channel_latency_la2``, ``channel_refresh_la2`` and their ``_la3`` forms.
    * - R4
      - With one rotating pointer, a hit stream in bank 7 makes bank 7 the last grant before each
        odd cycle, so the non-hit search always starts at bank 0 and banks 0 to 6 are served in a
@@ -55,16 +65,22 @@ that will run it.
      - moderate
      - Age is decided within each bank. The hit and non-hit classes rotate with separate pointers.
        A wait count per bank head lifts heads past the threshold into an aged class above the hits.
-     - The fairness run, which streams hits in one bank and holds the other banks' heads to the
-       bound of 130 column commands. The testbench will run it.
+     - Bench run ``traffic`` keeps bank 0 of channel 0 busy with hits while the other banks get a
+       request now and then, and holds their heads to 130 column commands. Unit tests
+       ``channel_fairness_la2`` and ``_la3``, with other banks' heads beside a hit stream and an aged
+       head behind younger hits.
    * - R5
      - Correction gates that compared each register with the voted next state put about 2.2 ns
        (XOR, OR-reduce, gate setup and gate delay) after the voter, inside the one-cycle loop.
      - moderate
-     - The gate compares each register group with the majority of the three current values, off the
-       loop, and the next state keeps a hold term.
-     - The loop's placed timing at the slow corner, from the partition's placement, and the upset
-       test of a gated register group in the unit tests.
+     - Each copy's gate compares the group with the current value of one other copy, off the loop,
+       and also opens on the voted functional enable and during reset. An upset copy differs from
+       both others, so its own compare opens it. The next state keeps a hold term.
+     - Unit tests ``upset_la2`` and ``_la3`` upset a gated open row and a gated timing set, and
+       check the correction at the next edge and the disagreement count. Not yet run: the loop's
+       placed timing from the partition's placement with the project flow. The quick placed
+       estimates (Partition RTL timing) give -0.29 ns for the logic alone and -3.90 ns with wires
+       in mode ``fast`` at the slow corner.
    * - R6
      - Clearing the mux enables asynchronously on reset cuts a phase short (1.3 ns high against
        3.64 ns), stops ``mc_clk_out`` during reset, and leaves nothing to release a reset
@@ -73,8 +89,10 @@ that will run it.
      - The mux has reset synchronizers on the falling edge of each source. Reset sets the
        select to ``mc_slow``, the mux switches by its normal sequence, and no enable is cleared
        asynchronously.
-     - The rate-switch run with reset asserted in each phase of both clocks and each phase of
-       ``mc_clk_out`` measured. The testbench will run it.
+     - Bench run ``rate_switch`` asserts ``mc_rst_n`` in the high phase of ``mc_fast`` and in
+       both phases of ``mc_slow``, and bench run ``traffic`` in the low phase of ``mc_fast``. Unit
+       tests ``clock_switch_jitter switch`` and ``clock_switch_jitter reset`` hold every phase of
+       the output to half a period of ``mc_fast`` and check that it keeps running.
    * - R7
      - One upset outside the copies corrupts all three. An upset mux enable gives cycles of 4.0 ns
        and 3.27 ns with a 0.27 ns low phase, below the SRAM's 0.4 ns minimum pulse width. One flip
@@ -84,16 +102,18 @@ that will run it.
      - The mux enables and their synchronizers, a reset synchronizer per copy, and the FIFO pointers
        with their synchronizers and flags are held in three copies and voted. The front end ahead of
        the encoder and the ring's register file are listed as exposed.
-     - Upset injection into each mux flop, each copy's reset synchronizer and each FIFO pointer copy,
-       in the unit tests with upset injection.
+     - Unit tests ``clock_switch upset`` (each mux flop copy), ``fifo upset`` (pointer copies,
+       their synchronizers and the flags) and ``upset_la2`` and ``_la3`` (each copy's reset
+       synchronizer and state).
    * - R8
      - The mux's flops, clocked by ``mc_fast`` and ``mc_slow``, get no ``scan_clk`` edge in
        shift. A chain through them stops, and in mode ``shift`` they are unclocked endpoints.
      - serious
      - Test muxes on ``mc_fast`` and ``mc_slow`` ahead of the glitch-free mux as well as after it.
        The mux's falling-edge flops head their chain, and the mux is reset when test mode ends.
-     - The scan shift simulation through every chain, and a clean ``check_setup`` in mode
-       ``shift``. Both follow scan insertion.
+     - Unit test ``clock_switch_jitter test_exit`` checks that the mux is in reset when test mode
+       ends. Not yet run: the scan shift simulation through every chain and a clean
+       ``check_setup`` in mode ``shift``, which follow scan insertion.
    * - R9
      - With both pointers at 37, ``sys_rst_n`` clears the write Gray pointer, the read side's
        synchronizer captures a mixed value, the FIFO looks non-empty and the old word in slot 37 is
@@ -102,8 +122,9 @@ that will run it.
      - Each side's reset starts a flush handshake in which the write side holds while the read side
        moves its pointer to the synchronized write pointer. No pointer is cleared, and R19 gives the
        final form of the handshake.
-     - The resets run, with each reset asserted in each controller cycle around a pointer update,
-       with the FIFO empty and with one entry. The testbench will run it.
+     - Murphi run ``handshake_flush_late`` shows the case, and ``handshake_requests`` passes. Bench
+       run ``resets`` asserts ``sys_rst_n`` and ``mc_rst_n`` in each cycle of a FIFO transfer, with
+       the FIFO empty and behind a full bank queue. Unit test ``fifo_jitter reset_sweep``.
    * - R10
      - The rate select into the mux synchronizers was not a listed crossing. In mode ``fast`` both
        ends are ``mc_fast``, so timing sees a half-cycle path from a register at about 5 ns of
@@ -111,8 +132,8 @@ that will run it.
      - moderate
      - The select is a listed crossing, bounded by pin with ``set_max_delay`` and
        ``set_false_path -hold``, with a written reason.
-     - Placed and signed-off timing in modes ``fast`` and ``slow``, at the top's placement and
-       sign-off.
+     - Not yet run: placed and signed-off timing in modes ``fast`` and ``slow`` at the top's
+       placement and sign-off.
    * - R11
      - An insertion of 5.1 ns was written as a ceiling, but the chip matches the neighbours to
        5.1 ns. An unpadded tree of about 3 ns gives about -1.5 ns of DFI hold at the PHYs and cuts the
@@ -121,18 +142,20 @@ that will run it.
      - 5.1 ns is the target. At the slow corner the mean insertion to the controller registers of
        both levels is 5.1 ns within 0.1 ns, all within a 0.8 ns window, with the padding at the root
        after the test mux.
-     - The project's flat clock script on the final layout at each corner and mode, after routing of
-       both levels.
+     - Not yet run: the project's flat clock script on the final layout at each corner and mode,
+       after routing of both levels.
    * - R12
      - The loop was given 6.2 ns, but clock to output (0.37 ns), setup (0.34 ns), uncertainty and
        derates leave 6.0 ns at zero skew and about 5.2 ns at 0.8 ns of skew. Nothing tied bit n of
        copy A near bit n of copy C, which could be 640 um apart.
      - serious
-     - About 5.6 ns for the loop, with 0.2 ns of skew among the copies' flops. Stripes 30 to 40 um
-       wide with gaps of at least 22 um, and the copies of each register group bound to one triplet
-       of stripes and one band of rows, so that voter wires stay under about 130 um.
-     - The partition's placed timing at the slow corner, its skew report and the copy-separation
-       check, from the partition's placement and clock tree.
+     - About 5.6 ns for the loop, with 0.2 ns of skew among the copies' flops. Stripes 36 um wide
+       with gaps of 24 um, and the copies of each register group bound to one triplet of stripes
+       and one band of rows, so that voter wires stay under about 130 um.
+     - Not yet run: the partition's placed timing with its stripes and clock tree, and its skew
+       report. The quick placed estimates without stripes (Partition RTL timing) leave -3.90 ns.
+       The floorplan check of copy separation and stripe gaps runs on the partition's placement in
+       CI, and no result is recorded yet.
    * - R13
      - The FIFO read data was counted as reaching the partition's input register in the same cycle.
        A derated access of 5.66 ns, about 0.25 ns of wire to the far bit, setup and uncertainty leave
@@ -140,8 +163,9 @@ that will run it.
      - serious
      - The read data is registered at the SRAM pins in the top and again at the partition input,
        within the 12-cycle latency.
-     - Signed-off timing of the FIFO read path at the top's sign-off, and the figure
-       ``idle_activate_mc_cycles`` from the workload run.
+     - The figure ``idle_activate_mc_cycles`` of bench run ``workload``, 7 at commit 9af461e
+       (Top level, first mutation run). Not yet run: the FIFO read path's signed-off timing at the
+       top's sign-off.
    * - R14
      - With both ports on one edge, the back-to-back stack points one port of each SRAM away from its
        logic (72 nets a channel across 274 um of SRAM). Metal5 runs east to west and cannot cross the
@@ -149,15 +173,16 @@ that will run it.
      - moderate
      - Each SRAM's port registers sit on its pin side, the registered buses cross in the 127 um gaps
        between stacks or on TopMetal1, and the stacks are back to back.
-     - The top's global route, with no overflow over the north arm, at the top's first placement.
+     - Not yet run: the top's global route, with no overflow over the north arm, at the top's first
+       placement.
    * - R15
      - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
        the data-path block held its data.
      - serious
      - The data-path block pulses ``axi_wburst_done`` for each complete buffered burst, and
        ``axi_awready`` is high only while the front end holds such a credit.
-     - The write-data run, which checks that no AW is accepted without a credit. The testbench will
-       run it.
+     - Bench run ``traffic`` holds AW for its credit while reads go on and builds 200 credits
+       ahead of their AW bursts. The scoreboard fails any AW accepted without a credit.
    * - R16
      - A class above the hits did not help an aged head or a due refresh that waits for a timer each
        hit restarts, such as ``t_wr`` before the PRECHARGE it needs, and a hit stream could hold it
@@ -165,23 +190,26 @@ that will run it.
      - serious
      - The blocking rule. One due refresh or aged head is selected at a time, and until it is served
        no column command that would restart a timer it waits for is issued.
-     - The fairness run, and the refresh run under a hit stream with at most 8 refreshes postponed.
-       The testbench will run them.
+     - Bench run ``traffic`` as for R4, and the DDR2 checker's limit of 8 postponed refreshes in
+       every run. Unit tests ``channel_fairness_la2``, ``channel_refresh_la2`` and their ``_la3``
+       forms.
    * - R17
      - A controller reset alone cleared the scheduler's bank and rank state while the DRAM kept its
        open rows and mode registers, and the first commands after the reset broke DDR2 rules.
      - serious
      - A full DDR2 initialization after every ``mc_rst_n``, with DRAM contents lost, and no command
        for a request before ``sts_ready``.
-     - The resets run with ``mc_rst_n`` alone in mid-traffic, checked by the DDR2 timing and state
-       checker. The testbench will run it.
+     - Bench run ``resets`` asserts ``mc_rst_n`` alone in mid-traffic and in each cycle of a FIFO
+       transfer, checked by the DDR2 timing and state checker. Unit tests ``rate mc_reset`` and
+       ``rate_jitter mc_reset``.
    * - R18
      - One upset in a top-level reset synchronizer reset all three FIFO pointer copies at once and
        defeated their triplication.
      - serious
      - A reset synchronizer per copy in the top, and the rate select and flush flags in three copies.
-     - Upset injection into each copy of the top's reset synchronizers and flush flags, in the unit
-       tests with upset injection.
+     - Unit test ``fifo upset`` upsets each copy of both sides' reset synchronizers, of the pointer
+       and flush synchronizers and of the handshake state. Unit tests ``upset_la2`` and ``_la3`` do the
+       same for each copy's reset synchronizer in the partition.
    * - R19
      - The FIFO flush flag was asserted asynchronously into live logic of the other domain, which
        could leave its pointer logic in a mixed state at the next edge.
@@ -189,15 +217,22 @@ that will run it.
      - Flush requests cross through two-flop synchronizers, and the FIFO logic takes its reset at a
        clock edge. No pointer is cleared. The read pointer is moved to the write pointer while the
        write side holds.
-     - The resets run, with each reset at its minimum length in each cycle of a transfer between
-       clocks, and the clock-domain crossing check at sign-off.
+     - Bench run ``resets``, with each reset at its minimum length in each cycle of a transfer
+       between clocks. Unit test ``fifo_jitter reset_sweep``, with synchronizers that settle late at
+       random. Not yet run: the clock-domain crossing check at sign-off.
    * - R20
      - The top's triplicated flops had no 20 um separation, and one multi-bit upset could reach two
        copies of a FIFO pointer or mux enable.
      - serious
-     - Placement regions per copy at the top, and a copy-separation check at both levels.
-     - The copy-separation check on the top's placement and on the partition's, at their first
-       placement.
+     - Placement regions per copy at the top, 24 um apart, and a copy-separation check of 20 um at
+       both levels.
+     - The floorplan check (``scripts/check_floorplan.tcl``) on the partition's placement runs in
+       CI, and no result is recorded yet. Not yet run: the same check on the top's placement.
 
 The review also worked these cases and found no fault: the IR-drop split of 2% plus 1%, the 30 um
 channels, the pin counts per edge and the scan chain lengths at 25 MHz.
+
+The first mutation run of the top level (Top level, first mutation run) caught 27 of 30 mutants and
+16 of 20 in control logic once the testbench was improved. Four of the open survivors are faults in
+one copy of a voted register or its next-state logic, which the Specification lists under Known
+limits.

@@ -57,17 +57,18 @@ inputs are driven by an ``sg13g2_buf_4`` and the outputs have a load of 20 fF. N
      - 1
      - in
      - asynchronous assert, released in ``sys_clk``
-     - 7.273 ns maximum delay
+     - 10.0 ns maximum delay to its synchronizers
    * - ``mc_rst_n``
      - 1
      - in
      - asynchronous assert, released in the controller clock
-     - 7.273 ns maximum delay
+     - 7.273 ns maximum delay to its synchronizers, the mux's reset synchronizers and the partitions'
+       ``rst_n``
    * - ``ring_rst_n``
      - 1
      - in
      - asynchronous assert, released in ``ring_clk``
-     - 7.273 ns maximum delay
+     - 40 ns maximum delay
    * - ``test_mode``, ``scan_en``
      - 1
      - in
@@ -201,13 +202,17 @@ inputs are driven by an ``sg13g2_buf_4`` and the outputs have a load of 20 fF. N
 
 The controller clock is ``mc_fast`` in mode ``fast`` and ``mc_slow`` in mode ``slow``.
 ``mc_clk_out`` is a forwarded clock, constrained as a generated clock on its port. In mode ``shift``
-all budgets are 30% of ``scan_clk``. Bit r of a two-bit DFI field belongs to rank r.
+all budgets are 30% of ``scan_clk``. Every other path from a reset port has a maximum delay of 40 ns,
+because it passes through a synchronizer's clear or, in test mode, its bypass. Bit r of a two-bit DFI
+field belongs to rank r.
 
 Ports of sched_channel
 ----------------------
 
 All ports except ``rst_n``, ``test_mode`` and ``scan_en`` are in the domain of ``clk``, the
-controller clock. In mode ``shift`` all budgets are 30% of ``scan_clk``.
+controller clock. Each budget is the top's own budget for the port plus an allowance for the
+top-level path to the top's pin or register (Specification, section Ports). In mode ``shift`` all
+budgets are 30% of ``scan_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -227,12 +232,12 @@ controller clock. In mode ``shift`` all budgets are 30% of ``scan_clk``.
      - 1
      - in
      - asynchronous, synchronized per copy
-     - 5.0 ns maximum delay
+     - 5.0 ns maximum delay to the reset synchronizers, 40 ns to all other paths
    * - ``test_mode``, ``scan_en``
      - 1
      - in
      - static in each mode
-     -
+     - 30%
    * - ``scan_in``
      - 4
      - in
@@ -341,11 +346,16 @@ AXI address channels
 
 A transfer on AR or AW happens at a rising edge of ``sys_clk`` with valid and ready both high. With
 the fabric's 128-bit data bus, ``size`` is at most 4, and no burst crosses a 4 KB boundary.
-The front end accepts one burst at a time. ``axi_arready`` and ``axi_awready`` are high only while the
-front end is out of reset and the splitter is idle or sending the last line of a burst. AR and AW
-take turns, and only the channel holding the turn has its ready high. The turn passes after each
-accepted burst, and also, one cycle later, when its holder is not valid (or is AW without a credit)
-and the other channel is valid. AR holds the turn after reset.
+The front end accepts one burst at a time. ``axi_arready`` and ``axi_awready`` are driven by flops
+that are decided one cycle ahead, and they are high only while the front end is out of reset and the
+splitter is idle. AR and AW take turns, and only the channel holding the turn has its ready high. The
+turn passes after each accepted burst, and also, one cycle later, when its holder is not valid (or is
+AW without a credit) and the other channel is valid. AR holds the turn after reset.
+
+With no FIFO full, a burst of n lines takes n + 1 ``sys_clk`` cycles while AR and AW alternate,
+because one cycle without a line follows each burst. When only one channel has bursts to send, the
+turn passes to the other channel after each burst and comes back a cycle later, so each burst takes
+n + 2 cycles.
 
 Write credits
 ~~~~~~~~~~~~~
@@ -696,10 +706,10 @@ Partition interface
 -------------------
 
 A request is transferred at a rising edge of ``clk`` with ``req_valid`` and ``req_ready`` both high.
-``req_ready`` is low during reset and in the two cycles after it. The input register has a spare
-behind it, and ``req_ready`` is also low while both hold a word because the older one waits for room
-in its bank, which holds 32 entries. A word with an uncorrectable error is dropped and counted, and
-gives no command and no tag.
+``req_ready`` is low during reset and in the two cycles after it. The word is corrected ahead of a
+two-entry input buffer, and ``req_ready`` is also low while both entries are full because the older
+one waits for room in its bank, which holds 32 entries. A word with an uncorrectable error is dropped
+and counted, and gives no command and no tag.
 
 ``cfg_*`` carries a timing set, sampled in the cycle of the one-cycle ``cfg_load``, which loads it into
 the active sets of all three copies. The sequencer loads a set only in self-refresh. A load at any
@@ -713,9 +723,11 @@ writes MR with DLL reset and the active set's CAS latency and write recovery, cl
 before ``sts_self_refresh`` has been set, the entry completes first and the exit follows.
 
 ``sts_ready`` is set when DRAM initialization after reset has finished, and stays set until the next
-reset. ``sts_disagree_count`` counts cycles in which the three copies disagree in any voted register.
-``sts_corrected_count`` and ``sts_uncorrectable_count`` count words with a corrected and an
-uncorrectable error at each decoder. All three saturate at 0xFFFF and reset to 0.
+reset. ``sts_disagree_count`` counts cycles in which the three copies disagree in their registered
+state or their DFI output registers (Specification, section Known limits). ``sts_corrected_count``
+and ``sts_uncorrectable_count`` count words with a corrected and an uncorrectable error at each
+decoder. The increments are registered, so a count changes at the end of the cycle after the one that
+it counts. All three saturate at 0xFFFF and reset to 0.
 
 Resets at the ports
 -------------------
@@ -752,15 +764,16 @@ it is in reset.
      - running, switching to ``mc_slow``
      - running
 
-After ``sys_rst_n`` is released, the AXI readys stay low through the first four rising edges of
-``sys_clk``, and the first transfer can happen at the fifth. ``axi_awready`` then waits for the first
-credit, because the credit count restarts at 0 and pulses during reset are not counted. Lines of
-bursts accepted before the flush handshakes have closed wait at the FIFO inputs. After
+After ``sys_rst_n`` is released, the AXI readys stay low through the first five rising edges of
+``sys_clk``. They rise at the fifth, and the first transfer can happen at the sixth, or one edge later
+when the release falls in the recovery window of the synchronizer's first stage. ``axi_awready`` then
+waits for the first credit, because the credit count restarts at 0 and pulses during reset are not
+counted. Lines of bursts accepted before the flush handshakes have closed wait at the FIFO inputs. After
 ``mc_rst_n`` the DRAM is initialized as in the Specification, section Initialization, and
-``RATE_STATUS`` shows the slow rate. After ``ring_rst_n``, bytes presented at the first two rising
-edges of ``ring_clk`` are not taken, so a frame that starts there reaches the next node short and does
-nothing. The partition's ``req_ready`` rises no earlier than the third rising edge of ``clk`` after
-``rst_n`` is released.
+``RATE_STATUS`` shows the slow rate. After ``ring_rst_n``, bytes presented at the first two rising edges
+of ``ring_clk`` are not taken, so a frame that starts there reaches the next node short and does
+nothing. The partition's ``req_ready`` rises at the second rising edge of ``clk`` after ``rst_n`` is
+released, so the first transfer can happen at the third.
 
 Where requests meet
 -------------------
@@ -807,9 +820,10 @@ Where requests meet
        are lost, and requests already in a partition complete.
    * - ``mc_rst_n`` against traffic
      - requests accepted before release are each either lost or issued once, in order, and those
-       in a queue at assertion are lost. Requests accepted after release are kept. Waiting tags and
-       DRAM contents are lost, and the rate returns to slow. A rate change already acknowledged is
-       abandoned, and a request not yet acknowledged is served after initialization.
+       in a queue at assertion are lost. A line held in a FIFO write stage when ``mc_rst_n`` asserts
+       alone is written after the flush and issued. Requests accepted after release are kept. Waiting
+       tags and DRAM contents are lost, and the rate returns to slow. A rate change already acknowledged
+       is abandoned, and a request not yet acknowledged is served after initialization.
    * - ``ring_rst_n`` against a frame
      - the frame in progress does nothing, and a rate change already captured completes
    * - any reset against a word crossing a FIFO

@@ -54,8 +54,8 @@ through its FIFO to its partition and out of the DFI pins below it.
    * - queue
      - partition
      - controller
-     - input register, SEC-DED correction, steering to the bank, 32 entries per bank in a 256x48
-       single-port SRAM, refill into the look-ahead flops
+     - SEC-DED correction into a two-entry input buffer, steering to the bank, 32 entries per bank in
+       a 256x48 single-port SRAM, refill into the look-ahead flops
    * - scheduler copies
      - partition
      - controller
@@ -72,11 +72,11 @@ bits) and written into its channel's FIFO. The FIFO is written on port A in ``sy
 port B in the controller clock. Its read data is registered at the SRAM pins in the top and again at
 the partition input.
 
-In the partition the word is corrected, coded again, steered to its bank and enqueued in the queue
-SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those in the look-ahead
-flops. The oldest ``LOOKAHEAD`` entries of each bank are held in flops, and each scheduler
-copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted, registered and sent on DFI, and
-each column command's tag passes through the tag FIFO to the data-path block.
+In the partition the word is corrected into the input buffer, coded again, steered to its bank and
+enqueued in the queue SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those
+in the look-ahead flops. The oldest ``LOOKAHEAD`` entries of each bank are held in flops, and each
+scheduler copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted, registered and sent on
+DFI, and each column command's tag passes through the tag FIFO to the data-path block.
 
 Clocks and modes
 ----------------
@@ -387,20 +387,20 @@ is ready only at t+4, and the stream gets one column every three to four cycles 
 cycles) and cannot reach 50. ``LOOKAHEAD`` 1 is ruled out. With 2 the stream holds 50 per 100 with no
 slack, and it loses a cycle whenever another bank's refill takes the port at t+1.
 
-``LOOKAHEAD`` is set to 2 or 3 by this rule. A value qualifies when the throughput run, a one-bank
-hit stream with a second bank trickling requests in, holds 50 column commands per 100 cycles with it.
-If both values qualify, the one whose partition cell count comes nearer to 17,000 is taken. The
-package now has 2.
+``LOOKAHEAD`` is 2, the least value that the port schedule allows. The workload run, with one-bank
+hit streams and a second bank trickling requests in, measures exactly 50 column commands per 100
+cycles at this value, so there is no slack. A third entry would add a full set of entry fields, age
+bits and hit flags to every bank of all three copies. The partition's unit tests run at both values.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LOOKAHEAD``
      - hit columns per 100 cycles
-     - partition cells at first synthesis
+     - partition cells without buffers and ties
    * - 2
-     - to be measured
-     - to be measured
+     - 50 (Top level, first mutation run, commit 9af461e)
+     - 72,186 (Partition RTL timing, commit 0494c47)
    * - 3
      - to be measured
      - to be measured
@@ -410,20 +410,31 @@ Triple modular redundancy
 
 Three copies of the scheduler run in lockstep. Each copy has a voter, and its state registers
 load the majority of the three copies' next states, so an upset copy is corrected at the next edge.
-The partition's shared logic takes the majority of the three. The DFI outputs and the tag of each
-column command are registered in three copies and voted. The DFI ports take the vote directly, and
-the tags pass from it through the tag FIFO. All TMR state in the partition has a reset. In the top,
-the FIFO pointers, flags and handshake state and the mux enables have none. The flush handshake
-brings the pointers into step, and the mux's reset term sets the enables at a clock edge. Synthesis
-must keep the three copies apart, because it merges equal registers.
+A copy's state holds its control state, its active timing set, the rank state and, for each bank, the
+look-ahead entries, the open rows and the bank state with its queue pointers. The look-ahead state
+includes ``held``, a registered copy of the look-ahead valid bits that steers the entry loads. The
+partition's shared logic takes the majority of the three. The DFI outputs and the tag of each column
+command are registered in three copies and voted. The DFI ports take the vote directly, and the tags
+pass from it through the tag FIFO. All TMR state in the partition has a reset. In the top, the FIFO
+pointers, flags and handshake state and the mux enables have none. The flush handshake brings the
+pointers into step, and the mux's reset term sets the enables at a clock edge. Synthesis must keep
+the three copies apart, because it merges equal registers.
 
-The clock gates of a copy's register groups also open whenever a group differs from the majority of
-the three current values. That comparison settles one voter delay after the edge and stays off the
-loop. The next state keeps a hold term, so a group opened only for correction reloads the voted
-value.
+Three register groups in the partition are clock gated: the open rows of each bank and the active
+timing set, in each copy, and the single refill register. The look-ahead entries are not gated. A
+copy's gate opens on its functional enable (the voted ACTIVATE enable for the rows, ``cfg_load`` for
+the timing set), while its own reset is asserted, and whenever the group differs from the current
+value of one other copy (A compares with B, B with C and C with A). The compare is on register
+outputs, so it settles one comparator delay after the edge and stays off the select-and-vote loop.
+A single upset is still corrected, because the upset copy differs from both others and its own
+compare sees it. The copy then reloads the voted next state, whose hold term gives the value of the
+two good copies. A good copy whose partner is upset also opens and reloads the same value. The reset
+term gives the gate a defined enable in a simulation that starts with reset asserted. The refill
+register opens on the voted read-valid flag or during reset and, being coded, needs no compare.
 
 Each partition counts the cycles in which the copies disagree and the corrected and uncorrectable
-SEC-DED words. The counts are readable over the ring, and the testbench requires them to be zero when
+SEC-DED words. The disagreement compare covers the registered copy state and the three DFI output
+registers. The counts are readable over the ring, and the testbench requires them to be zero when
 no upset is injected, so that a fault in one copy is not hidden by the voting.
 
 .. list-table::
@@ -436,26 +447,30 @@ no upset is injected, so that a fault in one copy is not hidden by the voting.
      - the scheduler copies with their voters and correction gates, a reset synchronizer per copy,
        the DFI and tag output registers
    * - top
-     - the FIFO Gray pointers, their synchronizers, the empty and full flags, the write stage and
-       read pipeline valid flags, the flush requests and acknowledges with their synchronizers, the
-       mux enables and their synchronizers, the sequencer's state with ``ctl_self_refresh``,
-       ``cfg_load`` and the rate select, and a reset synchronizer per copy for each of these groups
+     - the FIFO Gray pointers, their synchronizers, the empty and full flags, the read decision with
+       the binary read pointer and its successor, the write stage and read pipeline valid flags, the
+       flush requests and acknowledges with their synchronizers, the mux enables and their
+       synchronizers, the sequencer's state with ``ctl_self_refresh``, ``cfg_load`` and the rate
+       select, and a reset synchronizer per copy for each of these groups
 
 Words in the FIFO SRAMs, the queue SRAM and the registers that carry coded words (the FIFO write
-stage, the SRAM read registers and skid buffer, the partition input register and the refill register)
-are protected by the SEC-DED code instead. The following parts are neither triplicated nor coded and
-are exposed to single upsets:
+stage, the SRAM read registers and skid buffer, and the refill register) are protected by the SEC-DED
+code instead. The following parts are neither triplicated nor coded and are exposed to single upsets:
 
-- the front end ahead of the SEC-DED encoder (AR and AW registers, burst splitter, address map, write
-  credit counter, AR and AW turn), where an upset can corrupt or lose a request or miscount a credit,
+- the front end ahead of the SEC-DED encoder (AR and AW registers, the registered readys, burst
+  splitter, address map, write credit counter, AR and AW turn), where an upset can corrupt or lose a
+  request or miscount a credit,
 - the ring node and the register file, where an upset changes a timing field or the rate target until
   it is rewritten,
 - the sequencer's captured target and timing set, which drive ``cfg_*``, where an upset can load a
   wrong set into all three copies at the next ``cfg_load``,
-- the valid flags of the partition input register and its spare, where an upset can lose or repeat
-  a request,
-- the tag FIFO, which is held once, where an upset can lose, repeat or corrupt a tag,
-- the status counts and the status crossing, which are diagnostic only.
+- the partition's input buffer (two entries of corrected data with their error flags, the pointers
+  and the count), where an upset can lose, repeat or corrupt a request. The data is coded again
+  behind the buffer, so a flipped data bit enters the queue with valid check bits and is not counted.
+- the tag FIFO (four tags, the pointers and the count), which is held once, where an upset can lose,
+  repeat or corrupt a tag,
+- the disagreement flag, the registered error increments, the status counts and the status crossing,
+  which are diagnostic only.
 
 SEC-DED code
 ------------
@@ -691,8 +706,8 @@ Floorplan
 ---------
 
 The outline is an L around the data-path block, which holds the southeast notch. The die is the L's
-bounding box, and the notch has no rows, cells, pins or wires. The figures below are a first cut from
-estimates and are derived again from the first synthesis.
+bounding box, and the notch has no rows, cells, pins or wires. The partition's height follows its
+first synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -702,25 +717,25 @@ estimates and are derived again from the first synthesis.
      - size
      - contents
    * - partition
-     - 800 x 1,030 um
+     - 800 x 3,198 um
      - queue SRAM at the north edge with its pins facing south, queue logic below it, copies in
        stripes, DFI voters along the south edge
    * - south leg
-     - 3,310 x 1,040 um
+     - 3,310 x 3,208 um
      - the four partitions in a row, 10 um from the south edge, with 30 um plain channels
    * - north arm
-     - full width x 400 um
+     - full width x 480 um
      - per channel a 256x32 (R0, pins south) and a 256x16 (MX, pins north) back to back above its
        partition, a strip below for the read side and the partition interface, a strip above for the
        write side and the AXI front end
    * - notch
-     - about 700 x 1,040 um
+     - 700 x 3,208 um
      - the data-path block, not part of this design
    * - die
-     - about 4,010 x 1,440 um
+     - 4,010 x 3,688 um
      - the bounding box
 
-The main sizes follow from the SRAMs and the cell estimate.
+The main sizes follow from the SRAMs and the cell counts.
 
 .. list-table::
    :header-rows: 1
@@ -729,10 +744,10 @@ The main sizes follow from the SRAMs and the cell estimate.
    * - size
      - derivation
    * - partition area
-     - The 256x48 SRAM is 596.48 x 118.78 um and blocks about 86,900 um² with its halo. The core of
-       800 x 1,030 um leaves about 729,000 um² of rows, which at 53% holds 386,000 um² of cells.
-       That fits 17,000 cells at about 23 um² each, an estimate for a design that is about one
-       quarter scan flops (69 um²) and three quarters small gates.
+     - The width of 800 um is fixed by the south leg. The 72,186 cells and the 256x48 SRAM
+       (596.48 x 118.78 um) take about 1,066,000 um², which at 53% needs an outline of
+       800 x 2,529 um. Global placement does not converge in the fenced copy stripes at that height,
+       so the outline is 800 x 3,198 um, about 42% full, until it does.
    * - partition width and channels
      - Four partitions of 800 um, three channels of 30 um and 10 um at each end fill the 3,310 um
        leg. The channels stay under the 40 um allowed for plain channels.
@@ -741,13 +756,15 @@ The main sizes follow from the SRAMs and the cell estimate.
        over the partitions at their pitch of 830 um, the stacks leave gaps of 127.17 um. Side by side
        the pairs would need 4,491 um, more than the leg.
    * - north arm
-     - The stacks take 274 um of the 400 um, leaving 126 um for the two strips. With the gaps and
-       the area east and west of the stacks, the front end's 12,000 cells (about 282,000 um² at
-       23 um², estimate) fill about a third of the free area.
+     - The stacks take 274 um of the 480 um, leaving 206 um for the two strips, of which the read
+       side needs about 100 um. With the gaps and the area east and west of the stacks, the front
+       end's 12,000 planned cells (about 282,000 um² at 23 um² each) fill about a quarter of the
+       free area.
    * - copy stripes
-     - Stripes of 30 to 40 um with gaps of at least 22 um repeat A, B, C across the width, a pitch of
-       52 to 62 um. Copies A and C of one triplet are then 104 to 124 um apart centre to centre,
-       under the 130 um allowed for voter wires.
+     - Stripes of 36 um with gaps of 24 um repeat A, B, C across the width, a pitch of 60 um. Copies
+       A and C of one triplet are then 120 um apart centre to centre, under the 130 um allowed for
+       voter wires. Each stripe is filled to 55%, below the placement density of 62%, because
+       global placement cannot spread a fuller stripe.
 
 Both ports of each FIFO SRAM have their pins on one edge, and each SRAM's port registers sit on its pin
 side. The 256x32's write data and address are registered in the lower strip from ``sys_clk``, and the
@@ -762,8 +779,11 @@ of different copies stay at least 20 um apart against multi-bit upsets. The thre
 register group (a bank's state, for example) are bound to one triplet of adjacent stripes and one
 band of rows, which keeps the voter wires under about 130 um. Combinational cells, clock buffers and
 shared flops may sit anywhere. In the top, each copy of the triplicated flops is placed in a
-placement region of that copy, with the same 20 um separation. A copy-separation check runs at both
-levels.
+placement region of that copy, next to its logic in the strips. The regions of different copies are
+24 um apart, so flops of different copies are at least 24 um apart. The floorplan check
+(``scripts/check_floorplan.tcl``) measures every pair of flops of different copies on the placed
+database of either level and fails below 20 um. At the partition it also expects 53% utilization
+within 3%, which the present outline does not meet.
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +841,11 @@ All flops are scan flops. Each partition has four chains stitched by location. T
 scan ports. Ports 0 to 3 carry the partitions' chains in series from ``u_channel0`` to
 ``u_channel3``, and ports 4 to 7 carry the top's chains per clock domain, with a lockup latch
 wherever a chain changes domain. No chain ends on the first stage of a synchronizer. The mux's
-falling-edge flops head their chain. The mux is held in reset while ``test_mode`` is high, because
-shifting can leave both enables set, so it starts from ``mc_slow`` when test mode ends. Shift runs at
-25 MHz on ``scan_clk``.
+falling-edge flops head their chain. Shifting can leave both enables set, so in test mode the mux is
+held in reset whenever ``scan_en`` is low, and its own synchronizers release it after ``test_mode``
+falls. It then starts from ``mc_slow``. During shift the tester drives the reset on ``mc_rst_n``, so
+every flop of the mux can shift. To leave test mode, ``scan_en`` must be low for at least one
+``scan_clk`` period (40 ns) before ``test_mode`` falls. Shift runs at 25 MHz on ``scan_clk``.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``.
@@ -856,10 +878,10 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
    * - SRAM read (5.3 ns at the slow corner) into the register at its pins
      -
      - 1
-   * - partition input register
+   * - correction into the partition input buffer
      -
      - 1
-   * - correction and bypass into the look-ahead flops
+   * - bypass into the look-ahead flops
      -
      - 1
    * - select and vote
@@ -876,7 +898,9 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
      - 9 of 12
 
 Each SRAM read output goes straight into a flip-flop, because the read access alone takes 5.3 ns of
-the 7.273 ns period at the slow corner.
+the 7.273 ns period at the slow corner. The workload run measured ``idle_activate_mc_cycles`` of 7 at
+commit 9af461e (Top level, first mutation run), before the FIFO read decision was registered a cycle
+ahead. The figure on the present RTL is to be measured.
 
 Select-and-vote loop
 ~~~~~~~~~~~~~~~~~~~~
@@ -948,8 +972,21 @@ The top's budgets are the external delay at its ports.
      - ``ring_clk``
      - 20.0 ns
      - 20.0 ns
-   * - resets
-     - 7.273 ns maximum delay
+   * - ``sys_rst_n``
+     - 10.0 ns maximum delay to its synchronizers
+     -
+     -
+     -
+     -
+   * - ``mc_rst_n``
+     - 7.273 ns maximum delay to its synchronizers, the mux's reset synchronizers and the
+       partitions' ``rst_n``
+     -
+     -
+     -
+     -
+   * - ``ring_rst_n``
+     - 40 ns maximum delay
      -
      -
      -
@@ -961,11 +998,13 @@ The top's budgets are the external delay at its ports.
      -
      -
 
-The resets are asynchronous and get a maximum delay of one ``mc_fast`` period instead of a budget,
-because each reaches controller registers whose three synchronizer copies must see the release
-together. The partition's budgets are the top's, plus an allowance for the top-level path between
-the partition pin and the top's pin or register. The allowances are estimates, to be replaced by the
-delays measured at the first top placement.
+The resets are asynchronous and get a maximum delay instead of a budget. To its three synchronizer
+copies a reset gets one period of the fastest clock there, so that the copies see the release within one
+cycle of each other. Every other path from a reset, ``ring_rst_n`` included, passes through a
+synchronizer's clear or, in test mode, its bypass, and gets 40 ns, because the tester changes the resets
+at most once a ``scan_clk`` cycle. The partition's budgets are the top's, plus an allowance for the
+top-level path between the partition pin and the top's pin or register. The allowances are estimates,
+to be replaced by the delays measured at the first top placement.
 
 .. list-table::
    :header-rows: 1
@@ -988,7 +1027,7 @@ delays measured at the first top placement.
      - 35% + 1.5 ns
      - 4.046 ns
      - 5.000 ns
-   * - ``req_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, ``scan_*``
+   * - ``req_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, ``scan_*``, ``test_mode``
      - register in the top
      - 0.45 ns clock to output, 0.35 ns of wire and half of the 0.8 ns clock window
      - 30%
@@ -997,7 +1036,7 @@ delays measured at the first top placement.
    * - ``rst_n``
      - 7.273 ns maximum delay
      - about 2 ns of wire from the west edge to ``u_channel3``
-     - 5.0 ns maximum delay
+     - 5.0 ns maximum delay to the reset synchronizers, 40 ns to all other paths
      -
      -
 
@@ -1010,26 +1049,31 @@ Size
    :header-rows: 1
 
    * - level
-     - planned cells (estimate)
+     - cells planned
+     - cells at synthesis, without buffers and ties
      - sign-off cell setting
      - SRAMs
    * - ``sched_channel``
      - 17,000
+     - 72,186 (Partition RTL timing, commit 0494c47)
      - 34,000
      - one RM_IHPSG13_1P_256x48_c2_bm_bist
    * - ``bafoussam_sched`` front end
      - 12,000
+     - to be measured
      - 24,000
      - four RM_IHPSG13_2P_256x32_c2_bm_bist, four RM_IHPSG13_2P_256x16_c2_bm_bist
    * - whole design
      - 80,000
+     - about 301,000 with the front end as planned
      -
      - 12
 
-The triplicated state and its voters are most of the partition. The cells are counted at the first
-synthesis, and synthesis may not exceed 1.5 times the sign-off setting. If the count stays far from
-the estimate with ``LOOKAHEAD`` set, the planned size in this table is corrected, and no logic is added
-or removed to reach it.
+The partition is about four times its planned size. Every state bit of the scheduler is held in three
+flops, each copy has its own voter for the bit, and the disagreement compare adds two XOR gates per
+bit, so the triplicated state with its voting and compare dominates the count. Synthesis may not
+exceed 1.5 times the sign-off setting (51,000 cells at the partition and 36,000 at the top), so the
+partition's size check is open. No logic is added or removed to reach a size.
 
 Known limits
 ------------
@@ -1040,20 +1084,43 @@ These weaknesses of the design are known.
   reached the ring domain, is compared with the rate from before the reset. After a reset taken at
   the fast rate, a write of fast there is dropped while ``RATE_CONTROL`` reads 1 and the rate stays
   slow (Interface, section Register map).
+- The partition's disagreement count compares only the registered copy state and the DFI output
+  registers. Every copy register loads the majority of the three next states, so a permanent fault in
+  one copy's next-state logic reaches no register and is never counted. It stays hidden until a
+  second fault in another copy turns the vote.
+- In the top, the copies of the clock mux enables and their synchronizers and of the FIFO pointers,
+  flags and handshake state are voted but not compared, and report no disagreement. A permanent
+  fault in one copy is hidden in the same way.
 - The parts that are neither triplicated nor coded are exposed to single upsets, as listed in section
-  Triple modular redundancy.
+  Triple modular redundancy. In the partition these are the input buffer, the tag FIFO and the status
+  registers.
+
+Two functions cannot be reached from the ports without error injection, so the testbench does not
+check them: the saturation of the status counts at 0xFFFF, and the decode of a single check-bit error
+in a word read back from the queue SRAM.
 
 Verification
 ------------
 
-The specification and a SystemVerilog reference model come before the RTL. Two small Murphi models
-check the ordering rules before the scheduler's RTL is written, and each counterexample becomes a
-bench test. The pipeline model follows the queue and refill pipeline cycle by cycle with the bypass
-and tail rules above, at two banks, two slots, two look-ahead entries and two rows. The second model
-covers the rate-change handshake. Their results are to be recorded here once they have run.
+The specification and a SystemVerilog reference model came before the RTL. Two small Murphi models
+check the ordering rules, and each counterexample is written up as a directed test case. The pipeline
+model follows the queue and refill pipeline cycle by cycle with the bypass and tail rules above, at
+two banks, two slots, two look-ahead entries and two rows. The message model covers the request port
+with its flush handshake and the rate-change handshake. Every run of the specified rules passes, and
+every variant with a rule removed gives its counterexample (Protocol models, section Results).
 
-The top-level testbench checks each DFI command against a DDR2 timing and state checker and a
-scoreboard of accepted requests. It prints two figures, which sign-off holds to their bounds.
+Unit tests check the top's FIFO, clock mux, ring node, front end, resets and rate handshake, and the
+partition's code, scheduling, ordering, refresh, self-refresh and upset correction at ``LOOKAHEAD`` 2
+and 3. The top's unit checks are also run on broken designs and must fail there.
+
+The top-level testbench has four runs (``workload``, ``rate_switch``, ``resets`` and ``traffic``). It
+checks each DFI command against a DDR2 timing and state checker and a scoreboard of accepted
+requests. It reads every channel's disagreement, corrected and uncorrectable counts over the ring at
+the end of each run and before the controller resets that would clear them, and requires them to be
+zero. The ``resets`` run also applies ``mc_rst_n`` in test mode with ``scan_clk`` held, which clears
+each register through its reset pin alone, and then gives ``scan_clk`` edges. A register without a
+reset then disagrees with its copies and is counted. The testbench prints two figures, which sign-off
+holds to their bounds.
 
 .. list-table::
    :header-rows: 1

@@ -22,3 +22,45 @@ full FIFO behind a stalled channel, a check-bit error in a refill word, and coun
 
 The survivors got better tests in the bench (see the runs table for the rerun). Neither the
 design nor the draw was changed.
+
+Rerun of the first draw with the better bench (commit 4064c1b), on the frozen mutant build of
+the first run, each run with +signoff_mutant=N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 23 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 12 of 20
+     - 16 of 20
+     - 14
+
+.. list-table:: survivors still open
+   :header-rows: 1
+
+   * - mutant
+     - why the bench cannot see it
+   * - 5, check-bit error decode in a refill word
+     - needs a single check-bit error in a queue SRAM word, which no port can create
+   * - 20 and 111, one copy of a clock-mux enable
+     - the mux votes its copies and reports no disagreement, so one faulty copy changes nothing
+   * - 54 and 109, one copy's next-state logic
+     - every copy register loads the majority of the three next states, so the fault reaches no
+       register and no disagreement count
+   * - 107, read issued during a flush
+     - every read issued during a flush is dropped, and the FIFO is empty in the last flush cycle
+   * - 115, third skid register load
+     - that register never holds a live word while the SRAM pin register changes
+
+The design weaknesses behind 20, 54, 109 and 111 are listed in the specification's known limits:
+the partition compares only the registered copy state and the DFI registers, and the clock mux
+and the FIFO pointer copies report no disagreement. A permanent fault in one copy's next-state
+logic therefore stays hidden until a second fault. The next mutation run draws again, because the
+RTL changed after this draw.
