@@ -1,0 +1,79 @@
+LEVEL ?= sched_channel
+NUM_CORES = 8
+PLATFORM = ihp-sg13g2
+
+BUILD_DIR = $(CURDIR)/build/$(LEVEL)
+RESULTS_DIR = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan place cts route final global-place abstract check-floorplan ci ci-flow clean-level \
+  model unit signoff
+
+synth place cts route final:
+	$(ORFS) $@
+
+# scan_replace in the floorplan hook swaps every flop, which drops the exceptions that name flop pins from the
+# constraints that the floorplan writes; later stages read the level's own constraints again instead
+FLOW_SDC = $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+floorplan:
+	$(ORFS) floorplan
+	for sdc in 2_1_floorplan.sdc 2_floorplan.sdc; do \
+	  cp $(FLOW_SDC) $(RESULTS_DIR)/$$sdc.new && touch -r $(RESULTS_DIR)/$$sdc $(RESULTS_DIR)/$$sdc.new && \
+	  mv $(RESULTS_DIR)/$$sdc.new $(RESULTS_DIR)/$$sdc || exit 1; \
+	done
+
+# the top reads the placed partition as a macro
+PARTITION_LEF = $(CURDIR)/build/sched_channel/results/$(PLATFORM)/sched_channel/base/sched_channel.lef
+ifeq ($(LEVEL),bafoussam_sched)
+floorplan place cts route final global-place: $(PARTITION_LEF)
+endif
+$(PARTITION_LEF):
+	$(MAKE) LEVEL=sched_channel place abstract
+
+global-place:
+	$(ORFS) 3_3_place_gp
+
+# one session a corner, so each view keeps its own clock-to-output
+ABSTRACT_SOURCE ?= 3_place
+VIEWS = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) PLATFORM_TCL=$(CURDIR)/flow/common/views.tcl
+abstract:
+	$(ORFS) $(VIEWS) CORNERS=slow do-generate_abstract
+	$(ORFS) $(VIEWS) CORNERS=typ do-generate_abstract
+	$(ORFS) $(VIEWS) CORNERS=fast do-generate_abstract
+
+CHECK_STAGE ?= 3_place
+check-floorplan:
+	LEVEL=$(LEVEL) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb \
+	  $(MAKE) --no-print-directory -s -f $(CURDIR)/scripts/check.mk check
+
+# supplies and keep-outs are judged on legal rows, so ci runs on to detailed placement
+CI_LOGS = $(CURDIR)/build/sched_channel/logs/$(PLATFORM)/sched_channel/base
+ci:
+	bash scripts/ci.sh
+
+ci-flow:
+	$(MAKE) LEVEL=sched_channel synth floorplan place
+	! grep -E "WARNING STA-[0-9]+.*(not found|no valid objects)" $(CI_LOGS)/2_*.log $(CI_LOGS)/3_*.log
+	$(MAKE) LEVEL=sched_channel check-floorplan
+
+do-%:
+	$(ORFS) $@
+
+clean-level:
+	rm -rf $(BUILD_DIR)/results $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/objects
+
+# protocol models, outside CI (Debian package rumur)
+model:
+	bash model/murphi/run.sh
+
+unit:
+	bash tests/unit/top/run.sh
+	bash tests/unit/channel/run.sh
+
+# the sign-off command at both levels, partition first
+signoff:
+	$(MAKE) LEVEL=sched_channel final abstract
+	signoff run signoff/sched_channel.toml
+	$(MAKE) LEVEL=bafoussam_sched final
+	signoff run signoff/bafoussam_sched.toml

@@ -1,0 +1,97 @@
+export DESIGN_NAME = bafoussam_sched
+export DESIGN_NICKNAME = bafoussam_sched
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(PROJECT_FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+PARTITION_DIR = $(PROJECT_DIR)/build/sched_channel/results/ihp-sg13g2/sched_channel/base
+
+# synthesis
+# the partition is read as a macro from its abstract
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/bafoussam_pkg.sv \
+  $(filter-out %/bafoussam_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/bafoussam_sched/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES = sched_channel
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_DIR)/sched_channel.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+# slang elaborates the blackboxed partition's body too, so synthesis also needs its sram as a cell
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+  $(PARTITION_DIR)/sched_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+  $(PARTITION_DIR)/sched_channel_fast.lib
+export CORNERS ?= slow fast
+
+# floorplan
+# south leg: four partitions 10 um from the south edge with 30 um channels, notch east of them,
+# north arm above for the request fifos and the front end
+PARTITION_DIE := $(shell sed -n 's/^export DIE_AREA = //p' $(PROJECT_FLOW_DIR)/sched_channel/config.mk)
+export PARTITION_WIDTH := $(word 3,$(PARTITION_DIE))
+export PARTITION_HEIGHT := $(word 4,$(PARTITION_DIE))
+export PARTITION_MARGIN = 10
+export PARTITION_CHANNEL = 30
+# the arm holds the 274 um stack and the two register strips, whose read side needs about 100 um
+export NORTH_ARM = 480
+export NOTCH_WIDTH = 700
+LEG_WIDTH := $(shell echo "2 * $(PARTITION_MARGIN) + 4 * $(PARTITION_WIDTH) + 3 * $(PARTITION_CHANNEL)" | bc)
+LEG_HEIGHT := $(shell echo "$(PARTITION_MARGIN) + $(PARTITION_HEIGHT)" | bc)
+DIE_WIDTH := $(shell echo "$(LEG_WIDTH) + $(NOTCH_WIDTH)" | bc)
+DIE_HEIGHT := $(shell echo "$(LEG_HEIGHT) + $(NORTH_ARM)" | bc)
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0.96 0 $(shell echo "$(DIE_WIDTH) - 0.96" | bc) $(shell echo "$(DIE_HEIGHT) - 3.78" | bc)
+export NOTCH_AREA = $(LEG_WIDTH) 0 $(DIE_WIDTH) $(LEG_HEIGHT)
+export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/fences.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/common/rows.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/partition_power.tcl
+
+# copy regions
+export COPY_REGEXP = (?:^|/)u_(?:[a-z_]+_)?([abc])/
+export COPY_GAP = 24
+export COPY_FILL = 0.5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/common/place_checks.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3 Metal5
+export SCAN_CHAINS = 8
+export SYNC_FIRST_STAGE_REGEXP = stage1_q
+# ports join their logic straight, the dfi ports sit 10 um under the partitions' own output registers
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+# a second placement with the pins starts from fresh fillers and diverges in the fenced regions (GPL-0307),
+# so it keeps the converged placement made without them
+export GLOBAL_PLACEMENT_ARGS = $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-incremental)
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl

@@ -1,0 +1,80 @@
+export DESIGN_NAME = sched_channel
+export DESIGN_NICKNAME = sched_channel
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(PROJECT_FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# synthesis
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/bafoussam_pkg.sv \
+  $(filter-out %/bafoussam_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/sched_channel/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# libraries and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export CORNERS ?= slow fast
+
+# floorplan
+# 800 um is fixed by the top's south leg; 53% at placement needs 800 x 2529 (1.066e6 um2 of cells and sram),
+# where placement in the fenced stripes diverges (GPL-0307), so the height stays at 3198 for now
+export DIE_AREA = 0 0 800 3198
+export CORE_AREA = 0.96 3.78 799.04 3194.10
+export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/sched_channel/macros.tcl
+export MACRO_PLACE_HALO = 12 24
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/sched_channel/fences.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/common/rows.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/sched_channel/pdn.tcl
+
+# copy stripes
+export COPY_REGEXP = ^u_(?:copy|dfi)_([abc])/
+export GROUP_REGEXP = ^u_copy_[abc]/bank[_\[]([0-9]+)
+export SOUTH_REGEXP = ^u_dfi_[abc]/
+export STRIPE_WIDTH = 36
+export STRIPE_GAP = 24
+# below PLACE_DENSITY, or gpl cannot spread a stripe and diverges (GPL-0305)
+export STRIPE_FILL = 0.55
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/common/place_checks.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/sched_channel/pins.tcl
+export IO_PLACER_V = Metal2 Metal4
+export IO_PLACER_H = Metal3
+export SCAN_CHAINS = 4
+export SYNC_FIRST_STAGE_REGEXP = stage1_q
+export PLACE_DENSITY = 0.62
+# timing-driven placement stops in rsz (wire step options empty) on the fenced reset nets
+export GPL_TIMING_DRIVEN = 0
+# the routability pass reverted to its first snapshot and then diverged (GPL-0307), congestion is judged at global route
+export GPL_ROUTABILITY_DRIVEN = 0
+# a second placement with the pins starts from fresh fillers and diverges in the fenced stripes (GPL-0307),
+# so it keeps the converged placement made without them
+export GLOBAL_PLACEMENT_ARGS = $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-incremental)
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl

@@ -1,0 +1,57 @@
+#!/bin/bash
+# the CI checks, two groups side by side: function checks, and the partition's flow through placement
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "pass $name $((SECONDS - started)) s" >>"$out/results"
+  else
+    echo "FAIL $name $((SECONDS - started)) s (see $out/$name.log)" >>"$out/results"
+  fi
+}
+
+expect_failure() {
+  ! "$@"
+}
+
+# signoff returns 0 on PASS, PARTIAL and OPEN; a FAIL or ERROR is non-zero
+function_group() {
+  step unit_top bash tests/unit/top/run.sh
+  step unit_channel bash tests/unit/channel/run.sh
+  step signoff_channel signoff run signoff/sched_channel.toml -j 4 --only "$function_checks" --out "$out/signoff_sched_channel"
+  step signoff_top signoff run signoff/bafoussam_sched.toml -j 4 --only "$function_checks" --out "$out/signoff_bafoussam_sched"
+}
+
+placed=build/sched_channel/results/ihp-sg13g2/sched_channel/base/3_place.odb
+flow_group() {
+  step flow_channel make LEVEL=sched_channel synth floorplan place
+  step check_floorplan make LEVEL=sched_channel check-floorplan
+  step check_floorplan_bad_input expect_failure make LEVEL=sched_channel check-floorplan MAX_ROUTING_LAYER=TopMetal1
+  step early_channel signoff run signoff/sched_channel.toml -j 4 --early "$placed" --out "$out/early_sched_channel"
+  step synth_top make LEVEL=bafoussam_sched synth
+  step early_top signoff run signoff/bafoussam_sched.toml -j 4 --early build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/1_2_yosys.v --out "$out/early_bafoussam_sched"
+}
+
+function_group &
+function_pid=$!
+flow_group &
+flow_pid=$!
+wait $function_pid $flow_pid
+
+sort "$out/results"
+passed=$(grep -c '^pass' "$out/results")
+failed=$(grep -c '^FAIL' "$out/results")
+for log in "$out"/signoff_*.log "$out"/early_*.log; do
+  [ -f "$log" ] && tail -1 "$log"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
