@@ -8,12 +8,23 @@ rm -rf "$out"
 mkdir -p "$out"
 function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
 
+# a failing step whose name is a key of its own in signoff/pending is a listed miss, not a failure
+listed() {
+  grep -qE "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
 step() {
   local name=$1
   shift
   local started=$SECONDS
   if "$@" >"$out/$name.log" 2>&1; then
-    echo "pass $name $((SECONDS - started)) s" >>"$out/results"
+    if listed "$name"; then
+      echo "FAIL $name $((SECONDS - started)) s passes, so its row in signoff/pending must go" >>"$out/results"
+    else
+      echo "pass $name $((SECONDS - started)) s" >>"$out/results"
+    fi
+  elif listed "$name"; then
+    echo "open $name $((SECONDS - started)) s, listed in signoff/pending (see $out/$name.log)" >>"$out/results"
   else
     echo "FAIL $name $((SECONDS - started)) s (see $out/$name.log)" >>"$out/results"
   fi
@@ -34,9 +45,11 @@ function_group() {
 placed=build/sched_channel/results/ihp-sg13g2/sched_channel/base/3_place.odb
 flow_group() {
   step flow_channel make LEVEL=sched_channel synth floorplan place
+  step constraints_match bash -c "! grep -E 'WARNING STA-[0-9]+.*(not found|no valid objects)' build/sched_channel/logs/ihp-sg13g2/sched_channel/base/[23]_*.log"
   step check_floorplan make LEVEL=sched_channel check-floorplan
   step check_floorplan_bad_input expect_failure make LEVEL=sched_channel check-floorplan MAX_ROUTING_LAYER=TopMetal1
   step early_channel signoff run signoff/sched_channel.toml -j 4 --early "$placed" --out "$out/early_sched_channel"
+  step views_channel make LEVEL=sched_channel abstract
   step synth_top make LEVEL=bafoussam_sched synth
   step early_top signoff run signoff/bafoussam_sched.toml -j 4 --early build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/1_2_yosys.v --out "$out/early_bafoussam_sched"
 }
@@ -50,8 +63,10 @@ wait $function_pid $flow_pid
 sort "$out/results"
 passed=$(grep -c '^pass' "$out/results")
 failed=$(grep -c '^FAIL' "$out/results")
+listed_misses=$(grep -c '^open' "$out/results")
 for log in "$out"/signoff_*.log "$out"/early_*.log; do
   [ -f "$log" ] && tail -1 "$log"
 done
+echo "ci: $listed_misses listed misses"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
