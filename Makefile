@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final global-place abstract check-floorplan ci ci-flow clean-level \
-  model unit signoff
+  model unit signoff picture
 
 synth place cts route final:
 	$(ORFS) $@
@@ -77,3 +77,10 @@ signoff:
 	signoff run signoff/sched_channel.toml
 	$(MAKE) LEVEL=bafoussam_sched final
 	signoff run signoff/bafoussam_sched.toml
+
+# small layout picture of a stage's database, for the run records
+STAGE ?= 3_place
+picture:
+	ODB=$(RESULTS_DIR)/$(STAGE).odb BOXES=$(BUILD_DIR)/$(STAGE).boxes openroad -no_init -exit scripts/layout_picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(STAGE).boxes -rd image=$(BUILD_DIR)/$(STAGE).png \
+	  -rd width=$(if $(filter sched_channel,$(LEVEL)),200,500)

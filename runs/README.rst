@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in mode fast unless
+the record says otherwise; a dash is a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - RTL
+     - level
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - Partition, first placement
+     - 01:10 snapshot
+     - sched_channel
+     - trial clock tree, global route stopped
+     - -21.27 (-21.40 after the tree)
+     - -83,671
+     - +0.05
+     - not converged
+     - -
+     - 800 x 3,198 um, 41.9%
+     - 77,768 placed
+   * - Partition RTL timing, quick placed estimates
+     - 916f306 to 0494c47
+     - sched_channel
+     - placement with repair, no stripes
+     - -3.90 (logic only -0.29)
+     - -9,680
+     - -
+     - -
+     - -
+     - 800 x 2,500 um core
+     - 72,186 without buffers
+   * - Top level, first placement
+     - c3ae6f3
+     - bafoussam_sched
+     - detailed placement
+     - -12.97
+     - -5,341
+     - -
+     - -
+     - -
+     - 4,010 x 3,688 um
+     - 14,671 placed
+   * - Top level, first mutation run
+     - 9af461e, rerun on 4064c1b
+     - bafoussam_sched
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23 of 30 then 27 of 30 caught
