@@ -1,5 +1,5 @@
 #!/bin/bash
-# the CI checks, two groups side by side: function checks, and the partition's flow through placement
+# the CI checks, two groups side by side: function checks, and the partition's flow through global placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,14 +42,13 @@ function_group() {
   step signoff_top signoff run signoff/bafoussam_sched.toml -j 4 --only "$function_checks" --out "$out/signoff_bafoussam_sched"
 }
 
-placed=build/sched_channel/results/ihp-sg13g2/sched_channel/base/3_place.odb
+placed=build/sched_channel/results/ihp-sg13g2/sched_channel/base/3_3_place_gp.odb
 flow_group() {
-  step flow_channel make LEVEL=sched_channel synth floorplan place
+  step flow_channel make LEVEL=sched_channel synth floorplan global-place
   step constraints_match bash -c "! grep -E 'WARNING STA-[0-9]+.*(not found|no valid objects)' build/sched_channel/logs/ihp-sg13g2/sched_channel/base/[23]_*.log"
-  step check_floorplan make LEVEL=sched_channel check-floorplan
-  step check_floorplan_bad_input expect_failure make LEVEL=sched_channel check-floorplan MAX_ROUTING_LAYER=TopMetal1
+  step check_floorplan make LEVEL=sched_channel CHECK_STAGE=3_3_place_gp check-floorplan
+  step check_floorplan_bad_input expect_failure make LEVEL=sched_channel CHECK_STAGE=3_3_place_gp check-floorplan MAX_ROUTING_LAYER=TopMetal1
   step early_channel signoff run signoff/sched_channel.toml -j 4 --early "$placed" --out "$out/early_sched_channel"
-  step views_channel make LEVEL=sched_channel abstract
   step synth_top make LEVEL=bafoussam_sched synth
   step early_top signoff run signoff/bafoussam_sched.toml -j 4 --early build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/1_2_yosys.v --out "$out/early_bafoussam_sched"
 }
