@@ -62,3 +62,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - -
      - 23 of 30 then 27 of 30 caught
+   * - Partition, first mutation run
+     - bf7eb7f
+     - sched_channel
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15 of 30 and 7 of 20 caught

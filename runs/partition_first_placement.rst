@@ -53,3 +53,8 @@ edge stretch a long trail of logic, because the partition is four times taller t
 
 Not run: routing, antenna repair, fill, sign-off. Open: the outline (a shape closer to square,
 which widens the top's south leg) and the stripe fences' convergence at 53%.
+
+Rerun on commit bf7eb7f (first CI trial, current RTL, 800 x 3,198 um): global placement
+finished, and detailed placement ran for more than 26 minutes on one thread without finishing
+and was stopped. CI therefore judges the partition at global placement, where the floorplan check
+reads 39.4% utilization and 59 cells not yet legalized out of the SRAM keep-out.

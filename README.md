@@ -35,7 +35,8 @@ otherwise.
 | flops of different copies apart | at least 20 um | 24.0 um at both levels | both first placements |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, first placement |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | about 72,000 without buffers | Partition RTL timing |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 16 on the first draw after the better bench | Top level, first mutation run |
+| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 / 16 on the first draw after the better bench | Top level, first mutation run |
+| mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 15 / 7 | Partition, first mutation run |
 | line and branch coverage | 90% | passed (coverage check) | sign-off function checks |
 | clock insertion 5.1 ns within 0.1 ns, skew 0.8 ns, copies 0.2 ns | | not built (trial tree: copies 0.314 ns) | |
 | static IR drop | 2% partition, 1% top | not run | |
@@ -54,7 +55,10 @@ partition's utilization (placement in the copy stripes does not converge below 3
 partition's size against the sign-off setting, mutants at both levels, the clock trees, routing,
 GDS, sign-off of every layout check, the views for hand-off, and the project's own sign-off
 scripts (flat timing, clock insertion, scan shift, four-state netlist simulation, IR drop of
-both levels). The RTL is not frozen.
+both levels). The false hold paths inside one clock in the top's constraints (the sequencer's
+and the clock mux's synchronizers, which share a clock in modes fast and slow) rest on the unit
+tests' late-settling synchronizer model, with no proof or assertion tied to them yet. The RTL is
+not frozen.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
