@@ -7,11 +7,15 @@ RESULTS_DIR = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final global-place abstract check-floorplan ci ci-flow clean-level \
+.PHONY: synth floorplan place cts route final global-place abstract check-floorplan ci ci-flow clean-level synth-netlist \
   model unit signoff picture
 
 synth place cts route final:
 	$(ORFS) $@
+
+# the synthesized netlist alone, which the top's early sign-off run reads before any partition view exists
+synth-netlist:
+	$(ORFS) $(RESULTS_DIR)/1_2_yosys.v
 
 # scan_replace in the floorplan hook swaps every flop, which drops the exceptions that name flop pins from the
 # constraints that the floorplan writes; later stages read the level's own constraints again instead

@@ -49,7 +49,7 @@ flow_group() {
   step check_floorplan make LEVEL=sched_channel CHECK_STAGE=3_3_place_gp check-floorplan
   step check_floorplan_bad_input expect_failure make LEVEL=sched_channel CHECK_STAGE=3_3_place_gp check-floorplan MAX_ROUTING_LAYER=TopMetal1
   step early_channel signoff run signoff/sched_channel.toml -j 4 --early "$placed" --out "$out/early_sched_channel"
-  step synth_top make LEVEL=bafoussam_sched synth
+  step synth_top make LEVEL=bafoussam_sched synth-netlist
   step early_top signoff run signoff/bafoussam_sched.toml -j 4 --early build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/1_2_yosys.v --out "$out/early_bafoussam_sched"
 }
 

@@ -14,9 +14,12 @@ if { $floating > 0 } {
   utl::error FLW 6 "$floating supply pins are not connected"
 }
 
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    check_power_grid -net [$net getName]
+# cells join the rails only once they are legal, so the grid is traced after detailed placement
+if { ![info exists ::place_checks_global] } {
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      check_power_grid -net [$net getName]
+    }
   }
 }
 

@@ -53,7 +53,7 @@ export STRIPE_FILL = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW_DIR)/common/place_checks.tcl
 # the same gate at global placement, where CI stops
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/common/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/common/global_place_checks.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/sched_channel/pins.tcl
 export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3
