@@ -226,8 +226,9 @@ and later work will run them.
      - serious
      - Placement regions per copy at the top, 24 um apart, and a copy-separation check of 20 um at
        both levels.
-     - The floorplan check (``scripts/check_floorplan.tcl``) on the partition's placement runs in
-       CI, and no result is recorded yet. Not yet run: the same check on the top's placement.
+     - The floorplan check (``scripts/check_floorplan.tcl``) measures the nearest flops of different
+       copies: at least 24.0 um on the top's first placement and on the partition's (Top level,
+       first placement; Partition, first placement). CI runs it on the partition at every landing.
 
 The review also worked these cases and found no fault: the IR-drop split of 2% plus 1%, the 30 um
 channels, the pin counts per edge and the scan chain lengths at 25 MHz.
