@@ -38,8 +38,9 @@ expect_failure() {
 function_group() {
   step unit_top bash tests/unit/top/run.sh
   step unit_channel bash tests/unit/channel/run.sh
-  step signoff_channel signoff run signoff/sched_channel.toml -j 4 --only "$function_checks" --out "$out/signoff_sched_channel"
-  step signoff_top signoff run signoff/bafoussam_sched.toml -j 4 --only "$function_checks" --out "$out/signoff_bafoussam_sched"
+  step signoff_channel signoff run signoff/sched_channel.toml -j 4 --only "$function_checks" --out "$out/signoff_sched_channel" &
+  step signoff_top signoff run signoff/bafoussam_sched.toml -j 4 --only "$function_checks" --out "$out/signoff_bafoussam_sched" &
+  wait
 }
 
 placed=build/sched_channel/results/ihp-sg13g2/sched_channel/base/3_3_place_gp.odb
