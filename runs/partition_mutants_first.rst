@@ -22,6 +22,9 @@ two are a check-bit error decode and a single flip line of the refill decoder, w
 error in a stored SEC-DED word that no port can create, and the tag FIFO's pop term
 (``pop_ready`` stuck at 0 in ``tags_held``).
 
+A second CI trial on commit d2f6a12 (same RTL and bench) gave 15 of 30 and 8 of 20: the proofs
+that run out of time are not the same from run to run.
+
 What would catch the first group is a design change, not a test: comparing the copies' next
 states as well as their registered state in the disagreement count. It is listed as a known limit
 of the design; neither the design nor the draw was changed for this run. The tag FIFO survivor
