@@ -57,4 +57,4 @@ which widens the top's south leg) and the stripe fences' convergence at 53%.
 Rerun on commit bf7eb7f (first CI trial, current RTL, 800 x 3,198 um): global placement
 finished, and detailed placement ran for more than 26 minutes on one thread without finishing
 and was stopped. CI therefore judges the partition at global placement, where the floorplan check
-reads 39.4% utilization and 59 cells not yet legalized out of the SRAM keep-out.
+reads 40.1% utilization and 171 cells not yet legalized out of the SRAM keep-out (first trial: 39.4% and 59).
