@@ -61,7 +61,7 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - -
      - -
-     - 23 of 30 then 27 of 30 caught
+     - 23, 27 of 30; 24 of 30 on the draw of 6897484
    * - Partition, first mutation run
      - bf7eb7f
      - sched_channel

@@ -21,8 +21,9 @@ east, the top's triplicated flops in red, blue and yellow.
 
 Not signed off. The design is at the trial-netlist stage: full RTL at full size, the testbench,
 constraints for three modes, and both levels placed on their designed floorplans. The figures
-below come from commit 10ed499 and the run records named in the last column, unless a row says
-otherwise.
+below come from the run records named in the last column. CI passed on commit 6897484 in a
+trial from a clean clone (35 minutes, "ci: 10 passed, 0 failed", one listed miss); later commits
+change only documents, records and the reasons in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +36,7 @@ otherwise.
 | flops of different copies apart | at least 20 um | 24.0 um at both levels | both first placements |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, first placement |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | about 72,000 without buffers | Partition RTL timing |
-| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 / 16 on the first draw after the better bench | Top level, first mutation run |
+| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 24 of 30 / control passes, on the draw of commit 6897484 (27 / 16 on the first draw after the better bench) | Top level, first mutation run |
 | mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 15 / 7 | Partition, first mutation run |
 | line and branch coverage | 90% | passed (coverage check) | sign-off function checks |
 | clock insertion 5.1 ns within 0.1 ns, skew 0.8 ns, copies 0.2 ns | | not built (trial tree: copies 0.314 ns) | |
