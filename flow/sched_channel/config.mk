@@ -27,10 +27,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export CORNERS ?= slow fast
 
 # floorplan
-# 800 um is fixed by the top's south leg; 53% at placement needs 800 x 2529 (1.066e6 um2 of cells and sram),
-# where placement in the fenced stripes diverges (GPL-0307), so the height stays at 3198 for now
-export DIE_AREA = 0 0 800 3198
-export CORE_AREA = 0.96 3.78 799.04 3194.10
+# near square, so that each copy's select loop spans half the block and not its height; 1.02e6 um2 of cells
+# and sram fill 51.6% of the core. the width plus the top's 30 um channel is 35 pitches of the top's straps
+export DIE_AREA = 0 0 1422.5 1398.6
+export CORE_AREA = 0.96 3.78 1421.54 1394.82
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/common/scan_replace.tcl
@@ -44,8 +44,9 @@ export PDN_TCL = $(PROJECT_FLOW_DIR)/sched_channel/pdn.tcl
 export COPY_REGEXP = ^u_(?:copy|dfi)_([abc])/
 export GROUP_REGEXP = ^u_copy_[abc]/bank[_\[]([0-9]+)
 export SOUTH_REGEXP = ^u_dfi_[abc]/
-export STRIPE_WIDTH = 36
-export STRIPE_GAP = 24
+# one bank group a triplet, with gaps wide enough to take the copies' logic beside their flops
+export STRIPE_WIDTH = 30.24
+export STRIPE_GAP = 29.76
 # below PLACE_DENSITY, or gpl cannot spread a stripe and diverges (GPL-0305)
 export STRIPE_FILL = 0.55
 
