@@ -706,7 +706,7 @@ Floorplan
 ---------
 
 The outline is an L around the data-path block, which holds the southeast notch. The die is the L's
-bounding box, and the notch has no rows, cells, pins or wires. The partition's height follows its
+bounding box, and the notch has no rows, cells, pins or wires. The partition's outline follows its
 first synthesis.
 
 .. list-table::
@@ -717,11 +717,11 @@ first synthesis.
      - size
      - contents
    * - partition
-     - 800 x 3,198 um
-     - queue SRAM at the north edge with its pins facing south, queue logic below it, copies in
-       stripes, DFI voters along the south edge
+     - 1,422.5 x 1,398.6 um
+     - queue SRAM in the north-east corner with its pins facing south, copies in stripes below it,
+       DFI voters along the south edge
    * - south leg
-     - 3,310 x 3,208 um
+     - 5,800 x 1,408.6 um
      - the four partitions in a row, 10 um from the south edge, with 30 um plain channels
    * - north arm
      - full width x 480 um
@@ -729,10 +729,10 @@ first synthesis.
        partition, a strip below for the read side and the partition interface, a strip above for the
        write side and the AXI front end
    * - notch
-     - 700 x 3,208 um
+     - 700 x 1,408.6 um
      - the data-path block, not part of this design
    * - die
-     - 4,010 x 3,688 um
+     - 6,500 x 1,888.6 um
      - the bounding box
 
 The main sizes follow from the SRAMs and the cell counts.
@@ -744,27 +744,28 @@ The main sizes follow from the SRAMs and the cell counts.
    * - size
      - derivation
    * - partition area
-     - The width of 800 um is fixed by the south leg. The 72,186 cells and the 256x48 SRAM
-       (596.48 x 118.78 um) take about 1,066,000 um², which at 53% needs an outline of
-       800 x 2,529 um. Global placement does not converge in the fenced copy stripes at that height,
-       so the outline is 800 x 3,198 um, about 42% full, until it does.
+     - The 72,186 cells and the 256x48 SRAM (596.48 x 118.78 um) take about 1,020,000 um², which
+       at 53% needs about 1,930,000 um² of core. The outline is kept close to square, because each
+       copy is spread over the whole partition by its stripes, so the select loop of a copy spans
+       about half the outline's perimeter. An outline 800 um wide, as first planned, needed 3,198 um
+       of height once placement in the stripes converged, and its loop wires alone exceeded the period.
    * - partition width and channels
-     - Four partitions of 800 um, three channels of 30 um and 10 um at each end fill the 3,310 um
-       leg. The channels stay under the 40 um allowed for plain channels.
+     - The width of 1,422.5 um plus one 30 um channel is 35 pitches of the top's 41.5 um TopMetal1
+       straps, so the straps of every partition lie alike. Four partitions, three channels and 10 um
+       at each end make a leg of 5,800 um. The channels stay under the 40 um allowed for plain
+       channels.
    * - gaps between FIFO stacks
      - A stack is 702.83 um wide (the 256x32) and 273.94 um tall (two SRAMs of 136.97 um). Centred
-       over the partitions at their pitch of 830 um, the stacks leave gaps of 127.17 um. Side by side
-       the pairs would need 4,491 um, more than the leg.
+       over the partitions at their pitch of 1,452.5 um, the stacks leave gaps of 749.67 um.
    * - north arm
      - The stacks take 274 um of the 480 um, leaving 206 um for the two strips, of which the read
-       side needs about 100 um. With the gaps and the area east and west of the stacks, the front
-       end's 12,000 planned cells (about 282,000 um² at 23 um² each) fill about a quarter of the
-       free area.
+       side needs about 100 um. The front end's cells fill a small part of the free area.
    * - copy stripes
-     - Stripes of 36 um with gaps of 24 um repeat A, B, C across the width, a pitch of 60 um. Copies
-       A and C of one triplet are then 120 um apart centre to centre, under the 130 um allowed for
-       voter wires. Each stripe is filled to 55%, below the placement density of 62%, because
-       global placement cannot spread a fuller stripe.
+     - Stripes of 30.24 um with gaps of 29.76 um repeat A, B, C across the width, a pitch of 60 um,
+       in eight triplets. Each bank's register group has a triplet of its own, and the copies'
+       logic sits in the gaps beside their flops. Copies A and C of one triplet are 120 um apart
+       centre to centre, under the 130 um allowed for voter wires. Each stripe is filled to 55%,
+       below the placement density of 62%, because global placement cannot spread a fuller stripe.
 
 Both ports of each FIFO SRAM have their pins on one edge, and each SRAM's port registers sit on its pin
 side. The 256x32's write data and address are registered in the lower strip from ``sys_clk``, and the
@@ -783,7 +784,7 @@ placement region of that copy, next to its logic in the strips. The regions of d
 24 um apart, so flops of different copies are at least 24 um apart. The floorplan check
 (``scripts/check_floorplan.tcl``) measures every pair of flops of different copies on the placed
 database of either level and fails below 20 um. At the partition it also expects 53% utilization
-within 3%, which the present outline does not meet.
+within 3%.
 
 .. list-table::
    :header-rows: 1

@@ -95,3 +95,8 @@ export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
+
+# check_setup counts the partitions' rst_n as unconstrained, although report_checks times each against the
+# partition's clk under the bound from mc_rst_n in the level's constraints, and it counts mc_clk_out, which
+# carries the forwarded clock and is the source of its own generated clock, not a data output
+export UNCONSTRAINED_EXEMPT = mc_clk_out u_channel0/rst_n u_channel1/rst_n u_channel2/rst_n u_channel3/rst_n

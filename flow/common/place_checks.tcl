@@ -28,6 +28,32 @@ check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set handle [open $report]
 set text [read $handle]
 close $handle
-if { [regexp -line {^.*(unconstrained|unclocked).*$} $text line] } {
-  utl::error FLW 7 "check_setup: $line"
+# a level may name pins that check_setup cannot see constrained, each with its reason in the level's config.mk
+set exempt {}
+if { [info exists ::env(UNCONSTRAINED_EXEMPT)] } {
+  set exempt $::env(UNCONSTRAINED_EXEMPT)
+}
+set listed {}
+set heading ""
+set expected 0
+foreach line [concat [split $text "\n"] {""}] {
+  if { [regexp {^Warning: There (?:are|is) ([0-9]+) (?:unconstrained|unclocked)} $line -> count] } {
+    set heading $line
+    incr expected $count
+    continue
+  }
+  if { $heading ne "" && [regexp {^  (\S+)$} $line -> pin] } {
+    if { [lsearch -exact $exempt $pin] < 0 } {
+      utl::error FLW 7 "check_setup: $heading $pin"
+    }
+    lappend listed $pin
+    continue
+  }
+  set heading ""
+}
+if { [llength $listed] != $expected } {
+  utl::error FLW 12 "check_setup: $expected pins announced, [llength $listed] read"
+}
+if { [llength $listed] > 0 } {
+  utl::warn FLW 11 "check_setup: exempt by the level's configuration: $listed"
 }
