@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
 # a failing step whose name is a key of its own in signoff/pending is a listed miss, not a failure
 listed() {
