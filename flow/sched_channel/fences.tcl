@@ -62,19 +62,24 @@ proc largest { members } {
 }
 
 # band heights at the target fill, from the largest copy of each kind
-set band [expr { $row * ceil([largest $grouped] / ($width * $fill) / $row) }]
+set band [expr { $row * ceil([largest $grouped] / 2.0 / ($width * $fill) / $row) }]
 set rest_band [expr { $row * ceil([largest $rest] / ($triplets * $width * $fill) / $row) }]
 set dfi_band [expr { $row * ceil([largest $dfi] / ($width * $fill) / $row) }]
-set needed [expr { $per_triplet * $band + $rest_band + $dfi_band }]
+set needed [expr { 2 * $per_triplet * $band + $rest_band + $dfi_band }]
 if { $needed > $y1 - $y0 } {
   utl::error FLW 3 "stripes need $needed um of height, [expr { $y1 - $y0 }] um is free"
 }
-utl::report "copy stripes: $triplets triplets, $width um wide, $gap um apart, bands $band um per group,\
-  $rest_band um for copy state, $dfi_band um for dfi registers"
 
-# register groups under the sram, each copy's own state just below them, dfi registers on the south edge
-# gpl spreads a region over the bounding box of its boxes, so every region has one box
-set state_top [expr { $y0 + $row * floor(($y1 - $per_triplet * $band - $y0) / $row) }]
+# each copy's own state in a band across the middle of the logic area, where its select logic settles, and
+# each register group split by name into a half under the sram and a half above the dfi registers. the banks'
+# report and control buses then reach the select logic from both sides, since with every group above it they
+# overflowed the vertical layers along the band's north edge.
+set upper_bottom [expr { $y1 - $per_triplet * $band }]
+set lower_top [expr { $y0 + $dfi_band + $row * ceil($gap / $row) + $per_triplet * $band }]
+set state_bottom [expr { $y0 + $row * round((($upper_bottom + $lower_top - $rest_band) / 2.0 - $y0) / $row) }]
+utl::report "copy stripes: $triplets triplets, $width um wide, $gap um apart, half bands $band um per group,\
+  $rest_band um for copy state at $state_bottom um, $dfi_band um for dfi registers"
+
 set middle [expr { $triplets / 2 }]
 foreach copy {a b c} {
   set offset [lsearch {a b c} $copy]
@@ -84,9 +89,15 @@ foreach copy {a b c} {
     set triplet [expr { $group / $per_triplet }]
     set level [expr { $group % $per_triplet }]
     set xa [expr { $column + 3 * $triplet * $pitch }]
-    set ya [expr { $state_top + ($per_triplet - 1 - $level) * $band }]
-    make_fence "copy_${copy}_group_${group}" [list [list $xa $ya [expr { $xa + $width }] [expr { $ya + $band }]]] \
-      [dict get $grouped "$copy,$group"]
+    set insts [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } \
+      [dict get $grouped "$copy,$group"]]
+    set half [expr { ([llength $insts] + 1) / 2 }]
+    set ya [expr { $upper_bottom + ($per_triplet - 1 - $level) * $band }]
+    make_fence "copy_${copy}_group_${group}_north" [list [list $xa $ya [expr { $xa + $width }] [expr { $ya + $band }]]] \
+      [lrange $insts 0 [expr { $half - 1 }]]
+    set ya [expr { $lower_top - ($level + 1) * $band }]
+    make_fence "copy_${copy}_group_${group}_south" [list [list $xa $ya [expr { $xa + $width }] [expr { $ya + $band }]]] \
+      [lrange $insts $half end]
   }
 
   set insts [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [dict get $rest $copy]]
@@ -94,7 +105,7 @@ foreach copy {a b c} {
   for { set triplet 0 } { $triplet < $triplets } { incr triplet } {
     set xa [expr { $column + 3 * $triplet * $pitch }]
     make_fence "copy_${copy}_state_${triplet}" \
-      [list [list $xa [expr { $state_top - $rest_band }] [expr { $xa + $width }] $state_top]] \
+      [list [list $xa $state_bottom [expr { $xa + $width }] [expr { $state_bottom + $rest_band }]]] \
       [lrange $insts [expr { $triplet * $chunk }] [expr { ($triplet + 1) * $chunk - 1 }]]
   }
 
