@@ -22,6 +22,7 @@
     "rtl/sram_2p_256x16.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/request_fifo.sv",
+    "rtl/register_slice.sv",
     "rtl/ring_node.sv",
     "rtl/ring_registers.sv",
     "rtl/dfi_output.sv",

@@ -42,6 +42,7 @@
       "rtl/sram_2p_256x16.sv",
       "rtl/sram_2p_256x32.sv",
       "rtl/request_fifo.sv",
+    "rtl/register_slice.sv",
       "rtl/ring_node.sv",
       "rtl/ring_registers.sv",
       "rtl/status_crossing.sv",

@@ -346,26 +346,28 @@ AXI address channels
 
 A transfer on AR or AW happens at a rising edge of ``sys_clk`` with valid and ready both high. With
 the fabric's 128-bit data bus, ``size`` is at most 4, and no burst crosses a 4 KB boundary.
-The front end accepts one burst at a time. ``axi_arready`` and ``axi_awready`` are driven by flops
-that are decided one cycle ahead, and they are high only while the front end is out of reset and the
-splitter is idle. AR and AW take turns, and only the channel holding the turn has its ready high. The
-turn passes after each accepted burst, and also, one cycle later, when its holder is not valid (or is
-AW without a credit) and the other channel is valid. AR holds the turn after reset.
+The front end accepts one burst at a time into an entry register, from which the splitter takes it
+at the next edge. ``axi_arready`` and ``axi_awready`` are driven by flops that are decided one cycle
+ahead, and they are high only while the front end is out of reset and both the entry register and
+the splitter are idle. AR and AW take turns, and only the channel holding the turn has its ready
+high. The turn passes after each accepted burst, and also, one cycle later, when its holder is not
+valid (or is AW without a credit) and the other channel is valid. AR holds the turn after reset.
 
-With no FIFO full, a burst of n lines takes n + 1 ``sys_clk`` cycles while AR and AW alternate,
-because one cycle without a line follows each burst. When only one channel has bursts to send, the
-turn passes to the other channel after each burst and comes back a cycle later, so each burst takes
-n + 2 cycles.
+With no FIFO full, a burst of n lines takes n + 2 ``sys_clk`` cycles while AR and AW alternate,
+because the entry register and one cycle without a line follow each burst. When only one channel
+has bursts to send, the turn passes to the other channel after each burst and comes back a cycle
+later, so each burst takes n + 3 cycles.
 
 Write credits
 ~~~~~~~~~~~~~
 
 ``axi_wburst_done`` is a one-cycle pulse from the data-path block each time it has buffered a
-complete write burst (its WLAST). The front end counts these credits up to 255, and ``axi_awready``
-is high only while at least one credit is held. Each accepted AW takes one credit, and a pulse in the
-same cycle as an AW transfer leaves the count unchanged. Because of this, a WRITE never reaches DFI
-before its data has been buffered. A pulse while 255 credits are held is lost, so the data-path block
-must not run more than 255 bursts ahead. An AW that waits for a credit does not hold back AR.
+complete write burst (its WLAST). The front end registers each pulse and counts it a cycle later, up
+to 255 credits, and ``axi_awready`` is high only while at least one credit is held that no accepted
+AW has taken. Each accepted AW takes one credit when it leaves the entry register for the splitter.
+Because of this, a WRITE never reaches DFI before its data has been buffered. A pulse while 255
+credits are held is lost, so the data-path block must not run more than 255 bursts ahead. An AW that
+waits for a credit does not hold back AR.
 
 Burst splitting
 ~~~~~~~~~~~~~~~
@@ -394,7 +396,8 @@ requests, line 0 to channel 0 and line 1 (last) to channel 1. The outcome of ``s
 reserved burst type 3 and of a burst that crosses 4 KB is not specified.
 
 A line whose channel FIFO is full waits, and the splitter stalls with it. Nothing is dropped. Because
-one burst is split at a time, the lines for other channels wait as well.
+one burst is split at a time, the lines for other channels wait as well. Each channel has a two-entry
+line slice in front of its FIFO, so two lines can wait there before the splitter stalls.
 
 Request word
 ~~~~~~~~~~~~
@@ -820,10 +823,11 @@ Where requests meet
        are lost, and requests already in a partition complete.
    * - ``mc_rst_n`` against traffic
      - requests accepted before release are each either lost or issued once, in order, and those
-       in a queue at assertion are lost. A line held in a FIFO write stage when ``mc_rst_n`` asserts
-       alone is written after the flush and issued. Requests accepted after release are kept. Waiting
-       tags and DRAM contents are lost, and the rate returns to slow. A rate change already acknowledged
-       is abandoned, and a request not yet acknowledged is served after initialization.
+       in a queue at assertion are lost. A line held in a line slice or a FIFO write stage when
+       ``mc_rst_n`` asserts alone is written after the flush and issued. Requests accepted after
+       release are kept. Waiting tags and DRAM contents are lost, and the rate returns to slow. A rate
+       change already acknowledged is abandoned, and a request not yet acknowledged is served after
+       initialization.
    * - ``ring_rst_n`` against a frame
      - the frame in progress does nothing, and a rate change already captured completes
    * - any reset against a word crossing a FIFO

@@ -34,6 +34,11 @@ through its FIFO to its partition and out of the DFI pins below it.
      - ``sys_clk``
      - accepts AR and AW, holds the write-data credits, splits bursts into lines, maps each line
        and adds the SEC-DED check bits
+   * - line slice (four)
+     - top
+     - ``sys_clk``
+     - two-entry valid/ready register slice beside each FIFO, which gives the line's wire across the
+       arm a cycle of its own
    * - request FIFO (four)
      - top
      - ``sys_clk`` to controller
@@ -66,11 +71,12 @@ through its FIFO to its partition and out of the DFI pins below it.
      - DFI output registers, with the tag of each column command, in three copies and voted, then the
        tag FIFO
 
-The front end accepts one burst at a time and splits it at one line per ``sys_clk`` cycle. Each line
-is mapped to channel, rank, bank, row and column, coded into a 48-bit word (41 data bits and 7 check
-bits) and written into its channel's FIFO. The FIFO is written on port A in ``sys_clk`` and read on
-port B in the controller clock. Its read data is registered at the SRAM pins in the top and again at
-the partition input.
+The front end takes an accepted burst into an entry register, so that the AXI inputs meet flops
+after a few gates, and splits one burst at a time at one line per ``sys_clk`` cycle. Each line is
+mapped to channel, rank, bank, row and column, coded into a 48-bit word (41 data bits and 7 check
+bits) and passed through its channel's line slice into the FIFO. The FIFO is written on port A in
+``sys_clk`` and read on port B in the controller clock. Its read data is registered at the SRAM pins
+in the top and again at the partition input.
 
 In the partition the word is corrected into the input buffer, coded again, steered to its bank and
 enqueued in the queue SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those
@@ -448,16 +454,18 @@ no upset is injected, so that a fault in one copy is not hidden by the voting.
        the DFI and tag output registers
    * - top
      - the FIFO Gray pointers, their synchronizers, the empty and full flags, the read decision with
-       the binary read pointer and its successor, the write stage and read pipeline valid flags, the
-       flush requests and acknowledges with their synchronizers, the mux enables and their
-       synchronizers, the sequencer's state with ``ctl_self_refresh``, ``cfg_load`` and the rate
-       select, and a reset synchronizer per copy for each of these groups
+       the binary read pointer and its successor, the SRAM address and read enable registers, the
+       write stage and read pipeline valid flags, the valid flags of the line slices, the flush
+       requests and acknowledges with their synchronizers, the mux enables and their synchronizers,
+       the sequencer's state with ``ctl_self_refresh``, ``cfg_load`` and the rate select, and a reset
+       synchronizer per copy for each of these groups
 
-Words in the FIFO SRAMs, the queue SRAM and the registers that carry coded words (the FIFO write
-stage, the SRAM read registers and skid buffer, and the refill register) are protected by the SEC-DED
-code instead. The following parts are neither triplicated nor coded and are exposed to single upsets:
+Words in the FIFO SRAMs, the queue SRAM and the registers that carry coded words (the line slices,
+the FIFO write stage, the SRAM read registers and skid buffer, and the refill register) are protected
+by the SEC-DED code instead. The following parts are neither triplicated nor coded and are exposed
+to single upsets:
 
-- the front end ahead of the SEC-DED encoder (AR and AW registers, the registered readys, burst
+- the front end ahead of the SEC-DED encoder (the entry register, the registered readys, burst
   splitter, address map, write credit counter, AR and AW turn), where an upset can corrupt or lose a
   request or miscount a credit,
 - the ring node and the register file, where an upset changes a timing field or the rate target until
@@ -771,8 +779,9 @@ Both ports of each FIFO SRAM have their pins on one edge, and each SRAM's port r
 side. The 256x32's write data and address are registered in the lower strip from ``sys_clk``, and the
 256x16's read data and address in the upper strip in the controller clock. These registered buses
 cross the stack through the 127 um gaps on Metal1 to Metal4, or over the SRAMs on TopMetal1, because
-the SRAMs block Metal1 to Metal4 and Metal5 runs east to west. The tags run east in the lower strip
-to the notch's north edge. The glitch-free mux, the test clock muxes, the reset synchronizers and the
+the SRAMs block Metal1 to Metal4 and Metal5 runs east to west. The tags run east in the lower
+strip to the notch's north edge. Each line slice's flags share the copy regions of its FIFO's write
+side in the upper strip. The glitch-free mux, the test clock muxes, the reset synchronizers and the
 ring node sit at the west end, close to their pins.
 
 In the partition the flops of each copy are held in a separate set of vertical stripes, so that flops
@@ -780,10 +789,12 @@ of different copies stay at least 20 um apart against multi-bit upsets. The thre
 register group (a bank's state, for example) are bound to one triplet of adjacent stripes and one
 band of rows, which keeps the voter wires under about 130 um. Combinational cells, clock buffers and
 shared flops may sit anywhere. In the top, each copy of the triplicated flops is placed in a
-placement region of that copy, next to its logic in the strips. The regions of different copies are
-24 um apart, so flops of different copies are at least 24 um apart. The floorplan check
-(``scripts/check_floorplan.tcl``) measures every pair of flops of different copies on the placed
-database of either level and fails below 20 um. At the partition it also expects 53% utilization
+placement region of that copy, next to its logic in the strips. The regions are inclusive, so other
+cells may sit in them. A region fills the strip's height, and exclusive regions pushed the copies'
+shared logic out of the strip, which stretched the FIFO read side over more than 400 um. The regions
+of different copies are 24 um apart, so flops of different copies are at least 24 um apart. The
+floorplan check (``scripts/check_floorplan.tcl``) measures every pair of flops of different copies on
+the placed database of either level and fails below 20 um. At the partition it also expects 53% utilization
 within 3%.
 
 .. list-table::
@@ -867,8 +878,20 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
    * - step
      - ``sys_clk``
      - controller
-   * - accept, map and code, FIFO write with the Gray pointer update
-     - 3
+   * - accept into the entry register
+     - 1
+     -
+   * - burst registers
+     - 1
+     -
+   * - map and code into the line slice
+     - 1
+     -
+   * - FIFO write stage
+     - 1
+     -
+   * - FIFO write with the Gray pointer update
+     - 1
      -
    * - pointer synchronizer
      -
@@ -894,14 +917,16 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
    * - synchronizer phase
      -
      - 1
-   * - total against the budget
-     - 3 of 3
-     - 9 of 12
+   * - total
+     - 5
+     - 9
 
-Each SRAM read output goes straight into a flip-flop, because the read access alone takes 5.3 ns of
-the 7.273 ns period at the slow corner. The workload run measured ``idle_activate_mc_cycles`` of 7 at
-commit 9af461e (Top level, first mutation run), before the FIFO read decision was registered a cycle
-ahead. The figure on the present RTL is to be measured.
+The entry register and the line slice cost the front end two ``sys_clk`` cycles beyond the
+budget's three. They are taken from the controller side, where 20 ns is 2.75 cycles of ``mc_fast``
+and 2 of ``mc_slow``, which gives 11.75 of 12 controller cycles at the fast rate. Each SRAM read
+output goes straight into a flip-flop, because the read access alone takes 5.3 ns of the 7.273 ns
+period at the slow corner. The workload run measured ``idle_activate_mc_cycles`` of 10 with the
+entry register and the line slices in place.
 
 Select-and-vote loop
 ~~~~~~~~~~~~~~~~~~~~

@@ -50,12 +50,21 @@ module axi_front
   logic turn_next;
   logic [7:0] credits_q;
   logic [7:0] credits_next;
+  logic credit_pulse_q;
   logic active_q;
   logic active_next;
   logic accept_q;
   logic accept_next;
   logic arready_q;
   logic awready_q;
+  logic held_q;
+  logic held_next;
+  logic held_write_q;
+  logic [ADDR_BITS-1:0] held_address_q;
+  logic [ID_BITS-1:0] held_id_q;
+  logic [7:0] held_len_q;
+  logic [2:0] held_size_q;
+  logic [1:0] held_burst_q;
   logic write_q;
   logic [ADDR_BITS-1:0] address_q;
   logic [ID_BITS-1:0] id_q;
@@ -71,7 +80,9 @@ module axi_front
   logic ar_fire;
   logic aw_fire;
   logic fire;
+  logic take;
   logic advance;
+  logic held_clk;
   logic burst_clk;
   logic line_clk;
   request_t request;
@@ -80,17 +91,19 @@ module axi_front
   logic [5:0] next_line_low;
   logic single_line;
 
-  // accept one burst at a time
-  // the readys leave flops and are decided a cycle ahead, so a burst is taken only once the
-  // splitter is idle. they are cleared with the reset itself and rise only once enable
-  // follows its release.
+  // entry register
+  // an accepted burst goes into one entry register and on to the splitter at the next edge,
+  // so the AXI inputs reach flops through a few gates. the readys leave flops and are high
+  // only while the entry and the splitter are both idle after this edge, the front end is
+  // out of reset and, for AW, a credit is held.
   assign has_credit = (credits_q != 8'd0);
-  assign advance = active_q && out_ready[channel];
   assign arready = arready_q;
   assign awready = awready_q;
   assign ar_fire = arvalid && arready_q;
   assign aw_fire = awvalid && awready_q;
   assign fire = ar_fire || aw_fire;
+  assign take = held_q && !active_q;
+  assign advance = active_q && out_ready[channel];
 
   // AR and AW take turns, passed on when the holder has nothing to send
   always_comb begin
@@ -106,31 +119,42 @@ module axi_front
     end
   end
 
-  // write credits, one per buffered write burst
+  // write credits, one per buffered write burst, spent when the AW burst leaves the entry
   always_comb begin
     credits_next = credits_q;
-    if (wburst_done && !aw_fire && credits_q != 8'hff) begin
+    if (credit_pulse_q && !(take && held_write_q) && credits_q != 8'hff) begin
       credits_next = credits_q + 8'd1;
-    end else if (aw_fire && !wburst_done) begin
+    end else if (take && held_write_q && !credit_pulse_q) begin
       credits_next = credits_q - 8'd1;
     end
   end
 
   always_comb begin
-    active_next = active_q;
+    held_next = held_q;
     if (fire) begin
+      held_next = 1'b1;
+    end else if (take) begin
+      held_next = 1'b0;
+    end
+  end
+
+  always_comb begin
+    active_next = active_q;
+    if (take) begin
       active_next = 1'b1;
     end else if (advance && final_line) begin
       active_next = 1'b0;
     end
   end
 
-  assign accept_next = enable && !active_next;
+  assign accept_next = enable && !held_next && !active_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_q <= 1'b0;
       credits_q <= 8'd0;
+      credit_pulse_q <= 1'b0;
+      held_q <= 1'b0;
       active_q <= 1'b0;
       accept_q <= 1'b0;
       arready_q <= 1'b0;
@@ -138,6 +162,8 @@ module axi_front
     end else begin
       turn_q <= turn_next;
       credits_q <= credits_next;
+      credit_pulse_q <= wburst_done;
+      held_q <= held_next;
       active_q <= active_next;
       accept_q <= accept_next;
       arready_q <= accept_next && !turn_next;
@@ -145,29 +171,44 @@ module axi_front
     end
   end
 
+  // the entry loads whenever it is free, and the turn picks the fields, since only its
+  // holder can fire
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(!held_q),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write_q <= turn_q;
+    held_address_q <= turn_q ? awaddr : araddr;
+    held_id_q <= turn_q ? awid : arid;
+    held_len_q <= turn_q ? awlen : arlen;
+    held_size_q <= turn_q ? awsize : arsize;
+    held_burst_q <= turn_q ? awburst : arburst;
+  end
+
   // burst registers
   clock_gate u_burst_gate (
     .clk(clk),
-    .enable(fire),
+    .enable(take),
     .test_enable(scan_en),
     .gated_clk(burst_clk)
   );
 
-  // the turn selects the fields, since only its holder can fire
   always_ff @(posedge burst_clk) begin
-    write_q <= turn_q;
-    address_q <= turn_q ? awaddr : araddr;
-    id_q <= turn_q ? awid : arid;
-    len_q <= turn_q ? awlen : arlen;
-    size_q <= turn_q ? awsize : arsize;
-    burst_q <= turn_q ? awburst : arburst;
+    write_q <= held_write_q;
+    address_q <= held_address_q;
+    id_q <= held_id_q;
+    len_q <= held_len_q;
+    size_q <= held_size_q;
+    burst_q <= held_burst_q;
     single_q <= single_line;
   end
 
-  // the last-line flags are registered so that the readys do not wait for the line count.
-  // the first line takes a short test of the AXI fields, which arrive late in the cycle.
-  assign single_line = turn_q ? fits_one_line(awaddr[5:0], awlen, awsize, awburst)
-                              : fits_one_line(araddr[5:0], arlen, arsize, arburst);
+  // the last-line flags are registered so that the splitter does not wait for the line count
+  assign single_line = fits_one_line(held_address_q[5:0], held_len_q, held_size_q, held_burst_q);
 
   // no reset on the word's fields, so that a reset can only clear the valid of a word in flight
   always_ff @(posedge clk) begin
@@ -180,14 +221,14 @@ module axi_front
 
   clock_gate u_line_gate (
     .clk(clk),
-    .enable(fire || advance),
+    .enable(take || advance),
     .test_enable(scan_en),
     .gated_clk(line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    if (fire) begin
-      line_low_q <= turn_q ? awaddr[11:6] : araddr[11:6];
+    if (take) begin
+      line_low_q <= held_address_q[11:6];
       index_q <= '0;
     end else begin
       line_low_q <= next_line_low;

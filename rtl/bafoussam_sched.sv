@@ -168,6 +168,9 @@ module bafoussam_sched
   logic [CHANNELS-1:0] line_valid;
   logic [CHANNELS-1:0] line_ready;
   logic [WORD_BITS-1:0] line_word;
+  logic [CHANNELS-1:0] fifo_valid;
+  logic [CHANNELS-1:0] fifo_ready;
+  logic [WORD_BITS-1:0] fifo_word [CHANNELS];
   logic [CHANNELS-1:0] req_valid;
   logic [CHANNELS-1:0] req_ready;
   logic [WORD_BITS-1:0] req_word [CHANNELS];
@@ -352,14 +355,26 @@ module bafoussam_sched
   );
 
   // channel 0
+  register_slice #(.WIDTH(WORD_BITS)) u_line_slice0 (
+    .clk(sys_clk_root),
+    .rst_n(sys_async_rst_n),
+    .scan_en(scan_en),
+    .in_valid(line_valid[0]),
+    .in_ready(line_ready[0]),
+    .in_data(line_word),
+    .out_valid(fifo_valid[0]),
+    .out_ready(fifo_ready[0]),
+    .out_data(fifo_word[0])
+  );
+
   request_fifo u_fifo0 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
     .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
-    .in_valid(line_valid[0]),
-    .in_ready(line_ready[0]),
-    .in_word(line_word),
+    .in_valid(fifo_valid[0]),
+    .in_ready(fifo_ready[0]),
+    .in_word(fifo_word[0]),
     .read_clk(mc_clk),
     .read_reset(mc_sync_reset),
     .req_valid(req_valid[0]),
@@ -426,14 +441,26 @@ module bafoussam_sched
   );
 
   // channel 1
+  register_slice #(.WIDTH(WORD_BITS)) u_line_slice1 (
+    .clk(sys_clk_root),
+    .rst_n(sys_async_rst_n),
+    .scan_en(scan_en),
+    .in_valid(line_valid[1]),
+    .in_ready(line_ready[1]),
+    .in_data(line_word),
+    .out_valid(fifo_valid[1]),
+    .out_ready(fifo_ready[1]),
+    .out_data(fifo_word[1])
+  );
+
   request_fifo u_fifo1 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
     .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
-    .in_valid(line_valid[1]),
-    .in_ready(line_ready[1]),
-    .in_word(line_word),
+    .in_valid(fifo_valid[1]),
+    .in_ready(fifo_ready[1]),
+    .in_word(fifo_word[1]),
     .read_clk(mc_clk),
     .read_reset(mc_sync_reset),
     .req_valid(req_valid[1]),
@@ -500,14 +527,26 @@ module bafoussam_sched
   );
 
   // channel 2
+  register_slice #(.WIDTH(WORD_BITS)) u_line_slice2 (
+    .clk(sys_clk_root),
+    .rst_n(sys_async_rst_n),
+    .scan_en(scan_en),
+    .in_valid(line_valid[2]),
+    .in_ready(line_ready[2]),
+    .in_data(line_word),
+    .out_valid(fifo_valid[2]),
+    .out_ready(fifo_ready[2]),
+    .out_data(fifo_word[2])
+  );
+
   request_fifo u_fifo2 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
     .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
-    .in_valid(line_valid[2]),
-    .in_ready(line_ready[2]),
-    .in_word(line_word),
+    .in_valid(fifo_valid[2]),
+    .in_ready(fifo_ready[2]),
+    .in_word(fifo_word[2]),
     .read_clk(mc_clk),
     .read_reset(mc_sync_reset),
     .req_valid(req_valid[2]),
@@ -574,14 +613,26 @@ module bafoussam_sched
   );
 
   // channel 3
+  register_slice #(.WIDTH(WORD_BITS)) u_line_slice3 (
+    .clk(sys_clk_root),
+    .rst_n(sys_async_rst_n),
+    .scan_en(scan_en),
+    .in_valid(line_valid[3]),
+    .in_ready(line_ready[3]),
+    .in_data(line_word),
+    .out_valid(fifo_valid[3]),
+    .out_ready(fifo_ready[3]),
+    .out_data(fifo_word[3])
+  );
+
   request_fifo u_fifo3 (
     .scan_en(scan_en),
     .write_clk(sys_clk_root),
     .write_rst_n(sys_async_rst_n),
     .write_reset(sys_sync_reset),
-    .in_valid(line_valid[3]),
-    .in_ready(line_ready[3]),
-    .in_word(line_word),
+    .in_valid(fifo_valid[3]),
+    .in_ready(fifo_ready[3]),
+    .in_word(fifo_word[3]),
     .read_clk(mc_clk),
     .read_reset(mc_sync_reset),
     .req_valid(req_valid[3]),

@@ -45,6 +45,7 @@ module fifo_read_control
     return result;
   endfunction
 
+  logic reset_far;
   logic reset_voted;
   logic write_request;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -96,7 +97,19 @@ module fifo_read_control
     .copy_a(reset[0]),
     .copy_b(reset[1]),
     .copy_c(reset[2]),
-    .majority(reset_voted)
+    .majority(reset_far)
+  );
+
+  // the synchronized reset comes from the west end, so it is registered here before it fans
+  // out to the read logic
+  tmr_register u_reset_hold (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(reset_far),
+    .q(reset_voted),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
   );
 
   tmr_vote u_request_vote (
@@ -276,8 +289,27 @@ module fifo_read_control
   );
 
   // sram port b
-  assign read_enable = issue;
-  assign read_address = binary[7:0];
+  // the enable and address have their own copies, so that the long nets to the sram pins
+  // stay off the pointer logic
+  tmr_register u_read_enable (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(issue_next),
+    .q(read_enable),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  tmr_register #(.WIDTH(8)) u_address (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(binary_next[7:0]),
+    .q(read_address),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
 
   // read data registered at the sram pins
   always_ff @(posedge clk) begin

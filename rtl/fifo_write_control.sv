@@ -295,8 +295,19 @@ module fifo_write_control
   );
 
   // sram port a
+  // the address has its own copies, so that the long nets to the sram pins stay off the
+  // pointer increment
+  tmr_register #(.WIDTH(8)) u_address (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(binary_next[7:0]),
+    .q(write_address),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
   assign write_enable = write_fire;
-  assign write_address = binary[7:0];
   assign write_data = stage_word_q;
 
 endmodule

@@ -25,7 +25,8 @@ set strips [dict create \
   lower [list [expr { $row * ceil($lower_bottom / $row) }] [expr { $row * floor(($stack_bottom - $halo) / $row) }]] \
   upper [list [expr { $row * ceil(($stack_top + $halo) / $row) }] [expr { $row * floor($upper_top / $row) }]]]
 
-# clusters: each fifo's write side above its stack, its read side below, everything else at the west end
+# clusters: each fifo's write side and line slice above its stack, its read side below, everything else at
+# the west end
 set members [dict create]
 foreach inst [flop_instances] {
   set name [string map {\\ ""} [$inst getName]]
@@ -39,6 +40,8 @@ foreach inst [flop_instances] {
     } else {
       set cluster "fifo$channel lower"
     }
+  } elseif { [regexp {^u_line_slice([0-9]+)/} $name -> channel] } {
+    set cluster "fifo$channel upper"
   } else {
     set cluster "west lower"
   }
@@ -83,7 +86,10 @@ foreach entry [lsort -real -index 1 $layout] {
   set index 0
   foreach copy {a b c} {
     set x0 [expr { $left + $index * ($box_width + $gap) }]
-    make_fence "${place}_${strip}_$copy" [list [list $x0 $y0 [expr { $x0 + $box_width }] $y1]] [dict get $copies $copy]
+    set region [make_fence "${place}_${strip}_$copy" [list [list $x0 $y0 [expr { $x0 + $box_width }] $y1]] [dict get $copies $copy]]
+    # other cells may enter, because a box fills the strip's height and an exclusive one pushed the
+    # copies' shared logic out of the strip, hundreds of microns from its flops
+    $region setRegionType INCLUSIVE
     incr index
   }
   dict set next $strip [expr { $left + 3 * $box_width + 3 * $gap }]

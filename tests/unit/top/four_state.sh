@@ -13,7 +13,7 @@ command -v iverilog > /dev/null || { echo "iverilog not found"; exit 1; }
 rtl=""
 for unit in bafoussam_pkg axi_front bafoussam_sched clock_gate clock_switch clock_test_mux domain_reset \
     fifo_read_control fifo_write_control line_mapper rate_sequencer request_fifo reset_sync ring_node \
-    ring_registers secded_encode sram_2p_256x16 sram_2p_256x32 status_crossing switch_copy sync_bank \
+    register_slice ring_registers secded_encode sram_2p_256x16 sram_2p_256x32 status_crossing switch_copy sync_bank \
     sync_2ff tmr_copy tmr_register tmr_vote; do
   rtl="$rtl rtl/$unit.sv"
 done

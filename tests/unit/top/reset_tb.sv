@@ -380,9 +380,9 @@ module reset_tb;
     ring_frame_start = 1'b0;
     ring_frame_bytes(1'b0, 7'h7f, 16'd0);
 
-    // the failing case: the fifo keeps its ready until the synchronized reset
+    // the failing case: the line slice keeps its ready through the reset
     if (break_case == 1) begin
-      force dut.u_fifo2.u_write.rst_voted_n = 1'b1;
+      force dut.u_line_slice2.rst_n = 3'b111;
     end
 
     // all resets from the random start state, asserted just after time zero so that the

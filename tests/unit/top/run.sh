@@ -23,6 +23,7 @@ top="rtl/bafoussam_pkg.sv rtl/axi_front.sv rtl/bafoussam_sched.sv rtl/clock_gate
   rtl/line_mapper.sv rtl/rate_sequencer.sv rtl/request_fifo.sv rtl/reset_sync.sv rtl/ring_node.sv
   rtl/ring_registers.sv rtl/secded_encode.sv rtl/sram_2p_256x16.sv rtl/sram_2p_256x32.sv
   rtl/status_crossing.sv rtl/switch_copy.sv rtl/sync_bank.sv rtl/tmr_copy.sv rtl/tmr_register.sv rtl/tmr_vote.sv
+  rtl/register_slice.sv
   $here/sched_channel_stub.sv"
 
 # the jitter builds replace sync_2ff with a model that settles late at random

@@ -421,7 +421,7 @@ module top_tb;
     @(posedge dut.u_fifo0.u_write.write_enable or posedge dut.u_fifo1.u_write.write_enable
       or posedge dut.u_fifo2.u_write.write_enable or posedge dut.u_fifo3.u_write.write_enable);
     @(posedge sys_clk);
-    if ($realtime - accepted > 2 * SYS_PERIOD + 0.01) begin
+    if ($realtime - accepted > 4 * SYS_PERIOD + 0.01) begin
       fail($sformatf("pointer update %0.3f ns after accept", $realtime - accepted));
     end
     wait (dut.req_valid[channel]);
