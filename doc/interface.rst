@@ -292,22 +292,22 @@ budgets are 30% of ``scan_clk``.
      - 1
      - out
      - ``clk``
-     - 35% + 1.5 ns
+     - 3.8 ns
    * - ``dp_tag_ready``
      - 1
      - in
      - ``clk``
-     - 35% + 1.5 ns
+     - 3.8 ns
    * - ``dp_tag_id``
      - 8
      - out
      - ``clk``
-     - 35% + 1.5 ns
+     - 3.8 ns
    * - ``dp_tag_line``
      - 6
      - out
      - ``clk``
-     - 35% + 1.5 ns
+     - 3.8 ns
    * - ``dfi_*_p0``, ``dfi_*_p1``
      - as at the top
      - out
@@ -447,13 +447,16 @@ Tag link
 Each channel sends one tag per column command, in DFI command order, carrying that request's
 ``write``, ``id``, ``line`` and ``last``. A tag is transferred at a rising edge of the controller clock
 with ``dp_tag_valid`` and ``dp_tag_ready`` both high. While valid is high and ready low, valid stays
-high and the fields hold. A tag is presented from the cycle after its command is on DFI, or later
-when older tags are still waiting.
+high and the fields hold. At the top's ports a tag is presented from the second cycle after its
+command is on DFI, or later when older tags are still waiting. At the partition's ports it is one
+cycle earlier.
 
-Tags wait in a tag FIFO of ``TAG_FIFO_DEPTH`` (4) entries. A column command is not issued while the
-FIFO, together with a tag still in the DFI output register, holds 4 tags, so at most 4 column
-commands have tags not yet taken. Holding ``dp_tag_ready`` low delays tags and, once 4 are waiting,
-further column commands, but never a command that has already been issued. The data-path block
+Tags wait in the partition's tag FIFO of ``TAG_FIFO_DEPTH`` (4) entries and then in the top's
+two-entry tag slice for that channel. The slice's outputs and ``dpN_tag_ready`` meet flops, and its
+ready towards the partition is a flop too. A column command is not issued while the tag FIFO,
+together with a tag still in the DFI output register, holds 4 tags, so at most 6 column commands have
+tags not yet taken at the top's ports. Holding ``dp_tag_ready`` low delays tags and, once 6 are
+waiting, further column commands, but never a command that has already been issued. The data-path block
 therefore takes its data timing from the DFI commands and uses the tags to identify them in order.
 
 DFI
@@ -756,7 +759,7 @@ it is in reset.
      - as usual
    * - ``dpN_tag_valid``
      - as usual
-     - 0
+     - 0 from the fourth rising edge of the controller clock after assertion
      - as usual
    * - ``ring_out_valid``
      - as usual

@@ -48,6 +48,11 @@ through its FIFO to its partition and out of the DFI pins below it.
      - top
      - ``mc_fast``, ``mc_slow``
      - glitch-free mux for the controller clock, test muxes and the mux's reset synchronizers
+   * - tag slice (four)
+     - top
+     - controller
+     - two-entry valid/ready register slice about halfway between each partition and the notch,
+       which drives the tag ports and takes ``dpN_tag_ready`` into flops
    * - rate sequencer
      - top
      - controller
@@ -82,7 +87,8 @@ In the partition the word is corrected into the input buffer, coded again, steer
 enqueued in the queue SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those
 in the look-ahead flops. The oldest ``LOOKAHEAD`` entries of each bank are held in flops, and each
 scheduler copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted, registered and sent on
-DFI, and each column command's tag passes through the tag FIFO to the data-path block.
+DFI, and each column command's tag passes through the tag FIFO and the top's tag slice to the
+data-path block.
 
 Clocks and modes
 ----------------
@@ -455,10 +461,10 @@ no upset is injected, so that a fault in one copy is not hidden by the voting.
    * - top
      - the FIFO Gray pointers, their synchronizers, the empty and full flags, the read decision with
        the binary read pointer and its successor, the SRAM address and read enable registers, the
-       write stage and read pipeline valid flags, the valid flags of the line slices, the flush
-       requests and acknowledges with their synchronizers, the mux enables and their synchronizers,
-       the sequencer's state with ``ctl_self_refresh``, ``cfg_load`` and the rate select, and a reset
-       synchronizer per copy for each of these groups
+       write stage and read pipeline valid flags, the valid flags of the line and tag slices, the
+       flush requests and acknowledges with their synchronizers, the mux enables and their
+       synchronizers, the sequencer's state with ``ctl_self_refresh``, ``cfg_load`` and the rate
+       select, and a reset synchronizer per copy for each of these groups
 
 Words in the FIFO SRAMs, the queue SRAM and the registers that carry coded words (the line slices,
 the FIFO write stage, the SRAM read registers and skid buffer, and the refill register) are protected
@@ -476,7 +482,7 @@ to single upsets:
   and the count), where an upset can lose, repeat or corrupt a request. The data is coded again
   behind the buffer, so a flipped data bit enters the queue with valid check bits and is not counted.
 - the tag FIFO (four tags, the pointers and the count), which is held once, where an upset can lose,
-  repeat or corrupt a tag,
+  repeat or corrupt a tag, and the two tag entries of each tag slice, where an upset corrupts a tag,
 - the disagreement flag, the registered error increments, the status counts and the status crossing,
   which are diagnostic only.
 
@@ -779,9 +785,12 @@ Both ports of each FIFO SRAM have their pins on one edge, and each SRAM's port r
 side. The 256x32's write data and address are registered in the lower strip from ``sys_clk``, and the
 256x16's read data and address in the upper strip in the controller clock. These registered buses
 cross the stack through the 127 um gaps on Metal1 to Metal4, or over the SRAMs on TopMetal1, because
-the SRAMs block Metal1 to Metal4 and Metal5 runs east to west. The tags run east in the lower
-strip to the notch's north edge. Each line slice's flags share the copy regions of its FIFO's write
-side in the upper strip. The glitch-free mux, the test clock muxes, the reset synchronizers and the
+the SRAMs block Metal1 to Metal4 and Metal5 runs east to west. Each partition's tags run
+east in the lower strip to its tag slice, whose flags share the copy regions below the stack two
+channels further east (the last stack for channels 2 and 3), and from the slice's flops on to the
+notch's north edge. The slice thus splits the tag wire of about 5 mm from ``u_channel0`` into two
+halves with a cycle each. Each line slice's flags share the copy regions of its FIFO's write side in
+the upper strip. The glitch-free mux, the test clock muxes, the reset synchronizers and the
 ring node sit at the west end, close to their pins.
 
 In the partition the flops of each copy are held in a separate set of vertical stripes, so that flops
@@ -1048,11 +1057,12 @@ to be replaced by the delays measured at the first top placement.
      - 3.523 ns
      - 4.750 ns
    * - ``dp_tag_*`` outputs, ``dp_tag_ready``
-     - 35%
-     - 1.5 ns for up to 3.3 mm of buffered wire east to the notch (``u_channel0``)
-     - 35% + 1.5 ns
-     - 4.046 ns
-     - 5.000 ns
+     - register in the top (tag slice)
+     - up to 2.9 ns of wire and next-state logic to the slice about halfway to the notch, its 0.5 ns
+       setup and half of the 0.8 ns clock window
+     - 3.8 ns
+     - 3.800 ns
+     - 3.800 ns
    * - ``req_*``, ``cfg_*``, ``ctl_*``, ``sts_*``, ``scan_*``, ``test_mode``
      - register in the top
      - 0.45 ns clock to output, 0.35 ns of wire and half of the 0.8 ns clock window
@@ -1086,12 +1096,12 @@ Size
      - one RM_IHPSG13_1P_256x48_c2_bm_bist
    * - ``bafoussam_sched`` front end
      - 12,000
-     - to be measured
+     - 12,831
      - 24,000
      - four RM_IHPSG13_2P_256x32_c2_bm_bist, four RM_IHPSG13_2P_256x16_c2_bm_bist
    * - whole design
      - 80,000
-     - about 301,000 with the front end as planned
+     - about 302,000
      -
      - 12
 

@@ -171,6 +171,9 @@ module bafoussam_sched
   logic [CHANNELS-1:0] fifo_valid;
   logic [CHANNELS-1:0] fifo_ready;
   logic [WORD_BITS-1:0] fifo_word [CHANNELS];
+  logic [CHANNELS-1:0] tag_valid;
+  logic [CHANNELS-1:0] tag_ready;
+  logic [15:0] tag_word [CHANNELS];
   logic [CHANNELS-1:0] req_valid;
   logic [CHANNELS-1:0] req_ready;
   logic [WORD_BITS-1:0] req_word [CHANNELS];
@@ -358,6 +361,7 @@ module bafoussam_sched
   register_slice #(.WIDTH(WORD_BITS)) u_line_slice0 (
     .clk(sys_clk_root),
     .rst_n(sys_async_rst_n),
+    .reset(3'b000),
     .scan_en(scan_en),
     .in_valid(line_valid[0]),
     .in_ready(line_ready[0]),
@@ -416,12 +420,12 @@ module bafoussam_sched
     .sts_disagree_count(sts_disagree_count[0]),
     .sts_corrected_count(sts_corrected_count[0]),
     .sts_uncorrectable_count(sts_uncorrectable_count[0]),
-    .dp_tag_valid(dp0_tag_valid),
-    .dp_tag_ready(dp0_tag_ready),
-    .dp_tag_write(dp0_tag_write),
-    .dp_tag_id(dp0_tag_id),
-    .dp_tag_line(dp0_tag_line),
-    .dp_tag_last(dp0_tag_last),
+    .dp_tag_valid(tag_valid[0]),
+    .dp_tag_ready(tag_ready[0]),
+    .dp_tag_write(tag_word[0][15]),
+    .dp_tag_id(tag_word[0][14:7]),
+    .dp_tag_line(tag_word[0][6:1]),
+    .dp_tag_last(tag_word[0][0]),
     .dfi_address_p0(dfi0_address_p0),
     .dfi_bank_p0(dfi0_bank_p0),
     .dfi_ras_n_p0(dfi0_ras_n_p0),
@@ -440,10 +444,24 @@ module bafoussam_sched
     .dfi_odt_p1(dfi0_odt_p1)
   );
 
+  register_slice #(.WIDTH(16)) u_tag_slice0 (
+    .clk(mc_clk),
+    .rst_n(3'b111),
+    .reset(mc_sync_reset),
+    .scan_en(scan_en),
+    .in_valid(tag_valid[0]),
+    .in_ready(tag_ready[0]),
+    .in_data(tag_word[0]),
+    .out_valid(dp0_tag_valid),
+    .out_ready(dp0_tag_ready),
+    .out_data({dp0_tag_write, dp0_tag_id, dp0_tag_line, dp0_tag_last})
+  );
+
   // channel 1
   register_slice #(.WIDTH(WORD_BITS)) u_line_slice1 (
     .clk(sys_clk_root),
     .rst_n(sys_async_rst_n),
+    .reset(3'b000),
     .scan_en(scan_en),
     .in_valid(line_valid[1]),
     .in_ready(line_ready[1]),
@@ -502,12 +520,12 @@ module bafoussam_sched
     .sts_disagree_count(sts_disagree_count[1]),
     .sts_corrected_count(sts_corrected_count[1]),
     .sts_uncorrectable_count(sts_uncorrectable_count[1]),
-    .dp_tag_valid(dp1_tag_valid),
-    .dp_tag_ready(dp1_tag_ready),
-    .dp_tag_write(dp1_tag_write),
-    .dp_tag_id(dp1_tag_id),
-    .dp_tag_line(dp1_tag_line),
-    .dp_tag_last(dp1_tag_last),
+    .dp_tag_valid(tag_valid[1]),
+    .dp_tag_ready(tag_ready[1]),
+    .dp_tag_write(tag_word[1][15]),
+    .dp_tag_id(tag_word[1][14:7]),
+    .dp_tag_line(tag_word[1][6:1]),
+    .dp_tag_last(tag_word[1][0]),
     .dfi_address_p0(dfi1_address_p0),
     .dfi_bank_p0(dfi1_bank_p0),
     .dfi_ras_n_p0(dfi1_ras_n_p0),
@@ -526,10 +544,24 @@ module bafoussam_sched
     .dfi_odt_p1(dfi1_odt_p1)
   );
 
+  register_slice #(.WIDTH(16)) u_tag_slice1 (
+    .clk(mc_clk),
+    .rst_n(3'b111),
+    .reset(mc_sync_reset),
+    .scan_en(scan_en),
+    .in_valid(tag_valid[1]),
+    .in_ready(tag_ready[1]),
+    .in_data(tag_word[1]),
+    .out_valid(dp1_tag_valid),
+    .out_ready(dp1_tag_ready),
+    .out_data({dp1_tag_write, dp1_tag_id, dp1_tag_line, dp1_tag_last})
+  );
+
   // channel 2
   register_slice #(.WIDTH(WORD_BITS)) u_line_slice2 (
     .clk(sys_clk_root),
     .rst_n(sys_async_rst_n),
+    .reset(3'b000),
     .scan_en(scan_en),
     .in_valid(line_valid[2]),
     .in_ready(line_ready[2]),
@@ -588,12 +620,12 @@ module bafoussam_sched
     .sts_disagree_count(sts_disagree_count[2]),
     .sts_corrected_count(sts_corrected_count[2]),
     .sts_uncorrectable_count(sts_uncorrectable_count[2]),
-    .dp_tag_valid(dp2_tag_valid),
-    .dp_tag_ready(dp2_tag_ready),
-    .dp_tag_write(dp2_tag_write),
-    .dp_tag_id(dp2_tag_id),
-    .dp_tag_line(dp2_tag_line),
-    .dp_tag_last(dp2_tag_last),
+    .dp_tag_valid(tag_valid[2]),
+    .dp_tag_ready(tag_ready[2]),
+    .dp_tag_write(tag_word[2][15]),
+    .dp_tag_id(tag_word[2][14:7]),
+    .dp_tag_line(tag_word[2][6:1]),
+    .dp_tag_last(tag_word[2][0]),
     .dfi_address_p0(dfi2_address_p0),
     .dfi_bank_p0(dfi2_bank_p0),
     .dfi_ras_n_p0(dfi2_ras_n_p0),
@@ -612,10 +644,24 @@ module bafoussam_sched
     .dfi_odt_p1(dfi2_odt_p1)
   );
 
+  register_slice #(.WIDTH(16)) u_tag_slice2 (
+    .clk(mc_clk),
+    .rst_n(3'b111),
+    .reset(mc_sync_reset),
+    .scan_en(scan_en),
+    .in_valid(tag_valid[2]),
+    .in_ready(tag_ready[2]),
+    .in_data(tag_word[2]),
+    .out_valid(dp2_tag_valid),
+    .out_ready(dp2_tag_ready),
+    .out_data({dp2_tag_write, dp2_tag_id, dp2_tag_line, dp2_tag_last})
+  );
+
   // channel 3
   register_slice #(.WIDTH(WORD_BITS)) u_line_slice3 (
     .clk(sys_clk_root),
     .rst_n(sys_async_rst_n),
+    .reset(3'b000),
     .scan_en(scan_en),
     .in_valid(line_valid[3]),
     .in_ready(line_ready[3]),
@@ -674,12 +720,12 @@ module bafoussam_sched
     .sts_disagree_count(sts_disagree_count[3]),
     .sts_corrected_count(sts_corrected_count[3]),
     .sts_uncorrectable_count(sts_uncorrectable_count[3]),
-    .dp_tag_valid(dp3_tag_valid),
-    .dp_tag_ready(dp3_tag_ready),
-    .dp_tag_write(dp3_tag_write),
-    .dp_tag_id(dp3_tag_id),
-    .dp_tag_line(dp3_tag_line),
-    .dp_tag_last(dp3_tag_last),
+    .dp_tag_valid(tag_valid[3]),
+    .dp_tag_ready(tag_ready[3]),
+    .dp_tag_write(tag_word[3][15]),
+    .dp_tag_id(tag_word[3][14:7]),
+    .dp_tag_line(tag_word[3][6:1]),
+    .dp_tag_last(tag_word[3][0]),
     .dfi_address_p0(dfi3_address_p0),
     .dfi_bank_p0(dfi3_bank_p0),
     .dfi_ras_n_p0(dfi3_ras_n_p0),
@@ -696,6 +742,19 @@ module bafoussam_sched
     .dfi_cs_n_p1(dfi3_cs_n_p1),
     .dfi_cke_p1(dfi3_cke_p1),
     .dfi_odt_p1(dfi3_odt_p1)
+  );
+
+  register_slice #(.WIDTH(16)) u_tag_slice3 (
+    .clk(mc_clk),
+    .rst_n(3'b111),
+    .reset(mc_sync_reset),
+    .scan_en(scan_en),
+    .in_valid(tag_valid[3]),
+    .in_ready(tag_ready[3]),
+    .in_data(tag_word[3]),
+    .out_valid(dp3_tag_valid),
+    .out_ready(dp3_tag_ready),
+    .out_data({dp3_tag_write, dp3_tag_id, dp3_tag_line, dp3_tag_last})
   );
 
   // scan chains 0 to 3 run through the four partitions, the others are inserted by the flow

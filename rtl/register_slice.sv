@@ -3,6 +3,7 @@ module register_slice #(
 ) (
   input  logic clk,
   input  logic [2:0] rst_n,
+  input  logic [2:0] reset,
   input  logic scan_en,
 
   input  logic in_valid,
@@ -14,6 +15,8 @@ module register_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic reset_far;
+  logic reset_held;
   logic main_valid;
   logic main_valid_next;
   logic spare_valid;
@@ -27,6 +30,25 @@ module register_slice #(
   logic [WIDTH-1:0] main_q;
   logic [WIDTH-1:0] spare_q;
 
+  // a synchronized reset from the far end of the die is registered here and empties the
+  // slice at an edge, so that no recovery path crosses the die
+  tmr_vote u_reset_vote (
+    .copy_a(reset[0]),
+    .copy_b(reset[1]),
+    .copy_c(reset[2]),
+    .majority(reset_far)
+  );
+
+  tmr_register u_reset_hold (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(reset_far),
+    .q(reset_held),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
   // the spare entry takes the word that arrives while the output is held, so the ready
   // leaves a flop and the slice still passes one word a cycle
   assign in_ready = ready;
@@ -34,7 +56,10 @@ module register_slice #(
   assign main_load = !main_valid || out_ready;
 
   always_comb begin
-    if (main_load) begin
+    if (reset_held) begin
+      main_valid_next = 1'b0;
+      spare_valid_next = 1'b0;
+    end else if (main_load) begin
       main_valid_next = spare_valid || in_fire;
       spare_valid_next = 1'b0;
     end else begin
@@ -53,8 +78,8 @@ module register_slice #(
     .copy_c()
   );
 
-  // the ready is low during reset
-  assign ready_next = !spare_valid_next;
+  // the ready is low during either reset
+  assign ready_next = !spare_valid_next && !reset_far;
 
   tmr_register u_ready (
     .clk(clk),

@@ -30,7 +30,8 @@ sdc = ["constraints/sched_channel/shift.sdc", "constraints/sched_channel/flow.sd
 
 # each budget is the top's for that port plus the top-level path from this pin to the top's pin
 # dfi gets 45% of the period plus 0.25 ns for the port buffer and the 10 um to the south edge
-# dp_tag gets 35% plus 1.5 ns for up to 3.3 mm of buffered wire east to the notch from u_channel0
+# dp_tag gets 3.8 ns at both rates for the top's tag slice about halfway to the notch: up to 2.9 ns of wire
+# and next-state logic to its flops, their 0.5 ns setup and half of the 0.8 ns clock window
 # request, configuration, control and status meet top registers and keep the top's 30% for all others
 [[timing.port]]
 name = "dfi_*"
@@ -44,15 +45,9 @@ output_ns = [0.0, 4.75]
 
 [[timing.port]]
 name = "dp_tag_*"
-modes = ["fast"]
-input_ns = [0.0, 4.046]
-output_ns = [0.0, 4.046]
-
-[[timing.port]]
-name = "dp_tag_*"
-modes = ["slow"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+modes = ["fast", "slow"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name = "*"

@@ -38,7 +38,8 @@ set_load 0.020 [all_outputs]
 # port budgets
 # Each budget is the top's own for that port plus the top-level path between the partition's pin and the top's
 # pin or register. DFI: 45% of the period, plus 0.25 ns for the top's port buffer and the 10 um to the south
-# edge. Tags: 35%, plus 1.5 ns for up to 3.3 mm of buffered wire east to the notch (u_channel0). Request,
+# edge. Tags: 3.8 ns at both rates for the top's tag slice about halfway to the notch, which covers up to 2.9 ns of
+# wire and next-state logic to its flops, their 0.5 ns setup and half of the 0.8 ns clock window. Request,
 # configuration, control and status: 30%, which covers the top register's 0.45 ns clock to output, 0.35 ns of
 # wire and half of the 0.8 ns clock window. In shift every port has 30% of scan_clk.
 if {$timing_mode eq "shift"} {
@@ -46,7 +47,7 @@ if {$timing_mode eq "shift"} {
     set tag_budget [expr {0.30 * $period}]
 } else {
     set dfi_budget [expr {0.45 * $period + 0.25}]
-    set tag_budget [expr {0.35 * $period + 1.50}]
+    set tag_budget 3.800
 }
 set core_budget [expr {0.30 * $period}]
 set outside [at_mean_arrival $controller]

@@ -26,7 +26,8 @@ set strips [dict create \
   upper [list [expr { $row * ceil(($stack_top + $halo) / $row) }] [expr { $row * floor($upper_top / $row) }]]]
 
 # clusters: each fifo's write side and line slice above its stack, its read side below, everything else at
-# the west end
+# the west end. A tag slice sits about halfway between its partition and the notch, below the stack two
+# channels east or the last one, so that both halves of the tag wire get a cycle each.
 set members [dict create]
 foreach inst [flop_instances] {
   set name [string map {\\ ""} [$inst getName]]
@@ -42,6 +43,8 @@ foreach inst [flop_instances] {
     }
   } elseif { [regexp {^u_line_slice([0-9]+)/} $name -> channel] } {
     set cluster "fifo$channel upper"
+  } elseif { [regexp {^u_tag_slice([0-9]+)/} $name -> channel] } {
+    set cluster "fifo[expr { min($channel + 2, 3) }] lower"
   } else {
     set cluster "west lower"
   }
