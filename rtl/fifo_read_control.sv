@@ -66,6 +66,7 @@ module fifo_read_control
   logic [1:0] settle_next;
   logic hold_off;
   logic rebuild;
+  logic rebuild_next;
   logic same_equal;
   logic ahead_equal;
   logic empty_next;
@@ -192,7 +193,19 @@ module fifo_read_control
     .copy_c()
   );
 
-  assign rebuild = hold_off || (settle != 2'b00);
+  // the flag is registered from the next state, so the pointer muxes do not wait for the
+  // flush state's vote
+  assign rebuild_next = reset_far || (state_next != R_RUN) || (settle_next != 2'b00);
+
+  tmr_register u_rebuild (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(rebuild_next),
+    .q(rebuild),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
 
   // nothing is read from a reset until the write side has answered the flush
   assign flushing = rebuild || write_request || need;

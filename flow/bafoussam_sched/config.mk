@@ -80,7 +80,11 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # a second placement with the pins starts from fresh fillers and diverges in the fenced regions (GPL-0307),
 # so it keeps the converged placement made without them
-export GLOBAL_PLACEMENT_ARGS = $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-incremental)
+# With the default phi coefficient the first placement saw divergence at iteration 200, with 70% overflow
+# outside the regions, and reverted to that snapshot. Detailed placement then moved cells 102 um on average
+# (482 um at most), which spread the FIFO logic over the arm. A smaller step converges to 10% instead.
+export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02 -disable_revert_if_diverge \
+  $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-incremental)
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
