@@ -1096,7 +1096,7 @@ Size
      - one RM_IHPSG13_1P_256x48_c2_bm_bist
    * - ``bafoussam_sched`` front end
      - 12,000
-     - 12,831
+     - 12,842
      - 24,000
      - four RM_IHPSG13_2P_256x32_c2_bm_bist, four RM_IHPSG13_2P_256x16_c2_bm_bist
    * - whole design

@@ -73,3 +73,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - -
      - 15 of 30 and 7 of 20 caught
+   * - Top level, timing on the new floorplan
+     - 5da84b5 and 18d59c4
+     - bafoussam_sched
+     - detailed placement
+     - -7.93 before, -4.22 after (top's own logic met)
+     - -1,991 before, -1,153 after
+     - -
+     - 0.099 after (0.199 reverted before)
+     - -
+     - 6,500 x 1,888.6 um
+     - 17,499 and 20,279 placed
