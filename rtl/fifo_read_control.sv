@@ -45,6 +45,7 @@ module fifo_read_control
     return result;
   endfunction
 
+  logic reset_far;
   logic reset_voted;
   logic write_request;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -65,6 +66,7 @@ module fifo_read_control
   logic [1:0] settle_next;
   logic hold_off;
   logic rebuild;
+  logic rebuild_next;
   logic same_equal;
   logic ahead_equal;
   logic empty_next;
@@ -96,7 +98,19 @@ module fifo_read_control
     .copy_a(reset[0]),
     .copy_b(reset[1]),
     .copy_c(reset[2]),
-    .majority(reset_voted)
+    .majority(reset_far)
+  );
+
+  // the synchronized reset comes from the west end, so it is registered here before it fans
+  // out to the read logic
+  tmr_register u_reset_hold (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(reset_far),
+    .q(reset_voted),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
   );
 
   tmr_vote u_request_vote (
@@ -179,7 +193,19 @@ module fifo_read_control
     .copy_c()
   );
 
-  assign rebuild = hold_off || (settle != 2'b00);
+  // the flag is registered from the next state, so the pointer muxes do not wait for the
+  // flush state's vote
+  assign rebuild_next = reset_far || (state_next != R_RUN) || (settle_next != 2'b00);
+
+  tmr_register u_rebuild (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(rebuild_next),
+    .q(rebuild),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
 
   // nothing is read from a reset until the write side has answered the flush
   assign flushing = rebuild || write_request || need;
@@ -276,8 +302,27 @@ module fifo_read_control
   );
 
   // sram port b
-  assign read_enable = issue;
-  assign read_address = binary[7:0];
+  // the enable and address have their own copies, so that the long nets to the sram pins
+  // stay off the pointer logic
+  tmr_register u_read_enable (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(issue_next),
+    .q(read_enable),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
+
+  tmr_register #(.WIDTH(8)) u_address (
+    .clk(clk),
+    .rst_n(3'b111),
+    .d(binary_next[7:0]),
+    .q(read_address),
+    .copy_a(),
+    .copy_b(),
+    .copy_c()
+  );
 
   // read data registered at the sram pins
   always_ff @(posedge clk) begin
