@@ -454,8 +454,8 @@ cycle earlier.
 Tags wait in the partition's tag FIFO of ``TAG_FIFO_DEPTH`` (4) entries and then in the top's
 two-entry tag slice for that channel. The slice's outputs and ``dpN_tag_ready`` meet flops, and its
 ready towards the partition is a flop too. A column command is not issued while the tag FIFO,
-together with a tag still in the DFI output register, holds 4 tags, so at most 6 column commands have
-tags not yet taken at the top's ports. Holding ``dp_tag_ready`` low delays tags and, once 6 are
+together with a tag still in the DFI output register, holds 2 tags, so at most 4 column commands have
+tags not yet taken at the top's ports. Holding ``dp_tag_ready`` low delays tags and, once 4 are
 waiting, further column commands, but never a command that has already been issued. The data-path block
 therefore takes its data timing from the DFI commands and uses the tags to identify them in order.
 

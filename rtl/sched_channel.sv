@@ -362,10 +362,11 @@ module sched_channel
   );
 
   // tags held after this edge, not counting a column chosen in this cycle: the copies keep the room for the
-  // next column one cycle ahead from these two flags
+  // next column one cycle ahead from these two flags. the top's tag slice holds two more tags behind the
+  // ports, so the fifo is let fill to two, which keeps at most four tags untaken at the top's ports.
   assign tags_held = 4'(tag_count) + 4'(dfi_vote.tag_valid) - 4'(dp_tag_valid && dp_tag_ready);
-  assign tag_space[0] = (32'(tags_held) < TAG_FIFO_DEPTH);
-  assign tag_space[1] = (32'(tags_held) < TAG_FIFO_DEPTH - 1);
+  assign tag_space[0] = (32'(tags_held) < TAG_FIFO_DEPTH - 2);
+  assign tag_space[1] = (32'(tags_held) < TAG_FIFO_DEPTH - 3);
 
   // status
   tmr_vote #(.WIDTH(2)) u_vote_status (
