@@ -218,11 +218,35 @@ package bafoussam_pkg;
     logic rtw_done;
     logic tag_room;
     logic [1:0] read_valid;
-    logic [1:0][2:0] read_bank;
+    logic [1:0][BANKS-1:0] read_bank;
+    logic [RANKS-1:0] read_ok;
+    logic [RANKS-1:0] write_ok;
+    logic [RANKS-1:0] activate_ok;
+    logic [RANKS-1:0] precharge_ok;
   } control_state_t;
+
+  // the command selected in the last cycle, applied to the state in this one and sent to the DFI registers.
+  // the request fields are one-hot by bank, with the rank and kind that the rank state needs.
+  typedef struct packed {
+    logic [BANKS-1:0] column;
+    logic [BANKS-1:0] head;
+    logic column_any;
+    logic head_any;
+    logic column_rank;
+    logic column_write;
+    logic head_rank;
+    logic head_open;
+    logic aged;
+    logic maint_go;
+    logic maint_rank;
+    logic [2:0] maint_bank;
+    logic [DFI_ADDR_BITS-1:0] maint_address;
+    logic [2:0] maint_pins;
+  } issued_t;
 
   typedef struct packed {
     control_state_t control;
+    issued_t issued;
     timing_t timing;
     rank_state_t [RANKS-1:0] rank;
     bank_group_t [BANKS-1:0] bank;
@@ -300,7 +324,9 @@ package bafoussam_pkg;
     logic [7:0] count;
   } countdown_t;
 
-  // timing set as counter loads: each distance less one, and whether the distance is at most one cycle
+  // timing set as counter loads. a request command reaches the timers a cycle after its select, so its
+  // loads are the distance less two, and whether the distance is at most two cycles. refresh and precharge
+  // all reach them at once and load the distance less one.
   typedef struct packed {
     logic [3:0] rcd;
     logic rcd_short;
@@ -308,6 +334,8 @@ package bafoussam_pkg;
     logic ras_short;
     logic [3:0] rp;
     logic rp_short;
+    logic [3:0] rp_all;
+    logic rp_all_short;
     logic [4:0] rc;
     logic rc_short;
     logic [3:0] wr;
@@ -330,30 +358,32 @@ package bafoussam_pkg;
 
   function automatic timing_load_t timing_loads(timing_t timing);
     timing_load_t loads;
-    loads.rcd = (timing.t_rcd == '0) ? '0 : timing.t_rcd - 1'b1;
-    loads.rcd_short = (timing.t_rcd <= 4'd1);
-    loads.ras = (timing.t_ras == '0) ? '0 : timing.t_ras - 1'b1;
-    loads.ras_short = (timing.t_ras <= 5'd1);
-    loads.rp = (timing.t_rp == '0) ? '0 : timing.t_rp - 1'b1;
-    loads.rp_short = (timing.t_rp <= 4'd1);
-    loads.rc = (timing.t_rc == '0) ? '0 : timing.t_rc - 1'b1;
-    loads.rc_short = (timing.t_rc <= 5'd1);
-    loads.wr = (timing.t_wr == '0) ? '0 : timing.t_wr - 1'b1;
-    loads.wr_short = (timing.t_wr <= 4'd1);
-    loads.rtp = (timing.t_rtp == '0) ? '0 : timing.t_rtp - 1'b1;
-    loads.rtp_short = (timing.t_rtp <= 4'd1);
-    loads.rrd = (timing.t_rrd == '0) ? '0 : timing.t_rrd - 1'b1;
-    loads.rrd_short = (timing.t_rrd <= 4'd1);
-    loads.faw = (timing.t_faw == '0) ? '0 : timing.t_faw - 1'b1;
-    loads.faw_short = (timing.t_faw <= 5'd1);
-    loads.wtr = (timing.t_wtr == '0) ? '0 : timing.t_wtr - 1'b1;
-    loads.wtr_short = (timing.t_wtr <= 4'd1);
-    loads.rtr = (timing.t_rtr == '0) ? '0 : timing.t_rtr - 1'b1;
-    loads.rtr_short = (timing.t_rtr <= 3'd1);
-    loads.rfc = (timing.t_rfc == '0) ? '0 : timing.t_rfc - 1'b1;
+    loads.rcd = (timing.t_rcd <= 4'd2) ? '0 : timing.t_rcd - 4'd2;
+    loads.rcd_short = (timing.t_rcd <= 4'd2);
+    loads.ras = (timing.t_ras <= 5'd2) ? '0 : timing.t_ras - 5'd2;
+    loads.ras_short = (timing.t_ras <= 5'd2);
+    loads.rp = (timing.t_rp <= 4'd2) ? '0 : timing.t_rp - 4'd2;
+    loads.rp_short = (timing.t_rp <= 4'd2);
+    loads.rp_all = (timing.t_rp == '0) ? '0 : timing.t_rp - 4'd1;
+    loads.rp_all_short = (timing.t_rp <= 4'd1);
+    loads.rc = (timing.t_rc <= 5'd2) ? '0 : timing.t_rc - 5'd2;
+    loads.rc_short = (timing.t_rc <= 5'd2);
+    loads.wr = (timing.t_wr <= 4'd2) ? '0 : timing.t_wr - 4'd2;
+    loads.wr_short = (timing.t_wr <= 4'd2);
+    loads.rtp = (timing.t_rtp <= 4'd2) ? '0 : timing.t_rtp - 4'd2;
+    loads.rtp_short = (timing.t_rtp <= 4'd2);
+    loads.rrd = (timing.t_rrd <= 4'd2) ? '0 : timing.t_rrd - 4'd2;
+    loads.rrd_short = (timing.t_rrd <= 4'd2);
+    loads.faw = (timing.t_faw <= 5'd2) ? '0 : timing.t_faw - 5'd2;
+    loads.faw_short = (timing.t_faw <= 5'd2);
+    loads.wtr = (timing.t_wtr <= 4'd2) ? '0 : timing.t_wtr - 4'd2;
+    loads.wtr_short = (timing.t_wtr <= 4'd2);
+    loads.rtr = (timing.t_rtr <= 3'd2) ? '0 : timing.t_rtr - 3'd2;
+    loads.rtr_short = (timing.t_rtr <= 3'd2);
+    loads.rfc = (timing.t_rfc == '0) ? '0 : timing.t_rfc - 7'd1;
     loads.rfc_short = (timing.t_rfc <= 7'd1);
-    loads.rtw = (timing.t_rtw == '0) ? '0 : timing.t_rtw - 1'b1;
-    loads.rtw_short = (timing.t_rtw <= 4'd1);
+    loads.rtw = (timing.t_rtw <= 4'd2) ? '0 : timing.t_rtw - 4'd2;
+    loads.rtw_short = (timing.t_rtw <= 4'd2);
     return loads;
   endfunction
 

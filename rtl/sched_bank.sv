@@ -60,6 +60,7 @@ module sched_bank
   logic [RANKS-1:0] activate_rank;
   logic [RANKS-1:0] precharge_rank;
   logic head_leaves;
+  logic issued;
   logic enable_majority;
   logic row_clk;
 
@@ -113,18 +114,22 @@ module sched_bank
     end
   end
 
+  // the issue controls carry the command selected in the last cycle, which reaches this state only at the
+  // end of this one. the bank offers nothing meanwhile, so its stale entries and flags are never selected.
+  assign issued = control.issue_column || control.issue_head;
+
   assign hit_valid = |hit;
   assign hit_rank = hit_entry.rank;
-  assign report.hit_legal = |(hit_select & slot_legal);
+  assign report.hit_legal = |(hit_select & slot_legal) && !issued;
 
   // head command when it misses
   assign report.head_valid = |lookahead_q.valid;
   assign report.head_hit = |(head_select & hit);
   assign head_rank = head_entry.rank;
   assign head_open = state_q.dram[head_rank].open;
-  assign report.head_legal = head_open
+  assign report.head_legal = !issued && (head_open
       ? (state_q.dram[head_rank].precharge_done && condition.precharge_ok[head_rank])
-      : (state_q.dram[head_rank].activate_done && condition.activate_ok[head_rank]);
+      : (state_q.dram[head_rank].activate_done && condition.activate_ok[head_rank]));
 
   assign report.aged = state_q.aged;
   assign report.hit_valid = hit_valid;
@@ -140,8 +145,9 @@ module sched_bank
     end
   end
 
+  // an entry whose column is being applied counts as gone, which keeps the refill read at t+1
   assign report.read_need = (state_q.stored != '0)
-      && ((32'(lookahead_count) + 32'(condition.in_flight)) < LOOKAHEAD);
+      && ((32'(lookahead_count) + 32'(condition.in_flight)) < LOOKAHEAD + 32'(control.issue_column));
   assign report.bypass_room = (state_q.stored == '0) && (condition.in_flight == '0)
       && (32'(lookahead_count) < LOOKAHEAD);
 
@@ -249,8 +255,9 @@ module sched_bank
       activate_idle = countdown_load(8'(state_q.dram[r].activate_wait), 1'b0, 8'd0, 1'b0);
       activate_after_activate = countdown_load(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rc),
           loads.rc_short);
-      activate_after_precharge = countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp),
-          loads.rp_short);
+      activate_after_precharge = control.precharge_all[r]
+          ? countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp_all), loads.rp_all_short)
+          : countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp), loads.rp_short);
 
       state_next.dram[r].rcd = rcd_step.count[3:0];
       state_next.dram[r].rcd_done = rcd_step.done;
@@ -274,10 +281,14 @@ module sched_bank
       end
     end
 
-    // queue pointers and counts
-    state_next.head = state_q.head + SLOT_BITS'(control.refill_read);
-    state_next.tail = state_q.tail + SLOT_BITS'(control.enqueue_write);
-    state_next.stored = state_q.stored + COUNT_BITS'(control.enqueue_write) - COUNT_BITS'(control.refill_read);
+    // queue pointers and counts; the port decisions come late, so they only pick among values made ahead
+    state_next.head = control.refill_read ? state_q.head + 1'b1 : state_q.head;
+    state_next.tail = control.enqueue_write ? state_q.tail + 1'b1 : state_q.tail;
+    case ({control.enqueue_write, control.refill_read})
+      2'b10: state_next.stored = state_q.stored + 1'b1;
+      2'b01: state_next.stored = state_q.stored - 1'b1;
+      default: state_next.stored = state_q.stored;
+    endcase
 
     // head wait count, its flag set one cycle ahead
     if (!(|lookahead_q.valid) || head_leaves) begin

@@ -362,8 +362,9 @@ module sched_channel
   );
 
   // tags held after this edge, not counting a column chosen in this cycle: the copies keep the room for the
-  // next column one cycle ahead from these two flags
-  assign tags_held = 4'(tag_count) + 4'(dfi_vote.tag_valid) - 4'(dp_tag_valid && dp_tag_ready);
+  // next column one cycle ahead from these two flags. a tag taken in this cycle is not counted off, which
+  // keeps the input dp_tag_ready out of the copies and costs a column only when the FIFO is nearly full.
+  assign tags_held = 4'(tag_count) + 4'(dfi_vote.tag_valid);
   assign tag_space[0] = (32'(tags_held) < TAG_FIFO_DEPTH);
   assign tag_space[1] = (32'(tags_held) < TAG_FIFO_DEPTH - 1);
 

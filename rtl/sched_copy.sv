@@ -39,7 +39,7 @@ module sched_copy
 
   // phase, step, wait, flags, pointers, target, bus spacing, tag room, refill pipeline
   localparam control_state_t CONTROL_RESET = {PHASE_CKE, 5'd0, INIT_WAIT_BITS'(INIT_CKE_CYCLES - 1), 1'b0, 1'b0, 1'b0,
-      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 1'b1, 2'd0, 6'd0};
+      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 1'b1, 2'd0, {2 * BANKS{1'b0}}, {4 * RANKS{1'b0}}};
 
   // extended mode register 1: DLL enabled, full drive, 75 ohm termination
   localparam logic [DFI_ADDR_BITS-1:0] EMR1_VALUE = 14'h0004;
@@ -50,6 +50,9 @@ module sched_copy
   control_state_t control_q;
   control_state_t control_next;
   control_state_t control_d;
+  issued_t issued_q;
+  issued_t issued_next;
+  issued_t issued_d;
   timing_t timing_q;
   timing_t timing_next;
   timing_t timing_d;
@@ -62,14 +65,12 @@ module sched_copy
   logic [RANKS-1:0] rank_read;
   logic [RANKS-1:0] rank_write;
   logic [RANKS-1:0] rank_column_other;
+  logic [RANKS-1:0] rank_touched;
   logic [RANKS-1:0] rank_refresh;
   logic [RANKS-1:0] rank_self_refresh_entry;
   logic rank_clock_enable;
   logic refresh_count;
   logic refresh_restart;
-  logic [RANKS-1:0] rank_activate_ok;
-  logic [RANKS-1:0] column_done;
-  logic [RANKS-1:0] wtr_done;
   logic [RANKS-1:0] busy_done;
   logic [RANKS-1:0] cke;
   logic [RANKS-1:0] refresh_due;
@@ -117,7 +118,6 @@ module sched_copy
 
   logic aged_issue;
   logic class_open;
-  logic aged_head;
   logic maint_ras;
   logic maint_cas;
   logic maint_we;
@@ -127,12 +127,16 @@ module sched_copy
   logic [BANKS-1:0] head_pick;
   logic [BANKS-1:0] issue_column;
   logic [BANKS-1:0] issue_head;
+  logic pick_column_rank;
+  logic pick_column_write;
+  logic pick_head_rank;
+  logic pick_head_open;
+
   logic column_issue;
   logic head_issue;
   entry_t column_entry;
   logic [2:0] column_bank;
   entry_t head_entry;
-  logic head_open;
   logic [2:0] head_bank;
 
   request_t in_request;
@@ -147,6 +151,10 @@ module sched_copy
   logic [BANKS-1:0] enqueue_write;
   logic read_go;
   logic [2:0] read_select;
+  logic [BANKS-1:0] refill_read;
+  logic column_select;
+  logic head_select;
+  logic [RANKS-1:0] target_refresh_next;
   logic bypass_go;
   logic write_go;
 
@@ -202,9 +210,6 @@ module sched_copy
     .clock_enable(rank_clock_enable),
     .refresh_count(refresh_count),
     .refresh_restart(refresh_restart),
-    .activate_ok(rank_activate_ok[0]),
-    .column_done(column_done[0]),
-    .wtr_done(wtr_done[0]),
     .busy_done(busy_done[0]),
     .cke(cke[0]),
     .refresh_due(refresh_due[0]),
@@ -229,9 +234,6 @@ module sched_copy
     .clock_enable(rank_clock_enable),
     .refresh_count(refresh_count),
     .refresh_restart(refresh_restart),
-    .activate_ok(rank_activate_ok[1]),
-    .column_done(column_done[1]),
-    .wtr_done(wtr_done[1]),
     .busy_done(busy_done[1]),
     .cke(cke[1]),
     .refresh_due(refresh_due[1]),
@@ -390,15 +392,15 @@ module sched_copy
   assign request_enable = (control_q.phase == PHASE_READY);
   assign target_aged = control_q.target_valid && !control_q.target_refresh;
 
+  // the conditions are registered a cycle ahead. the activate term of the last selected command is added
+  // here, because its rank is known only after the arbiters.
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
       target_refresh_rank[r] = control_q.target_valid && control_q.target_refresh && (control_q.target_rank == r[0]);
-      read_ok[r] = column_done[r] && wtr_done[r] && busy_done[r] && cke[r] && control_q.tag_room
-          && !target_refresh_rank[r];
-      write_ok[r] = column_done[r] && control_q.rtw_done && busy_done[r] && cke[r] && control_q.tag_room
-          && !target_refresh_rank[r];
-      activate_ok[r] = rank_activate_ok[r] && !target_refresh_rank[r];
-      precharge_ok[r] = busy_done[r] && cke[r];
+      read_ok[r] = control_q.read_ok[r];
+      write_ok[r] = control_q.write_ok[r];
+      activate_ok[r] = control_q.activate_ok[r] && !rank_activate[r];
+      precharge_ok[r] = control_q.precharge_ok[r];
     end
   end
 
@@ -453,8 +455,8 @@ module sched_copy
         all_precharge_ready[r] = all_precharge_ready[r] && bank_report[k].precharge_ready[r];
         all_activate_ready[r] = all_activate_ready[r] && bank_report[k].activate_ready[r];
       end
-      precharge_all_legal[r] = all_precharge_ready[r] && busy_done[r] && cke[r];
-      refresh_legal[r] = all_closed[r] && all_activate_ready[r] && busy_done[r] && cke[r];
+      precharge_all_legal[r] = all_precharge_ready[r] && busy_done[r] && cke[r] && !rank_touched[r];
+      refresh_legal[r] = all_closed[r] && all_activate_ready[r] && busy_done[r] && cke[r] && !rank_touched[r];
       self_refresh_go[r] = cke[r] && (all_closed[r] ? refresh_legal[r] : precharge_all_legal[r]);
     end
   end
@@ -559,6 +561,18 @@ module sched_copy
   assign hit_issue = class_open && hit_any;
   assign miss_issue = class_open && !hit_any && miss_any;
 
+  // the same as or-ing the grants, taken from the request flags so that the registered conditions skip
+  // the arbiters
+  always_comb begin
+    logic aged_head;
+    aged_head = 1'b0;
+    for (int k = 0; k < BANKS; k++) begin
+      aged_head = aged_head || (is_target[k] && !bank_report[k].head_hit);
+    end
+    column_select = (aged_issue && block_other_columns) || (class_open && hit_any);
+    head_select = (aged_issue && aged_head) || (class_open && !hit_any && miss_any);
+  end
+
   // a grant implies its class has a request, so the grants are gated by the higher classes only
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
@@ -568,70 +582,102 @@ module sched_copy
     end
   end
 
-  // the same as or-ing the grants, taken from the request flags so the wide consumers skip the encoders
+  // rank, kind and open state of the picks, taken before the class gating to keep them off the issue flags
   always_comb begin
-    aged_head = 1'b0;
-    for (int k = 0; k < BANKS; k++) begin
-      aged_head = aged_head || (is_target[k] && !bank_report[k].head_hit);
-    end
-  end
-
-  assign column_issue = (aged_issue && block_other_columns) || (class_open && hit_any);
-  assign head_issue = (aged_issue && aged_head) || (class_open && !hit_any && miss_any);
-
-  // the entry fields are picked by the grants before the class gating, which keeps the wide selects off the
-  // issue flags. only the fields that must be zero when nothing issues are gated again below.
-  always_comb begin
+    pick_column_rank = 1'b0;
+    pick_column_write = 1'b0;
+    pick_head_rank = 1'b0;
+    pick_head_open = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
       column_pick[k] = aged_ready ? (is_target[k] && bank_report[k].head_hit) : hit_grant[k];
       head_pick[k] = aged_ready ? (is_target[k] && !bank_report[k].head_hit) : miss_grant[k];
+      pick_column_rank = pick_column_rank | (column_pick[k] & bank_report[k].hit_entry.rank);
+      pick_column_write = pick_column_write | (column_pick[k] & bank_report[k].hit_entry.write);
+      pick_head_rank = pick_head_rank | (head_pick[k] & bank_report[k].head_entry.rank);
+      pick_head_open = pick_head_open | (head_pick[k] & bank_report[k].head_open);
     end
   end
 
+  // selected command, registered and voted
+  always_comb begin
+    issued_next.column = issue_column;
+    issued_next.head = issue_head;
+    issued_next.column_any = column_select;
+    issued_next.head_any = head_select;
+    issued_next.column_rank = pick_column_rank;
+    issued_next.column_write = pick_column_write;
+    issued_next.head_rank = pick_head_rank;
+    issued_next.head_open = pick_head_open;
+    issued_next.aged = aged_issue;
+    issued_next.maint_go = maint_go;
+    issued_next.maint_rank = maint_rank;
+    issued_next.maint_bank = maint_bank;
+    issued_next.maint_address = maint_address;
+    issued_next.maint_pins = {maint_ras, maint_cas, maint_we};
+  end
+
+  tmr_vote #(.WIDTH($bits(issued_t))) u_vote_issued (
+    .copy_a(issued_next),
+    .copy_b(other_next_1.issued),
+    .copy_c(other_next_2.issued),
+    .majority(issued_d)
+  );
+
+  always_ff @(posedge clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      issued_q <= '0;
+    end else begin
+      issued_q <= issued_d;
+    end
+  end
+
+  // the registered command, applied to the rank state and sent to the DFI registers
+  assign column_issue = issued_q.column_any;
+  assign head_issue = issued_q.head_any;
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      rank_activate[r] = head_issue && !issued_q.head_open && (issued_q.head_rank == r[0]);
+      rank_read[r] = column_issue && !issued_q.column_write && (issued_q.column_rank == r[0]);
+      rank_write[r] = column_issue && issued_q.column_write && (issued_q.column_rank == r[0]);
+      rank_column_other[r] = column_issue && (issued_q.column_rank != r[0]);
+      rank_touched[r] = (column_issue && (issued_q.column_rank == r[0]))
+          || (head_issue && (issued_q.head_rank == r[0]));
+    end
+  end
+
+  // the banks still hold the issued entries, so the fields are read back from them by the one-hot flags
   always_comb begin
     column_entry = '0;
     column_bank = '0;
     head_entry = '0;
-    head_open = 1'b0;
     head_bank = '0;
     for (int k = 0; k < BANKS; k++) begin
-      column_entry = column_entry | ({$bits(entry_t){column_pick[k]}} & bank_report[k].hit_entry);
-      column_bank = column_bank | ({3{column_pick[k]}} & 3'(k));
-      head_entry = head_entry | ({$bits(entry_t){head_pick[k]}} & bank_report[k].head_entry);
-      head_open = head_open | (head_pick[k] & bank_report[k].head_open);
-      head_bank = head_bank | ({3{head_pick[k]}} & 3'(k));
+      column_entry = column_entry | ({$bits(entry_t){issued_q.column[k]}} & bank_report[k].hit_entry);
+      column_bank = column_bank | ({3{issued_q.column[k]}} & 3'(k));
+      head_entry = head_entry | ({$bits(entry_t){issued_q.head[k]}} & bank_report[k].head_entry);
+      head_bank = head_bank | ({3{issued_q.head[k]}} & 3'(k));
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < RANKS; r++) begin
-      rank_activate[r] = head_issue && !head_open && (head_entry.rank == r[0]);
-      rank_read[r] = column_issue && !column_entry.write && (column_entry.rank == r[0]);
-      rank_write[r] = column_issue && column_entry.write && (column_entry.rank == r[0]);
-      rank_column_other[r] = column_issue && (column_entry.rank != r[0]);
-    end
-  end
-
-  // command: the three sources are one-hot, so the fields are plain ors with no priority chain behind the grants
+  // command: the three sources are one-hot, so the fields are plain ors
   always_comb begin
     logic [RANKS-1:0] maint_select;
-    logic [RANKS-1:0] head_precharge;
+    logic [RANKS-1:0] rank_head;
     for (int r = 0; r < RANKS; r++) begin
-      maint_select[r] = maint_go && (maint_rank == r[0]);
-      head_precharge[r] = head_issue && head_open && (head_entry.rank == r[0]);
-      command.dfi.cs_n[r] = !(maint_select[r] || rank_activate[r] || head_precharge[r] || rank_read[r]
-          || rank_write[r]);
+      maint_select[r] = issued_q.maint_go && (issued_q.maint_rank == r[0]);
+      rank_head[r] = head_issue && (issued_q.head_rank == r[0]);
+      command.dfi.cs_n[r] = !(maint_select[r] || rank_head[r] || rank_read[r] || rank_write[r]);
     end
-    command.dfi.address = ({DFI_ADDR_BITS{maint_go}} & maint_address)
-        | {4'd0, {COLUMN_BITS{column_issue}} & column_entry.column, 3'd0}
-        | ({DFI_ADDR_BITS{head_issue && !head_open}} & head_entry.row);
-    command.dfi.bank = ({3{maint_go}} & maint_bank) | ({3{column_issue}} & column_bank)
-        | ({3{head_issue}} & head_bank);
-    command.dfi.ras_n = !((maint_go && maint_ras) || head_issue);
-    command.dfi.cas_n = !((maint_go && maint_cas) || column_issue);
-    command.dfi.we_n = !((maint_go && maint_we) || (column_issue && column_entry.write)
-        || (head_issue && head_open));
-    command.dfi.cke = {rank_next[1].cke, rank_next[0].cke};
+    command.dfi.address = ({DFI_ADDR_BITS{issued_q.maint_go}} & issued_q.maint_address)
+        | {4'd0, column_entry.column, 3'd0}
+        | ({DFI_ADDR_BITS{!issued_q.head_open}} & head_entry.row);
+    command.dfi.bank = ({3{issued_q.maint_go}} & issued_q.maint_bank) | column_bank | head_bank;
+    command.dfi.ras_n = !((issued_q.maint_go && issued_q.maint_pins[2]) || head_issue);
+    command.dfi.cas_n = !((issued_q.maint_go && issued_q.maint_pins[1]) || column_issue);
+    command.dfi.we_n = !((issued_q.maint_go && issued_q.maint_pins[0]) || (column_issue && issued_q.column_write)
+        || (head_issue && issued_q.head_open));
+    command.dfi.cke = cke;
     command.dfi.odt = odt_active;
     command.tag_valid = column_issue;
     command.tag.write = column_entry.write;
@@ -659,14 +705,16 @@ module sched_copy
       refill_request.id, refill_request.line, refill_request.last};
 
   always_comb begin
+    logic taken;
+    taken = 1'b0;
     read_select = '0;
-    for (int k = BANKS - 1; k >= 0; k--) begin
+    for (int k = 0; k < BANKS; k++) begin
       read_need[k] = bank_report[k].read_need;
       bypass_room[k] = bank_report[k].bypass_room;
       write_room[k] = bank_report[k].write_room;
-      if (read_need[k]) begin
-        read_select = 3'(k);
-      end
+      refill_read[k] = read_need[k] && !taken;
+      read_select = read_select | ({3{refill_read[k]}} & 3'(k));
+      taken = taken || read_need[k];
     end
   end
 
@@ -696,21 +744,20 @@ module sched_copy
       bank_condition[k].write_ok = write_ok;
       bank_condition[k].activate_ok = activate_ok;
       bank_condition[k].precharge_ok = precharge_ok;
-      bank_condition[k].in_flight = 2'(control_q.read_valid[0] && (control_q.read_bank[0] == 3'(k)))
-          + 2'(control_q.read_valid[1] && (control_q.read_bank[1] == 3'(k)));
+      bank_condition[k].in_flight = 2'(control_q.read_bank[0][k]) + 2'(control_q.read_bank[1][k]);
     end
   end
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      bank_control[k].issue_column = issue_column[k];
-      bank_control[k].issue_head = issue_head[k];
+      bank_control[k].issue_column = issued_q.column[k];
+      bank_control[k].issue_head = issued_q.head[k];
       bank_control[k].precharge_all = maint_precharge_all;
       bank_control[k].column_any = column_issue;
       bank_control[k].enqueue_bypass = enqueue_bypass[k];
       bank_control[k].enqueue_write = enqueue_write[k];
-      bank_control[k].refill_read = read_go && (read_select == 3'(k));
-      bank_control[k].refill_arrive = control_q.read_valid[1] && (control_q.read_bank[1] == 3'(k));
+      bank_control[k].refill_read = refill_read[k];
+      bank_control[k].refill_arrive = control_q.read_bank[1][k];
       bank_control[k].refill_load = bank_control[k].refill_arrive && !refill_uncorrectable;
       bank_control[k].enqueue_entry = in_entry;
       bank_control[k].refill_entry = refill_entry;
@@ -808,13 +855,14 @@ module sched_copy
       control_next.wait_done = (wait_distance <= 8'd1);
     end
 
-    // one due refresh or aged head at a time
+    // one due refresh or aged head at a time. the aged head is served by its own column, which is told from
+    // a column selected just before the target was set by the aged flag of the registered command.
     if (!request_enable) begin
       control_next.target_valid = 1'b0;
     end else if (control_q.target_valid) begin
       if (control_q.target_refresh
           ? (maint_go && (maint_kind == COMMAND_REFRESH))
-          : (|(issue_column & control_q.target_bank) || !(|(aged_vector & control_q.target_bank)))) begin
+          : ((issued_q.aged && column_issue) || !(|(aged_vector & control_q.target_bank)))) begin
         control_next.target_valid = 1'b0;
       end
     end else if (|refresh_due) begin
@@ -838,14 +886,28 @@ module sched_copy
     control_next.rtw = rtw_step.count[3:0];
     control_next.rtw_done = rtw_step.done;
 
-    // room in the tag FIFO for a column in the next cycle, kept one cycle ahead
+    // room in the tag FIFO for a column selected in the next cycle. a column reaches the FIFO two cycles after
+    // its select, so the registered one is counted, and one selected in this cycle blocks the next select.
     control_next.tag_room = column_issue ? tag_space[1] : tag_space[0];
 
     // refill pipeline: SRAM read, then its output register
     control_next.read_valid[0] = read_go;
-    control_next.read_bank[0] = read_select;
+    control_next.read_bank[0] = refill_read;
     control_next.read_valid[1] = control_q.read_valid[0];
     control_next.read_bank[1] = control_q.read_bank[0];
+
+    // rank conditions for the next cycle; a column selected now holds off every column in the next one
+    for (int r = 0; r < RANKS; r++) begin
+      target_refresh_next[r] = control_next.target_valid && control_next.target_refresh
+          && (control_next.target_rank == r[0]);
+      control_next.read_ok[r] = rank_next[r].column_done && rank_next[r].wtr_done && rank_next[r].busy_done
+          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r] && !column_select;
+      control_next.write_ok[r] = rank_next[r].column_done && control_next.rtw_done && rank_next[r].busy_done
+          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r] && !column_select;
+      control_next.activate_ok[r] = rank_next[r].rrd_done && rank_next[r].faw_done[3] && rank_next[r].busy_done
+          && rank_next[r].cke && !target_refresh_next[r];
+      control_next.precharge_ok[r] = rank_next[r].busy_done && rank_next[r].cke;
+    end
   end
 
   tmr_vote #(.WIDTH($bits(control_state_t))) u_vote_control (
@@ -866,8 +928,10 @@ module sched_copy
   // state seen by the other copies
   always_comb begin
     state.control = control_q;
+    state.issued = issued_q;
     state.timing = timing_q;
     next_state.control = control_next;
+    next_state.issued = issued_next;
     next_state.timing = timing_next;
     for (int r = 0; r < RANKS; r++) begin
       state.rank[r] = rank_state[r];

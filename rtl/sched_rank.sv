@@ -18,9 +18,6 @@ module sched_rank
   input  logic refresh_restart,
 
   // conditions
-  output logic activate_ok,
-  output logic column_done,
-  output logic wtr_done,
   output logic busy_done,
   output logic cke,
   output logic refresh_due,
@@ -41,9 +38,6 @@ module sched_rank
   rank_state_t state_next;
   rank_state_t state_d;
 
-  assign activate_ok = state_q.rrd_done && state_q.faw_done[3] && state_q.busy_done && state_q.cke;
-  assign column_done = state_q.column_done;
-  assign wtr_done = state_q.wtr_done;
   assign busy_done = state_q.busy_done;
   assign cke = state_q.cke;
   assign refresh_due = (state_q.owed != '0);
@@ -83,7 +77,9 @@ module sched_rank
     state_next.wtr = wtr_step.count[3:0];
     state_next.wtr_done = wtr_step.done;
     gap_idle = countdown_load(8'(state_q.column_gap), 1'b0, 8'd0, 1'b0);
-    gap_own = countdown_extend(8'(state_q.column_gap), 1'b1, 8'd1, 1'b0);
+    // commands arrive here a cycle after their select, which is all of the BL8 spacing of two, and the
+    // copy blocks every column in the cycle after a column
+    gap_own = countdown_extend(8'(state_q.column_gap), 1'b1, 8'd0, 1'b1);
     gap_other = countdown_extend(8'(state_q.column_gap), 1'b1, 8'(loads.rtr), loads.rtr_short);
     if (read || write) begin
       state_next.column_gap = gap_own.count[2:0];
