@@ -116,7 +116,6 @@ package bafoussam_pkg;
   localparam int AGE_THRESHOLD = 16;
   localparam int WAIT_BITS = 5;
   localparam int SLOT_BITS = 5;
-  localparam int COUNT_BITS = 6;
   localparam int INIT_WAIT_BITS = 15;
 
   // queue entry: the request without its bank
@@ -162,9 +161,10 @@ package bafoussam_pkg;
     dram_bank_t [RANKS-1:0] dram;
     logic [SLOT_BITS-1:0] head;
     logic [SLOT_BITS-1:0] tail;
-    logic [COUNT_BITS-1:0] stored;
     logic [WAIT_BITS-1:0] wait_count;
     logic aged;
+    logic head_rank;
+    logic head_open;
   } bank_state_t;
 
   typedef struct packed {
@@ -289,6 +289,7 @@ package bafoussam_pkg;
     logic head_hit;
     logic head_open;
     logic head_legal;
+    logic head_rank;
     entry_t head_entry;
     logic aged;
     logic read_need;

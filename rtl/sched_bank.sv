@@ -52,14 +52,17 @@ module sched_bank
   logic hit_rank;
   logic head_rank;
   logic [LOOKAHEAD_COUNT_BITS-1:0] lookahead_count;
+  logic [SLOT_BITS-1:0] stored;
   logic append;
   entry_t new_entry;
   logic new_hit;
+  logic [RANKS-1:0] new_row_open;
   logic new_match;
   logic [LOOKAHEAD-1:0] head_match;
   logic [RANKS-1:0] activate_rank;
   logic [RANKS-1:0] precharge_rank;
   logic head_leaves;
+  logic next_head_rank;
   logic issued;
   logic enable_majority;
   logic row_clk;
@@ -125,8 +128,10 @@ module sched_bank
   // head command when it misses
   assign report.head_valid = |lookahead_q.valid;
   assign report.head_hit = |(head_select & hit);
-  assign head_rank = head_entry.rank;
-  assign head_open = state_q.dram[head_rank].open;
+  // the head's rank and open state are registered a cycle ahead, so the head command's legality does not
+  // wait for the age compare and the entry select
+  assign head_rank = state_q.head_rank;
+  assign head_open = state_q.head_open;
   assign report.head_legal = !issued && (head_open
       ? (state_q.dram[head_rank].precharge_done && condition.precharge_ok[head_rank])
       : (state_q.dram[head_rank].activate_done && condition.activate_ok[head_rank]));
@@ -136,6 +141,7 @@ module sched_bank
   assign report.hit_entry = hit_entry;
   assign report.head_entry = head_entry;
   assign report.head_open = head_open;
+  assign report.head_rank = head_rank;
 
   // queue conditions
   always_comb begin
@@ -145,15 +151,18 @@ module sched_bank
     end
   end
 
+  // entries in the SRAM; the bound below keeps them under QUEUE_DEPTH, so the pointers alone tell them
+  assign stored = state_q.tail - state_q.head;
+
   // an entry whose column is being applied counts as gone, which keeps the refill read at t+1
-  assign report.read_need = (state_q.stored != '0)
+  assign report.read_need = (state_q.tail != state_q.head)
       && ((32'(lookahead_count) + 32'(condition.in_flight)) < LOOKAHEAD + 32'(control.issue_column));
-  assign report.bypass_room = (state_q.stored == '0) && (condition.in_flight == '0)
+  assign report.bypass_room = (state_q.tail == state_q.head) && (condition.in_flight == '0)
       && (32'(lookahead_count) < LOOKAHEAD);
 
   // the flops and the reads in flight hold at most LOOKAHEAD entries, so this bound keeps a bank within
   // QUEUE_DEPTH entries
-  assign report.write_room = (32'(state_q.stored) < QUEUE_DEPTH - LOOKAHEAD);
+  assign report.write_room = (32'(stored) < QUEUE_DEPTH - LOOKAHEAD);
   assign report.head_slot = state_q.head;
   assign report.tail_slot = state_q.tail;
 
@@ -174,7 +183,13 @@ module sched_bank
 
   // row compares on the present state, so the hit flags of the next cycle only need muxes: an entry keeps
   // its flag, hits after an activate when it matches the head's row, and misses after a precharge
-  assign new_hit = state_q.dram[new_entry.rank].open && (new_entry.row == open_row_q[new_entry.rank]);
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      new_row_open[r] = state_q.dram[r].open && (new_entry.row == open_row_q[r]);
+    end
+  end
+
+  assign new_hit = new_row_open[new_entry.rank];
   assign new_match = (new_entry.rank == head_rank) && (new_entry.row == head_entry.row);
 
   always_comb begin
@@ -281,14 +296,9 @@ module sched_bank
       end
     end
 
-    // queue pointers and counts; the port decisions come late, so they only pick among values made ahead
-    state_next.head = control.refill_read ? state_q.head + 1'b1 : state_q.head;
-    state_next.tail = control.enqueue_write ? state_q.tail + 1'b1 : state_q.tail;
-    case ({control.enqueue_write, control.refill_read})
-      2'b10: state_next.stored = state_q.stored + 1'b1;
-      2'b01: state_next.stored = state_q.stored - 1'b1;
-      default: state_next.stored = state_q.stored;
-    endcase
+    // queue pointers
+    state_next.head = state_q.head + SLOT_BITS'(control.refill_read);
+    state_next.tail = state_q.tail + SLOT_BITS'(control.enqueue_write);
 
     // head wait count, its flag set one cycle ahead
     if (!(|lookahead_q.valid) || head_leaves) begin
@@ -299,6 +309,24 @@ module sched_bank
           ? state_q.wait_count : state_q.wait_count + 1'b1;
       state_next.aged = state_q.aged || (32'(state_q.wait_count) == AGE_THRESHOLD - 1);
     end
+
+    // head of the next cycle
+    next_head_rank = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic oldest;
+      oldest = lookahead_next.valid[i];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (j < i && lookahead_next.valid[j] && lookahead_next.older[pair_index(j, i)]) begin
+          oldest = 1'b0;
+        end
+        if (j > i && lookahead_next.valid[j] && !lookahead_next.older[pair_index(i, j)]) begin
+          oldest = 1'b0;
+        end
+      end
+      next_head_rank = next_head_rank | (oldest & lookahead_next.entry[i].rank);
+    end
+    state_next.head_rank = next_head_rank;
+    state_next.head_open = state_next.dram[next_head_rank].open;
   end
 
   assign head_leaves = |(remove & head_select);

@@ -296,7 +296,7 @@ module upset_tb;
     #1;
     value = dut.u_copy_a.bank_6.state_q;
     value.tail = value.tail ^ 5'b00100;
-    value.stored = value.stored ^ 6'b000010;
+    value.head = value.head ^ 5'b00010;
     force dut.u_copy_a.bank_6.state_q = value;
     #1;
     release dut.u_copy_a.bank_6.state_q;
