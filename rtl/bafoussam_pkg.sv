@@ -276,8 +276,7 @@ package bafoussam_pkg;
     logic refill_read;
     logic refill_arrive;
     logic refill_load;
-    entry_t enqueue_entry;
-    entry_t refill_entry;
+    entry_t new_entry;
   } bank_control_t;
 
   // per-bank candidates and queue conditions

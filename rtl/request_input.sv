@@ -37,7 +37,11 @@ module request_input #(
       if (pop) begin
         read_pointer_q <= !read_pointer_q;
       end
-      count_q <= count_q + 2'(transfer) - 2'(pop);
+      case ({transfer, pop})
+        2'b10: count_q <= count_q + 2'd1;
+        2'b01: count_q <= count_q - 2'd1;
+        default: count_q <= count_q;
+      endcase
     end
   end
 

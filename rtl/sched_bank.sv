@@ -174,10 +174,9 @@ module sched_bank
 
   // look-ahead slots: an issued entry only clears its valid flag, and every slot that is free at the start
   // of the cycle loads the incoming entry whether or not it is placed. the entry fields then wait for neither
-  // the select nor the enqueue decision. a bypass never meets a refill of its own bank, since bypass needs an
-  // empty pipeline, so the refill flag alone picks the source.
+  // the select nor the enqueue decision.
   assign append = control.enqueue_bypass || control.refill_load;
-  assign new_entry = control.refill_arrive ? control.refill_entry : control.enqueue_entry;
+  assign new_entry = control.new_entry;
   assign remove = {LOOKAHEAD{control.issue_column}} & hit_select;
   assign place = {LOOKAHEAD{append}} & free_select;
 

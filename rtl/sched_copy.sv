@@ -15,8 +15,8 @@ module sched_copy
   input  logic in_valid,
   input  logic [DATA_BITS-1:0] in_data,
   input  logic in_uncorrectable,
-  input  logic [DATA_BITS-1:0] refill_data,
-  input  logic refill_uncorrectable,
+  input  logic [WORD_BITS-1:0] refill_word,
+  output logic [1:0] refill_error,
   input  logic [1:0] tag_space,
   output logic in_take,
   output logic sram_enable,
@@ -142,7 +142,11 @@ module sched_copy
   request_t in_request;
   entry_t in_entry;
   request_t refill_request;
+  logic [DATA_BITS-1:0] refill_data;
+  logic refill_corrected;
+  logic refill_uncorrectable;
   entry_t refill_entry;
+  entry_t new_entry;
   logic [BANKS-1:0] read_need;
   logic [BANKS-1:0] bypass_room;
   logic [BANKS-1:0] write_room;
@@ -700,6 +704,15 @@ module sched_copy
   assign in_request = request_t'(in_data);
   assign in_entry = {in_request.write, in_request.rank, in_request.row, in_request.column, in_request.id,
       in_request.line, in_request.last};
+  // each copy corrects the refill word itself, which keeps the correction's fan-out to one copy's banks
+  secded_decode u_decode_refill (
+    .word(refill_word),
+    .data(refill_data),
+    .corrected(refill_corrected),
+    .uncorrectable(refill_uncorrectable)
+  );
+
+  assign refill_error = {refill_corrected, refill_uncorrectable};
   assign refill_request = request_t'(refill_data);
   assign refill_entry = {refill_request.write, refill_request.rank, refill_request.row, refill_request.column,
       refill_request.id, refill_request.line, refill_request.last};
@@ -720,11 +733,15 @@ module sched_copy
 
   assign read_go = |read_need;
 
-  // enqueue decided per bank from its own flags, so no select by the request's bank sits in front of the slots
+  // enqueue decided per bank from its own flags, so no select by the request's bank sits in front of the slots.
+  // a bypass waits while a refill lands in any bank, so one source is picked for all banks and the per-bank
+  // refill flags stay off the wide entry loads.
+  assign new_entry = control_q.read_valid[1] ? refill_entry : in_entry;
+
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       in_bank[k] = in_valid && !in_uncorrectable && (in_request.bank == 3'(k));
-      enqueue_bypass[k] = in_bank[k] && bypass_room[k];
+      enqueue_bypass[k] = in_bank[k] && bypass_room[k] && !control_q.read_valid[1];
       enqueue_write[k] = in_bank[k] && !bypass_room[k] && write_room[k] && !read_go;
     end
   end
@@ -759,8 +776,7 @@ module sched_copy
       bank_control[k].refill_read = refill_read[k];
       bank_control[k].refill_arrive = control_q.read_bank[1][k];
       bank_control[k].refill_load = bank_control[k].refill_arrive && !refill_uncorrectable;
-      bank_control[k].enqueue_entry = in_entry;
-      bank_control[k].refill_entry = refill_entry;
+      bank_control[k].new_entry = new_entry;
     end
   end
 
