@@ -75,8 +75,9 @@ the partition input.
 In the partition the word is corrected into the input buffer, coded again, steered to its bank and
 enqueued in the queue SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those
 in the look-ahead flops. The oldest ``LOOKAHEAD`` entries of each bank are held in flops, and each
-scheduler copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted, registered and sent on
-DFI, and each column command's tag passes through the tag FIFO to the data-path block.
+scheduler copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted into each copy's
+command register, applied to the copies' state and sent on DFI in the next cycle, and each column
+command's tag passes through the tag FIFO to the data-path block.
 
 Clocks and modes
 ----------------
@@ -259,9 +260,9 @@ Scheduler
 ---------
 
 Each scheduler copy holds a full set of look-ahead fields, queue pointers, bank state (open row and
-timers), rank state (``t_rrd``, ``t_faw`` window, ``t_wtr``, refresh and power state), bus state and
-active timing set. Timers are down counters whose expiry flags are registered one cycle ahead, so the
-select-and-vote loop reads flags and not comparisons.
+timers), rank state (``t_rrd``, ``t_faw`` window, ``t_wtr``, refresh and power state), bus state,
+active timing set and a command register. Timers are down counters whose expiry flags are registered
+one cycle ahead, so the select reads flags and not comparisons.
 
 Per bank, the candidate is the oldest row hit among the bank's look-ahead entries. If there is none,
 it is the head entry's PRECHARGE (another row is open) or ACTIVATE (the bank is idle). The head is the
@@ -354,6 +355,54 @@ writes to one address issue in acceptance order. Such requests share a bank and 
 reach the look-ahead flops in arrival order, and the oldest hit of a bank wins. Order between
 different addresses is free.
 
+Command register
+~~~~~~~~~~~~~~~~
+
+Each copy registers the command that it selects, voted like the rest of its state. In the next cycle
+the registered command is applied to the bank, rank and bus state and goes to the DFI output
+registers, so a command reaches DFI two cycles after its select. The select of cycle t therefore reads
+the state left by the commands of cycle t-2 and earlier, together with the registered command of
+cycle t-1, and blocks what that command forbids in cycle t:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - registered command
+     - blocked in the next cycle
+   * - READ or WRITE
+     - every READ and WRITE, and every command from its bank's queue
+   * - ACTIVATE
+     - every ACTIVATE to its rank, and every command from its bank's queue
+   * - PRECHARGE
+     - every command from its bank's queue
+   * - any of these to rank r
+     - PRECHARGE all and REFRESH to rank r
+
+A bank's queue holds requests of both ranks, so the queue block also holds the other rank's bank of
+that number for one cycle. It keeps the select away from the issued entry and from hit flags that the
+registered command is about to change. The other blocks cover every timing rule that follows a
+command by two or more cycles. All fields of both default sets and the BL8 column spacing are at least
+two cycles, except ``t_rrd`` of the slow set (one cycle) and ``t_mrd``, which the sequencer times. At
+the slow rate an ACTIVATE therefore cannot follow an ACTIVATE to the same rank in the next cycle, and
+that cycle is lost. The column block costs nothing, because BL8 spaces columns two cycles apart.
+
+A timer that a request command starts is loaded with the distance less two, because the command
+reaches the timer a cycle after its select. REFRESH, PRECHARGE all, self-refresh entry and the
+mode-register writes are applied to the state in the cycle of their select and pass through the
+command register only on their way to DFI, so the next select already sees them, and their timers
+load the distance less one. Their DFI order is kept, because every command waits exactly one cycle in
+the register.
+
+These inputs of the select are also registered a cycle ahead, from the next state of each copy: the
+rank conditions (READ, WRITE, ACTIVATE and PRECHARGE allowed, per rank), each bank head's rank and the
+open state of its bank, and the tag room. A column needs room for its tag in the tag FIFO counting the
+tags held after the present edge and the column in the command register. A tag taken in the present
+cycle is not counted off, which can hold a column for one cycle when the FIFO is nearly full. An aged
+head is served by its own column only. The command register carries a flag for a column selected as
+the aged class, because a column selected in the cycle in which the target was set belongs to another
+entry and must not clear the target.
+
 Queue and refill pipeline
 -------------------------
 
@@ -362,7 +411,9 @@ other cycles. Each bank keeps a count of its entries from enqueue until they lea
 including reads and writes in flight. The SRAM tail advances only when the write is done. A request
 bypasses the SRAM into a free look-ahead slot only when its bank has nothing in the SRAM and no read or
 write in flight, so entries reach the flops in arrival order. These rules are checked in the pipeline
-model (see Verification).
+model (see Verification). A bypass also waits while a refill lands in the flops of any bank, so each
+copy picks the source of the incoming entry once for all its banks. The SRAM holds at most 30 entries
+of a bank, so the count of entries in the SRAM is the difference of the tail and head pointers.
 
 A refill takes four edges:
 
@@ -372,9 +423,10 @@ A refill takes four edges:
    * - cycle
      - step
    * - t
-     - a column command is selected and frees a look-ahead slot
+     - a column command is selected
    * - t+1
-     - the refill address leaves the voted pointers
+     - the command in the command register frees its look-ahead slot at the end of the cycle. The
+       refill read already counts the slot as free, and its address leaves the voted pointers.
    * - t+2
      - the SRAM reads, and its output is registered at the end of the cycle
    * - t+3
@@ -410,8 +462,8 @@ Triple modular redundancy
 
 Three copies of the scheduler run in lockstep. Each copy has a voter, and its state registers
 load the majority of the three copies' next states, so an upset copy is corrected at the next edge.
-A copy's state holds its control state, its active timing set, the rank state and, for each bank, the
-look-ahead entries, the open rows and the bank state with its queue pointers. The look-ahead state
+A copy's state holds its control state, its command register, its active timing set, the rank state
+and, for each bank, the look-ahead entries, the open rows and the bank state with its queue pointers. The look-ahead state
 includes ``held``, a registered copy of the look-ahead valid bits that steers the entry loads. The
 partition's shared logic takes the majority of the three. The DFI outputs and the tag of each column
 command are registered in three copies and voted. The DFI ports take the vote directly, and the tags
@@ -884,7 +936,10 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
    * - bypass into the look-ahead flops
      -
      - 1
-   * - select and vote
+   * - select and vote into the command register
+     -
+     - 1
+   * - command register into the DFI output registers
      -
      - 1
    * - DFI output register
@@ -895,12 +950,11 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
      - 1
    * - total against the budget
      - 3 of 3
-     - 9 of 12
+     - 10 of 12
 
 Each SRAM read output goes straight into a flip-flop, because the read access alone takes 5.3 ns of
-the 7.273 ns period at the slow corner. The workload run measured ``idle_activate_mc_cycles`` of 7 at
-commit 9af461e (Top level, first mutation run), before the FIFO read decision was registered a cycle
-ahead. The figure on the present RTL is to be measured.
+the 7.273 ns period at the slow corner. The workload run measures ``idle_activate_mc_cycles`` of 8 with
+the command register, one cycle more than the 7 measured without it.
 
 Select-and-vote loop
 ~~~~~~~~~~~~~~~~~~~~

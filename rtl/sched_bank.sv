@@ -62,7 +62,8 @@ module sched_bank
   logic [RANKS-1:0] activate_rank;
   logic [RANKS-1:0] precharge_rank;
   logic head_leaves;
-  logic next_head_rank;
+  logic [LOOKAHEAD-1:0] stay;
+  logic stay_rank;
   logic issued;
   logic enable_majority;
   logic row_clk;
@@ -309,23 +310,22 @@ module sched_bank
       state_next.aged = state_q.aged || (32'(state_q.wait_count) == AGE_THRESHOLD - 1);
     end
 
-    // head of the next cycle
-    next_head_rank = 1'b0;
+    // head of the next cycle: the oldest entry that stays, else the incoming one. an incoming entry is
+    // younger than all others, so its rank only picks at the end.
+    stay = lookahead_q.valid & ~remove;
+    stay_rank = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       logic oldest;
-      oldest = lookahead_next.valid[i];
+      oldest = stay[i];
       for (int j = 0; j < LOOKAHEAD; j++) begin
-        if (j < i && lookahead_next.valid[j] && lookahead_next.older[pair_index(j, i)]) begin
-          oldest = 1'b0;
-        end
-        if (j > i && lookahead_next.valid[j] && !lookahead_next.older[pair_index(i, j)]) begin
+        if (stay[j] && older_than[j][i]) begin
           oldest = 1'b0;
         end
       end
-      next_head_rank = next_head_rank | (oldest & lookahead_next.entry[i].rank);
+      stay_rank = stay_rank | (oldest & lookahead_q.entry[i].rank);
     end
-    state_next.head_rank = next_head_rank;
-    state_next.head_open = state_next.dram[next_head_rank].open;
+    state_next.head_rank = (|stay) ? stay_rank : new_entry.rank;
+    state_next.head_open = (|stay) ? state_next.dram[stay_rank].open : state_next.dram[new_entry.rank].open;
   end
 
   assign head_leaves = |(remove & head_select);

@@ -108,7 +108,7 @@ module sched_channel
   logic [WORD_BITS-1:0] sram_read_data;
   logic [WORD_BITS-1:0] refill_word_q;
   logic refill_clk;
-  logic [2:0][1:0] refill_error;
+  logic [DATA_BITS-1:0] refill_data;
   logic refill_corrected;
   logic refill_uncorrectable;
   logic refill_capture;
@@ -139,8 +139,8 @@ module sched_channel
     .in_valid(in_valid),
     .in_data(in_data),
     .in_uncorrectable(in_uncorrectable),
-    .refill_word(refill_word_q),
-    .refill_error(refill_error[0]),
+    .refill_data(refill_data),
+    .refill_uncorrectable(refill_uncorrectable),
     .tag_space(tag_space),
     .in_take(in_take[0]),
     .sram_enable(sram_enable[0]),
@@ -169,8 +169,8 @@ module sched_channel
     .in_valid(in_valid),
     .in_data(in_data),
     .in_uncorrectable(in_uncorrectable),
-    .refill_word(refill_word_q),
-    .refill_error(refill_error[1]),
+    .refill_data(refill_data),
+    .refill_uncorrectable(refill_uncorrectable),
     .tag_space(tag_space),
     .in_take(in_take[1]),
     .sram_enable(sram_enable[1]),
@@ -199,8 +199,8 @@ module sched_channel
     .in_valid(in_valid),
     .in_data(in_data),
     .in_uncorrectable(in_uncorrectable),
-    .refill_word(refill_word_q),
-    .refill_error(refill_error[2]),
+    .refill_data(refill_data),
+    .refill_uncorrectable(refill_uncorrectable),
     .tag_space(tag_space),
     .in_take(in_take[2]),
     .sram_enable(sram_enable[2]),
@@ -288,12 +288,11 @@ module sched_channel
     end
   end
 
-  // error flags of the copies' refill corrections, for the counts
-  tmr_vote #(.WIDTH(2)) u_vote_refill_error (
-    .copy_a(refill_error[0]),
-    .copy_b(refill_error[1]),
-    .copy_c(refill_error[2]),
-    .majority({refill_corrected, refill_uncorrectable})
+  secded_decode u_decode_refill (
+    .word(refill_word_q),
+    .data(refill_data),
+    .corrected(refill_corrected),
+    .uncorrectable(refill_uncorrectable)
   );
 
   // DFI command copies

@@ -15,8 +15,8 @@ module sched_copy
   input  logic in_valid,
   input  logic [DATA_BITS-1:0] in_data,
   input  logic in_uncorrectable,
-  input  logic [WORD_BITS-1:0] refill_word,
-  output logic [1:0] refill_error,
+  input  logic [DATA_BITS-1:0] refill_data,
+  input  logic refill_uncorrectable,
   input  logic [1:0] tag_space,
   output logic in_take,
   output logic sram_enable,
@@ -142,9 +142,6 @@ module sched_copy
   request_t in_request;
   entry_t in_entry;
   request_t refill_request;
-  logic [DATA_BITS-1:0] refill_data;
-  logic refill_corrected;
-  logic refill_uncorrectable;
   entry_t refill_entry;
   entry_t new_entry;
   logic [BANKS-1:0] read_need;
@@ -704,15 +701,6 @@ module sched_copy
   assign in_request = request_t'(in_data);
   assign in_entry = {in_request.write, in_request.rank, in_request.row, in_request.column, in_request.id,
       in_request.line, in_request.last};
-  // each copy corrects the refill word itself, which keeps the correction's fan-out to one copy's banks
-  secded_decode u_decode_refill (
-    .word(refill_word),
-    .data(refill_data),
-    .corrected(refill_corrected),
-    .uncorrectable(refill_uncorrectable)
-  );
-
-  assign refill_error = {refill_corrected, refill_uncorrectable};
   assign refill_request = request_t'(refill_data);
   assign refill_entry = {refill_request.write, refill_request.rank, refill_request.row, refill_request.column,
       refill_request.id, refill_request.line, refill_request.last};

@@ -7,24 +7,10 @@ module secded_decode
   output logic uncorrectable
 );
 
-  // syndromes of the single errors, data and check bits, as a table on the syndrome. it keeps the error
-  // flags off the 41 flip compares, which the refill flags wait for.
-  function automatic logic [(1 << CHECK_BITS)-1:0] single_syndromes();
-    logic [(1 << CHECK_BITS)-1:0] table_bits;
-    table_bits = '0;
-    for (int bit_index = 0; bit_index < DATA_BITS; bit_index++) begin
-      table_bits[SECDED_MATRIX[bit_index*CHECK_BITS +: CHECK_BITS]] = 1'b1;
-    end
-    for (int bit_index = 0; bit_index < CHECK_BITS; bit_index++) begin
-      table_bits[1 << bit_index] = 1'b1;
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [(1 << CHECK_BITS)-1:0] SINGLE_SYNDROMES = single_syndromes();
-
   logic [CHECK_BITS-1:0] syndrome;
   logic [DATA_BITS-1:0] flip;
+  logic syndrome_odd;
+  logic check_bit_error;
 
   // syndrome
   always_comb begin
@@ -43,8 +29,18 @@ module secded_decode
     end
   end
 
+  assign syndrome_odd = ^syndrome;
+  always_comb begin
+    check_bit_error = 1'b0;
+    for (int bit_index = 0; bit_index < CHECK_BITS; bit_index++) begin
+      if (syndrome == CHECK_BITS'(1 << bit_index)) begin
+        check_bit_error = 1'b1;
+      end
+    end
+  end
+
   assign data = word[DATA_BITS-1:0] ^ flip;
-  assign corrected = SINGLE_SYNDROMES[syndrome];
+  assign corrected = syndrome_odd && ((|flip) || check_bit_error);
   assign uncorrectable = (syndrome != '0) && !corrected;
 
 endmodule
