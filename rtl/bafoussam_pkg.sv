@@ -165,6 +165,8 @@ package bafoussam_pkg;
     logic aged;
     logic head_rank;
     logic head_open;
+    logic hit_rank;
+    logic hit_write;
   } bank_state_t;
 
   typedef struct packed {
@@ -283,6 +285,8 @@ package bafoussam_pkg;
   typedef struct packed {
     logic hit_valid;
     logic hit_legal;
+    logic hit_rank;
+    logic hit_write;
     entry_t hit_entry;
     logic head_valid;
     logic head_hit;

@@ -42,7 +42,6 @@ module sched_bank
   logic [LOOKAHEAD-1:0] head_select;
   logic [LOOKAHEAD-1:0] hit_select;
   logic [LOOKAHEAD-1:0] free_select;
-  logic [LOOKAHEAD-1:0] slot_legal;
   logic [LOOKAHEAD-1:0] remove;
   logic [LOOKAHEAD-1:0] place;
   logic hit_valid;
@@ -64,6 +63,9 @@ module sched_bank
   logic head_leaves;
   logic [LOOKAHEAD-1:0] stay;
   logic stay_rank;
+  logic [LOOKAHEAD-1:0] stay_hit;
+  logic stay_hit_rank;
+  logic stay_hit_write;
   logic issued;
   logic enable_majority;
   logic row_clk;
@@ -111,10 +113,6 @@ module sched_bank
     for (int i = 0; i < LOOKAHEAD; i++) begin
       hit_entry = hit_entry | ({$bits(entry_t){hit_select[i]}} & lookahead_q.entry[i]);
       head_entry = head_entry | ({$bits(entry_t){head_select[i]}} & lookahead_q.entry[i]);
-      slot_legal[i] = state_q.dram[lookahead_q.entry[i].rank].rcd_done
-          && (lookahead_q.entry[i].write
-              ? condition.write_ok[lookahead_q.entry[i].rank]
-              : condition.read_ok[lookahead_q.entry[i].rank]);
     end
   end
 
@@ -122,9 +120,14 @@ module sched_bank
   // end of this one. the bank offers nothing meanwhile, so its stale entries and flags are never selected.
   assign issued = control.issue_column || control.issue_head;
 
+  // the oldest hit's rank and kind are registered a cycle ahead, like the head's, so its legality does not
+  // wait for the age compare and the wide entry select
   assign hit_valid = |hit;
-  assign hit_rank = hit_entry.rank;
-  assign report.hit_legal = |(hit_select & slot_legal) && !issued;
+  assign hit_rank = state_q.hit_rank;
+  assign report.hit_legal = hit_valid && !issued && state_q.dram[hit_rank].rcd_done
+      && (state_q.hit_write ? condition.write_ok[hit_rank] : condition.read_ok[hit_rank]);
+  assign report.hit_rank = hit_rank;
+  assign report.hit_write = state_q.hit_write;
 
   // head command when it misses
   assign report.head_valid = |lookahead_q.valid;
@@ -266,7 +269,7 @@ module sched_bank
       precharge_after_activate = countdown_load(8'(state_q.dram[r].precharge_wait), 1'b1, 8'(loads.ras),
           loads.ras_short);
       precharge_after_column = countdown_extend(8'(state_q.dram[r].precharge_wait), column,
-          hit_entry.write ? 8'(loads.wr) : 8'(loads.rtp), hit_entry.write ? loads.wr_short : loads.rtp_short);
+          state_q.hit_write ? 8'(loads.wr) : 8'(loads.rtp), state_q.hit_write ? loads.wr_short : loads.rtp_short);
       activate_idle = countdown_load(8'(state_q.dram[r].activate_wait), 1'b0, 8'd0, 1'b0);
       activate_after_activate = countdown_load(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rc),
           loads.rc_short);
@@ -326,6 +329,28 @@ module sched_bank
     end
     state_next.head_rank = (|stay) ? stay_rank : new_entry.rank;
     state_next.head_open = (|stay) ? state_next.dram[stay_rank].open : state_next.dram[new_entry.rank].open;
+
+    // oldest hit of the next cycle in the same way, from the flags that the staying entries will have
+    stay_hit_rank = 1'b0;
+    stay_hit_write = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic entry_rank;
+      entry_rank = lookahead_q.entry[i].rank;
+      stay_hit[i] = stay[i] && (activate_rank[entry_rank] ? head_match[i] : (!precharge_rank[entry_rank] && hit[i]));
+    end
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic oldest;
+      oldest = stay_hit[i];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (stay_hit[j] && older_than[j][i]) begin
+          oldest = 1'b0;
+        end
+      end
+      stay_hit_rank = stay_hit_rank | (oldest & lookahead_q.entry[i].rank);
+      stay_hit_write = stay_hit_write | (oldest & lookahead_q.entry[i].write);
+    end
+    state_next.hit_rank = (|stay_hit) ? stay_hit_rank : new_entry.rank;
+    state_next.hit_write = (|stay_hit) ? stay_hit_write : new_entry.write;
   end
 
   assign head_leaves = |(remove & head_select);

@@ -592,8 +592,8 @@ module sched_copy
     for (int k = 0; k < BANKS; k++) begin
       column_pick[k] = aged_ready ? (is_target[k] && bank_report[k].head_hit) : hit_grant[k];
       head_pick[k] = aged_ready ? (is_target[k] && !bank_report[k].head_hit) : miss_grant[k];
-      pick_column_rank = pick_column_rank | (column_pick[k] & bank_report[k].hit_entry.rank);
-      pick_column_write = pick_column_write | (column_pick[k] & bank_report[k].hit_entry.write);
+      pick_column_rank = pick_column_rank | (column_pick[k] & bank_report[k].hit_rank);
+      pick_column_write = pick_column_write | (column_pick[k] & bank_report[k].hit_write);
       pick_head_rank = pick_head_rank | (head_pick[k] & bank_report[k].head_rank);
       pick_head_open = pick_head_open | (head_pick[k] & bank_report[k].head_open);
     end
