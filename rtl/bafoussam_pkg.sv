@@ -167,6 +167,8 @@ package bafoussam_pkg;
     logic head_open;
     logic hit_rank;
     logic hit_write;
+    logic hit_ok;
+    logic head_ok;
   } bank_state_t;
 
   typedef struct packed {
@@ -221,10 +223,6 @@ package bafoussam_pkg;
     logic tag_room;
     logic [1:0] read_valid;
     logic [1:0][BANKS-1:0] read_bank;
-    logic [RANKS-1:0] read_ok;
-    logic [RANKS-1:0] write_ok;
-    logic [RANKS-1:0] activate_ok;
-    logic [RANKS-1:0] precharge_ok;
   } control_state_t;
 
   // the command selected in the last cycle, applied to the state in this one and sent to the DFI registers.
@@ -259,12 +257,17 @@ package bafoussam_pkg;
     logic [BANKS-1:0] row;
   } copy_enable_t;
 
-  // per-bank inputs from the copy: rank conditions, then decisions of the cycle
+  // rank conditions of the next cycle, which the banks register with their candidates
   typedef struct packed {
     logic [RANKS-1:0] read_ok;
     logic [RANKS-1:0] write_ok;
     logic [RANKS-1:0] activate_ok;
     logic [RANKS-1:0] precharge_ok;
+  } rank_condition_t;
+
+  // per-bank inputs from the copy: the activate block of this cycle and the refill reads in flight
+  typedef struct packed {
+    logic [RANKS-1:0] activate_block;
     logic [1:0] in_flight;
   } bank_condition_t;
 

@@ -7,6 +7,7 @@ module sched_bank
   input  timing_load_t loads,
 
   input  bank_condition_t condition,
+  input  rank_condition_t next_condition,
   input  bank_control_t control,
   output bank_report_t report,
 
@@ -64,6 +65,8 @@ module sched_bank
   logic [LOOKAHEAD-1:0] stay;
   logic stay_rank;
   logic [LOOKAHEAD-1:0] stay_hit;
+  logic [RANKS-1:0][1:0] column_ready;
+  logic [RANKS-1:0][1:0] head_ready;
   logic stay_hit_rank;
   logic stay_hit_write;
   logic issued;
@@ -120,12 +123,12 @@ module sched_bank
   // end of this one. the bank offers nothing meanwhile, so its stale entries and flags are never selected.
   assign issued = control.issue_column || control.issue_head;
 
-  // the oldest hit's rank and kind are registered a cycle ahead, like the head's, so its legality does not
-  // wait for the age compare and the wide entry select
+  // the oldest hit's rank and kind and whether its timing is met are registered a cycle ahead, like the
+  // head's, so the legality does not wait for the age compare, the entry select or the rank conditions. a
+  // column in the command register blocks every column.
   assign hit_valid = |hit;
   assign hit_rank = state_q.hit_rank;
-  assign report.hit_legal = hit_valid && !issued && state_q.dram[hit_rank].rcd_done
-      && (state_q.hit_write ? condition.write_ok[hit_rank] : condition.read_ok[hit_rank]);
+  assign report.hit_legal = hit_valid && state_q.hit_ok && !issued && !control.column_any;
   assign report.hit_rank = hit_rank;
   assign report.hit_write = state_q.hit_write;
 
@@ -136,9 +139,7 @@ module sched_bank
   // wait for the age compare and the entry select
   assign head_rank = state_q.head_rank;
   assign head_open = state_q.head_open;
-  assign report.head_legal = !issued && (head_open
-      ? (state_q.dram[head_rank].precharge_done && condition.precharge_ok[head_rank])
-      : (state_q.dram[head_rank].activate_done && condition.activate_ok[head_rank]));
+  assign report.head_legal = state_q.head_ok && !issued && (head_open || !condition.activate_block[head_rank]);
 
   assign report.aged = state_q.aged;
   assign report.hit_valid = hit_valid;
@@ -330,6 +331,16 @@ module sched_bank
     state_next.head_rank = (|stay) ? stay_rank : new_entry.rank;
     state_next.head_open = (|stay) ? state_next.dram[stay_rank].open : state_next.dram[new_entry.rank].open;
 
+    // timing of each command kind in the next cycle, by rank
+    for (int r = 0; r < RANKS; r++) begin
+      column_ready[r] = {state_next.dram[r].rcd_done && next_condition.write_ok[r],
+          state_next.dram[r].rcd_done && next_condition.read_ok[r]};
+      head_ready[r] = {state_next.dram[r].precharge_done && next_condition.precharge_ok[r],
+          state_next.dram[r].activate_done && next_condition.activate_ok[r]};
+    end
+    state_next.head_ok = (|stay) ? head_ready[stay_rank][state_next.dram[stay_rank].open]
+        : head_ready[new_entry.rank][state_next.dram[new_entry.rank].open];
+
     // oldest hit of the next cycle in the same way, from the flags that the staying entries will have
     stay_hit_rank = 1'b0;
     stay_hit_write = 1'b0;
@@ -351,6 +362,8 @@ module sched_bank
     end
     state_next.hit_rank = (|stay_hit) ? stay_hit_rank : new_entry.rank;
     state_next.hit_write = (|stay_hit) ? stay_hit_write : new_entry.write;
+    state_next.hit_ok = (|stay_hit) ? column_ready[stay_hit_rank][stay_hit_write]
+        : column_ready[new_entry.rank][new_entry.write];
   end
 
   assign head_leaves = |(remove & head_select);

@@ -39,7 +39,7 @@ module sched_copy
 
   // phase, step, wait, flags, pointers, target, bus spacing, tag room, refill pipeline
   localparam control_state_t CONTROL_RESET = {PHASE_CKE, 5'd0, INIT_WAIT_BITS'(INIT_CKE_CYCLES - 1), 1'b0, 1'b0, 1'b0,
-      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 1'b1, 2'd0, {2 * BANKS{1'b0}}, {4 * RANKS{1'b0}}};
+      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 1'b1, 2'd0, {2 * BANKS{1'b0}}};
 
   // extended mode register 1: DLL enabled, full drive, 75 ohm termination
   localparam logic [DFI_ADDR_BITS-1:0] EMR1_VALUE = 14'h0004;
@@ -85,11 +85,7 @@ module sched_copy
 
   logic request_enable;
   logic target_aged;
-  logic [RANKS-1:0] target_refresh_rank;
-  logic [RANKS-1:0] read_ok;
-  logic [RANKS-1:0] write_ok;
-  logic [RANKS-1:0] activate_ok;
-  logic [RANKS-1:0] precharge_ok;
+  rank_condition_t next_condition;
   logic [BANKS-1:0] is_target;
   logic block_other_columns;
   logic [BANKS-1:0] hit_request;
@@ -251,6 +247,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[0]),
+    .next_condition(next_condition),
     .control(bank_control[0]),
     .report(bank_report[0]),
     .state(bank_state[0]),
@@ -269,6 +266,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[1]),
+    .next_condition(next_condition),
     .control(bank_control[1]),
     .report(bank_report[1]),
     .state(bank_state[1]),
@@ -287,6 +285,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[2]),
+    .next_condition(next_condition),
     .control(bank_control[2]),
     .report(bank_report[2]),
     .state(bank_state[2]),
@@ -305,6 +304,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[3]),
+    .next_condition(next_condition),
     .control(bank_control[3]),
     .report(bank_report[3]),
     .state(bank_state[3]),
@@ -323,6 +323,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[4]),
+    .next_condition(next_condition),
     .control(bank_control[4]),
     .report(bank_report[4]),
     .state(bank_state[4]),
@@ -341,6 +342,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[5]),
+    .next_condition(next_condition),
     .control(bank_control[5]),
     .report(bank_report[5]),
     .state(bank_state[5]),
@@ -359,6 +361,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[6]),
+    .next_condition(next_condition),
     .control(bank_control[6]),
     .report(bank_report[6]),
     .state(bank_state[6]),
@@ -377,6 +380,7 @@ module sched_copy
     .scan_en(scan_en),
     .loads(loads),
     .condition(bank_condition[7]),
+    .next_condition(next_condition),
     .control(bank_control[7]),
     .report(bank_report[7]),
     .state(bank_state[7]),
@@ -393,17 +397,6 @@ module sched_copy
   assign request_enable = (control_q.phase == PHASE_READY);
   assign target_aged = control_q.target_valid && !control_q.target_refresh;
 
-  // the conditions are registered a cycle ahead. the activate term of the last selected command is added
-  // here, because its rank is known only after the arbiters.
-  always_comb begin
-    for (int r = 0; r < RANKS; r++) begin
-      target_refresh_rank[r] = control_q.target_valid && control_q.target_refresh && (control_q.target_rank == r[0]);
-      read_ok[r] = control_q.read_ok[r];
-      write_ok[r] = control_q.write_ok[r];
-      activate_ok[r] = control_q.activate_ok[r] && !rank_activate[r];
-      precharge_ok[r] = control_q.precharge_ok[r];
-    end
-  end
 
   // candidates by class; the aged target is one-hot, so its terms need no decode
   always_comb begin
@@ -745,10 +738,7 @@ module sched_copy
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      bank_condition[k].read_ok = read_ok;
-      bank_condition[k].write_ok = write_ok;
-      bank_condition[k].activate_ok = activate_ok;
-      bank_condition[k].precharge_ok = precharge_ok;
+      bank_condition[k].activate_block = rank_activate;
       bank_condition[k].in_flight = 2'(control_q.read_bank[0][k]) + 2'(control_q.read_bank[1][k]);
     end
   end
@@ -900,17 +890,17 @@ module sched_copy
     control_next.read_valid[1] = control_q.read_valid[0];
     control_next.read_bank[1] = control_q.read_bank[0];
 
-    // rank conditions for the next cycle; a column selected now holds off every column in the next one
+    // rank conditions of the next cycle, which the banks register with their candidates
     for (int r = 0; r < RANKS; r++) begin
       target_refresh_next[r] = control_next.target_valid && control_next.target_refresh
           && (control_next.target_rank == r[0]);
-      control_next.read_ok[r] = rank_next[r].column_done && rank_next[r].wtr_done && rank_next[r].busy_done
-          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r] && !column_select;
-      control_next.write_ok[r] = rank_next[r].column_done && control_next.rtw_done && rank_next[r].busy_done
-          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r] && !column_select;
-      control_next.activate_ok[r] = rank_next[r].rrd_done && rank_next[r].faw_done[3] && rank_next[r].busy_done
+      next_condition.read_ok[r] = rank_next[r].column_done && rank_next[r].wtr_done && rank_next[r].busy_done
+          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r];
+      next_condition.write_ok[r] = rank_next[r].column_done && control_next.rtw_done && rank_next[r].busy_done
+          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r];
+      next_condition.activate_ok[r] = rank_next[r].rrd_done && rank_next[r].faw_done[3] && rank_next[r].busy_done
           && rank_next[r].cke && !target_refresh_next[r];
-      control_next.precharge_ok[r] = rank_next[r].busy_done && rank_next[r].cke;
+      next_condition.precharge_ok[r] = rank_next[r].busy_done && rank_next[r].cke;
     end
   end
 
