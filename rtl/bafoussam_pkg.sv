@@ -167,8 +167,10 @@ package bafoussam_pkg;
     logic head_open;
     logic hit_rank;
     logic hit_write;
+    logic hit_valid;
     logic hit_ok;
     logic head_ok;
+    logic head_hit;
   } bank_state_t;
 
   typedef struct packed {
@@ -291,7 +293,6 @@ package bafoussam_pkg;
     logic hit_rank;
     logic hit_write;
     entry_t hit_entry;
-    logic head_valid;
     logic head_hit;
     logic head_open;
     logic head_legal;

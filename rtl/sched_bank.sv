@@ -65,6 +65,9 @@ module sched_bank
   logic [LOOKAHEAD-1:0] stay;
   logic stay_rank;
   logic [LOOKAHEAD-1:0] stay_hit;
+  logic [LOOKAHEAD-1:0] stay_head;
+  logic stay_head_hit;
+  logic new_hit_flag;
   logic [RANKS-1:0][1:0] column_ready;
   logic [RANKS-1:0][1:0] head_ready;
   logic stay_hit_rank;
@@ -123,18 +126,17 @@ module sched_bank
   // end of this one. the bank offers nothing meanwhile, so its stale entries and flags are never selected.
   assign issued = control.issue_column || control.issue_head;
 
-  // the oldest hit's rank and kind and whether its timing is met are registered a cycle ahead, like the
-  // head's, so the legality does not wait for the age compare, the entry select or the rank conditions. a
-  // column in the command register blocks every column.
-  assign hit_valid = |hit;
+  // the candidates' presence, kind, rank and timing are registered a cycle ahead, so the legality does not
+  // wait for the age compare, the entry select or the rank conditions. a column in the command register
+  // blocks every column.
+  assign hit_valid = state_q.hit_valid;
   assign hit_rank = state_q.hit_rank;
-  assign report.hit_legal = hit_valid && state_q.hit_ok && !issued && !control.column_any;
+  assign report.hit_legal = state_q.hit_ok && !issued && !control.column_any;
   assign report.hit_rank = hit_rank;
   assign report.hit_write = state_q.hit_write;
 
   // head command when it misses
-  assign report.head_valid = |lookahead_q.valid;
-  assign report.head_hit = |(head_select & hit);
+  assign report.head_hit = state_q.head_hit;
   // the head's rank and open state are registered a cycle ahead, so the head command's legality does not
   // wait for the age compare and the entry select
   assign head_rank = state_q.head_rank;
@@ -326,6 +328,7 @@ module sched_bank
           oldest = 1'b0;
         end
       end
+      stay_head[i] = oldest;
       stay_rank = stay_rank | (oldest & lookahead_q.entry[i].rank);
     end
     state_next.head_rank = (|stay) ? stay_rank : new_entry.rank;
@@ -339,16 +342,19 @@ module sched_bank
           state_next.dram[r].activate_done && next_condition.activate_ok[r]};
     end
     state_next.head_ok = (|stay) ? head_ready[stay_rank][state_next.dram[stay_rank].open]
-        : head_ready[new_entry.rank][state_next.dram[new_entry.rank].open];
+        : append && head_ready[new_entry.rank][state_next.dram[new_entry.rank].open];
 
     // oldest hit of the next cycle in the same way, from the flags that the staying entries will have
     stay_hit_rank = 1'b0;
     stay_hit_write = 1'b0;
+    stay_head_hit = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       logic entry_rank;
       entry_rank = lookahead_q.entry[i].rank;
       stay_hit[i] = stay[i] && (activate_rank[entry_rank] ? head_match[i] : (!precharge_rank[entry_rank] && hit[i]));
+      stay_head_hit = stay_head_hit | (stay_head[i] & stay_hit[i]);
     end
+    new_hit_flag = activate_rank[new_entry.rank] ? new_match : (!precharge_rank[new_entry.rank] && new_hit);
     for (int i = 0; i < LOOKAHEAD; i++) begin
       logic oldest;
       oldest = stay_hit[i];
@@ -362,8 +368,10 @@ module sched_bank
     end
     state_next.hit_rank = (|stay_hit) ? stay_hit_rank : new_entry.rank;
     state_next.hit_write = (|stay_hit) ? stay_hit_write : new_entry.write;
+    state_next.hit_valid = (|stay_hit) || (append && new_hit_flag);
     state_next.hit_ok = (|stay_hit) ? column_ready[stay_hit_rank][stay_hit_write]
-        : column_ready[new_entry.rank][new_entry.write];
+        : append && new_hit_flag && column_ready[new_entry.rank][new_entry.write];
+    state_next.head_hit = (|stay) ? stay_head_hit : append && new_hit_flag;
   end
 
   assign head_leaves = |(remove & head_select);

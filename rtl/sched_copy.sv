@@ -405,7 +405,7 @@ module sched_copy
     for (int k = 0; k < BANKS; k++) begin
       is_target[k] = target_aged && control_q.target_bank[k];
       block_other_columns = block_other_columns || (is_target[k] && bank_report[k].head_hit);
-      aged_ready = aged_ready || (is_target[k] && bank_report[k].head_valid
+      aged_ready = aged_ready || (is_target[k]
           && (bank_report[k].head_hit ? bank_report[k].hit_legal : bank_report[k].head_legal));
     end
     aged_ready = aged_ready && request_enable;
@@ -413,11 +413,10 @@ module sched_copy
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      hit_request[k] = request_enable && bank_report[k].hit_valid && bank_report[k].hit_legal
+      hit_request[k] = request_enable && bank_report[k].hit_legal
           && !(block_other_columns && !is_target[k])
           && !(is_target[k] && !bank_report[k].head_hit);
-      miss_request[k] = request_enable && !bank_report[k].hit_valid && bank_report[k].head_valid
-          && bank_report[k].head_legal;
+      miss_request[k] = request_enable && !bank_report[k].hit_valid && bank_report[k].head_legal;
       aged_vector[k] = bank_report[k].aged;
     end
   end
