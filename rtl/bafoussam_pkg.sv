@@ -240,6 +240,7 @@ package bafoussam_pkg;
     logic head_open;
     logic aged;
     logic maint_go;
+    logic maint_self_refresh;
     logic maint_rank;
     logic [2:0] maint_bank;
     logic [DFI_ADDR_BITS-1:0] maint_address;
@@ -332,9 +333,8 @@ package bafoussam_pkg;
     logic [7:0] count;
   } countdown_t;
 
-  // timing set as counter loads. a request command reaches the timers a cycle after its select, so its
-  // loads are the distance less two, and whether the distance is at most two cycles. refresh and precharge
-  // all reach them at once and load the distance less one.
+  // timing set as counter loads. a command reaches the timers a cycle after its select, so the loads are
+  // the distance less two, and whether the distance is at most two cycles.
   typedef struct packed {
     logic [3:0] rcd;
     logic rcd_short;
@@ -342,8 +342,6 @@ package bafoussam_pkg;
     logic ras_short;
     logic [3:0] rp;
     logic rp_short;
-    logic [3:0] rp_all;
-    logic rp_all_short;
     logic [4:0] rc;
     logic rc_short;
     logic [3:0] wr;
@@ -372,8 +370,6 @@ package bafoussam_pkg;
     loads.ras_short = (timing.t_ras <= 5'd2);
     loads.rp = (timing.t_rp <= 4'd2) ? '0 : timing.t_rp - 4'd2;
     loads.rp_short = (timing.t_rp <= 4'd2);
-    loads.rp_all = (timing.t_rp == '0) ? '0 : timing.t_rp - 4'd1;
-    loads.rp_all_short = (timing.t_rp <= 4'd1);
     loads.rc = (timing.t_rc <= 5'd2) ? '0 : timing.t_rc - 5'd2;
     loads.rc_short = (timing.t_rc <= 5'd2);
     loads.wr = (timing.t_wr <= 4'd2) ? '0 : timing.t_wr - 4'd2;
@@ -388,8 +384,8 @@ package bafoussam_pkg;
     loads.wtr_short = (timing.t_wtr <= 4'd2);
     loads.rtr = (timing.t_rtr <= 3'd2) ? '0 : timing.t_rtr - 3'd2;
     loads.rtr_short = (timing.t_rtr <= 3'd2);
-    loads.rfc = (timing.t_rfc == '0) ? '0 : timing.t_rfc - 7'd1;
-    loads.rfc_short = (timing.t_rfc <= 7'd1);
+    loads.rfc = (timing.t_rfc <= 7'd2) ? '0 : timing.t_rfc - 7'd2;
+    loads.rfc_short = (timing.t_rfc <= 7'd2);
     loads.rtw = (timing.t_rtw <= 4'd2) ? '0 : timing.t_rtw - 4'd2;
     loads.rtw_short = (timing.t_rtw <= 4'd2);
     return loads;

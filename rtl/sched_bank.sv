@@ -276,9 +276,8 @@ module sched_bank
       activate_idle = countdown_load(8'(state_q.dram[r].activate_wait), 1'b0, 8'd0, 1'b0);
       activate_after_activate = countdown_load(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rc),
           loads.rc_short);
-      activate_after_precharge = control.precharge_all[r]
-          ? countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp_all), loads.rp_all_short)
-          : countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp), loads.rp_short);
+      activate_after_precharge = countdown_extend(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rp),
+          loads.rp_short);
 
       state_next.dram[r].rcd = rcd_step.count[3:0];
       state_next.dram[r].rcd_done = rcd_step.done;

@@ -84,6 +84,7 @@ module sched_copy
   logic [BANKS-1:0] bank_enable;
 
   logic request_enable;
+  logic select_enable;
   logic target_aged;
   rank_condition_t next_condition;
   logic [BANKS-1:0] is_target;
@@ -394,7 +395,10 @@ module sched_copy
   );
 
   // rank conditions
+  // a cycle after a maintenance command issues no request command, because the candidates' registered
+  // flags were set before that command reached the state
   assign request_enable = (control_q.phase == PHASE_READY);
+  assign select_enable = request_enable && !issued_q.maint_go;
   assign target_aged = control_q.target_valid && !control_q.target_refresh;
 
 
@@ -408,15 +412,15 @@ module sched_copy
       aged_ready = aged_ready || (is_target[k]
           && (bank_report[k].head_hit ? bank_report[k].hit_legal : bank_report[k].head_legal));
     end
-    aged_ready = aged_ready && request_enable;
+    aged_ready = aged_ready && select_enable;
   end
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      hit_request[k] = request_enable && bank_report[k].hit_legal
+      hit_request[k] = select_enable && bank_report[k].hit_legal
           && !(block_other_columns && !is_target[k])
           && !(is_target[k] && !bank_report[k].head_hit);
-      miss_request[k] = request_enable && !bank_report[k].hit_valid && bank_report[k].head_legal;
+      miss_request[k] = select_enable && !bank_report[k].hit_valid && bank_report[k].head_legal;
       aged_vector[k] = bank_report[k].aged;
     end
   end
@@ -534,11 +538,12 @@ module sched_copy
     endcase
   end
 
+  // maintenance commands reach the bank and rank state from the command register, like the others
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
-      maint_precharge_all[r] = maint_go && (maint_kind == COMMAND_PRECHARGE_ALL) && (maint_rank == r[0]);
-      rank_refresh[r] = maint_go && (maint_kind == COMMAND_REFRESH) && (maint_rank == r[0]);
-      rank_self_refresh_entry[r] = rank_refresh[r] && (control_q.phase == PHASE_SR_ENTRY);
+      maint_precharge_all[r] = issued_q.maint_go && (issued_q.maint_pins == 3'b101) && (issued_q.maint_rank == r[0]);
+      rank_refresh[r] = issued_q.maint_go && (issued_q.maint_pins == 3'b110) && (issued_q.maint_rank == r[0]);
+      rank_self_refresh_entry[r] = rank_refresh[r] && issued_q.maint_self_refresh;
     end
   end
 
@@ -603,6 +608,7 @@ module sched_copy
     issued_next.head_open = pick_head_open;
     issued_next.aged = aged_issue;
     issued_next.maint_go = maint_go;
+    issued_next.maint_self_refresh = (control_q.phase == PHASE_SR_ENTRY);
     issued_next.maint_rank = maint_rank;
     issued_next.maint_bank = maint_bank;
     issued_next.maint_address = maint_address;
@@ -635,7 +641,8 @@ module sched_copy
       rank_write[r] = column_issue && issued_q.column_write && (issued_q.column_rank == r[0]);
       rank_column_other[r] = column_issue && (issued_q.column_rank != r[0]);
       rank_touched[r] = (column_issue && (issued_q.column_rank == r[0]))
-          || (head_issue && (issued_q.head_rank == r[0]));
+          || (head_issue && (issued_q.head_rank == r[0]))
+          || (issued_q.maint_go && (issued_q.maint_rank == r[0]));
     end
   end
 
@@ -670,7 +677,7 @@ module sched_copy
     command.dfi.cas_n = !((issued_q.maint_go && issued_q.maint_pins[1]) || column_issue);
     command.dfi.we_n = !((issued_q.maint_go && issued_q.maint_pins[0]) || (column_issue && issued_q.column_write)
         || (head_issue && issued_q.head_open));
-    command.dfi.cke = cke;
+    command.dfi.cke = {rank_next[1].cke, rank_next[0].cke};
     command.dfi.odt = odt_active;
     command.tag_valid = column_issue;
     command.tag.write = column_entry.write;
@@ -848,13 +855,14 @@ module sched_copy
       control_next.wait_done = (wait_distance <= 8'd1);
     end
 
-    // one due refresh or aged head at a time. the aged head is served by its own column, which is told from
-    // a column selected just before the target was set by the aged flag of the registered command.
+    // one due refresh or aged head at a time, each served when the command register holds its REFRESH or
+    // column. the aged head's own column is told from a column selected just before the target was set by
+    // the aged flag of the registered command.
     if (!request_enable) begin
       control_next.target_valid = 1'b0;
     end else if (control_q.target_valid) begin
       if (control_q.target_refresh
-          ? (maint_go && (maint_kind == COMMAND_REFRESH))
+          ? (|rank_refresh)
           : ((issued_q.aged && column_issue) || !(|(aged_vector & control_q.target_bank)))) begin
         control_next.target_valid = 1'b0;
       end
