@@ -897,17 +897,19 @@ module sched_copy
     control_next.read_valid[1] = control_q.read_valid[0];
     control_next.read_bank[1] = control_q.read_bank[0];
 
-    // rank conditions of the next cycle, which the banks register with their candidates
+    // rank conditions of the next cycle, which the banks register with their candidates. the clock enable
+    // changes only in phases without request commands, so its present value serves, which keeps
+    // ctl_self_refresh out of the banks.
     for (int r = 0; r < RANKS; r++) begin
       target_refresh_next[r] = control_next.target_valid && control_next.target_refresh
           && (control_next.target_rank == r[0]);
       next_condition.read_ok[r] = rank_next[r].column_done && rank_next[r].wtr_done && rank_next[r].busy_done
-          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r];
+          && cke[r] && control_next.tag_room && !target_refresh_next[r];
       next_condition.write_ok[r] = rank_next[r].column_done && control_next.rtw_done && rank_next[r].busy_done
-          && rank_next[r].cke && control_next.tag_room && !target_refresh_next[r];
+          && cke[r] && control_next.tag_room && !target_refresh_next[r];
       next_condition.activate_ok[r] = rank_next[r].rrd_done && rank_next[r].faw_done[3] && rank_next[r].busy_done
-          && rank_next[r].cke && !target_refresh_next[r];
-      next_condition.precharge_ok[r] = rank_next[r].busy_done && rank_next[r].cke;
+          && cke[r] && !target_refresh_next[r];
+      next_condition.precharge_ok[r] = rank_next[r].busy_done && cke[r];
     end
   end
 
