@@ -131,7 +131,7 @@ module sched_bank
   // blocks every column.
   assign hit_valid = state_q.hit_valid;
   assign hit_rank = state_q.hit_rank;
-  assign report.hit_legal = state_q.hit_ok && !issued && !control.column_any;
+  assign report.hit_legal = state_q.hit_valid && state_q.hit_ok && !issued && !control.column_any;
   assign report.hit_rank = hit_rank;
   assign report.hit_write = state_q.hit_write;
 
@@ -369,7 +369,7 @@ module sched_bank
     state_next.hit_write = (|stay_hit) ? stay_hit_write : new_entry.write;
     state_next.hit_valid = (|stay_hit) || (append && new_hit_flag);
     state_next.hit_ok = (|stay_hit) ? column_ready[stay_hit_rank][stay_hit_write]
-        : append && new_hit_flag && column_ready[new_entry.rank][new_entry.write];
+        : column_ready[new_entry.rank][new_entry.write];
     state_next.head_hit = (|stay) ? stay_head_hit : append && new_hit_flag;
   end
 
