@@ -4,7 +4,8 @@ bafoussam-sched design review
 The plan was reviewed before any design work by readers who had no part in writing it and were given
 only the requirements and the plan. They worked concrete cases through it and reported only faults
 that they could show with a failing case. Findings R1 to R14 came from that review, and R15 to R20
-from a second reading of the plan. The specification carries all the fixes.
+from a second reading of the plan. R21 came from the quick placed estimates of the partition and
+changed the scheduler's pipeline. The specification carries all the fixes.
 
 The last column names the tests and runs that cover each finding. Bench runs are those of the
 top-level testbench (``workload``, ``rate_switch``, ``resets`` and ``traffic``). Unit tests are named
@@ -78,9 +79,9 @@ and later work will run them.
        both others, so its own compare opens it. The next state keeps a hold term.
      - Unit tests ``upset_la2`` and ``_la3`` upset a gated open row and a gated timing set, and
        check the correction at the next edge and the disagreement count. Not yet run: the loop's
-       placed timing from the partition's placement with the project flow. The quick placed
-       estimates (Partition RTL timing) give -0.29 ns for the logic alone and -3.90 ns with wires
-       in mode ``fast`` at the slow corner.
+       placed timing from the partition's placement with the project flow. The quick estimates
+       (Specification, section Select-and-vote loop) give +2.33 ns for the logic alone and
+       -2.09 ns with wires in mode ``fast`` at the slow corner, after R21.
    * - R6
      - Clearing the mux enables asynchronously on reset cuts a phase short (1.3 ns high against
        3.64 ns), stops ``mc_clk_out`` during reset, and leaves nothing to release a reset
@@ -153,7 +154,8 @@ and later work will run them.
        with gaps of 24 um, and the copies of each register group bound to one triplet of stripes
        and one band of rows, so that voter wires stay under about 130 um.
      - Not yet run: the partition's placed timing with its stripes and clock tree, and its skew
-       report. The quick placed estimates without stripes (Partition RTL timing) leave -3.90 ns.
+       report. The quick placed estimates without stripes leave -3.90 ns (Partition RTL timing),
+       and -2.30 ns after R21 (Specification, section Select-and-vote loop).
        The floorplan check of copy separation and stripe gaps runs on the partition's placement in
        CI, and no result is recorded yet.
    * - R13
@@ -229,6 +231,25 @@ and later work will run them.
      - The floorplan check (``scripts/check_floorplan.tcl``) measures the nearest flops of different
        copies: at least 24.0 um on the top's first placement and on the partition's (Top level,
        first placement; Partition, first placement). CI runs it on the partition at every landing.
+
+   * - R21
+     - Each copy's flops are spread over the whole partition in the copy stripes, so the one-cycle
+       select-and-vote loop carried about 1 mm of wire through about 30 gate levels: rank flags,
+       slot legality, bank report, the three arbiters, the grant, the bank controls broadcast to all
+       banks, the next state and the voter. The quick estimates gave -0.29 ns for the logic alone and
+       -3.90 ns placed in mode ``fast`` at the slow corner, against -0.36 ns allowed for the placed
+       partition.
+     - serious
+     - Each copy registers its selected command, voted, and applies it to the bank, rank and bus
+       state and to the DFI registers a cycle later. The select blocks what the registered command
+       forbids in the next cycle, and starts from candidate flags that each bank registers a cycle
+       ahead. A command reaches DFI one cycle later than before, and the refill port schedule is
+       unchanged (Specification, section Command register).
+     - Unit tests ``channel_*_la2`` and ``_la3`` check every command with the DDR2 checker, and
+       ``channel_hits_la2`` measures 50 columns per 100 cycles. Bench run ``workload`` measures
+       ``hit_columns_per_100_cycles`` of 50 and ``idle_activate_mc_cycles`` of 8. The quick
+       estimates give +2.33 ns of logic-only slack on the loop (Specification, section
+       Select-and-vote loop). Not yet run: the loop's placed timing with the copy stripes.
 
 The review also worked these cases and found no fault: the IR-drop split of 2% plus 1%, the 30 um
 channels, the pin counts per edge and the scan chain lengths at 25 MHz.

@@ -360,13 +360,13 @@ Command register
 
 Each copy registers the command that it selects, voted like the rest of its state. In the next cycle
 the registered command is applied to the bank, rank and bus state and goes to the DFI output
-registers, so a command reaches DFI two cycles after its select. The select of cycle t therefore reads
-the state left by the commands of cycle t-2 and earlier, together with the registered command of
-cycle t-1, and blocks what that command forbids in cycle t:
+registers, so every command reaches DFI two cycles after its select and the DFI order is the select
+order. The select of cycle t therefore reads the state left by the commands of cycle t-2 and earlier,
+together with the registered command of cycle t-1, and blocks what that command forbids in cycle t:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - registered command
      - blocked in the next cycle
@@ -376,8 +376,10 @@ cycle t-1, and blocks what that command forbids in cycle t:
      - every ACTIVATE to its rank, and every command from its bank's queue
    * - PRECHARGE
      - every command from its bank's queue
-   * - any of these to rank r
-     - PRECHARGE all and REFRESH to rank r
+   * - any command to rank r
+     - PRECHARGE all, REFRESH and self-refresh entry to rank r
+   * - PRECHARGE all, REFRESH, self-refresh entry or mode-register write
+     - every command for a request
 
 A bank's queue holds requests of both ranks, so the queue block also holds the other rank's bank of
 that number for one cycle. It keeps the select away from the issued entry and from hit flags that the
@@ -385,23 +387,27 @@ registered command is about to change. The other blocks cover every timing rule 
 command by two or more cycles. All fields of both default sets and the BL8 column spacing are at least
 two cycles, except ``t_rrd`` of the slow set (one cycle) and ``t_mrd``, which the sequencer times. At
 the slow rate an ACTIVATE therefore cannot follow an ACTIVATE to the same rank in the next cycle, and
-that cycle is lost. The column block costs nothing, because BL8 spaces columns two cycles apart.
+that cycle is lost. The column block costs nothing, because BL8 spaces columns two cycles apart, and
+the block after a maintenance command costs one cycle per refresh command.
 
-A timer that a request command starts is loaded with the distance less two, because the command
-reaches the timer a cycle after its select. REFRESH, PRECHARGE all, self-refresh entry and the
-mode-register writes are applied to the state in the cycle of their select and pass through the
-command register only on their way to DFI, so the next select already sees them, and their timers
-load the distance less one. Their DFI order is kept, because every command waits exactly one cycle in
-the register.
+Every timer that a command starts is loaded with the distance less two, because the command reaches
+the timer a cycle after its select. The sequencer's own wait counter starts in the cycle of the
+select, and a rank's CKE rises in the cycle in which the sequencer decides it. The DFI ``cke`` is
+taken from the rank's next state, so a self-refresh entry shows CKE low together with its REFRESH.
 
-These inputs of the select are also registered a cycle ahead, from the next state of each copy: the
-rank conditions (READ, WRITE, ACTIVATE and PRECHARGE allowed, per rank), each bank head's rank and the
-open state of its bank, and the tag room. A column needs room for its tag in the tag FIFO counting the
-tags held after the present edge and the column in the command register. A tag taken in the present
-cycle is not counted off, which can hold a column for one cycle when the FIFO is nearly full. An aged
-head is served by its own column only. The command register carries a flag for a column selected as
-the aged class, because a column selected in the cycle in which the target was set belongs to another
-entry and must not clear the target.
+The select starts from registers. Each copy sends the rank conditions of the next cycle (READ,
+WRITE, ACTIVATE and PRECHARGE allowed, per rank) to its banks, and each bank registers, one cycle
+ahead, whether it holds a row hit, the oldest hit's rank and kind and whether its timing is met, the
+head's rank, the open state of its bank and whether its command's timing is met, and whether the
+head is a hit. The next values come from the entries that stay in the look-ahead flops, or from the
+incoming entry when none stays, because an incoming entry is younger than all others. The tag room is
+registered in the same way. A column needs room for its tag in the tag FIFO counting the tags held
+after the present edge and the column in the command register. A tag taken in the present cycle is
+not counted off, which can hold a column for one cycle when the FIFO is nearly full.
+
+The selected refresh is served when the command register holds its REFRESH. An aged head is served
+when the command register holds its column, which the register marks as selected in the aged class,
+because a column selected in the cycle in which the target was set belongs to another entry.
 
 Queue and refill pipeline
 -------------------------
@@ -452,7 +458,7 @@ bits and hit flags to every bank of all three copies. The partition's unit tests
      - partition cells without buffers and ties
    * - 2
      - 50 (Top level, first mutation run, commit 9af461e)
-     - 72,186 (Partition RTL timing, commit 0494c47)
+     - 73,615 (Budgets, section Select-and-vote loop)
    * - 3
      - to be measured
      - to be measured
@@ -959,9 +965,12 @@ the command register, one cycle more than the 7 measured without it.
 Select-and-vote loop
 ~~~~~~~~~~~~~~~~~~~~
 
-The loop runs from the copies' state flops through the legality flags, the aged, hit and non-hit
-classes, the 8-way masked rotating-priority encoders, the next-state muxes and the voter back to the
-flops, in one cycle of ``mc_fast`` at the slow corner.
+The loop runs from the registered candidate flags of the banks and the copies' command registers
+through the aged, hit and non-hit classes, the 8-way masked rotating-priority encoders and the voter
+back to the command registers, in one cycle of ``mc_fast`` at the slow corner. The bank, rank and bus
+next states take the registered command and are off the loop, and so are the flags that they
+register for the next select. Each copy's flops are spread over the partition in the copy stripes, so
+about 2 ns of the budget below is kept for wire.
 
 .. list-table::
    :header-rows: 1
@@ -986,6 +995,40 @@ flops, in one cycle of ``mc_fast`` at the slow corner.
      - 5.876
    * - left for logic and wires before derate
      - about 5.6
+
+The quick estimates below come from the partition alone, synthesized as the flow does it (ABC area
+script, slow library), placed by OpenROAD on an 800 x 2,500 um core with the SRAM at the north edge
+and without copy stripes, swapped to scan flops, repaired, and timed in mode ``fast`` at the slow
+corner with an ideal clock. The logic-only figure is the repaired netlist without wire parasitics.
+
+.. list-table:: quick estimates, worst setup slack in ns, mode fast, slow corner
+   :header-rows: 1
+
+   * - RTL
+     - loop, logic only
+     - partition, logic only
+     - partition placed, 400 repair passes
+     - loop placed, 400 repair passes
+     - cells without buffers and ties
+   * - without the command register (commit 0e7e16b)
+     - -0.30
+     - -0.30
+     - -3.90
+     - -3.90
+     - 72,186
+   * - with the command register
+     - +2.33
+     - +1.00
+     - -2.30
+     - -2.09
+     - 73,615
+
+Below 2 ns of logic-only slack there remain only paths outside the loop: the refill word's correction
+into the look-ahead flops and the banks' registered flags (+1.00 ns), the SRAM read into the refill
+register, which is the macro's access time (+1.20 ns), the queue port decision through the input
+buffer's take and the SRAM enable (+1.22 ns), and the port paths of ``dp_tag_*`` and
+``ctl_self_refresh`` (+1.35 to +1.87 ns). Placed, the refill path is the worst. The placed figures
+rest on a placement without the copy stripes.
 
 Ports
 ~~~~~
@@ -1109,7 +1152,7 @@ Size
      - SRAMs
    * - ``sched_channel``
      - 17,000
-     - 72,186 (Partition RTL timing, commit 0494c47)
+     - 73,615 (Budgets, section Select-and-vote loop)
      - 34,000
      - one RM_IHPSG13_1P_256x48_c2_bm_bist
    * - ``bafoussam_sched`` front end

@@ -137,8 +137,6 @@ module sched_bank
 
   // head command when it misses
   assign report.head_hit = state_q.head_hit;
-  // the head's rank and open state are registered a cycle ahead, so the head command's legality does not
-  // wait for the age compare and the entry select
   assign head_rank = state_q.head_rank;
   assign head_open = state_q.head_open;
   assign report.head_legal = state_q.head_ok && !issued && (head_open || !condition.activate_block[head_rank]);

@@ -150,8 +150,8 @@ module sched_copy
   logic read_go;
   logic [2:0] read_select;
   logic [BANKS-1:0] refill_read;
-  logic column_select;
-  logic head_select;
+  logic column_selected;
+  logic head_selected;
   logic [RANKS-1:0] target_refresh_next;
   logic bypass_go;
   logic write_go;
@@ -394,9 +394,8 @@ module sched_copy
     .other_enable_2(other_enable_2.row[7])
   );
 
-  // rank conditions
-  // a cycle after a maintenance command issues no request command, because the candidates' registered
-  // flags were set before that command reached the state
+  // select enables; a cycle after a maintenance command issues no request command, because the candidates'
+  // registered flags were set before that command reached the state
   assign request_enable = (control_q.phase == PHASE_READY);
   assign select_enable = request_enable && !issued_q.maint_go;
   assign target_aged = control_q.target_valid && !control_q.target_refresh;
@@ -538,7 +537,8 @@ module sched_copy
     endcase
   end
 
-  // maintenance commands reach the bank and rank state from the command register, like the others
+  // maintenance commands reach the bank and rank state from the command register, like the others. the
+  // pins (ras, cas, we, active high) tell precharge all (101) from refresh (110).
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
       maint_precharge_all[r] = issued_q.maint_go && (issued_q.maint_pins == 3'b101) && (issued_q.maint_rank == r[0]);
@@ -559,16 +559,16 @@ module sched_copy
   assign hit_issue = class_open && hit_any;
   assign miss_issue = class_open && !hit_any && miss_any;
 
-  // the same as or-ing the grants, taken from the request flags so that the registered conditions skip
-  // the arbiters
+  // the same as or-ing the grants, taken from the request flags so that the registered kind skips the
+  // arbiters
   always_comb begin
     logic aged_head;
     aged_head = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
       aged_head = aged_head || (is_target[k] && !bank_report[k].head_hit);
     end
-    column_select = (aged_issue && block_other_columns) || (class_open && hit_any);
-    head_select = (aged_issue && aged_head) || (class_open && !hit_any && miss_any);
+    column_selected = (aged_issue && block_other_columns) || (class_open && hit_any);
+    head_selected = (aged_issue && aged_head) || (class_open && !hit_any && miss_any);
   end
 
   // a grant implies its class has a request, so the grants are gated by the higher classes only
@@ -600,8 +600,8 @@ module sched_copy
   always_comb begin
     issued_next.column = issue_column;
     issued_next.head = issue_head;
-    issued_next.column_any = column_select;
-    issued_next.head_any = head_select;
+    issued_next.column_any = column_selected;
+    issued_next.head_any = head_selected;
     issued_next.column_rank = pick_column_rank;
     issued_next.column_write = pick_column_write;
     issued_next.head_rank = pick_head_rank;
