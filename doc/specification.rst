@@ -388,7 +388,7 @@ command by two or more cycles. All fields of both default sets and the BL8 colum
 two cycles, except ``t_rrd`` of the slow set (one cycle) and ``t_mrd``, which the sequencer times. At
 the slow rate an ACTIVATE therefore cannot follow an ACTIVATE to the same rank in the next cycle, and
 that cycle is lost. The column block costs nothing, because BL8 spaces columns two cycles apart, and
-the block after a maintenance command costs one cycle per refresh command.
+the block after a maintenance command costs a cycle after each PRECHARGE all and REFRESH.
 
 Every timer that a command starts is loaded with the distance less two, because the command reaches
 the timer a cycle after its select. The sequencer's own wait counter starts in the cycle of the
@@ -1201,8 +1201,8 @@ Verification
 
 The specification and a SystemVerilog reference model came before the RTL. Two small Murphi models
 check the ordering rules, and each counterexample is written up as a directed test case. The pipeline
-model follows the queue and refill pipeline cycle by cycle with the bypass and tail rules above, at
-two banks, two slots, two look-ahead entries and two rows. The message model covers the request port
+model follows the queue and refill pipeline cycle by cycle with the bypass and tail rules and the
+command register above, at two banks, two slots, two look-ahead entries and two rows. The message model covers the request port
 with its flush handshake and the rate-change handshake. Every run of the specified rules passes, and
 every variant with a rule removed gives its counterexample (Protocol models, section Results).
 

@@ -55,6 +55,11 @@ var
 
   enqueue: enqueue_t;
 
+  -- the registered command: its bank takes no command in the next cycle, and a column's entry leaves the
+  -- flops at the next edge
+  command_bank: bank_t;
+  command_slot: flop_t;
+
   -- two tracked requests to one address
   first: status_t;
   second: status_t;
@@ -105,10 +110,18 @@ begin
   return 0;
 end;
 
--- entries of a bank from enqueue until they leave the flops
+-- entries of a bank from enqueue until they leave the flops, where a column in the command register has
+-- already left
 function bank_count(b: bank_t): count_t;
+var n: count_t;
 begin
-  return fill(b) + level[b] + in_flight(b) + pending_write(b);
+  n := fill(b) + level[b] + in_flight(b) + pending_write(b);
+  if !isundefined(command_slot) then
+    if command_bank = b then
+      n := n - 1;
+    end;
+  end;
+  return n;
 end;
 
 function is_hit(b: bank_t; k: flop_t): boolean;
@@ -182,6 +195,8 @@ begin
   undefine refill_data;
   undefine refill_q;
   undefine enqueue;
+  undefine command_bank;
+  undefine command_slot;
   first := UNUSED;
   second := UNUSED;
   undefine marked_bank;
@@ -205,12 +220,18 @@ do
     & (arrival_mark != SECOND | (first = LIVE & second = UNUSED & arrival_row = marked_row))
     & (OLDEST_HIT -> hit_pick = 0)
     & (refill_pick = 0 | forall b: bank_t do level[b] > 0 end)
+    & (issue_bank = BANKS | (isundefined(command_bank) ? true : issue_bank != command_bank))
   ==>
   var
     fill_now: array [bank_t] of fill_t;
     level_now: array [bank_t] of level_t;
     flight_now: array [bank_t] of count_t;
     issued: array [bank_t] of boolean;
+    gone: array [bank_t] of boolean;
+    next_bank: choice_t;
+    next_slot: fill_t;
+    room: boolean;
+    blocked: boolean;
     port_busy: boolean;
     pick: fill_t;
     leaving: entry_t;
@@ -229,10 +250,17 @@ do
       level_now[b] := level[b];
       flight_now[b] := in_flight(b);
       issued[b] := false;
+      gone[b] := false;
+      if !isundefined(command_slot) then
+        gone[b] := command_bank = b;
+      end;
     end;
     port_busy := !isundefined(refill_address);
     bypass := false;
+    blocked := false;
     selected := BANKS;
+    next_bank := BANKS;
+    next_slot := LOOKAHEAD;
 
     -- oldest row hit, else precharge or activate for the head
     if issue_bank != BANKS then
@@ -247,15 +275,9 @@ do
             end;
           end;
         end;
+        next_bank := issue_bank;
         if pick != LOOKAHEAD then
-          leaving := lookahead[issue_bank][pick];
-          retire(issue_bank, leaving);
-          for k: flop_t do
-            if k >= pick & k < LOOKAHEAD - 1 then
-              lookahead[issue_bank][k] := lookahead[issue_bank][k + 1];
-            end;
-          end;
-          undefine lookahead[issue_bank][LOOKAHEAD - 1];
+          next_slot := pick;
           issued[issue_bank] := true;
         elsif !isundefined(open_row[issue_bank]) then
           undefine open_row[issue_bank];
@@ -265,23 +287,40 @@ do
       end;
     end;
 
+    -- the registered column's entry leaves at this edge
+    if !isundefined(command_slot) then
+      leaving := lookahead[command_bank][command_slot];
+      retire(command_bank, leaving);
+      for k: flop_t do
+        if k >= command_slot & k < LOOKAHEAD - 1 then
+          lookahead[command_bank][k] := lookahead[command_bank][k + 1];
+        end;
+      end;
+      undefine lookahead[command_bank][LOOKAHEAD - 1];
+    end;
+
     -- bypass, or sram write when the port is free
     stage_free := isundefined(enqueue.bank);
     if !stage_free then
       word.row := enqueue.row;
       word.mark := enqueue.mark;
       bypass_index := fill_now[enqueue.bank];
-      if issued[enqueue.bank] then
+      if gone[enqueue.bank] then
         bypass_index := bypass_index - 1;
       end;
+      -- the flops count the leaving entry until it has left, and a bypass waits while a refill lands
       if PROTECT_BYPASS then
-        bypass := bypass_index < LOOKAHEAD & !enqueue.committed
-                  & level_now[enqueue.bank] = 0 & flight_now[enqueue.bank] = 0;
+        room := fill_now[enqueue.bank] < LOOKAHEAD & !enqueue.committed
+                & level_now[enqueue.bank] = 0 & flight_now[enqueue.bank] = 0;
       else
-        bypass := bypass_index < LOOKAHEAD & level_now[enqueue.bank] = 0;
+        room := fill_now[enqueue.bank] < LOOKAHEAD & level_now[enqueue.bank] = 0;
       end;
+      blocked := room & !isundefined(refill_q.bank);
+      bypass := room & !blocked;
       if bypass then
         stage_free := true;
+      elsif blocked then
+        stage_free := false;
       elsif PROTECT_TAIL then
         if level_now[enqueue.bank] < QUEUE & !port_busy then
           assert !held(sram[enqueue.bank][level_now[enqueue.bank]]) "enqueue write over a live slot";
@@ -311,6 +350,9 @@ do
     -- refill select, one bank a cycle
     for b: bank_t do
       free_slots := LOOKAHEAD - fill_now[b];
+      if gone[b] then
+        free_slots := free_slots + 1;
+      end;
       if issued[b] then
         free_slots := free_slots + 1;
       end;
@@ -333,11 +375,11 @@ do
 
     -- correction into the look-ahead flops
     if !isundefined(refill_q.bank) then
+      assert fill_now[refill_q.bank] < LOOKAHEAD "refill finds no free look-ahead slot";
       landing_index := fill_now[refill_q.bank];
-      if issued[refill_q.bank] then
+      if gone[refill_q.bank] then
         landing_index := landing_index - 1;
       end;
-      assert landing_index < LOOKAHEAD "refill finds no free look-ahead slot";
       assert !(bypass & enqueue.bank = refill_q.bank & bypass_index = landing_index)
         "refill and bypass load one look-ahead slot";
       lookahead[refill_q.bank][landing_index].row := refill_q.row;
@@ -377,6 +419,18 @@ do
       refill_address := selected;
     else
       undefine refill_address;
+    end;
+
+    -- command register
+    if next_bank != BANKS then
+      command_bank := next_bank;
+    else
+      undefine command_bank;
+    end;
+    if next_slot != LOOKAHEAD then
+      command_slot := next_slot;
+    else
+      undefine command_slot;
     end;
 
     -- partition input register

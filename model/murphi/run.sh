@@ -129,7 +129,9 @@ check handshake_capture_early handshake.m 'rate acknowledge without a request' \
 # pipeline model, specified rules and the unprotected ones
 check pipeline pipeline.m pass
 check pipeline_queue_3 pipeline.m pass QUEUE=3 CHECK_PROGRESS=false
-check pipeline_lookahead_3 pipeline.m pass LOOKAHEAD=3 CHECK_PROGRESS=false
+# the command register doubled the pipeline's states, and three look-ahead flops need four threads to stay
+# within the limit
+threads=$((threads * 2)) check pipeline_lookahead_3 pipeline.m pass LOOKAHEAD=3 CHECK_PROGRESS=false
 check pipeline_bypass pipeline.m "$ownership" PROTECT_BYPASS=false
 check pipeline_tail pipeline.m "$stale" PROTECT_TAIL=false
 check pipeline_both pipeline.m "$ownership|$stale" PROTECT_BYPASS=false PROTECT_TAIL=false
