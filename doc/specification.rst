@@ -86,9 +86,9 @@ in the top and again at the partition input.
 In the partition the word is corrected into the input buffer, coded again, steered to its bank and
 enqueued in the queue SRAM at address bank x 32 + slot. A bank holds at most 32 entries, counting those
 in the look-ahead flops. The oldest ``LOOKAHEAD`` entries of each bank are held in flops, and each
-scheduler copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted, registered and sent on
-DFI, and each column command's tag passes through the tag FIFO and the top's tag slice to the
-data-path block.
+scheduler copy sees 8 x ``LOOKAHEAD`` candidates. The selected command is voted into each copy's
+command register, applied to the copies' state and sent on DFI in the next cycle, and each column
+command's tag passes through the tag FIFO and the top's tag slice to the data-path block.
 
 Clocks and modes
 ----------------
@@ -271,9 +271,9 @@ Scheduler
 ---------
 
 Each scheduler copy holds a full set of look-ahead fields, queue pointers, bank state (open row and
-timers), rank state (``t_rrd``, ``t_faw`` window, ``t_wtr``, refresh and power state), bus state and
-active timing set. Timers are down counters whose expiry flags are registered one cycle ahead, so the
-select-and-vote loop reads flags and not comparisons.
+timers), rank state (``t_rrd``, ``t_faw`` window, ``t_wtr``, refresh and power state), bus state,
+active timing set and a command register. Timers are down counters whose expiry flags are registered
+one cycle ahead, so the select reads flags and not comparisons.
 
 Per bank, the candidate is the oldest row hit among the bank's look-ahead entries. If there is none,
 it is the head entry's PRECHARGE (another row is open) or ACTIVATE (the bank is idle). The head is the
@@ -366,6 +366,60 @@ writes to one address issue in acceptance order. Such requests share a bank and 
 reach the look-ahead flops in arrival order, and the oldest hit of a bank wins. Order between
 different addresses is free.
 
+Command register
+~~~~~~~~~~~~~~~~
+
+Each copy registers the command that it selects, voted like the rest of its state. In the next cycle
+the registered command is applied to the bank, rank and bus state and goes to the DFI output
+registers, so every command reaches DFI two cycles after its select and the DFI order is the select
+order. The select of cycle t therefore reads the state left by the commands of cycle t-2 and earlier,
+together with the registered command of cycle t-1, and blocks what that command forbids in cycle t:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - registered command
+     - blocked in the next cycle
+   * - READ or WRITE
+     - every READ and WRITE, and every command from its bank's queue
+   * - ACTIVATE
+     - every ACTIVATE to its rank, and every command from its bank's queue
+   * - PRECHARGE
+     - every command from its bank's queue
+   * - any command to rank r
+     - PRECHARGE all, REFRESH and self-refresh entry to rank r
+   * - PRECHARGE all, REFRESH, self-refresh entry or mode-register write
+     - every command for a request
+
+A bank's queue holds requests of both ranks, so the queue block also holds the other rank's bank of
+that number for one cycle. It keeps the select away from the issued entry and from hit flags that the
+registered command is about to change. The other blocks cover every timing rule that follows a
+command by two or more cycles. All fields of both default sets and the BL8 column spacing are at least
+two cycles, except ``t_rrd`` of the slow set (one cycle) and ``t_mrd``, which the sequencer times. At
+the slow rate an ACTIVATE therefore cannot follow an ACTIVATE to the same rank in the next cycle, and
+that cycle is lost. The column block costs nothing, because BL8 spaces columns two cycles apart, and
+the block after a maintenance command costs a cycle after each PRECHARGE all and REFRESH.
+
+Every timer that a command starts is loaded with the distance less two, because the command reaches
+the timer a cycle after its select. The sequencer's own wait counter starts in the cycle of the
+select, and a rank's CKE rises in the cycle in which the sequencer decides it. The DFI ``cke`` is
+taken from the rank's next state, so a self-refresh entry shows CKE low together with its REFRESH.
+
+The select starts from registers. Each copy sends the rank conditions of the next cycle (READ,
+WRITE, ACTIVATE and PRECHARGE allowed, per rank) to its banks, and each bank registers, one cycle
+ahead, whether it holds a row hit, the oldest hit's rank and kind and whether its timing is met, the
+head's rank, the open state of its bank and whether its command's timing is met, and whether the
+head is a hit. The next values come from the entries that stay in the look-ahead flops, or from the
+incoming entry when none stays, because an incoming entry is younger than all others. The tag room is
+registered in the same way. A column needs room for its tag in the tag FIFO counting the tags held
+after the present edge and the column in the command register. A tag taken in the present cycle is
+not counted off, which can hold a column for one cycle when the FIFO is nearly full.
+
+The selected refresh is served when the command register holds its REFRESH. An aged head is served
+when the command register holds its column, which the register marks as selected in the aged class,
+because a column selected in the cycle in which the target was set belongs to another entry.
+
 Queue and refill pipeline
 -------------------------
 
@@ -374,7 +428,9 @@ other cycles. Each bank keeps a count of its entries from enqueue until they lea
 including reads and writes in flight. The SRAM tail advances only when the write is done. A request
 bypasses the SRAM into a free look-ahead slot only when its bank has nothing in the SRAM and no read or
 write in flight, so entries reach the flops in arrival order. These rules are checked in the pipeline
-model (see Verification).
+model (see Verification). A bypass also waits while a refill lands in the flops of any bank, so each
+copy picks the source of the incoming entry once for all its banks. The SRAM holds at most 30 entries
+of a bank, so the count of entries in the SRAM is the difference of the tail and head pointers.
 
 A refill takes four edges:
 
@@ -384,9 +440,10 @@ A refill takes four edges:
    * - cycle
      - step
    * - t
-     - a column command is selected and frees a look-ahead slot
+     - a column command is selected
    * - t+1
-     - the refill address leaves the voted pointers
+     - the command in the command register frees its look-ahead slot at the end of the cycle. The
+       refill read already counts the slot as free, and its address leaves the voted pointers.
    * - t+2
      - the SRAM reads, and its output is registered at the end of the cycle
    * - t+3
@@ -412,7 +469,7 @@ bits and hit flags to every bank of all three copies. The partition's unit tests
      - partition cells without buffers and ties
    * - 2
      - 50 (Top level, first mutation run, commit 9af461e)
-     - 72,186 (Partition RTL timing, commit 0494c47)
+     - 73,615 (Budgets, section Select-and-vote loop)
    * - 3
      - to be measured
      - to be measured
@@ -422,8 +479,8 @@ Triple modular redundancy
 
 Three copies of the scheduler run in lockstep. Each copy has a voter, and its state registers
 load the majority of the three copies' next states, so an upset copy is corrected at the next edge.
-A copy's state holds its control state, its active timing set, the rank state and, for each bank, the
-look-ahead entries, the open rows and the bank state with its queue pointers. The look-ahead state
+A copy's state holds its control state, its command register, its active timing set, the rank state
+and, for each bank, the look-ahead entries, the open rows and the bank state with its queue pointers. The look-ahead state
 includes ``held``, a registered copy of the look-ahead valid bits that steers the entry loads. The
 partition's shared logic takes the majority of the three. The DFI outputs and the tag of each column
 command are registered in three copies and voted. The DFI ports take the vote directly, and the tags
@@ -917,7 +974,10 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
    * - bypass into the look-ahead flops
      -
      - 1
-   * - select and vote
+   * - select and vote into the command register
+     -
+     - 1
+   * - command register into the DFI output registers
      -
      - 1
    * - DFI output register
@@ -928,21 +988,24 @@ cycles. An idle channel has empty queues, all banks precharged, and no refresh d
      - 1
    * - total
      - 5
-     - 9
+     - 10
 
 The entry register and the line slice cost the front end two ``sys_clk`` cycles beyond the
-budget's three. They are taken from the controller side, where 20 ns is 2.75 cycles of ``mc_fast``
-and 2 of ``mc_slow``, which gives 11.75 of 12 controller cycles at the fast rate. Each SRAM read
-output goes straight into a flip-flop, because the read access alone takes 5.3 ns of the 7.273 ns
-period at the slow corner. The workload run measured ``idle_activate_mc_cycles`` of 10 with the
-entry register and the line slices in place.
+budget's three, which is 2.75 cycles of ``mc_fast`` and 2 of ``mc_slow``. With the command register
+the planned sum is therefore 12.75 controller cycles at the fast rate, over the 12 allowed, although
+the synchronizer phase and the empty-flag cycle are not both spent in full on one request. The
+workload run measures ``idle_activate_mc_cycles`` of 11. Each SRAM read output goes straight
+into a flip-flop, because the read access alone takes 5.3 ns of the 7.273 ns period at the slow corner.
 
 Select-and-vote loop
 ~~~~~~~~~~~~~~~~~~~~
 
-The loop runs from the copies' state flops through the legality flags, the aged, hit and non-hit
-classes, the 8-way masked rotating-priority encoders, the next-state muxes and the voter back to the
-flops, in one cycle of ``mc_fast`` at the slow corner.
+The loop runs from the registered candidate flags of the banks and the copies' command registers
+through the aged, hit and non-hit classes, the 8-way masked rotating-priority encoders and the voter
+back to the command registers, in one cycle of ``mc_fast`` at the slow corner. The bank, rank and bus
+next states take the registered command and are off the loop, and so are the flags that they
+register for the next select. Each copy's flops are spread over the partition in the copy stripes, so
+about 2 ns of the budget below is kept for wire.
 
 .. list-table::
    :header-rows: 1
@@ -967,6 +1030,40 @@ flops, in one cycle of ``mc_fast`` at the slow corner.
      - 5.876
    * - left for logic and wires before derate
      - about 5.6
+
+The quick estimates below come from the partition alone, synthesized as the flow does it (ABC area
+script, slow library), placed by OpenROAD on an 800 x 2,500 um core with the SRAM at the north edge
+and without copy stripes, swapped to scan flops, repaired, and timed in mode ``fast`` at the slow
+corner with an ideal clock. The logic-only figure is the repaired netlist without wire parasitics.
+
+.. list-table:: quick estimates, worst setup slack in ns, mode fast, slow corner
+   :header-rows: 1
+
+   * - RTL
+     - loop, logic only
+     - partition, logic only
+     - partition placed, 400 repair passes
+     - loop placed, 400 repair passes
+     - cells without buffers and ties
+   * - without the command register (commit 0e7e16b)
+     - -0.30
+     - -0.30
+     - -3.90
+     - -3.90
+     - 72,186
+   * - with the command register
+     - +2.33
+     - +1.00
+     - -2.30
+     - -2.09
+     - 73,615
+
+Below 2 ns of logic-only slack there remain only paths outside the loop: the refill word's correction
+into the look-ahead flops and the banks' registered flags (+1.00 ns), the SRAM read into the refill
+register, which is the macro's access time (+1.20 ns), the queue port decision through the input
+buffer's take and the SRAM enable (+1.22 ns), and the port paths of ``dp_tag_*`` and
+``ctl_self_refresh`` (+1.35 to +1.87 ns). Placed, the refill path is the worst. The placed figures
+rest on a placement without the copy stripes.
 
 Ports
 ~~~~~
@@ -1091,7 +1188,7 @@ Size
      - SRAMs
    * - ``sched_channel``
      - 17,000
-     - 72,186 (Partition RTL timing, commit 0494c47)
+     - 73,615 (Budgets, section Select-and-vote loop)
      - 34,000
      - one RM_IHPSG13_1P_256x48_c2_bm_bist
    * - ``bafoussam_sched`` front end
@@ -1140,8 +1237,8 @@ Verification
 
 The specification and a SystemVerilog reference model came before the RTL. Two small Murphi models
 check the ordering rules, and each counterexample is written up as a directed test case. The pipeline
-model follows the queue and refill pipeline cycle by cycle with the bypass and tail rules above, at
-two banks, two slots, two look-ahead entries and two rows. The message model covers the request port
+model follows the queue and refill pipeline cycle by cycle with the bypass and tail rules and the
+command register above, at two banks, two slots, two look-ahead entries and two rows. The message model covers the request port
 with its flush handshake and the rate-change handshake. Every run of the specified rules passes, and
 every variant with a rule removed gives its counterexample (Protocol models, section Results).
 

@@ -116,7 +116,6 @@ package bafoussam_pkg;
   localparam int AGE_THRESHOLD = 16;
   localparam int WAIT_BITS = 5;
   localparam int SLOT_BITS = 5;
-  localparam int COUNT_BITS = 6;
   localparam int INIT_WAIT_BITS = 15;
 
   // queue entry: the request without its bank
@@ -162,9 +161,16 @@ package bafoussam_pkg;
     dram_bank_t [RANKS-1:0] dram;
     logic [SLOT_BITS-1:0] head;
     logic [SLOT_BITS-1:0] tail;
-    logic [COUNT_BITS-1:0] stored;
     logic [WAIT_BITS-1:0] wait_count;
     logic aged;
+    logic head_rank;
+    logic head_open;
+    logic hit_rank;
+    logic hit_write;
+    logic hit_valid;
+    logic hit_ok;
+    logic head_ok;
+    logic head_hit;
   } bank_state_t;
 
   typedef struct packed {
@@ -218,11 +224,32 @@ package bafoussam_pkg;
     logic rtw_done;
     logic tag_room;
     logic [1:0] read_valid;
-    logic [1:0][2:0] read_bank;
+    logic [1:0][BANKS-1:0] read_bank;
   } control_state_t;
+
+  // the command selected in the last cycle, applied to the state in this one and sent to the DFI registers.
+  // the request fields are one-hot by bank, with the rank and kind that the rank state needs.
+  typedef struct packed {
+    logic [BANKS-1:0] column;
+    logic [BANKS-1:0] head;
+    logic column_any;
+    logic head_any;
+    logic column_rank;
+    logic column_write;
+    logic head_rank;
+    logic head_open;
+    logic aged;
+    logic maint_go;
+    logic maint_self_refresh;
+    logic maint_rank;
+    logic [2:0] maint_bank;
+    logic [DFI_ADDR_BITS-1:0] maint_address;
+    logic [2:0] maint_pins;
+  } issued_t;
 
   typedef struct packed {
     control_state_t control;
+    issued_t issued;
     timing_t timing;
     rank_state_t [RANKS-1:0] rank;
     bank_group_t [BANKS-1:0] bank;
@@ -233,12 +260,17 @@ package bafoussam_pkg;
     logic [BANKS-1:0] row;
   } copy_enable_t;
 
-  // per-bank inputs from the copy: rank conditions, then decisions of the cycle
+  // rank conditions of the next cycle, which the banks register with their candidates
   typedef struct packed {
     logic [RANKS-1:0] read_ok;
     logic [RANKS-1:0] write_ok;
     logic [RANKS-1:0] activate_ok;
     logic [RANKS-1:0] precharge_ok;
+  } rank_condition_t;
+
+  // per-bank inputs from the copy: the activate block of this cycle and the refill reads in flight
+  typedef struct packed {
+    logic [RANKS-1:0] activate_block;
     logic [1:0] in_flight;
   } bank_condition_t;
 
@@ -252,19 +284,20 @@ package bafoussam_pkg;
     logic refill_read;
     logic refill_arrive;
     logic refill_load;
-    entry_t enqueue_entry;
-    entry_t refill_entry;
+    entry_t new_entry;
   } bank_control_t;
 
   // per-bank candidates and queue conditions
   typedef struct packed {
     logic hit_valid;
     logic hit_legal;
+    logic hit_rank;
+    logic hit_write;
     entry_t hit_entry;
-    logic head_valid;
     logic head_hit;
     logic head_open;
     logic head_legal;
+    logic head_rank;
     entry_t head_entry;
     logic aged;
     logic read_need;
@@ -300,7 +333,8 @@ package bafoussam_pkg;
     logic [7:0] count;
   } countdown_t;
 
-  // timing set as counter loads: each distance less one, and whether the distance is at most one cycle
+  // timing set as counter loads. a command reaches the timers a cycle after its select, so the loads are
+  // the distance less two, and whether the distance is at most two cycles.
   typedef struct packed {
     logic [3:0] rcd;
     logic rcd_short;
@@ -330,30 +364,30 @@ package bafoussam_pkg;
 
   function automatic timing_load_t timing_loads(timing_t timing);
     timing_load_t loads;
-    loads.rcd = (timing.t_rcd == '0) ? '0 : timing.t_rcd - 1'b1;
-    loads.rcd_short = (timing.t_rcd <= 4'd1);
-    loads.ras = (timing.t_ras == '0) ? '0 : timing.t_ras - 1'b1;
-    loads.ras_short = (timing.t_ras <= 5'd1);
-    loads.rp = (timing.t_rp == '0) ? '0 : timing.t_rp - 1'b1;
-    loads.rp_short = (timing.t_rp <= 4'd1);
-    loads.rc = (timing.t_rc == '0) ? '0 : timing.t_rc - 1'b1;
-    loads.rc_short = (timing.t_rc <= 5'd1);
-    loads.wr = (timing.t_wr == '0) ? '0 : timing.t_wr - 1'b1;
-    loads.wr_short = (timing.t_wr <= 4'd1);
-    loads.rtp = (timing.t_rtp == '0) ? '0 : timing.t_rtp - 1'b1;
-    loads.rtp_short = (timing.t_rtp <= 4'd1);
-    loads.rrd = (timing.t_rrd == '0) ? '0 : timing.t_rrd - 1'b1;
-    loads.rrd_short = (timing.t_rrd <= 4'd1);
-    loads.faw = (timing.t_faw == '0) ? '0 : timing.t_faw - 1'b1;
-    loads.faw_short = (timing.t_faw <= 5'd1);
-    loads.wtr = (timing.t_wtr == '0) ? '0 : timing.t_wtr - 1'b1;
-    loads.wtr_short = (timing.t_wtr <= 4'd1);
-    loads.rtr = (timing.t_rtr == '0) ? '0 : timing.t_rtr - 1'b1;
-    loads.rtr_short = (timing.t_rtr <= 3'd1);
-    loads.rfc = (timing.t_rfc == '0) ? '0 : timing.t_rfc - 1'b1;
-    loads.rfc_short = (timing.t_rfc <= 7'd1);
-    loads.rtw = (timing.t_rtw == '0) ? '0 : timing.t_rtw - 1'b1;
-    loads.rtw_short = (timing.t_rtw <= 4'd1);
+    loads.rcd = (timing.t_rcd <= 4'd2) ? '0 : timing.t_rcd - 4'd2;
+    loads.rcd_short = (timing.t_rcd <= 4'd2);
+    loads.ras = (timing.t_ras <= 5'd2) ? '0 : timing.t_ras - 5'd2;
+    loads.ras_short = (timing.t_ras <= 5'd2);
+    loads.rp = (timing.t_rp <= 4'd2) ? '0 : timing.t_rp - 4'd2;
+    loads.rp_short = (timing.t_rp <= 4'd2);
+    loads.rc = (timing.t_rc <= 5'd2) ? '0 : timing.t_rc - 5'd2;
+    loads.rc_short = (timing.t_rc <= 5'd2);
+    loads.wr = (timing.t_wr <= 4'd2) ? '0 : timing.t_wr - 4'd2;
+    loads.wr_short = (timing.t_wr <= 4'd2);
+    loads.rtp = (timing.t_rtp <= 4'd2) ? '0 : timing.t_rtp - 4'd2;
+    loads.rtp_short = (timing.t_rtp <= 4'd2);
+    loads.rrd = (timing.t_rrd <= 4'd2) ? '0 : timing.t_rrd - 4'd2;
+    loads.rrd_short = (timing.t_rrd <= 4'd2);
+    loads.faw = (timing.t_faw <= 5'd2) ? '0 : timing.t_faw - 5'd2;
+    loads.faw_short = (timing.t_faw <= 5'd2);
+    loads.wtr = (timing.t_wtr <= 4'd2) ? '0 : timing.t_wtr - 4'd2;
+    loads.wtr_short = (timing.t_wtr <= 4'd2);
+    loads.rtr = (timing.t_rtr <= 3'd2) ? '0 : timing.t_rtr - 3'd2;
+    loads.rtr_short = (timing.t_rtr <= 3'd2);
+    loads.rfc = (timing.t_rfc <= 7'd2) ? '0 : timing.t_rfc - 7'd2;
+    loads.rfc_short = (timing.t_rfc <= 7'd2);
+    loads.rtw = (timing.t_rtw <= 4'd2) ? '0 : timing.t_rtw - 4'd2;
+    loads.rtw_short = (timing.t_rtw <= 4'd2);
     return loads;
   endfunction
 

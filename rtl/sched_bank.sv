@@ -7,6 +7,7 @@ module sched_bank
   input  timing_load_t loads,
 
   input  bank_condition_t condition,
+  input  rank_condition_t next_condition,
   input  bank_control_t control,
   output bank_report_t report,
 
@@ -42,7 +43,6 @@ module sched_bank
   logic [LOOKAHEAD-1:0] head_select;
   logic [LOOKAHEAD-1:0] hit_select;
   logic [LOOKAHEAD-1:0] free_select;
-  logic [LOOKAHEAD-1:0] slot_legal;
   logic [LOOKAHEAD-1:0] remove;
   logic [LOOKAHEAD-1:0] place;
   logic hit_valid;
@@ -52,14 +52,27 @@ module sched_bank
   logic hit_rank;
   logic head_rank;
   logic [LOOKAHEAD_COUNT_BITS-1:0] lookahead_count;
+  logic [SLOT_BITS-1:0] stored;
   logic append;
   entry_t new_entry;
   logic new_hit;
+  logic [RANKS-1:0] new_row_open;
   logic new_match;
   logic [LOOKAHEAD-1:0] head_match;
   logic [RANKS-1:0] activate_rank;
   logic [RANKS-1:0] precharge_rank;
   logic head_leaves;
+  logic [LOOKAHEAD-1:0] stay;
+  logic stay_rank;
+  logic [LOOKAHEAD-1:0] stay_hit;
+  logic [LOOKAHEAD-1:0] stay_head;
+  logic stay_head_hit;
+  logic new_hit_flag;
+  logic [RANKS-1:0][1:0] column_ready;
+  logic [RANKS-1:0][1:0] head_ready;
+  logic stay_hit_rank;
+  logic stay_hit_write;
+  logic issued;
   logic enable_majority;
   logic row_clk;
 
@@ -106,31 +119,34 @@ module sched_bank
     for (int i = 0; i < LOOKAHEAD; i++) begin
       hit_entry = hit_entry | ({$bits(entry_t){hit_select[i]}} & lookahead_q.entry[i]);
       head_entry = head_entry | ({$bits(entry_t){head_select[i]}} & lookahead_q.entry[i]);
-      slot_legal[i] = state_q.dram[lookahead_q.entry[i].rank].rcd_done
-          && (lookahead_q.entry[i].write
-              ? condition.write_ok[lookahead_q.entry[i].rank]
-              : condition.read_ok[lookahead_q.entry[i].rank]);
     end
   end
 
-  assign hit_valid = |hit;
-  assign hit_rank = hit_entry.rank;
-  assign report.hit_legal = |(hit_select & slot_legal);
+  // the issue controls carry the command selected in the last cycle, which reaches this state only at the
+  // end of this one. the bank offers nothing meanwhile, so its stale entries and flags are never selected.
+  assign issued = control.issue_column || control.issue_head;
+
+  // the candidates' presence, kind, rank and timing are registered a cycle ahead, so the legality does not
+  // wait for the age compare, the entry select or the rank conditions. a column in the command register
+  // blocks every column.
+  assign hit_valid = state_q.hit_valid;
+  assign hit_rank = state_q.hit_rank;
+  assign report.hit_legal = state_q.hit_valid && state_q.hit_ok && !issued && !control.column_any;
+  assign report.hit_rank = hit_rank;
+  assign report.hit_write = state_q.hit_write;
 
   // head command when it misses
-  assign report.head_valid = |lookahead_q.valid;
-  assign report.head_hit = |(head_select & hit);
-  assign head_rank = head_entry.rank;
-  assign head_open = state_q.dram[head_rank].open;
-  assign report.head_legal = head_open
-      ? (state_q.dram[head_rank].precharge_done && condition.precharge_ok[head_rank])
-      : (state_q.dram[head_rank].activate_done && condition.activate_ok[head_rank]);
+  assign report.head_hit = state_q.head_hit;
+  assign head_rank = state_q.head_rank;
+  assign head_open = state_q.head_open;
+  assign report.head_legal = state_q.head_ok && !issued && (head_open || !condition.activate_block[head_rank]);
 
   assign report.aged = state_q.aged;
   assign report.hit_valid = hit_valid;
   assign report.hit_entry = hit_entry;
   assign report.head_entry = head_entry;
   assign report.head_open = head_open;
+  assign report.head_rank = head_rank;
 
   // queue conditions
   always_comb begin
@@ -140,14 +156,18 @@ module sched_bank
     end
   end
 
-  assign report.read_need = (state_q.stored != '0)
-      && ((32'(lookahead_count) + 32'(condition.in_flight)) < LOOKAHEAD);
-  assign report.bypass_room = (state_q.stored == '0) && (condition.in_flight == '0)
+  // entries in the SRAM; the bound below keeps them under QUEUE_DEPTH, so the pointers alone tell them
+  assign stored = state_q.tail - state_q.head;
+
+  // an entry whose column is being applied counts as gone, which keeps the refill read at t+1
+  assign report.read_need = (state_q.tail != state_q.head)
+      && ((32'(lookahead_count) + 32'(condition.in_flight)) < LOOKAHEAD + 32'(control.issue_column));
+  assign report.bypass_room = (state_q.tail == state_q.head) && (condition.in_flight == '0)
       && (32'(lookahead_count) < LOOKAHEAD);
 
   // the flops and the reads in flight hold at most LOOKAHEAD entries, so this bound keeps a bank within
   // QUEUE_DEPTH entries
-  assign report.write_room = (32'(state_q.stored) < QUEUE_DEPTH - LOOKAHEAD);
+  assign report.write_room = (32'(stored) < QUEUE_DEPTH - LOOKAHEAD);
   assign report.head_slot = state_q.head;
   assign report.tail_slot = state_q.tail;
 
@@ -159,16 +179,21 @@ module sched_bank
 
   // look-ahead slots: an issued entry only clears its valid flag, and every slot that is free at the start
   // of the cycle loads the incoming entry whether or not it is placed. the entry fields then wait for neither
-  // the select nor the enqueue decision. a bypass never meets a refill of its own bank, since bypass needs an
-  // empty pipeline, so the refill flag alone picks the source.
+  // the select nor the enqueue decision.
   assign append = control.enqueue_bypass || control.refill_load;
-  assign new_entry = control.refill_arrive ? control.refill_entry : control.enqueue_entry;
+  assign new_entry = control.new_entry;
   assign remove = {LOOKAHEAD{control.issue_column}} & hit_select;
   assign place = {LOOKAHEAD{append}} & free_select;
 
   // row compares on the present state, so the hit flags of the next cycle only need muxes: an entry keeps
   // its flag, hits after an activate when it matches the head's row, and misses after a precharge
-  assign new_hit = state_q.dram[new_entry.rank].open && (new_entry.row == open_row_q[new_entry.rank]);
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      new_row_open[r] = state_q.dram[r].open && (new_entry.row == open_row_q[r]);
+    end
+  end
+
+  assign new_hit = new_row_open[new_entry.rank];
   assign new_match = (new_entry.rank == head_rank) && (new_entry.row == head_entry.row);
 
   always_comb begin
@@ -245,7 +270,7 @@ module sched_bank
       precharge_after_activate = countdown_load(8'(state_q.dram[r].precharge_wait), 1'b1, 8'(loads.ras),
           loads.ras_short);
       precharge_after_column = countdown_extend(8'(state_q.dram[r].precharge_wait), column,
-          hit_entry.write ? 8'(loads.wr) : 8'(loads.rtp), hit_entry.write ? loads.wr_short : loads.rtp_short);
+          state_q.hit_write ? 8'(loads.wr) : 8'(loads.rtp), state_q.hit_write ? loads.wr_short : loads.rtp_short);
       activate_idle = countdown_load(8'(state_q.dram[r].activate_wait), 1'b0, 8'd0, 1'b0);
       activate_after_activate = countdown_load(8'(state_q.dram[r].activate_wait), 1'b1, 8'(loads.rc),
           loads.rc_short);
@@ -274,10 +299,9 @@ module sched_bank
       end
     end
 
-    // queue pointers and counts
+    // queue pointers
     state_next.head = state_q.head + SLOT_BITS'(control.refill_read);
     state_next.tail = state_q.tail + SLOT_BITS'(control.enqueue_write);
-    state_next.stored = state_q.stored + COUNT_BITS'(control.enqueue_write) - COUNT_BITS'(control.refill_read);
 
     // head wait count, its flag set one cycle ahead
     if (!(|lookahead_q.valid) || head_leaves) begin
@@ -288,6 +312,63 @@ module sched_bank
           ? state_q.wait_count : state_q.wait_count + 1'b1;
       state_next.aged = state_q.aged || (32'(state_q.wait_count) == AGE_THRESHOLD - 1);
     end
+
+    // head of the next cycle: the oldest entry that stays, else the incoming one. an incoming entry is
+    // younger than all others, so its rank only picks at the end.
+    stay = lookahead_q.valid & ~remove;
+    stay_rank = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic oldest;
+      oldest = stay[i];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (stay[j] && older_than[j][i]) begin
+          oldest = 1'b0;
+        end
+      end
+      stay_head[i] = oldest;
+      stay_rank = stay_rank | (oldest & lookahead_q.entry[i].rank);
+    end
+    state_next.head_rank = (|stay) ? stay_rank : new_entry.rank;
+    state_next.head_open = (|stay) ? state_next.dram[stay_rank].open : state_next.dram[new_entry.rank].open;
+
+    // timing of each command kind in the next cycle, by rank
+    for (int r = 0; r < RANKS; r++) begin
+      column_ready[r] = {state_next.dram[r].rcd_done && next_condition.write_ok[r],
+          state_next.dram[r].rcd_done && next_condition.read_ok[r]};
+      head_ready[r] = {state_next.dram[r].precharge_done && next_condition.precharge_ok[r],
+          state_next.dram[r].activate_done && next_condition.activate_ok[r]};
+    end
+    state_next.head_ok = (|stay) ? head_ready[stay_rank][state_next.dram[stay_rank].open]
+        : append && head_ready[new_entry.rank][state_next.dram[new_entry.rank].open];
+
+    // oldest hit of the next cycle in the same way, from the flags that the staying entries will have
+    stay_hit_rank = 1'b0;
+    stay_hit_write = 1'b0;
+    stay_head_hit = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic entry_rank;
+      entry_rank = lookahead_q.entry[i].rank;
+      stay_hit[i] = stay[i] && (activate_rank[entry_rank] ? head_match[i] : (!precharge_rank[entry_rank] && hit[i]));
+      stay_head_hit = stay_head_hit | (stay_head[i] & stay_hit[i]);
+    end
+    new_hit_flag = activate_rank[new_entry.rank] ? new_match : (!precharge_rank[new_entry.rank] && new_hit);
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic oldest;
+      oldest = stay_hit[i];
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        if (stay_hit[j] && older_than[j][i]) begin
+          oldest = 1'b0;
+        end
+      end
+      stay_hit_rank = stay_hit_rank | (oldest & lookahead_q.entry[i].rank);
+      stay_hit_write = stay_hit_write | (oldest & lookahead_q.entry[i].write);
+    end
+    state_next.hit_rank = (|stay_hit) ? stay_hit_rank : new_entry.rank;
+    state_next.hit_write = (|stay_hit) ? stay_hit_write : new_entry.write;
+    state_next.hit_valid = (|stay_hit) || (append && new_hit_flag);
+    state_next.hit_ok = (|stay_hit) ? column_ready[stay_hit_rank][stay_hit_write]
+        : column_ready[new_entry.rank][new_entry.write];
+    state_next.head_hit = (|stay) ? stay_head_hit : append && new_hit_flag;
   end
 
   assign head_leaves = |(remove & head_select);
