@@ -75,12 +75,35 @@ unit:
 	bash tests/unit/top/run.sh
 	bash tests/unit/channel/run.sh
 
-# the sign-off command at both levels, partition first
+# the sign-off command at both levels, partition first, then the project's own scripts; every step runs and
+# the target fails at the end if any did
 signoff:
-	$(MAKE) LEVEL=sched_channel final abstract
-	signoff run signoff/sched_channel.toml
+	bash scripts/signoff.sh
+
+# the project's own sign-off scripts, each ending in "<key>: PASS" or "<key>: FAIL ..."
+include $(wildcard scripts/signoff/*.mk)
+.PHONY: signoff-scripts signoff-selftests views
+signoff-scripts:
+	@failed=0; \
+	for key in $(SIGNOFF_SCRIPT_KEYS); do $(MAKE) --no-print-directory signoff-$$key || failed=1; done; \
+	for level in sched_channel bafoussam_sched; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level CHECK_STAGE=3_place check-floorplan || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-selftests:
+	@failed=0; \
+	for key in $(SIGNOFF_SCRIPT_KEYS); do $(MAKE) --no-print-directory signoff-selftest-$$key || failed=1; done; \
+	exit $$failed
+
+# hand-off views of both levels from their final databases: gds, lef, liberty by corner, netlist, spef and
+# constraints by mode, in build/views
+views:
+	$(MAKE) LEVEL=sched_channel final
+	$(MAKE) LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final
 	$(MAKE) LEVEL=bafoussam_sched final
-	signoff run signoff/bafoussam_sched.toml
+	$(MAKE) LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final
+	bash scripts/collect_views.sh
 
 # small layout picture of a stage's database, for the run records
 STAGE ?= 3_place

@@ -93,6 +93,7 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_REPAIR_PASSES = 40
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 
 # routing

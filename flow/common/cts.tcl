@@ -4,13 +4,9 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup repair only runs when the worst slack is within its reach, since deeper misses come from the logic depth
+# setup first, bounded by the level's TNS_END_PERCENT and pass count, then hold on the repaired paths
+repair_timing_helper -setup -max_passes $::env(SETUP_REPAIR_PASSES)
 repair_timing_helper -hold
-if { [sta::worst_slack_cmd max] > -1e-9 } {
-  repair_timing_helper -setup
-} else {
-  utl::warn FLW 10 "setup repair skipped, worst slack [format %.2f [expr { [sta::worst_slack_cmd max] * 1e9 }]] ns"
-}
 detailed_placement
 check_placement -verbose
 

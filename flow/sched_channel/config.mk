@@ -75,6 +75,9 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# setup repair after the tree works on the worst 10% of endpoints, so that it ends in minutes at 75,000 cells
+export TNS_END_PERCENT = 10
+export SETUP_REPAIR_PASSES = 40
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 
 # routing
