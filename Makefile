@@ -110,4 +110,4 @@ STAGE ?= 3_place
 picture:
 	ODB=$(RESULTS_DIR)/$(STAGE).odb BOXES=$(BUILD_DIR)/$(STAGE).boxes openroad -no_init -exit scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(STAGE).boxes -rd image=$(BUILD_DIR)/$(STAGE).png \
-	  -rd width=$(if $(filter sched_channel,$(LEVEL)),200,500)
+	  -rd width=$(if $(filter sched_channel,$(LEVEL)),320,640)

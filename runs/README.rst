@@ -84,3 +84,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 6,500 x 1,888.6 um
      - 17,499 and 20,279 placed
+   * - Partition outline and routing congestion
+     - 0e7e16b
+     - sched_channel
+     - trial clock tree, global route trials
+     - -12.76 (p2), -13.90 (p7), repair_design only
+     - -21,545 (p2), -26,085 (p7)
+     - -
+     - 113,827 (p2), 5,351 (p5), 7,615 (p7), adjustments 0.15/0.3/0.05
+     - -
+     - 1,422.5 x 1,398.6 um, 54.0%
+     - 78,791 placed (p1)
