@@ -3,3 +3,4 @@
 set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
