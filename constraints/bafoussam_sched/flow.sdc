@@ -55,8 +55,16 @@ if {[info exists writing_views]} {
 }
 set_load 0.020 [all_outputs]
 
+# In mode fast mc_slow reaches only the mux's falling-edge flops, and in mode slow mc_fast likewise, so chain 7's
+# ports count from the falling edge at one of those flops there.
 proc port_budget {direction clock budget ports} {
-    set outside [at_mean_arrival $clock]
+    if {[catch {at_mean_arrival $clock} outside]} {
+        set pin [lindex [all_registers -fall_clock $clock -clock_pins] 0]
+        if {$pin eq ""} {
+            error "port_budget: $clock reaches no register"
+        }
+        set outside [list -clock $clock -clock_fall -reference_pin $pin]
+    }
     set_${direction}_delay {*}$outside -max $budget $ports
     set_${direction}_delay {*}$outside -min 0.000 $ports
 }
