@@ -5,7 +5,9 @@ The plan was reviewed before any design work by readers who had no part in writi
 only the requirements and the plan. They worked concrete cases through it and reported only faults
 that they could show with a failing case. Findings R1 to R14 came from that review, and R15 to R20
 from a second reading of the plan. R21 came from the quick placed estimates of the partition and
-changed the scheduler's pipeline. The specification carries all the fixes.
+changed the scheduler's pipeline, and R22 from its placement and global route runs. Both change the
+plan and have not yet had an independent reading of their own. The specification carries all the
+fixes.
 
 The last column names the tests and runs that cover each finding. Bench runs are those of the
 top-level testbench (``workload``, ``rate_switch``, ``resets`` and ``traffic``). Unit tests are named
@@ -247,9 +249,23 @@ and later work will run them.
        unchanged (Specification, section Command register).
      - Unit tests ``channel_*_la2`` and ``_la3`` check every command with the DDR2 checker, and
        ``channel_hits_la2`` measures 50 columns per 100 cycles. Bench run ``workload`` measures
-       ``hit_columns_per_100_cycles`` of 50 and ``idle_activate_mc_cycles`` of 8. The quick
-       estimates give +2.33 ns of logic-only slack on the loop (Specification, section
-       Select-and-vote loop). Not yet run: the loop's placed timing with the copy stripes.
+       ``hit_columns_per_100_cycles`` of 50 and ``idle_activate_mc_cycles`` of 11 with the top's
+       slices. The quick estimates give +2.33 ns of logic-only slack on the loop (Specification,
+       section Select-and-vote loop). In the copy stripes after the clock tree the partition is at
+       -4.19 ns, worst at the banks' registered hit flags (Partition with the command register).
+   * - R22
+     - The partition at its planned outline of 800 um wide needed 3,198 um of height before
+       placement converged in the copy stripes, and with every bank group under the SRAM and the
+       select logic below them, the banks' report and control buses overflowed the vertical layers
+       in global route (113,827 with flat adjustments).
+     - serious
+     - The partition is near square, 1,422.5 x 1,398.6 um, with one bank group a stripe triplet,
+       and each group is split into a half under the SRAM and a half above the DFI registers, with
+       the copies' own state in a band between them (Specification, section Floorplan).
+     - Placement converges at 54.0% and the floorplan check passes. Global route trials fell to
+       5,351 and 7,615 overflow (Partition outline and routing congestion). Not yet met: the flow's
+       global route at 53% did not clear its overflow in an hour (Partition with the command
+       register).
 
 The review also worked these cases and found no fault: the IR-drop split of 2% plus 1%, the 30 um
 channels, the pin counts per edge and the scan chain lengths at 25 MHz.

@@ -833,8 +833,11 @@ The main sizes follow from the SRAMs and the cell counts.
        side needs about 100 um. The front end's cells fill a small part of the free area.
    * - copy stripes
      - Stripes of 30.24 um with gaps of 29.76 um repeat A, B, C across the width, a pitch of 60 um,
-       in eight triplets. Each bank's register group has a triplet of its own, and the copies'
-       logic sits in the gaps beside their flops. Copies A and C of one triplet are 120 um apart
+       in eight triplets. Each bank's register group has a triplet of its own, split by name into a
+       half under the SRAM and a half above the DFI registers, with each copy's own state in a band
+       across the middle. The banks' report and control buses then reach the select logic from both
+       sides, because with every group above the select logic they overflowed the vertical routing
+       layers. The copies' logic sits in the gaps beside their flops. Copies A and C of one triplet are 120 um apart
        centre to centre, under the 130 um allowed for voter wires. Each stripe is filled to 55%,
        below the placement density of 62%, because global placement cannot spread a fuller stripe.
 

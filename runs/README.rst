@@ -95,3 +95,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 1,422.5 x 1,398.6 um, 54.0%
      - 78,791 placed (p1)
+   * - Partition with the command register
+     - 11739d8
+     - sched_channel
+     - clock tree with repair, global route stopped
+     - -3.45 (flow), -4.19 (mode fast, propagated)
+     - -6,659 (flow)
+     - +0.05
+     - not cleared in an hour (Metal2 to Metal5)
+     - -
+     - 1,422.5 x 1,398.6 um, 53.9% placed
+     - 80,203 placed
