@@ -106,3 +106,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 1,422.5 x 1,398.6 um, 53.9% placed
      - 80,203 placed
+   * - Top level on the merged RTL (row only; paths as in the README)
+     - 737c2b7
+     - bafoussam_sched
+     - detailed placement
+     - -5.85 (top's own logic met, sys_clk +1.12)
+     - -1,842
+     - -
+     - -
+     - -
+     - 6,500 x 1,888.6 um
+     - -
