@@ -60,12 +60,16 @@ global route does not clear its overflow at 53% (the voters and the select buses
 layers along the copies' state band); placed timing at both levels (partition -4.19 ns after the
 tree, worst on the refill path into the banks' registered flags; its req_ready and the path from
 dp_tag_ready into the copies' tag room, which the tag room's count of a tag taken in the same cycle
-puts there, miss the port budgets); the clock trees' targets; GDS and
-every layout check; the full sign-off runs; the hand-off views (`make views` is written, but needs
-routed levels); the partition's size against the sign-off setting; the partition's mutants; and the RTL freeze. The review rows R21 and R22 change the plan and have not had an independent reading.
-The false hold paths inside one clock in the top's constraints (the sequencer's and the clock mux's
-synchronizers) rest on the unit tests' late-settling synchronizer model, with no proof or assertion
-tied to them yet.
+puts there, miss the port budgets); the clock trees' targets; GDS and every layout check; the full
+sign-off runs; the hand-off views (`make views` is written, but needs routed levels); the
+partition's size against the sign-off setting; the partition's mutants; and the RTL freeze. The
+review rows R21 and R22 change the plan and have not had an independent reading. The false hold
+paths inside one clock in the top's constraints (the sequencer's and the clock mux's synchronizers)
+rest on the unit tests' late-settling synchronizer model, with no proof or assertion tied to them
+yet. The top's mutants pass their bars, but three survivors still want better tests: one copy's
+`running` term in the clock mux's fast enable, a check-bit decode in the refill correction that no
+port reaches, and the bypass condition of one copy (`enqueue_bypass`, `bypass_go`), which the voters
+mask.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
