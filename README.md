@@ -22,9 +22,9 @@ copies' own state in the middle band, the queue SRAM in purple at the north-east
 Not signed off. Both levels are placed at full size on their designed floorplans, the partition also
 through its clock tree; neither level is routed, so no GDS, layout check or full sign-off run exists
 yet, and the RTL is not frozen. The figures below come from the run records named in the last
-column, on the commits given there; the branch head is the commit that adds this README. A CI trial from a clean clone on commit c8ee97f took
-about 26 minutes and failed two steps, both since put right in `signoff/pending`: the floorplan check
-at global placement (listed there now) and the top's mutants, which pass, so their row was removed.
+column, on the commits given there; the branch head is the commit that adds this README. A CI trial from a clean clone on commit 0cbf4d2 passed in
+about 27 minutes ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global
+placement); later commits change only this README.
 
 | target | specification | measured | run |
 |---|---|---|---|
