@@ -22,9 +22,9 @@ copies' own state in the middle band, the queue SRAM in purple at the north-east
 Not signed off. Both levels are placed at full size on their designed floorplans, the partition also
 through its clock tree; neither level is routed, so no GDS, layout check or full sign-off run exists
 yet, and the RTL is not frozen. The figures below come from the run records named in the last
-column, on the commits given there; the branch head is the commit that adds this README. A CI trial from a clean clone on commit 0cbf4d2 passed in
-about 27 minutes ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global
-placement); later commits change only this README.
+column, on the commits given there. A CI trial from a clean clone on commit 0cbf4d2 passed in about
+27 minutes ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement);
+later commits change only this README.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ placement); later commits change only this README.
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit 11739d8 |
 | select-and-vote loop, logic only | about 2 ns left for wire | +2.33 ns | quick estimate, specification section Select-and-vote loop |
 | setup slack, slow corner, mode fast, partition | at least 0 (this stage: -0.36) | -4.19 after the clock tree (-3.45 in the flow's report) | Partition with the command register |
-| setup slack, slow corner, mode fast, top | at least 0 (this stage: -0.36) | top's own logic met (sys_clk +1.12); -5.85 on paths that start or end in the partition's placed view (req_ready, dp_tag_ready) | top placement on commit 737c2b7, this README's commit |
+| setup slack, slow corner, mode fast, top | at least 0 (this stage: -0.36) | top's own logic met (sys_clk +1.12); -5.85 on paths that start or end in the partition's placed view (req_ready, dp_tag_ready) | top placement on commit 737c2b7 (row in `runs/README.rst`) |
 | hold slack after the partition's tree | at least 0 | +0.05 | Partition with the command register |
 | partition utilization at placement | 53% | 53.9% at 1,422.5 x 1,398.6 um | Partition outline and routing congestion |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
