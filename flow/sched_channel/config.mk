@@ -49,6 +49,8 @@ export STRIPE_WIDTH = 30.24
 export STRIPE_GAP = 29.76
 # below PLACE_DENSITY, or gpl cannot spread a stripe and diverges (GPL-0305)
 export STRIPE_FILL = 0.55
+# two triplets a bank, so that each bank's flops stay in one block of rows and its logic beside them
+export GROUP_TRIPLETS = 2
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/common/scan_stitch.tcl
@@ -84,3 +86,10 @@ export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
+# setup is still far from closed after the tree, so the routed database keeps the tree's repair and later
+# timing fixes go in as an eco on it
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finishing
+# decap cells stay out of the fill, which is placed after detailed routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

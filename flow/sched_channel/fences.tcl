@@ -51,7 +51,14 @@ foreach inst [flop_instances] {
   }
 }
 set groups [lsort -integer $groups]
-set per_triplet [expr { ([llength $groups] + $triplets - 1) / $triplets }]
+
+# each register group takes GROUP_TRIPLETS adjacent triplets, split by name across them, and the groups
+# stand in rows of as many as fit across the width
+set columns $::env(GROUP_TRIPLETS)
+set per_row [expr { $triplets / $columns }]
+set rows [expr { ([llength $groups] + $per_row - 1) / $per_row }]
+set upper_rows [expr { ($rows + 1) / 2 }]
+set lower_rows [expr { $rows - $upper_rows }]
 
 proc largest { members } {
   set area 0.0
@@ -62,23 +69,23 @@ proc largest { members } {
 }
 
 # band heights at the target fill, from the largest copy of each kind
-set band [expr { $row * ceil([largest $grouped] / 2.0 / ($width * $fill) / $row) }]
+set band [expr { $row * ceil([largest $grouped] / $columns / ($width * $fill) / $row) }]
 set rest_band [expr { $row * ceil([largest $rest] / ($triplets * $width * $fill) / $row) }]
 set dfi_band [expr { $row * ceil([largest $dfi] / ($width * $fill) / $row) }]
-set needed [expr { 2 * $per_triplet * $band + $rest_band + $dfi_band }]
+set needed [expr { $rows * $band + $rest_band + $dfi_band }]
 if { $needed > $y1 - $y0 } {
   utl::error FLW 3 "stripes need $needed um of height, [expr { $y1 - $y0 }] um is free"
 }
 
-# each copy's own state in a band across the middle of the logic area, where its select logic settles, and
-# each register group split by name into a half under the sram and a half above the dfi registers. the banks'
-# report and control buses then reach the select logic from both sides, since with every group above it they
-# overflowed the vertical layers along the band's north edge.
-set upper_bottom [expr { $y1 - $per_triplet * $band }]
-set lower_top [expr { $y0 + $dfi_band + $row * ceil($gap / $row) + $per_triplet * $band }]
+# each copy's own state in a band across the middle of the logic area, where its select logic settles, with
+# the first rows of register groups under the sram and the rest above the dfi registers. a group keeps its
+# flops in one block of rows, so that a bank's own logic stays local and only its report and control buses
+# cross to the select logic.
+set upper_bottom [expr { $y1 - $upper_rows * $band }]
+set lower_top [expr { $y0 + $dfi_band + $row * ceil($gap / $row) + $lower_rows * $band }]
 set state_bottom [expr { $y0 + $row * round((($upper_bottom + $lower_top - $rest_band) / 2.0 - $y0) / $row) }]
-utl::report "copy stripes: $triplets triplets, $width um wide, $gap um apart, half bands $band um per group,\
-  $rest_band um for copy state at $state_bottom um, $dfi_band um for dfi registers"
+utl::report "copy stripes: $triplets triplets, $width um wide, $gap um apart, $columns triplets and $band um\
+  per group, $rest_band um for copy state at $state_bottom um, $dfi_band um for dfi registers"
 
 set middle [expr { $triplets / 2 }]
 foreach copy {a b c} {
@@ -86,18 +93,22 @@ foreach copy {a b c} {
   set column [expr { $left + $offset * $pitch }]
 
   foreach group $groups {
-    set triplet [expr { $group / $per_triplet }]
-    set level [expr { $group % $per_triplet }]
-    set xa [expr { $column + 3 * $triplet * $pitch }]
+    set position [lsearch $groups $group]
+    set level [expr { $position / $per_row }]
+    set first [expr { ($position % $per_row) * $columns }]
+    if { $level < $upper_rows } {
+      set ya [expr { $y1 - ($level + 1) * $band }]
+    } else {
+      set ya [expr { $lower_top - ($level - $upper_rows + 1) * $band }]
+    }
     set insts [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } \
       [dict get $grouped "$copy,$group"]]
-    set half [expr { ([llength $insts] + 1) / 2 }]
-    set ya [expr { $upper_bottom + ($per_triplet - 1 - $level) * $band }]
-    make_fence "copy_${copy}_group_${group}_north" [list [list $xa $ya [expr { $xa + $width }] [expr { $ya + $band }]]] \
-      [lrange $insts 0 [expr { $half - 1 }]]
-    set ya [expr { $lower_top - ($level + 1) * $band }]
-    make_fence "copy_${copy}_group_${group}_south" [list [list $xa $ya [expr { $xa + $width }] [expr { $ya + $band }]]] \
-      [lrange $insts $half end]
+    set share [expr { ([llength $insts] + $columns - 1) / $columns }]
+    for { set part 0 } { $part < $columns } { incr part } {
+      set xa [expr { $column + 3 * ($first + $part) * $pitch }]
+      make_fence "copy_${copy}_group_${group}_${part}" [list [list $xa $ya [expr { $xa + $width }] [expr { $ya + $band }]]] \
+        [lrange $insts [expr { $part * $share }] [expr { ($part + 1) * $share - 1 }]]
+    }
   }
 
   set insts [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [dict get $rest $copy]]
