@@ -6,6 +6,48 @@ estimate_parasitics -placement
 
 # setup first, bounded by the level's TNS_END_PERCENT and pass count, then hold on the repaired paths
 repair_timing_helper -setup -max_passes $::env(SETUP_REPAIR_PASSES)
+
+# repair strings long runs of single-load rebuffer cells on some paths (30 in a row on the refill decoder),
+# which cost more than they save, so every run of three or more is removed and the paths are resized again
+# without new buffers
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match rebuffer* [$inst getName]] } {
+    continue
+  }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+    } elseif { [$iterm isOutputSignal] } {
+      set output [$iterm getNet]
+    }
+  }
+  if { $input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL" } {
+    continue
+  }
+  set driver [$input getFirstOutput]
+  set loads [llength [$output getITerms]]
+  if { $driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]] && $loads == 2 } {
+    set load_inst ""
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        set load_inst [[$iterm getInst] getName]
+      }
+    }
+    if { [string match rebuffer* $load_inst] } {
+      lappend chained [$inst getName]
+    }
+  }
+}
+utl::report "rebuffer cells inside runs of three or more: [llength $chained]"
+if { [llength $chained] > 0 } {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -max_passes $::env(SETUP_REPAIR_PASSES) -sequence "unbuffer,sizeup,swap,clone"
+}
+
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
