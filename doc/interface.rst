@@ -453,11 +453,13 @@ cycle earlier.
 
 Tags wait in the partition's tag FIFO of ``TAG_FIFO_DEPTH`` (4) entries and then in the top's
 two-entry tag slice for that channel. The slice's outputs and ``dpN_tag_ready`` meet flops, and its
-ready towards the partition is a flop too. A column command is not issued while the tag FIFO,
-together with a tag still in the DFI output register, holds 2 tags, so at most 4 column commands have
-tags not yet taken at the top's ports. Holding ``dp_tag_ready`` low delays tags and, once 4 are
-waiting, further column commands, but never a command that has already been issued. The data-path block
-therefore takes its data timing from the DFI commands and uses the tags to identify them in order.
+ready towards the partition is a flop too. In the partition ``dp_tag_ready`` ends in the tag FIFO's
+pointer and count registers and in its registered tag room. A column command is not issued while the
+tag FIFO, together with a tag still in the DFI output register, holds 2 tags, so at most 4 column
+commands have tags not yet taken at the top's ports. Holding ``dp_tag_ready`` low delays tags and,
+once 4 are waiting, further column commands, but never a command that has already been issued. The
+data-path block therefore takes its data timing from the DFI commands and uses the tags to identify
+them in order.
 
 DFI
 ---
@@ -712,21 +714,23 @@ Partition interface
 -------------------
 
 A request is transferred at a rising edge of ``clk`` with ``req_valid`` and ``req_ready`` both high.
-``req_ready`` is low during reset and in the two cycles after it. The word is corrected ahead of a
-two-entry input buffer, and ``req_ready`` is also low while both entries are full because the older
-one waits for room in its bank, which holds 32 entries. A word with an uncorrectable error is dropped
-and counted, and gives no command and no tag.
+``req_ready`` leaves a register. It is low during reset and in the three cycles after it. The word is
+corrected ahead of a two-entry input buffer, and ``req_ready`` is also low while both entries are full
+because the older one waits for room in its bank, which holds 32 entries. A word with an uncorrectable
+error is dropped and counted, and gives no command and no tag.
 
-``cfg_*`` carries a timing set, sampled in the cycle of the one-cycle ``cfg_load``, which loads it into
-the active sets of all three copies. The sequencer loads a set only in self-refresh. A load at any
-other time takes effect at once, and timers that are already running keep their count.
+``cfg_*`` carries a timing set, sampled in the cycle of the one-cycle ``cfg_load``. Each copy
+registers the port, so the set becomes the active set of all three copies one edge after the one that
+samples it. The sequencer loads a set only in self-refresh. A load at any other time takes effect in
+the same way, and timers that are already running keep their count.
 
-``ctl_self_refresh`` is a level. When it is set, the channel stops issuing commands for requests,
-precharges all banks of both ranks, enters self-refresh on both ranks and then sets
-``sts_self_refresh``. When it is cleared, the channel exits self-refresh, waits ``t_xsr``,
-writes MR with DLL reset and the active set's CAS latency and write recovery, clears
-``sts_self_refresh`` and resumes. Queued requests stay queued. If ``ctl_self_refresh`` is cleared
-before ``sts_self_refresh`` has been set, the entry completes first and the exit follows.
+``ctl_self_refresh`` is a level, registered in each copy, so the channel acts on a change one cycle
+later. When it is set, the channel stops issuing commands for requests, precharges all banks of both
+ranks, enters self-refresh on both ranks and then sets ``sts_self_refresh``. When it is cleared, the
+channel exits self-refresh, waits ``t_xsr``, writes MR with DLL reset and the active set's CAS latency
+and write recovery, clears ``sts_self_refresh`` and resumes. Queued requests stay queued. If
+``ctl_self_refresh`` is cleared before ``sts_self_refresh`` has been set, the entry completes first
+and the exit follows.
 
 ``sts_ready`` is set when DRAM initialization after reset has finished, and stays set until the next
 reset. ``sts_disagree_count`` counts cycles in which the three copies disagree in their registered
@@ -778,8 +782,8 @@ counted. Lines of bursts accepted before the flush handshakes have closed wait a
 ``mc_rst_n`` the DRAM is initialized as in the Specification, section Initialization, and
 ``RATE_STATUS`` shows the slow rate. After ``ring_rst_n``, bytes presented at the first two rising edges
 of ``ring_clk`` are not taken, so a frame that starts there reaches the next node short and does
-nothing. The partition's ``req_ready`` rises at the second rising edge of ``clk`` after ``rst_n`` is
-released, so the first transfer can happen at the third.
+nothing. The partition's ``req_ready`` rises at the third rising edge of ``clk`` after ``rst_n`` is
+released, so the first transfer can happen at the fourth.
 
 Where requests meet
 -------------------

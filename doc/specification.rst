@@ -412,9 +412,12 @@ ahead, whether it holds a row hit, the oldest hit's rank and kind and whether it
 head's rank, the open state of its bank and whether its command's timing is met, and whether the
 head is a hit. The next values come from the entries that stay in the look-ahead flops, or from the
 incoming entry when none stays, because an incoming entry is younger than all others. The tag room is
-registered in the same way. A column needs room for its tag in the tag FIFO counting the tags held
-after the present edge and the column in the command register. A tag taken in the present cycle is
-not counted off, which can hold a column for one cycle when the FIFO is nearly full.
+not registered with the candidates, because its value a cycle ahead would depend on the tag that the
+data path takes at the port in that cycle. The shared logic registers it instead, from the tags that
+the tag FIFO and the DFI output register hold after the edge, and each copy applies it to its column
+candidates at the select. A column is selected only while these two hold at most one tag. A tag taken
+in the present cycle is not counted off, which can hold a column for one cycle when the FIFO is nearly
+full.
 
 The selected refresh is served when the command register holds its REFRESH. An aged head is served
 when the command register holds its column, which the register marks as selected in the aged class,
@@ -481,21 +484,23 @@ Three copies of the scheduler run in lockstep. Each copy has a voter, and its st
 load the majority of the three copies' next states, so an upset copy is corrected at the next edge.
 A copy's state holds its control state, its command register, its active timing set, the rank state
 and, for each bank, the look-ahead entries, the open rows and the bank state with its queue pointers. The look-ahead state
-includes ``held``, a registered copy of the look-ahead valid bits that steers the entry loads. The
-partition's shared logic takes the majority of the three. The DFI outputs and the tag of each column
-command are registered in three copies and voted. The DFI ports take the vote directly, and the tags
-pass from it through the tag FIFO. All TMR state in the partition has a reset. In the top, the FIFO
-pointers, flags and handshake state and the mux enables have none. The flush handshake brings the
-pointers into step, and the mux's reset term sets the enables at a clock edge. Synthesis must keep
-the three copies apart, because it merges equal registers.
+includes ``held``, a registered copy of the look-ahead valid bits that steers the entry loads. Each
+copy also registers ``cfg_load``, ``cfg_*`` and ``ctl_self_refresh`` as they enter, so no port reaches
+the voted state in the cycle in which it changes. The partition's shared logic takes the majority of
+the three. The DFI outputs and the tag of each column command are registered in three copies and
+voted. The DFI ports take the vote directly, and the tags pass from it through the tag FIFO. All TMR
+state in the partition has a reset. In the top, the FIFO pointers, flags and handshake state and the
+mux enables have none. The flush handshake brings the pointers into step, and the mux's reset term
+sets the enables at a clock edge. Synthesis must keep the three copies apart, because it merges equal
+registers.
 
 Three register groups in the partition are clock gated: the open rows of each bank and the active
 timing set, in each copy, and the single refill register. The look-ahead entries are not gated. A
-copy's gate opens on its functional enable (the voted ACTIVATE enable for the rows, ``cfg_load`` for
-the timing set), while its own reset is asserted, and whenever the group differs from the current
-value of one other copy (A compares with B, B with C and C with A). The compare is on register
-outputs, so it settles one comparator delay after the edge and stays off the select-and-vote loop.
-A single upset is still corrected, because the upset copy differs from both others and its own
+copy's gate opens on its functional enable (the voted ACTIVATE enable for the rows, its registered
+``cfg_load`` for the timing set), while its own reset is asserted, and whenever the group differs from
+the current value of one other copy (A compares with B, B with C and C with A). The compare is on
+register outputs, so it settles one comparator delay after the edge and stays off the select-and-vote
+loop. A single upset is still corrected, because the upset copy differs from both others and its own
 compare sees it. The copy then reloads the voted next state, whose hold term gives the value of the
 two good copies. A good copy whose partner is upset also opens and reloads the same value. The reset
 term gives the gate a defined enable in a simulation that starts with reset asserted. The refill
@@ -535,11 +540,13 @@ to single upsets:
   it is rewritten,
 - the sequencer's captured target and timing set, which drive ``cfg_*``, where an upset can load a
   wrong set into all three copies at the next ``cfg_load``,
-- the partition's input buffer (two entries of corrected data with their error flags, the pointers
-  and the count), where an upset can lose, repeat or corrupt a request. The data is coded again
-  behind the buffer, so a flipped data bit enters the queue with valid check bits and is not counted.
-- the tag FIFO (four tags, the pointers and the count), which is held once, where an upset can lose,
-  repeat or corrupt a tag, and the two tag entries of each tag slice, where an upset corrupts a tag,
+- the partition's input buffer (two entries of corrected data with their error flags, the pointers,
+  the count and the registered ready), where an upset can lose, repeat or corrupt a request. The data
+  is coded again behind the buffer, so a flipped data bit enters the queue with valid check bits and
+  is not counted.
+- the tag FIFO (four tags, the pointers, the count and the registered tag room), which is held once,
+  where an upset can lose, repeat or corrupt a tag or let a fifth tag wait at the top's ports, and the
+  two tag entries of each tag slice, where an upset corrupts a tag,
 - the disagreement flag, the registered error increments, the status counts and the status crossing,
   which are diagnostic only.
 
@@ -1177,6 +1184,11 @@ to be replaced by the delays measured at the first top placement.
      -
 
 In mode ``shift`` all ports of both levels have 30% of ``scan_clk``.
+
+The partition keeps the paths behind its pins short. ``req_ready`` leaves a register and the tags
+leave the tag FIFO through its read multiplexer. ``req_valid`` and ``req_word`` end in the input
+buffer after the correction, ``dp_tag_ready`` ends in the tag FIFO's count and pointers and in the tag
+room register, and ``cfg_*`` and ``ctl_self_refresh`` end in each copy's input registers.
 
 Size
 ----

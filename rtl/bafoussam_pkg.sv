@@ -222,7 +222,6 @@ package bafoussam_pkg;
     logic [BANKS-1:0] target_bank;
     logic [3:0] rtw;
     logic rtw_done;
-    logic tag_room;
     logic [1:0] read_valid;
     logic [1:0][BANKS-1:0] read_bank;
   } control_state_t;

@@ -16,19 +16,31 @@ module request_input #(
   logic write_pointer_q;
   logic read_pointer_q;
   logic [1:0] count_q;
+  logic [1:0] count_next;
+  logic ready_q;
   logic transfer;
   logic pop;
 
-  assign req_ready = rst_n && (count_q != 2'd2);
-  assign transfer = req_valid && req_ready;
+  assign transfer = req_valid && ready_q;
   assign pop = take && (count_q != 2'd0);
 
+  always_comb begin
+    case ({transfer, pop})
+      2'b10: count_next = count_q + 2'd1;
+      2'b01: count_next = count_q - 2'd1;
+      default: count_next = count_q;
+    endcase
+  end
+
+  // the ready leaves its own flop instead of gating the reset net, which fans out to the whole shared logic.
+  // it therefore rises one edge after the reset ends, and otherwise equals the test on the count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_q <= '0;
       write_pointer_q <= 1'b0;
       read_pointer_q <= 1'b0;
       count_q <= '0;
+      ready_q <= 1'b0;
     end else begin
       if (transfer) begin
         slot_q[write_pointer_q] <= req_data;
@@ -37,14 +49,12 @@ module request_input #(
       if (pop) begin
         read_pointer_q <= !read_pointer_q;
       end
-      case ({transfer, pop})
-        2'b10: count_q <= count_q + 2'd1;
-        2'b01: count_q <= count_q - 2'd1;
-        default: count_q <= count_q;
-      endcase
+      count_q <= count_next;
+      ready_q <= (count_next != 2'd2);
     end
   end
 
+  assign req_ready = ready_q;
   assign data_valid = (count_q != 2'd0);
   assign data = slot_q[read_pointer_q];
 

@@ -115,8 +115,9 @@ module sched_channel
   logic refill_valid;
 
   logic [2:0] tag_count;
-  logic [3:0] tags_held;
-  logic [1:0] tag_space;
+  logic column_vote;
+  logic [3:0] tags_next;
+  logic tag_room;
   logic ready_vote;
   logic self_refresh_vote;
   logic disagree;
@@ -141,7 +142,7 @@ module sched_channel
     .in_uncorrectable(in_uncorrectable),
     .refill_data(refill_data),
     .refill_uncorrectable(refill_uncorrectable),
-    .tag_space(tag_space),
+    .tag_room(tag_room),
     .in_take(in_take[0]),
     .sram_enable(sram_enable[0]),
     .sram_write(sram_write[0]),
@@ -171,7 +172,7 @@ module sched_channel
     .in_uncorrectable(in_uncorrectable),
     .refill_data(refill_data),
     .refill_uncorrectable(refill_uncorrectable),
-    .tag_space(tag_space),
+    .tag_room(tag_room),
     .in_take(in_take[1]),
     .sram_enable(sram_enable[1]),
     .sram_write(sram_write[1]),
@@ -201,7 +202,7 @@ module sched_channel
     .in_uncorrectable(in_uncorrectable),
     .refill_data(refill_data),
     .refill_uncorrectable(refill_uncorrectable),
-    .tag_space(tag_space),
+    .tag_room(tag_room),
     .in_take(in_take[2]),
     .sram_enable(sram_enable[2]),
     .sram_write(sram_write[2]),
@@ -361,12 +362,26 @@ module sched_channel
     .count(tag_count)
   );
 
-  // tags held after this edge, not counting a column chosen in this cycle: the copies keep the room for the
-  // next column one cycle ahead from these two flags. the top's tag slice holds two more tags behind the
-  // ports, so the fifo is let fill to two, which keeps at most four tags untaken at the top's ports.
-  assign tags_held = 4'(tag_count) + 4'(dfi_vote.tag_valid) - 4'(dp_tag_valid && dp_tag_ready);
-  assign tag_space[0] = (32'(tags_held) < TAG_FIFO_DEPTH - 2);
-  assign tag_space[1] = (32'(tags_held) < TAG_FIFO_DEPTH - 3);
+  // tag room
+  tmr_vote u_vote_column (
+    .copy_a(command_a.tag_valid),
+    .copy_b(command_b.tag_valid),
+    .copy_c(command_c.tag_valid),
+    .majority(column_vote)
+  );
+
+  // tags in the fifo and the dfi register after this edge. the top's tag slice holds two more tags behind the
+  // ports, so a column is selected only while these are at most one, which keeps at most four tags untaken at
+  // the top. the flag is registered here and applied at the select, so dp_tag_ready ends in this flop.
+  assign tags_next = 4'(tag_count) + 4'(dfi_vote.tag_valid) - 4'(dp_tag_valid && dp_tag_ready) + 4'(column_vote);
+
+  always_ff @(posedge clk or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      tag_room <= 1'b1;
+    end else begin
+      tag_room <= (32'(tags_next) < TAG_FIFO_DEPTH - 2);
+    end
+  end
 
   // status
   tmr_vote #(.WIDTH(2)) u_vote_status (

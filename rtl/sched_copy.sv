@@ -17,7 +17,7 @@ module sched_copy
   input  logic in_uncorrectable,
   input  logic [DATA_BITS-1:0] refill_data,
   input  logic refill_uncorrectable,
-  input  logic [1:0] tag_space,
+  input  logic tag_room,
   output logic in_take,
   output logic sram_enable,
   output logic sram_write,
@@ -37,15 +37,18 @@ module sched_copy
   input  copy_enable_t other_enable_2
 );
 
-  // phase, step, wait, flags, pointers, target, bus spacing, tag room, refill pipeline
+  // phase, step, wait, flags, pointers, target, bus spacing, refill pipeline
   localparam control_state_t CONTROL_RESET = {PHASE_CKE, 5'd0, INIT_WAIT_BITS'(INIT_CKE_CYCLES - 1), 1'b0, 1'b0, 1'b0,
-      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 1'b1, 2'd0, {2 * BANKS{1'b0}}};
+      3'd7, 3'd7, 1'b0, 1'b0, 1'b0, {BANKS{1'b0}}, 4'd0, 1'b1, 2'd0, {2 * BANKS{1'b0}}};
 
   // extended mode register 1: DLL enabled, full drive, 75 ohm termination
   localparam logic [DFI_ADDR_BITS-1:0] EMR1_VALUE = 14'h0004;
   localparam logic [DFI_ADDR_BITS-1:0] PRECHARGE_ALL_ADDRESS = 14'h0400;
 
   logic copy_rst_n;
+  logic cfg_load_q;
+  timing_t cfg_timing_q;
+  logic ctl_self_refresh_q;
 
   control_state_t control_q;
   control_state_t control_next;
@@ -88,6 +91,7 @@ module sched_copy
   logic target_aged;
   rank_condition_t next_condition;
   logic [BANKS-1:0] is_target;
+  logic [BANKS-1:0] column_legal;
   logic block_other_columns;
   logic [BANKS-1:0] hit_request;
   logic [BANKS-1:0] miss_request;
@@ -166,8 +170,21 @@ module sched_copy
 
   assign sync_rst_n = copy_rst_n;
 
+  // the ports meet flops in each copy, so that no port reaches the state in its own cycle
+  always_ff @(posedge clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      cfg_load_q <= 1'b0;
+      cfg_timing_q <= TIMING_SLOW_DEFAULT;
+      ctl_self_refresh_q <= 1'b0;
+    end else begin
+      cfg_load_q <= cfg_load;
+      cfg_timing_q <= cfg_timing;
+      ctl_self_refresh_q <= ctl_self_refresh;
+    end
+  end
+
   // active timing set
-  assign timing_next = cfg_load ? cfg_timing : timing_q;
+  assign timing_next = cfg_load_q ? cfg_timing_q : timing_q;
 
   tmr_vote #(.WIDTH($bits(timing_t))) u_vote_timing (
     .copy_a(timing_next),
@@ -178,7 +195,7 @@ module sched_copy
 
   clock_gate u_gate_timing (
     .clk(clk),
-    .enable(cfg_load || (timing_q != other_state_1.timing) || !copy_rst_n),
+    .enable(cfg_load_q || (timing_q != other_state_1.timing) || !copy_rst_n),
     .test_enable(scan_en),
     .gated_clk(timing_clk)
   );
@@ -401,22 +418,25 @@ module sched_copy
   assign target_aged = control_q.target_valid && !control_q.target_refresh;
 
 
-  // candidates by class; the aged target is one-hot, so its terms need no decode
+  // candidates by class; the aged target is one-hot, so its terms need no decode. the tag room is a register
+  // in the shared logic and is applied here rather than in the banks' flags a cycle ahead, because the value a
+  // cycle ahead would need the tag that the port takes in the same cycle.
   always_comb begin
     block_other_columns = 1'b0;
     aged_ready = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
       is_target[k] = target_aged && control_q.target_bank[k];
+      column_legal[k] = bank_report[k].hit_legal && tag_room;
       block_other_columns = block_other_columns || (is_target[k] && bank_report[k].head_hit);
       aged_ready = aged_ready || (is_target[k]
-          && (bank_report[k].head_hit ? bank_report[k].hit_legal : bank_report[k].head_legal));
+          && (bank_report[k].head_hit ? column_legal[k] : bank_report[k].head_legal));
     end
     aged_ready = aged_ready && select_enable;
   end
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      hit_request[k] = select_enable && bank_report[k].hit_legal
+      hit_request[k] = select_enable && column_legal[k]
           && !(block_other_columns && !is_target[k])
           && !(is_target[k] && !bank_report[k].head_hit);
       miss_request[k] = select_enable && !bank_report[k].hit_valid && bank_report[k].head_legal;
@@ -548,7 +568,7 @@ module sched_copy
   end
 
   assign rank_clock_enable = ((control_q.phase == PHASE_CKE) && control_q.wait_done)
-      || ((control_q.phase == PHASE_SR) && !ctl_self_refresh);
+      || ((control_q.phase == PHASE_SR) && !ctl_self_refresh_q);
   assign refresh_count = (control_q.phase == PHASE_READY) || (control_q.phase == PHASE_SR_ENTRY);
   assign refresh_restart = control_q.wait_done
       && ((control_q.phase == PHASE_FINAL) || ((control_q.phase == PHASE_SR_EXIT) && control_q.step[1]));
@@ -818,7 +838,7 @@ module sched_copy
         end
       end
       PHASE_READY: begin
-        if (ctl_self_refresh) begin
+        if (ctl_self_refresh_q) begin
           control_next.phase = PHASE_SR_ENTRY;
         end
       end
@@ -829,7 +849,7 @@ module sched_copy
         end
       end
       PHASE_SR: begin
-        if (!ctl_self_refresh) begin
+        if (!ctl_self_refresh_q) begin
           control_next.phase = PHASE_SR_EXIT;
           control_next.step = '0;
           wait_distance = timing_q.t_xsr;
@@ -887,10 +907,6 @@ module sched_copy
     control_next.rtw = rtw_step.count[3:0];
     control_next.rtw_done = rtw_step.done;
 
-    // room in the tag FIFO for a column selected in the next cycle. a column reaches the FIFO two cycles after
-    // its select, so the registered one is counted, and one selected in this cycle blocks the next select.
-    control_next.tag_room = column_issue ? tag_space[1] : tag_space[0];
-
     // refill pipeline: SRAM read, then its output register
     control_next.read_valid[0] = read_go;
     control_next.read_bank[0] = refill_read;
@@ -904,9 +920,9 @@ module sched_copy
       target_refresh_next[r] = control_next.target_valid && control_next.target_refresh
           && (control_next.target_rank == r[0]);
       next_condition.read_ok[r] = rank_next[r].column_done && rank_next[r].wtr_done && rank_next[r].busy_done
-          && cke[r] && control_next.tag_room && !target_refresh_next[r];
+          && cke[r] && !target_refresh_next[r];
       next_condition.write_ok[r] = rank_next[r].column_done && control_next.rtw_done && rank_next[r].busy_done
-          && cke[r] && control_next.tag_room && !target_refresh_next[r];
+          && cke[r] && !target_refresh_next[r];
       next_condition.activate_ok[r] = rank_next[r].rrd_done && rank_next[r].faw_done[3] && rank_next[r].busy_done
           && cke[r] && !target_refresh_next[r];
       next_condition.precharge_ok[r] = rank_next[r].busy_done && cke[r];
