@@ -70,6 +70,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # a second placement with the pins starts from fresh fillers and diverges in the fenced stripes (GPL-0307),
 # so it keeps the converged placement made without them
 export GLOBAL_PLACEMENT_ARGS = $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-incremental)
+# the kit's slew limit of 2.5 ns let repair_design leave buf_1 fanout trees with 1.6 ns edges on nets of
+# several hundred um, so it fixes slews down to 30% of that limit (0.75 ns)
+export SLEW_MARGIN = 70
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
@@ -89,6 +92,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
 # setup is still far from closed after the tree, so the routed database keeps the tree's repair and later
 # timing fixes go in as an eco on it
 export SKIP_INCREMENTAL_REPAIR = 1
+# with the tighter slew target a few edges stay over capacity after the 30 extra iterations (4 in a trial),
+# which detailed routing clears, so global route hands them on instead of stopping
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # finishing
 # decap cells stay out of the fill, which is placed after detailed routing
