@@ -92,9 +92,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
 # setup is still far from closed after the tree, so the routed database keeps the tree's repair and later
 # timing fixes go in as an eco on it
 export SKIP_INCREMENTAL_REPAIR = 1
-# with the tighter slew target a few edges stay over capacity after the 30 extra iterations (4 in a trial),
-# which detailed routing clears, so global route hands them on instead of stopping
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export METAL3_ADJUSTMENT = 0.25
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # finishing
 # decap cells stay out of the fill, which is placed after detailed routing
