@@ -840,13 +840,16 @@ The main sizes follow from the SRAMs and the cell counts.
        side needs about 100 um. The front end's cells fill a small part of the free area.
    * - copy stripes
      - Stripes of 30.24 um with gaps of 29.76 um repeat A, B, C across the width, a pitch of 60 um,
-       in eight triplets. Each bank's register group has a triplet of its own, split by name into a
-       half under the SRAM and a half above the DFI registers, with each copy's own state in a band
-       across the middle. The banks' report and control buses then reach the select logic from both
-       sides, because with every group above the select logic they overflowed the vertical routing
-       layers. The copies' logic sits in the gaps beside their flops. Copies A and C of one triplet are 120 um apart
-       centre to centre, under the 130 um allowed for voter wires. Each stripe is filled to 55%,
-       below the placement density of 62%, because global placement cannot spread a fuller stripe.
+       in eight triplets. Each bank's register group takes two adjacent triplets and one block of
+       rows, split by name across the two, so four banks stand side by side under the SRAM and four
+       above the DFI registers, with each copy's own state in a band between the two rows. A bank's
+       own logic then stays beside its flops, and only its report and control buses cross to the
+       select logic. An earlier arrangement that split each bank into a half under the SRAM and a
+       half above the DFI registers joined flops about 600 um apart, and its global route did not
+       clear its overflow. The copies' logic sits in the gaps beside their flops. Copies A and C of one triplet
+       are 120 um apart centre to centre, under the 130 um allowed for voter wires. Each stripe is
+       filled to 55%, below the placement density of 62%, because global placement cannot spread a
+       fuller stripe.
 
 Both ports of each FIFO SRAM have their pins on one edge, and each SRAM's port registers sit on its pin
 side. The 256x32's write data and address are registered in the lower strip from ``sys_clk``, and the
@@ -862,8 +865,10 @@ ring node sit at the west end, close to their pins.
 
 In the partition the flops of each copy are held in a separate set of vertical stripes, so that flops
 of different copies stay at least 20 um apart against multi-bit upsets. The three copies of each
-register group (a bank's state, for example) are bound to one triplet of adjacent stripes and one
-band of rows, which keeps the voter wires under about 130 um. Combinational cells, clock buffers and
+register group (a bank's state, for example) are bound to adjacent stripes of one or two triplets
+and one band of rows, and bit n of every copy lies in the same triplet, which keeps the voter wires
+under about 130 um. The fences are removed before global routing, once every copy flop is placed,
+because antenna repair cannot legalize its diodes beside a fenced flop. Combinational cells, clock buffers and
 shared flops may sit anywhere. In the top, each copy of the triplicated flops is placed in a
 placement region of that copy, next to its logic in the strips. The regions are inclusive, so other
 cells may sit in them. A region fills the strip's height, and exclusive regions pushed the copies'
