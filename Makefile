@@ -10,7 +10,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 .PHONY: synth floorplan place cts route final global-place abstract check-floorplan ci ci-flow clean-level synth-netlist \
   model unit signoff picture
 
-synth place cts route final:
+synth:
+	$(ORFS) $@
+
+# every later stage goes through the floorplan target, so that a stage rebuilt from scratch still gets the
+# level's own constraints in place of the ones that scan_replace leaves
+place cts route final: floorplan
 	$(ORFS) $@
 
 # the synthesized netlist alone, which the top's early sign-off run reads before any partition view exists
@@ -35,7 +40,7 @@ endif
 $(PARTITION_LEF):
 	$(MAKE) LEVEL=sched_channel place abstract
 
-global-place:
+global-place: floorplan
 	$(ORFS) 3_3_place_gp
 
 # one session a corner, so each view keeps its own clock-to-output
