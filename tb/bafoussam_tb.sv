@@ -1408,6 +1408,35 @@ module bafoussam_tb;
     clock_checks = 1;
   endtask
 
+  // the three resets in test mode from the start state, with scan_clk held and no clock edge before them.
+  // they start high, so that the simulation sees the edge that applies them.
+  // a copy register without a reset keeps its start value while the other two clear, so the copies
+  // disagree at the first scan_clk edge and the disagreement count keeps it. only that count is read,
+  // because the FIFO read sides take their reset at a clock edge and may pass a word of their start state.
+  task automatic reset_start_in_test_mode();
+    logic [15:0] value;
+    sys_rst_n = 0;
+    mc_rst_n = 0;
+    ring_rst_n = 0;
+    hold(RING_RESET_CYCLES * RING_PERIOD);
+    sys_rst_n = 1;
+    mc_rst_n = 1;
+    ring_rst_n = 1;
+    hold(100.0);
+    repeat (4) begin
+      scan_clk = 1;
+      hold(20.0);
+      scan_clk = 0;
+      hold(20.0);
+    end
+    test_mode = 0;
+    hold(2000.0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      ring_read(REGISTER_COUNTERS + 4 * channel, value);
+      if (value != 16'h0) fail($sformatf("channel %0d disagreement count is %0d after the reset from the start state", channel, value));
+    end
+  endtask
+
   task automatic wait_rate_idle(string what);
     logic [15:0] status;
     realtime limit;
@@ -1427,6 +1456,7 @@ module bafoussam_tb;
     logic [ROW_BITS-1:0] row;
     realtime limit;
     int waits;
+    reset_start_in_test_mode();
     start_run();
     wait_ready("traffic");
 
@@ -1533,6 +1563,21 @@ module bafoussam_tb;
       wait_settled("request during t_rfc");
     end
 
+    // one channel at a time behind a stopped tag sink until its bank queue and FIFO are full, so that the
+    // splitter waits at that channel's line slice with both of its entries taken
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sink_mode[channel] = SINK_STOPPED;
+      for (int count = 0; count < 320; count++) begin
+        send(make_burst(0, line_address(channel, 1, 2, 41, count % 128), 0, 4, BURST_INCR, count));
+      end
+      hold(12000.0);
+      if (read_jobs.size() == 0 && !axi_arvalid) begin
+        fail($sformatf("channel %0d: every burst was accepted behind its stopped tag sink", channel));
+      end
+      sink_mode[channel] = SINK_READY;
+      wait_settled("full line slice");
+    end
+
     // long tag stalls under random traffic, then a controller reset on mc_fast in its low phase
     column_pool = 16;
     set_sinks(SINK_STRETCHES);
@@ -1563,10 +1608,10 @@ module bafoussam_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    sys_rst_n = test_name == "resets";
-    mc_rst_n = test_name == "resets";
-    ring_rst_n = test_name == "resets";
-    test_mode = 0;
+    sys_rst_n = test_name == "resets" || test_name == "traffic";
+    mc_rst_n = test_name == "resets" || test_name == "traffic";
+    ring_rst_n = test_name == "resets" || test_name == "traffic";
+    test_mode = test_name == "traffic";
     scan_en = 0;
     scan_in = '0;
     checks_on = 0;

@@ -131,6 +131,9 @@ set_max_delay 7.273 -ignore_clock_latency -from [get_ports mc_rst_n] -to [get_pi
 # Every crossing ends in the first stage of a two-flop synchronizer or in a register loaded from held data. Each is
 # bounded by 7.273 ns, the mc_fast period and so the shorter period of every pair of clocks that meet, and its hold
 # check is dropped. The same pins are named in every mode, since in shift all five roots carry scan_clk.
+# In shift every one of these paths lies inside scan_clk. There scan_en holds every flop on its scan input, so
+# none of these D pins is captured and a hold miss at one changes no state.
+# the scan shift simulation through every chain (tests/netlist/scan_shift_tb.sv) fails on a flop that takes D
 set crossing_bound 7.273
 
 # request fifos, with gray pointers and the flush request, need and acknowledge both ways between sys_clk and the
@@ -141,6 +144,11 @@ set_false_path -hold -to $fifo_synchronizers
 
 # rate request from the ring and the enables of both mux sources, each copy into its own synchronizer in the
 # sequencer. In fast the mux's fast enables and the sequencer share mc_fast, and in slow the slow ones.
+# Such an enable rises only when no controller edge has come from its source since that source's last rising
+# edge, so the edge that the hold check stands for never reaches the sequencer. After it falls, the next
+# controller edge comes from the other source with its enables already set, so taking the fall one edge
+# early changes no decision.
+# asserted in tests/unit/top/mux_hold_checks.sv (unit runs rate and rate_jitter)
 set sequencer_synchronizers [get_pins u_sequencer*stage1_q*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $sequencer_synchronizers
 set_false_path -hold -to $sequencer_synchronizers
@@ -162,7 +170,10 @@ set_false_path -hold -to $status_crossing
 
 # rate select into the glitch-free mux, synchronized on the falling edge of each source
 # In fast the select and the fast synchronizer share mc_fast, so without the bound the timer would see a half-cycle
-# path from a register deep in the controller tree to a flop near the root.
+# path from a register deep in the controller tree to a flop near the root. The select holds each value for at
+# least three falling edges of both sources, or until the mux is reset, so a synchronizer copy that takes it
+# one edge early or late still takes it.
+# asserted in tests/unit/top/mux_hold_checks.sv (unit runs rate and rate_jitter)
 set rate_select [get_pins u_clock_switch*select_sync*stage1_q*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -to $rate_select
 set_false_path -hold -to $rate_select

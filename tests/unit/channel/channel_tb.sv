@@ -81,6 +81,10 @@ module channel_tb;
   longint longest_wait;
   longint marker_wait;
   string test;
+  int break_case;
+  int copy_mismatches;
+  int sram_flips;
+  int sram_writes;
 
   sched_channel dut (
     .clk(clk),
@@ -278,6 +282,74 @@ module channel_tb;
     end
   end
 
+  // copy agreement
+  // every copy register loads the majority of the three next states, so a fault in one copy's next-state
+  // logic reaches no port and no disagreement count. the copies are therefore compared ahead of the voters.
+  localparam int GROUP_BITS = 512;
+
+  function automatic void compare_copies(string name, logic [GROUP_BITS-1:0] copy_a, logic [GROUP_BITS-1:0] copy_b,
+      logic [GROUP_BITS-1:0] copy_c);
+    string odd;
+    if (copy_a != copy_b || copy_a != copy_c) begin
+      copy_mismatches++;
+      odd = (copy_b == copy_c) ? "a" : (copy_a == copy_c) ? "b" : (copy_a == copy_b) ? "c" : "a, b and c";
+      if (copy_mismatches <= 10) begin
+        $display("FAIL cycle %0d (%0t): copies differ in %s, copy %s off in bits %0h", cycle, $realtime, name, odd,
+            (copy_a ^ copy_b) | (copy_b ^ copy_c));
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && dut.sync_rst_n == 3'b111) begin
+      compare_copies("next_state.control", GROUP_BITS'(dut.next_a.control), GROUP_BITS'(dut.next_b.control),
+          GROUP_BITS'(dut.next_c.control));
+      compare_copies("next_state.issued", GROUP_BITS'(dut.next_a.issued), GROUP_BITS'(dut.next_b.issued),
+          GROUP_BITS'(dut.next_c.issued));
+      compare_copies("next_state.timing", GROUP_BITS'(dut.next_a.timing), GROUP_BITS'(dut.next_b.timing),
+          GROUP_BITS'(dut.next_c.timing));
+      for (int r = 0; r < RANKS; r++) begin
+        compare_copies($sformatf("next_state.rank[%0d]", r), GROUP_BITS'(dut.next_a.rank[r]),
+            GROUP_BITS'(dut.next_b.rank[r]), GROUP_BITS'(dut.next_c.rank[r]));
+      end
+      for (int k = 0; k < BANKS; k++) begin
+        compare_copies($sformatf("next_state.bank[%0d]", k), GROUP_BITS'(dut.next_a.bank[k]),
+            GROUP_BITS'(dut.next_b.bank[k]), GROUP_BITS'(dut.next_c.bank[k]));
+      end
+      compare_copies("command", GROUP_BITS'(dut.command_a), GROUP_BITS'(dut.command_b), GROUP_BITS'(dut.command_c));
+      compare_copies("enable", GROUP_BITS'(dut.enable_a), GROUP_BITS'(dut.enable_b), GROUP_BITS'(dut.enable_c));
+      compare_copies("queue port",
+          GROUP_BITS'({dut.in_take[0], dut.sram_enable[0], dut.sram_write[0], dut.sram_address[0]}),
+          GROUP_BITS'({dut.in_take[1], dut.sram_enable[1], dut.sram_write[1], dut.sram_address[1]}),
+          GROUP_BITS'({dut.in_take[2], dut.sram_enable[2], dut.sram_write[2], dut.sram_address[2]}));
+    end
+  end
+
+  // one copy's miss requests stuck off, which the voters hide at every port
+  initial begin
+    if ($value$plusargs("break=%d", break_case) && break_case == 1) begin
+      force dut.u_copy_b.miss_request = '0;
+    end
+  end
+
+  // queue SRAM upsets
+  // the queue holds corrected words, so only a bit flipped in the SRAM itself reaches the refill decoder. the
+  // test sram_upset forces one bit of every fourth word written into the kit model's array, cycling through
+  // all 48 bit positions, check bits included.
+  always @(posedge clk) begin
+    logic [7:0] address;
+    if (test == "sram_upset" && rst_n && dut.sram_enable_vote && dut.sram_write_vote) begin
+      address = dut.sram_address_vote;
+      sram_writes++;
+      #1;
+      if (sram_writes % 4 == 0) begin
+        dut.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address][sram_flips % WORD_BITS] =
+            ~dut.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address][sram_flips % WORD_BITS];
+        sram_flips++;
+      end
+    end
+  end
+
   task automatic send(input logic write, input logic rank, input logic [2:0] bank, input logic [ROW_BITS-1:0] row,
       input logic [COLUMN_BITS-1:0] column, input logic [WORD_BITS-1:0] error);
     item_t item;
@@ -428,6 +500,16 @@ module channel_tb;
         random_traffic(300, 64, 0);
         wait_idle(20000);
       end
+      "sram_upset": begin
+        ready_chance = 70;
+        random_traffic(600, 4, 6);
+        wait_idle(20000);
+        $display("FIGURE sram_words_flipped %0d", sram_flips);
+        if (sram_flips < 2 * WORD_BITS) begin
+          $display("FAIL: %0d SRAM words flipped, at least %0d expected", sram_flips, 2 * WORD_BITS);
+          errors++;
+        end
+      end
       "hits": begin
         wait_idle(20000);
         served = 0;
@@ -564,7 +646,7 @@ module channel_tb;
     endcase
 
     // counters
-    expected_corrected = single_errors;
+    expected_corrected = single_errors + sram_flips;
     expected_uncorrectable = double_errors;
     if (sts_corrected_count != 16'(expected_corrected) || sts_uncorrectable_count != 16'(expected_uncorrectable)) begin
       $display("FAIL: corrected %0d (expected %0d), uncorrectable %0d (expected %0d)", sts_corrected_count,
@@ -575,6 +657,8 @@ module channel_tb;
       $display("FAIL: %0d disagreement cycles", sts_disagree_count);
       errors++;
     end
+    $display("FIGURE copy_mismatch_cycles %0d", copy_mismatches);
+    errors += copy_mismatches;
     errors += check_errors;
     $display("test %s: %0d accepted, %0d served, %0d refreshes, %0d cycles", test, accepted, served, refreshes, cycle);
     if (errors == 0) begin

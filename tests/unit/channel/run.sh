@@ -62,6 +62,26 @@ run_bench() {
   fi
 }
 
+# run that must fail with a given message: name, binary, message, arguments
+run_bench_failing() {
+  local name=$1 binary=$2 message=$3
+  shift 3
+  local log=$build/$name.log
+  if [ ! -x "$binary" ]; then
+    echo "FAIL $name: not built"
+    failures=$((failures + 1))
+    return
+  fi
+  timeout 600 "$binary" "$@" > "$log" 2>&1
+  if grep -q -E "^FAIL.*$message" "$log" && ! grep -q -E '^PASS' "$log"; then
+    echo "PASS $name (fails as it must)"
+    passes=$((passes + 1))
+  else
+    echo "FAIL $name: passed on a broken design (see $log)"
+    failures=$((failures + 1))
+  fi
+}
+
 mkdir -p "$build"
 
 # code
@@ -81,9 +101,10 @@ for lookahead in 2 3; do
   fi
   build_bench "$dir" channel_tb "$dir/bafoussam_pkg.sv" $rtl $models "$here/ddr2_checker.sv" "$here/channel_tb.sv"
   build_bench "$dir" upset_tb "$dir/bafoussam_pkg.sv" $rtl $models "$here/upset_tb.sv"
-  for test in latency traffic hits fairness ordering self_refresh backpressure refresh; do
+  for test in latency traffic hits fairness ordering self_refresh backpressure refresh sram_upset; do
     run_bench "channel_${test}_la$lookahead" "$dir/obj/Vchannel_tb" "+test=$test"
   done
+  run_bench_failing "channel_copy_fault_la$lookahead" "$dir/obj/Vchannel_tb" "copies differ" "+test=traffic" "+break=1"
   run_bench "upset_la$lookahead" "$dir/obj/Vupset_tb"
 done
 

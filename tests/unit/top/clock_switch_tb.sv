@@ -164,6 +164,28 @@ module clock_switch_tb;
     end
   end
 
+  // enable copies
+  // the AND gates vote the three enables of each source, so a fault in one copy changes no phase of the
+  // output. outside the upset test the copies are compared at every falling edge of their source.
+  always @(negedge fast_root) begin
+    if (checking && !shadow_check && (fast_enable[0] !== fast_enable[1] || fast_enable[0] !== fast_enable[2])) begin
+      fail($sformatf("fast enable copies differ, %b", fast_enable));
+    end
+  end
+
+  always @(negedge slow_root) begin
+    if (checking && !shadow_check && (slow_enable[0] !== slow_enable[1] || slow_enable[0] !== slow_enable[2])) begin
+      fail($sformatf("slow enable copies differ, %b", slow_enable));
+    end
+  end
+
+  // one fast copy that never sees its source running, which the vote hides
+  always @(break_case) begin
+    if (break_case == 4) begin
+      force dut.u_fast_copy_b.running = 1'b0;
+    end
+  end
+
   function automatic bit running_fast();
     return (fast_enable[0] + fast_enable[1] + fast_enable[2] >= 2)
         && (slow_enable[0] + slow_enable[1] + slow_enable[2] < 2);

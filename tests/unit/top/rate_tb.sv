@@ -22,6 +22,12 @@ module rate_tb;
   string test;
   logic watch_capture;
   logic watch_ack;
+  logic hold_checks_on;
+  int hold_errors;
+  int hold_rises;
+  int hold_falls;
+  int hold_selects;
+  logic [2:0] select_glitch;
 
   logic sys_clk;
   logic mc_fast_clk;
@@ -123,6 +129,43 @@ module rate_tb;
     .dfi3_cs_n_p0(), .dfi3_cke_p0(), .dfi3_odt_p0(), .dfi3_address_p1(), .dfi3_bank_p1(),
     .dfi3_ras_n_p1(), .dfi3_cas_n_p1(), .dfi3_we_n_p1(), .dfi3_cs_n_p1(), .dfi3_cke_p1(), .dfi3_odt_p1()
   );
+
+  // the same-clock paths whose hold checks the SDC drops
+  mux_hold_checks u_hold_checks (
+    .active(hold_checks_on),
+    .fast_clk(dut.fast_clk_root),
+    .slow_clk(dut.slow_clk_root),
+    .controller_clk(dut.mc_clk),
+    .reset_n(mc_rst_n),
+    .fast_enable(dut.fast_enable),
+    .slow_enable(dut.slow_enable),
+    .select_fast(dut.select_fast),
+    .errors(hold_errors),
+    .rises(hold_rises),
+    .falls(hold_falls),
+    .selects(hold_selects)
+  );
+
+  // broken inputs for those checks: one fast enable copy that drops for an edge while mc_fast runs, and one
+  // select copy that flips for a single controller cycle
+  initial begin
+    wait (hold_checks_on && (break_case == 2 || break_case == 3));
+    wait (dut.u_sequencer.select && dut.u_sequencer.state == 3'd0);
+    repeat (20) @(posedge dut.mc_clk);
+    if (break_case == 2) begin
+      @(negedge dut.fast_clk_root);
+      #0.01;
+      dut.u_clock_switch.u_fast_copy_b.enable_q = 1'b0;
+    end else begin
+      @(posedge dut.mc_clk);
+      #0.01;
+      select_glitch = dut.select_fast ^ 3'b010;
+      force dut.select_fast = select_glitch;
+      @(posedge dut.mc_clk);
+      #0.01;
+      release dut.select_fast;
+    end
+  end
 
   task automatic fail(string message);
     errors++;
@@ -393,6 +436,7 @@ module rate_tb;
     carried_over = 0;
     watch_capture = 1'b0;
     watch_ack = 1'b0;
+    hold_checks_on = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = 8'd0;
     axi_arvalid = 1'b0;
@@ -408,6 +452,7 @@ module rate_tb;
     ring_rst_n = 1'b1;
     settle(reply);
     loads = 0;
+    hold_checks_on = 1'b1;
 
     if (test == "mc_reset") begin
       mc_reset_after_change(reset_time, 5.0, 100);
@@ -421,6 +466,9 @@ module rate_tb;
 
     $display("rate: %s, %0d rounds, %0d timing set loads, %0d resets ended after the ring dropped its request, %0d changes carried over a reset",
              test, iterations_done, loads, stale_windows, carried_over);
+    $display("rate: hold checks on %0d enable rises, %0d enable falls and %0d select changes, %0d errors",
+             hold_rises, hold_falls, hold_selects, hold_errors);
+    errors += hold_errors;
     $display("rate: %0d errors", errors);
     if (errors == 0 && iterations_done > 0) begin
       $display("TEST PASS");

@@ -39,8 +39,8 @@ build clock_switch_jitter clock_switch_tb $here/sync_2ff_jitter.sv $switch
 build ring ring_tb $ring
 build top top_tb rtl/sync_2ff.sv $top $here/top_tb.sv
 build reset reset_tb rtl/sync_2ff.sv $top $here/reset_tb.sv
-build rate rate_tb rtl/sync_2ff.sv $top $here/rate_tb.sv
-build rate_jitter rate_tb $here/sync_2ff_jitter.sv $top $here/rate_tb.sv
+build rate rate_tb rtl/sync_2ff.sv $top $here/mux_hold_checks.sv $here/rate_tb.sv
+build rate_jitter rate_tb $here/sync_2ff_jitter.sv $top $here/mux_hold_checks.sv $here/rate_tb.sv
 echo "build four_state"
 sh $here/four_state.sh || { echo "FAIL build four_state"; failed=1; }
 
@@ -113,6 +113,7 @@ run fail fifo_jitter +test=reset_sweep +seed=1 +break=2
 run fail clock_switch_jitter +test=switch +seed=1 +break=1
 run fail clock_switch_jitter +test=test_exit +seed=1 +break=2
 run fail clock_switch_jitter +test=test_exit +seed=1 +break=3
+run fail clock_switch_jitter +test=switch +seed=1 +break=4
 run fail ring +break=1
 run fail top +seed=1 +break=1
 run fail reset +seed=1 +break=1
@@ -120,6 +121,8 @@ run fail four_state +break=1
 run fail rate +test=mc_reset +seed=1 +init_cycles=400 +break=1
 run fail rate +test=ring_reset +seed=1 +break=1
 run fail rate +test=busy_write +seed=1 +break=1
+run fail rate +test=busy_write +seed=1 +break=2
+run fail rate +test=busy_write +seed=1 +break=3
 
 echo "unit_top: $passes as expected, $misses missed"
 if [ $failed -ne 0 ] || [ $misses -ne 0 ]; then
