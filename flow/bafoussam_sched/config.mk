@@ -90,6 +90,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+# own trunks for the controller clock, sys_clk and ring_clk, their leaves from the tree builder and the padding
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/clock.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -99,7 +101,7 @@ export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/antenna.tcl
 
 # check_setup counts the partitions' rst_n as unconstrained, although report_checks times each against the
 # partition's clk under the bound from mc_rst_n in the level's constraints, and it counts mc_clk_out, which
