@@ -117,3 +117,36 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 6,500 x 1,888.6 um
      - -
+   * - Partition, banks in blocks of rows
+     - 5e09f23
+     - sched_channel
+     - detailed route stopped after two passes
+     - -5.91 (flow, after the tree)
+     - -8,712
+     - +0.05
+     - 0 after 12 iterations
+     - 93,366, then 66,357
+     - 1,422.5 x 1,398.6 um, 54.8% placed
+     - 80,602 placed
+   * - Partition, slew target for repair_design
+     - d6717cf
+     - sched_channel
+     - detailed route limited to three passes, fill, GDS
+     - -1.99 (flow, after the tree)
+     - -393
+     - +0.05
+     - 0 (Metal3 derated 0.25, 50 iterations)
+     - 122,683, 94,204, 91,742
+     - 1,422.5 x 1,398.6 um, 59.7% placed
+     - 79,031 synthesized
+   * - Top level, controller clock tree and first global route
+     - d6717cf
+     - bafoussam_sched
+     - clock tree, global route stopped
+     - -4.79 (flow, after the tree)
+     - -104
+     - +0.05
+     - 6,501 edges, 14,281 (iteration 20)
+     - -
+     - 6,500 x 1,888.6 um
+     - -

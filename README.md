@@ -11,65 +11,71 @@ from `mc_fast` (137.5 MHz) or `mc_slow` (100 MHz); the rate changes in self-refr
 register ring. The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![partition after placement](runs/partition_state_band.png)
+![partition after its clock tree](runs/partition_slew_target.png)
 
-The partition `sched_channel` after placement (record "Partition outline and routing congestion" in
-`runs/`): copy A, B and C flops in red, blue and yellow stripes, each bank group split around the
-copies' own state in the middle band, the queue SRAM in purple at the north-east corner.
+The partition `sched_channel` after its clock tree (record "Partition, slew target for
+repair_design" in `runs/`): copy A, B and C flops in red, blue and yellow stripes, each bank's flops
+in one block of rows across two stripe triplets, four banks under the queue SRAM (purple, north-east)
+and four above the DFI registers, with the copies' own state in the band between them.
 
 ## Status
 
-Not signed off. Both levels are placed at full size on their designed floorplans, the partition also
-through its clock tree; neither level is routed, so no GDS, layout check or full sign-off run exists
-yet, and the RTL is not frozen. The figures below come from the run records named in the last
-column, on the commits given there. A CI trial from a clean clone on commit 0cbf4d2 passed in about
-27 minutes ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement);
-later commits change only this README.
+Not signed off. The figures below come from the run records named in the last column; the partition's
+routed figures and its sign-off items come from commit d6717cf's RTL with the flow of commit 46ab689,
+and the sign-off command's results from runs on commit e8f8c00. The partition reached GDS from a
+detailed route that was limited to 3 of its 64 passes, so its layout is far from clean. The top
+reached its clock tree, and its global route did not clear its overflow in the north arm. The RTL is
+not frozen.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 11739d8 |
-| AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 11739d8 |
-| shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit 11739d8 |
-| select-and-vote loop, logic only | about 2 ns left for wire | +2.33 ns | quick estimate, specification section Select-and-vote loop |
-| setup slack, slow corner, mode fast, partition | at least 0 (this stage: -0.36) | -4.19 after the clock tree (-3.45 in the flow's report) | Partition with the command register |
-| setup slack, slow corner, mode fast, top | at least 0 (this stage: -0.36) | top's own logic met (sys_clk +1.12); -5.85 on paths that start or end in the partition's placed view (req_ready, dp_tag_ready) | top placement on commit 737c2b7 (row in `runs/README.rst`) |
-| hold slack after the partition's tree | at least 0 | +0.05 | Partition with the command register |
-| partition utilization at placement | 53% | 53.9% at 1,422.5 x 1,398.6 um | Partition outline and routing congestion |
+| column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit b594da7 |
+| AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit b594da7 |
+| shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
+| setup slack, slow corner, mode fast, partition | at least 0 | -1.99 ns after the clock tree (flow); -4.23 ns signed off on the limited route | Partition, slew target for repair_design; `signoff run --only timing` |
+| setup slack, slow corner, mode fast, top | at least 0 | -4.79 ns after the clock tree (flow), worst on the scan_in[7] budget | Top level, controller clock tree and first global route |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off (3 SRAM data pins); top +0.05 after the tree | same |
+| controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
+| copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
+| partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, timing on the new floorplan |
-| global route overflow, partition, Metal2 to Metal5 | 0 | not cleared in an hour (trial: 7,615) | Partition with the command register |
-| partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 74,565 placed before repair | Partition with the command register |
+| global route overflow | 0 | partition 0; top 6,501 edges after 20 iterations, stopped | both records above |
+| detailed route, partition | clean | 91,742 router violations after 3 passes; 31,574 in the command's routing check; 80 antenna nets | Partition, slew target; `signoff run --only layout` |
+| partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 75,908 without buffers and ties | `signoff run --only logic` |
+| equivalence, RTL match, structure, crossings, gate-level bench, coverage (partition) | pass | pass on the final netlist | `signoff run --only logic`, `--only coverage,gatesim` |
 | line and branch coverage | 90% | 99.4% / 98.4% partition, 98.9% / 97.5% top | sign-off coverage, commit 5da84b5 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 27 of 30 / 16 of 20 (passes); partition 16 of 19 not equivalent (84.2%, needs 85%) / 19 of 20 | CI trial on commit c8ee97f |
-| clock insertion 5.1 ns within 0.1 ns, window 0.8 ns, copies 0.2 ns | | no top tree yet; partition copies 0.300 ns apart (development database) | own script clock_tree |
+| mutants caught, all / control | 85% / 70% | partition 17 of 19 not equivalent (89.5%) / 19 of 20; top 27 of 30 / 17 of 20 on the earlier RTL | `signoff run --only mutants`, commits e8f8c00 and 5e09f23 |
 | static IR drop, both levels together | 3% per rail | not run on a routed layout (placed estimate 4.34% / 4.95%) | own script ir_drop |
-| DRC, LVS, antennas | clean | not run | |
+| LVS, partition | clean | 2,565 shorts, 9 of 10 items pass | `signoff run --only decks` |
+| DRC, partition | clean | the deck's run on the limited route had not finished when the session's runs stopped | `signoff run --only decks` |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
-of both levels with each scheduler copy's registered command, the testbench and reference model
-(four runs pass, both figures within bounds), the unit tests with upset injection (41 top, 19
-partition), the constraints of modes fast, slow and shift, lock, design, bench and coverage at both
-levels, placement of both levels with copy separation, chains and channels held by the floorplan
-check, and the project's own sign-off scripts (scan shift, four-state netlist simulation, flat
-timing, controller clock tree, IR drop of both levels, each seen to fail on a bad input; the first
-two pass on placed databases).
+of both levels, with each scheduler copy's registered command and the partition's inputs, tag room and
+request ready registered, the testbench and reference model (four runs pass, both figures within
+bounds), the unit tests with upset injection and copy comparison (44 top, 23 partition), the
+constraints of modes fast, slow and shift with assertions behind the same-clock hold exceptions,
+lock, design, bench, coverage and mutants at both levels, placement of both levels with copy
+separation, chains and channels held by the floorplan check, the partition's global route without
+overflow, the top's controller clock tree at its insertion target, and the project's own sign-off
+scripts (scan shift, four-state netlist simulation, flat timing, controller clock tree, IR drop of
+both levels, each seen to fail on a bad input).
 
-Open, each listed in `signoff/pending` where a check measures it: routing of the partition, whose
-global route does not clear its overflow at 53% (the voters and the select buses fill the vertical
-layers along the copies' state band); placed timing at both levels (partition -4.19 ns after the
-tree, worst on the refill path into the banks' registered flags; its req_ready and the path from
-dp_tag_ready into the copies' tag room, which the tag room's count of a tag taken in the same cycle
-puts there, miss the port budgets); the clock trees' targets; GDS and every layout check; the full
-sign-off runs; the hand-off views (`make views` is written, but needs routed levels); the
-partition's size against the sign-off setting; the partition's mutants; and the RTL freeze. The
-review rows R21 and R22 change the plan and have not had an independent reading. The false hold
-paths inside one clock in the top's constraints (the sequencer's and the clock mux's synchronizers)
-rest on the unit tests' late-settling synchronizer model, with no proof or assertion tied to them
-yet. The top's mutants pass their bars, but three survivors still want better tests: one copy's
-`running` term in the clock mux's fast enable, a check-bit decode in the refill correction that no
-port reaches, and the bypass condition of one copy (`enqueue_bypass`, `bypass_go`), which the voters
-mask.
+Open, each listed in `signoff/pending` where a check measures it: a clean detailed route of the
+partition (the router needs about 27 minutes a pass and left 91,742 violations after three, mostly
+Metal2 spacing and shorts at 59.7% utilization); the top's global route, which overflows in the
+north arm's strips beside the FIFO stacks and under the partitions' north edges; timing at both
+levels (the partition's refill path from the SRAM output register through the SEC-DED decoder to
+the banks in the south row, and its tag outputs; the top's scan_in[7] budget and the partition-view
+ports); the partition's size against the sign-off setting; the power workload's period in the
+sign-off configuration, without which the command runs neither power nor IR drop; the copies' 0.2 ns
+skew in the partition's tree; the top's GDS and every top-level sign-off item; the hand-off views
+(`make views` is written, but needs routed levels); and the RTL freeze. The review rows R21 and R22
+change the plan and have not had an independent reading. Surviving mutants that still want better
+tests: a check-bit decode and one flip line of the SEC-DED decoders and the tag FIFO's push
+condition (partition), and one copy's logic in the clock mux and the FIFO read side (top), which the
+voters mask at every port and only the unit benches' copy comparisons see. The tag room is a single
+shared flop, listed among the exposed parts of the specification.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
@@ -93,7 +99,7 @@ needs the Debian package rumur.
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make LEVEL=... picture` | a small layout picture of a stage, for the run records |
-| `make signoff` | both levels to GDS, the sign-off command at each, then `make signoff-scripts` (routing does not converge yet) |
+| `make signoff` | both levels to GDS, the sign-off command at each, then `make signoff-scripts` (the partition's detailed route takes hours, and the top's global route does not clear its overflow yet) |
 | `make signoff-scripts` | the project's own sign-off scripts and the floorplan check at both levels; `make signoff-selftests` feeds each a bad input |
 | `make views` | the hand-off views of both levels in `build/views`: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode |
 
