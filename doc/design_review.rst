@@ -145,8 +145,11 @@ and later work will run them.
      - 5.1 ns is the target. At the slow corner the mean insertion to the controller registers of
        both levels is 5.1 ns within 0.1 ns, all within a 0.8 ns window, with the padding at the root
        after the test mux.
-     - Not yet run: the project's flat clock script on the final layout at each corner and mode,
-       after routing of both levels.
+     - The top's clock stage with its own trunks and root padding gives 5.115 ns mean insertion at
+       the slow corner over both levels, within a 0.54 ns window, with the partitions as views; the
+       flat clock script on the placed databases gives 5.026 ns and 0.720 ns (Top level, controller
+       clock tree and first global route). Not yet run: the flat clock script on the final layout at
+       each corner and mode.
    * - R12
      - The loop was given 6.2 ns, but clock to output (0.37 ns), setup (0.34 ns), uncertainty and
        derates leave 6.0 ns at zero skew and about 5.2 ns at 0.8 ns of skew. Nothing tied bit n of
@@ -155,11 +158,11 @@ and later work will run them.
      - About 5.6 ns for the loop, with 0.2 ns of skew among the copies' flops. Stripes 36 um wide
        with gaps of 24 um, and the copies of each register group bound to one triplet of stripes
        and one band of rows, so that voter wires stay under about 130 um.
-     - Not yet run: the partition's placed timing with its stripes and clock tree, and its skew
-       report. The quick placed estimates without stripes leave -3.90 ns (Partition RTL timing),
-       and -2.30 ns after R21 (Specification, section Select-and-vote loop).
-       The floorplan check of copy separation and stripe gaps runs on the partition's placement in
-       CI, and no result is recorded yet.
+     - The floorplan check finds copies at least 29.8 um apart in the partition (Partition, slew
+       target for repair_design), and the copies' next states are compared before the voters in the
+       channel unit bench. After the partition's clock tree the worst setup path is the refill path,
+       not the loop (-1.99 ns in the flow). Copies of one register are up to 0.248 ns apart in the
+       partition's tree against 0.2 ns (clock_tree script, placed), which stays open.
    * - R13
      - The FIFO read data was counted as reaching the partition's input register in the same cycle.
        A derated access of 5.66 ns, about 0.25 ns of wire to the far bit, setup and uncertainty leave
@@ -177,8 +180,9 @@ and later work will run them.
      - moderate
      - Each SRAM's port registers sit on its pin side, the registered buses cross in the 127 um gaps
        between stacks or on TopMetal1, and the stacks are back to back.
-     - Not yet run: the top's global route, with no overflow over the north arm, at the top's first
-       placement.
+     - The top's first global route (Top level, controller clock tree and first global route) did
+       not clear its overflow: 5,120 of 6,501 overflowing edges lie in the north arm's strips beside
+       the stacks. Open: a taller arm or the read side's registers in the gaps between stacks.
    * - R15
      - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
        the data-path block held its data.

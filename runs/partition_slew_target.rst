@@ -89,3 +89,51 @@ cleared its overflow after 23 of 30 iterations.
 
 Not checked here: the floorplan check's miss at detailed placement is listed in signoff/pending,
 and the copies' skew after this tree was not measured.
+
+Limited detailed route, GDS and sign-off items
+----------------------------------------------
+
+Global route on this database cleared its overflow only with Metal3 derated by 0.25 instead of 0.3
+and up to 50 extra iterations; at 0.3, 3 edges stayed over and the incremental route after them
+stopped (``[ERROR GRT-0116] Global routing finished with congestion``). Antenna repair at global
+route inserted 291 diodes and 72 jumpers. A full detailed route was started and stopped after 19
+minutes of its first pass, on the pace of the earlier database, and the route was then run with
+``DETAILED_ROUTE_END_ITERATION=2`` and ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line, 12
+threads, so that the layout reaches GDS and the sign-off command can run on it::
+
+   [INFO DRT-0199]   Number of violations = 122683.
+   [INFO DRT-0199]   Number of violations = 94204.
+   [INFO DRT-0199]   Number of violations = 91742.
+
+The committed flow keeps the router's 64 passes and its antenna repair; this database is not what
+``make`` builds. ``signoff run signoff/sched_channel.toml --only GROUP`` ran on it by groups, side
+by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - passes
+     - fails
+   * - logic
+     - equiv, rtl, structure, crossings
+     - size: 75,908 cells, at most 51,000
+   * - layout
+     - placement, grid, macros
+     - routing: 31,574 rule violations (Metal2 spacing 16,748, Metal2 shorts 12,331); antenna: 80
+       nets, worst ratio 385.97; power and IR drop: the workload's period is not given
+   * - timing
+     - parasitics, corners, clocks, sdc, constrained, exceptions
+     - slack: setup -4.23 ns in mode fast (3,306 of 11,538 endpoints, worst into the SRAM address),
+       -1.59 ns in mode slow, dp_tag outputs -2.22 ns, hold -0.072 ns on 3 SRAM data inputs;
+       electrical: 20 pins over the slew limit, 13 over capacitance
+   * - decks
+     - 9 of 10 LVS items
+     - LVS: 2,565 shorts; DRC had not finished when the runs were stopped
+   * - coverage, gatesim
+     - both, on the final netlist
+     - -
+
+Setup reads 2.2 ns worse than after the tree, mostly on nets that the limited route left long or
+detoured. Not run: mutants on this database (they ran on the same RTL, see the README), the
+project's own sign-off scripts, and the views.
