@@ -37,8 +37,9 @@ PARTITION_LEF = $(CURDIR)/build/sched_channel/results/$(PLATFORM)/sched_channel/
 ifeq ($(LEVEL),bafoussam_sched)
 floorplan place cts route final global-place: $(PARTITION_LEF)
 endif
+# the top's clock stage reads the partition's tree latency from its views, so they come from its tree or later
 $(PARTITION_LEF):
-	$(MAKE) LEVEL=sched_channel place abstract
+	$(MAKE) LEVEL=sched_channel cts abstract ABSTRACT_SOURCE=4_cts
 
 global-place: floorplan
 	$(ORFS) 3_3_place_gp
