@@ -129,7 +129,8 @@ by side:
        electrical: 20 pins over the slew limit, 13 over capacitance
    * - decks
      - 9 of 10 LVS items
-     - LVS: 2,565 shorts; DRC had not finished when the runs were stopped
+     - LVS: 2,565 shorts; DRC: 3 of 14 items pass (M2.b 14,121, M4.b 1,651, M3.b 469, M5.b 292
+       hits), 64 minutes
    * - coverage, gatesim
      - both, on the final netlist
      - -

@@ -45,10 +45,10 @@ not frozen.
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 75,908 without buffers and ties | `signoff run --only logic` |
 | equivalence, RTL match, structure, crossings, gate-level bench, coverage (partition) | pass | pass on the final netlist | `signoff run --only logic`, `--only coverage,gatesim` |
 | line and branch coverage | 90% | 99.4% / 98.4% partition, 98.9% / 97.5% top | sign-off coverage, commit 5da84b5 |
-| mutants caught, all / control | 85% / 70% | partition 17 of 19 not equivalent (89.5%) / 19 of 20; top 27 of 30 / 17 of 20 on the earlier RTL | `signoff run --only mutants`, commits e8f8c00 and 5e09f23 |
+| mutants caught, all / control | 85% / 70% | partition 17 of 19 not equivalent (89.5%) / 19 of 20; top passes with 4 survivors of 30 and 2 of 20 | `signoff run --only mutants`, commit e8f8c00 |
 | static IR drop, both levels together | 3% per rail | not run on a routed layout (placed estimate 4.34% / 4.95%) | own script ir_drop |
 | LVS, partition | clean | 2,565 shorts, 9 of 10 items pass | `signoff run --only decks` |
-| DRC, partition | clean | the deck's run on the limited route had not finished when the session's runs stopped | `signoff run --only decks` |
+| DRC, partition | clean | 3 of 14 items pass (Metal2 spacing 14,121 hits, Metal4 spacing 1,651) | `signoff run --only decks` |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
 of both levels, with each scheduler copy's registered command and the partition's inputs, tag room and
@@ -73,7 +73,7 @@ skew in the partition's tree; the top's GDS and every top-level sign-off item; t
 (`make views` is written, but needs routed levels); and the RTL freeze. The review rows R21 and R22
 change the plan and have not had an independent reading. Surviving mutants that still want better
 tests: a check-bit decode and one flip line of the SEC-DED decoders and the tag FIFO's push
-condition (partition), and one copy's logic in the clock mux and the FIFO read side (top), which the
+condition (partition), and one copy's logic in the clock mux and the scheduler copies' enqueue terms, a check-bit decode, and two FIFO read-side terms (top), which the
 voters mask at every port and only the unit benches' copy comparisons see. The tag room is a single
 shared flop, listed among the exposed parts of the specification.
 
