@@ -25,7 +25,9 @@ routed figures and its sign-off items come from commit d6717cf's RTL with the fl
 and the sign-off command's results from runs on commit e8f8c00. The partition reached GDS from a
 detailed route that was limited to 3 of its 64 passes, so its layout is far from clean. The top
 reached its clock tree, and its global route did not clear its overflow in the north arm. The RTL is
-not frozen.
+not frozen. A CI trial from a clean clone on commit fded7dd passed in about 36 minutes on a
+busy machine ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement);
+later commits change only documents, the pending list and a Makefile rule that CI does not use.
 
 | target | specification | measured | run |
 |---|---|---|---|
