@@ -108,3 +108,10 @@ scheme = "other"
 from = ["sys_rst_n", "mc_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so the tester drives every flop's reset directly"
+
+# the workload starts at the slow rate after reset and changes to the fast rate, so power is taken from the end of
+# that change, where the controller clock runs at mode fast's period
+[power]
+mode = "fast"
+workload = "test=workload +seed=1"
+from_ns = "workload_fast_from_ns"

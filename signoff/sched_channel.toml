@@ -78,3 +78,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches the four chains after placement"
+
+# the workload starts at the slow rate after reset and changes to the fast rate, so power is taken from the end of
+# that change, where the controller clock runs at mode fast's period
+[power]
+mode = "fast"
+workload = "test=workload +seed=1"
+from_ns = "workload_fast_from_ns"

@@ -1080,6 +1080,7 @@ module bafoussam_tb;
     column_pool = 128;
     idle_round();
     change_rate(1, "workload");
+    $display("FIGURE workload_fast_from_ns %0d", $rtoi($realtime) + 1);
     idle_round();
     idle_round();
     hit_stream(0, 0, 1, 1, 100);
