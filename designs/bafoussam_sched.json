@@ -55,6 +55,10 @@
   "bench": {
     "top": "bafoussam_tb",
     "files": [
+      "tb/sram_upset_pkg.sv",
+      "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv",
+      "tb/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+      "tb/RM_IHPSG13_2P_256x16_c2_bm_bist.sv",
       "model/bafoussam_model_pkg.sv",
       "tb/tag_sink.sv",
       "tb/ring_monitor.sv",

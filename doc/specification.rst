@@ -902,6 +902,12 @@ within 3%.
      - Metal1 to TopMetal1
      - TopMetal1 straps fed from the chip's TopMetal2, which belongs to the chip
 
+The partition's rails rise to its TopMetal1 straps through a via stack at every crossing, and each
+stack blocks Metal2 to Metal5 across the strap's width. Its straps are therefore 2.2 um wide, a VDD
+and a VSS strap in every 41.5 um, centred under the top's 4 um straps that join them. At 4 um the
+stacks covered 19% of the width, and global routing counted 12% fewer Metal2 and Metal4 tracks than
+at 2.2 um.
+
 Static IR drop is limited to 3% per rail in total. It is shared as 2% (24 mV at 1.2 V) inside the
 partition and 1% (12 mV) from the top's supply pins to the partition's pins and the top's cells,
 because the drops of the two levels add.

@@ -164,6 +164,8 @@ module bafoussam_tb;
   timing_t captured_timing [2];
   int sink_mode [CHANNELS];
   logic ring_uncertain;
+  logic [CHANNELS-1:0][15:0] expected_corrected;
+  logic [CHANNELS-1:0][15:0] expected_uncorrectable;
 
   logic [CHANNELS-1:0] channel_ready;
   logic [CHANNELS-1:0] channel_precharged;
@@ -236,8 +238,9 @@ module bafoussam_tb;
     .tag_line(dp3_tag_line), .tag_last(dp3_tag_last));
 
   ring_monitor u_ring_monitor (
-    .clk(ring_clk), .rst_n(ring_rst_n), .enable(checks_on), .uncertain(ring_uncertain),
-    .in_valid(ring_in_valid), .in_data(ring_in_data), .out_valid(ring_out_valid), .out_data(ring_out_data));
+    .clk(ring_clk), .rst_n(ring_rst_n), .enable(checks_on), .uncertain(ring_uncertain), .in_valid(ring_in_valid),
+    .in_data(ring_in_data), .out_valid(ring_out_valid), .out_data(ring_out_data), .corrected(expected_corrected),
+    .uncorrectable(expected_uncorrectable));
 
   // clock generation at random start phases, scan_clk held low
   bit controller_clocks_held;
@@ -730,6 +733,8 @@ module bafoussam_tb;
     board.drop_probes();
     captured_timing[0] = TIMING_SLOW_DEFAULT;
     active_timing = TIMING_SLOW_DEFAULT;
+    expected_corrected = '0;
+    expected_uncorrectable = '0;
   endfunction
 
   task automatic reset_ring(int cycles = RING_RESET_CYCLES);
@@ -864,15 +869,17 @@ module bafoussam_tb;
     end
   endtask
 
-  // error and upset counters read over the ring
+  // error and upset counters read over the ring. only the stored words that the bench upsets are counted.
   task automatic read_counters();
     logic [15:0] value;
+    logic [15:0] expected;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int index = 0; index < 3; index++) begin
         ring_read(REGISTER_COUNTERS + 4 * channel + index, value);
-        if (value != 16'h0) begin
-          fail($sformatf("channel %0d %s count is %0d", channel,
-                         index == 0 ? "disagreement" : (index == 1 ? "corrected" : "uncorrectable"), value));
+        expected = index == 1 ? expected_corrected[channel] : (index == 2 ? expected_uncorrectable[channel] : 16'h0);
+        if (value != expected) begin
+          fail($sformatf("channel %0d %s count is %0d, expected %0d", channel,
+                         index == 0 ? "disagreement" : (index == 1 ? "corrected" : "uncorrectable"), value, expected));
         end
       end
     end
@@ -894,6 +901,8 @@ module bafoussam_tb;
     captured_timing[0] = TIMING_SLOW_DEFAULT;
     captured_timing[1] = TIMING_FAST_DEFAULT;
     set_sinks(SINK_READY);
+    expected_corrected = '0;
+    expected_uncorrectable = '0;
     if (!$value$plusargs("show=%d", error_limit)) error_limit = 20;
 
     // from the start state, all three resets together at their minimum lengths
@@ -1451,6 +1460,87 @@ module bafoussam_tb;
     end
   endtask
 
+  // a word with a double upset is dropped in the partition, so its request leaves the board and no command may
+  // follow. a request word is told apart by its lower 32 bits.
+  function automatic void drop_request(logic [31:0] low, logic [DATA_BITS-1:0] data, bit whole, string where);
+    logic [DATA_BITS-1:0] fields;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      foreach (board.pending[channel][index]) begin
+        fields = board.pending[channel][index].fields;
+        if (whole ? fields == data : fields[31:0] == low) begin
+          board.pending[channel].delete(index);
+          expected_uncorrectable[channel]++;
+          return;
+        end
+      end
+    end
+    fail($sformatf("upset words: the request of an uncorrectable word in the %s was issued", where));
+  endfunction
+
+  // upsets in stored words, each a single check bit or data bit or a pair of bits, in request words in the request
+  // FIFO SRAMs and in queue words on their way to refill. a single upset must be corrected, counted once by its
+  // decoder and issued as sent. a double upset must be counted and dropped.
+  task automatic upset_words();
+    logic [47:0] queue [$];
+    logic [47:0] fifo [$];
+    int singles;
+    int doubles;
+    fifo.push_back(48'(1) << 24);
+    fifo.push_back(48'(1) << 37);
+    fifo.push_back((48'(1) << 3) | (48'(1) << 17));
+    queue.push_back(48'(1) << 0);
+    queue.push_back((48'(1) << 5) | (48'(1) << 44));
+    queue.push_back(48'(1) << 24);
+    queue.push_back(48'(1) << 40);
+    for (int index = 0; index < CHECK_BITS; index++) begin
+      fifo.push_back(48'(1) << (DATA_BITS + index));
+      queue.push_back(48'(1) << (DATA_BITS + index));
+    end
+    singles = 0;
+    doubles = 0;
+    foreach (fifo[index]) begin
+      if ($countones(fifo[index]) == 1) singles++;
+      else doubles++;
+    end
+    foreach (queue[index]) begin
+      if ($countones(queue[index]) == 1) singles++;
+      else doubles++;
+    end
+
+    // the stopped sinks hold each bank's words in the queue SRAM until the sinks run again
+    set_sinks(SINK_STOPPED);
+    sram_upset_pkg::arm(queue, fifo);
+    for (int page = 0; page < 2; page++) begin
+      send(make_burst(page[0], line_address(0, 0, 3, 1500, page * 16), 255, 4, BURST_INCR, 90 + page));
+    end
+    wait_sent();
+    hold(3000.0);
+    if (sram_upset_pkg::fifo_dropped.size() + sram_upset_pkg::queue_dropped.size() != CHANNELS * doubles) begin
+      fail($sformatf("upset words: %0d of %0d double upsets applied while the sinks were stopped",
+                     sram_upset_pkg::fifo_dropped.size() + sram_upset_pkg::queue_dropped.size(), CHANNELS * doubles));
+    end
+    foreach (sram_upset_pkg::fifo_dropped[index]) begin
+      drop_request(sram_upset_pkg::fifo_dropped[index], '0, 0, "request FIFO");
+    end
+    foreach (sram_upset_pkg::queue_dropped[index]) begin
+      drop_request('0, sram_upset_pkg::queue_dropped[index][DATA_BITS-1:0], 1, "queue SRAM");
+    end
+    set_sinks(SINK_READY);
+    wait_settled("upset words");
+    if (sram_upset_pkg::fifo_high_applied != CHANNELS * fifo.size() ||
+        sram_upset_pkg::fifo_low_applied != CHANNELS * fifo.size()) begin
+      fail($sformatf("upset words: %0d and %0d of %0d request FIFO upsets applied", sram_upset_pkg::fifo_high_applied,
+                     sram_upset_pkg::fifo_low_applied, CHANNELS * fifo.size()));
+    end
+    if (sram_upset_pkg::queue_applied != CHANNELS * queue.size()) begin
+      fail($sformatf("upset words: %0d of %0d queue SRAM upsets applied", sram_upset_pkg::queue_applied,
+                     CHANNELS * queue.size()));
+    end
+    sram_upset_pkg::disarm();
+    for (int channel = 0; channel < CHANNELS; channel++) expected_corrected[channel] += 16'(singles);
+    read_counters();
+  endtask
+
   task automatic run_traffic();
     int bank;
     int column;
@@ -1563,6 +1653,8 @@ module bafoussam_tb;
       send(make_burst(0, line_address(channel, board.refresh_rank[channel], 4, 90, 1), 0, 4, BURST_INCR, 201), 0, 0, 1);
       wait_settled("request during t_rfc");
     end
+
+    upset_words();
 
     // one channel at a time behind a stopped tag sink until its bank queue and FIFO are full, so that the
     // splitter waits at that channel's line slice with both of its entries taken

@@ -6,6 +6,8 @@ module ring_monitor
   input  logic rst_n,
   input  logic enable,
   input  logic uncertain,
+  input  logic [CHANNELS-1:0][15:0] corrected,
+  input  logic [CHANNELS-1:0][15:0] uncorrectable,
   input  logic in_valid,
   input  logic [7:0] in_data,
   input  logic out_valid,
@@ -57,6 +59,12 @@ module ring_monitor
         if ((position == 2 || position == 3) && frame[0] == RING_NODE_ADDRESS && !frame[1][7]) begin
           index = int'(frame[1][6:0]);
           value = mapped(index) ? board.registers[index] : 16'h0;
+          if (index >= REGISTER_COUNTERS && index < REGISTER_COUNTERS + 4 * CHANNELS && (index & 3) == 1) begin
+            value = corrected[(index - REGISTER_COUNTERS) / 4];
+          end
+          if (index >= REGISTER_COUNTERS && index < REGISTER_COUNTERS + 4 * CHANNELS && (index & 3) == 2) begin
+            value = uncorrectable[(index - REGISTER_COUNTERS) / 4];
+          end
           if (index == REGISTER_RATE_STATUS) begin
             status_byte = 1;
           end
