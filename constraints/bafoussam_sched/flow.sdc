@@ -55,15 +55,20 @@ if {[info exists writing_views]} {
 }
 set_load 0.020 [all_outputs]
 
-# In mode fast mc_slow reaches only the mux's falling-edge flops, and in mode slow mc_fast likewise, so chain 7's
-# ports count from the falling edge at one of those flops there.
-proc port_budget {direction clock budget ports} {
-    if {[catch {at_mean_arrival $clock} outside]} {
-        set pin [lindex [all_registers -fall_clock $clock -clock_pins] 0]
+# In mode fast mc_slow reaches only the mux's falling-edge flops, and in mode slow mc_fast likewise, so a budget on
+# such a clock counts from the falling edge at one of those flops. A budget given a pattern of registers counts from
+# the falling edge at the first of them that matches.
+proc port_budget {direction clock budget ports {registers ""}} {
+    if {$registers ne "" || [catch {at_mean_arrival $clock} outside]} {
+        set pins [all_registers -fall_clock $clock -clock_pins]
+        if {$registers ne ""} {
+            set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] $registers]
+        }
+        set pin [lindex $pins 0]
         if {$pin eq ""} {
             error "port_budget: $clock reaches no register"
         }
-        set outside [list -clock $clock -clock_fall -reference_pin $pin]
+        set outside [list -clock $clock -clock_fall -reference_pin [get_pins $pin]]
     }
     set_${direction}_delay {*}$outside -max $budget $ports
     set_${direction}_delay {*}$outside -min 0.000 $ports
@@ -93,18 +98,14 @@ if {$timing_mode eq "shift"} {
     port_budget input ring_clk [expr {0.40 * 50.000}] [get_ports ring_in_*]
     port_budget output ring_clk [expr {0.40 * 50.000}] [get_ports ring_out_*]
 
-    # scan ports, each on the clock of its chain in capture
-    # Chain 7 starts in the mux's mc_fast flops and ends in its mc_slow flops, in every mode.
-    port_budget input $controller [expr {0.30 * $period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-    port_budget output $controller [expr {0.30 * $period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-    port_budget input mc_fast [expr {0.30 * 7.273}] [get_ports scan_in[7]]
-    port_budget output mc_slow [expr {0.30 * 10.000}] [get_ports scan_out[7]]
-    port_budget input sys_clk [expr {0.30 * 10.000}] [get_ports scan_in[5]]
-    port_budget output sys_clk [expr {0.30 * 10.000}] [get_ports scan_out[5]]
-    port_budget input ring_clk [expr {0.30 * 50.000}] [get_ports scan_in[6]]
-    port_budget output ring_clk [expr {0.30 * 50.000}] [get_ports scan_out[6]]
-
     if {$timing_mode eq "flow"} {
+        # scan ports, on scan_clk
+        # Scan data moves only in shift, where every root carries scan_clk, so the flow gives these ports the shift
+        # budget. Chain 7 starts and ends in the mux's own flops ahead of the controller tree, and a budget counted
+        # from the controller registers' mean arrival there missed by the tree's 5 ns of insertion.
+        port_budget input scan_clk [expr {0.30 * 40.000}] [get_ports scan_in*]
+        port_budget output scan_clk [expr {0.30 * 40.000}] [get_ports scan_out*]
+
         # scan enable, from the tester on scan_clk
         port_budget input scan_clk [expr {0.30 * 40.000}] [get_ports scan_en]
 
@@ -112,6 +113,19 @@ if {$timing_mode eq "shift"} {
         # ignore that reset. Its paths to their data pins are therefore false. Their scan enable pins keep the
         # half-cycle check to the falling edge.
         set_false_path -from [get_ports scan_en] -to [get_pins u_clock_switch*copy*enable*/D]
+    } else {
+        # scan ports, each on the clock of its chain in capture
+        # Chain 7 starts in the mux's mc_fast flops and ends in its mc_slow flops, in every mode. Those flops switch on
+        # the falling edge ahead of the controller tree, so chain 7's ports count from the falling edge at them and not
+        # from the controller registers' mean arrival, which lies 5 ns later.
+        port_budget input $controller [expr {0.30 * $period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+        port_budget output $controller [expr {0.30 * $period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+        port_budget input mc_fast [expr {0.30 * 7.273}] [get_ports scan_in[7]] u_clock_switch/*
+        port_budget output mc_slow [expr {0.30 * 10.000}] [get_ports scan_out[7]] u_clock_switch/*
+        port_budget input sys_clk [expr {0.30 * 10.000}] [get_ports scan_in[5]]
+        port_budget output sys_clk [expr {0.30 * 10.000}] [get_ports scan_out[5]]
+        port_budget input ring_clk [expr {0.30 * 50.000}] [get_ports scan_in[6]]
+        port_budget output ring_clk [expr {0.30 * 50.000}] [get_ports scan_out[6]]
     }
 }
 

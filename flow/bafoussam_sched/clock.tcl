@@ -104,6 +104,7 @@ proc trunk { root_net name clock reference trunk_y columns spacing } {
   set spine_length [expr { abs($middle - [lindex $root 0]) + abs($trunk_y - [lindex $root 1]) }]
   set spine_count [expr { int(ceil($spine_length / $spacing)) - 1 }]
 
+  # a half without registers, as the ring's on the east side, gets no branch
   set halves {}
   foreach side {west east} center [list $west $east] first {0 2} {
     set loads {}
@@ -112,6 +113,9 @@ proc trunk { root_net name clock reference trunk_y columns spacing } {
         lappend loads [repeaters [input_of [lindex $taps $column]] [list $center $trunk_y] \
           [list [lindex $columns $column] $trunk_y] $column_count ${name}_column_$column]
       }
+    }
+    if { ![llength $loads] } {
+      continue
     }
     set node [buffer sg13g2_buf_16 $loads [list $center $trunk_y] ${name}_$side]
     lappend halves [repeaters [input_of $node] [list $middle $trunk_y] [list $center $trunk_y] $half_count \

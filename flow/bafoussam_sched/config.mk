@@ -40,8 +40,11 @@ export PARTITION_WIDTH := $(word 3,$(PARTITION_DIE))
 export PARTITION_HEIGHT := $(word 4,$(PARTITION_DIE))
 export PARTITION_MARGIN = 10
 export PARTITION_CHANNEL = 30
-# the arm holds the 274 um stack and the two register strips, whose read side needs about 100 um
-export NORTH_ARM = 480
+# The arm holds the 274 um stacks and a strip on each side. Under a stack the read side, the timing-set bus, the
+# status counters, the ring and the tags run side by side in the lower strip, up to 550 nets, and Metal3 and
+# Metal5 give about 3.7 tracks a micron there, so the lower strip is 190 um tall and the upper one keeps 136 um.
+export NORTH_ARM = 600
+export LOWER_STRIP = 190
 export NOTCH_WIDTH = 700
 LEG_WIDTH := $(shell echo "2 * $(PARTITION_MARGIN) + 4 * $(PARTITION_WIDTH) + 3 * $(PARTITION_CHANNEL)" | bc)
 LEG_HEIGHT := $(shell echo "$(PARTITION_MARGIN) + $(PARTITION_HEIGHT)" | bc)
@@ -64,6 +67,7 @@ export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/partition_power.tcl
 export COPY_REGEXP = (?:^|/)u_(?:[a-z_]+_)?([abc])/
 export COPY_GAP = 24
 export COPY_FILL = 0.5
+export COPY_HEIGHT = 80
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/scan_stitch.tcl

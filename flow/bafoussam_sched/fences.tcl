@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
     set stack_top [expr { max($stack_top, [$box yMax] / double($dbu)) }]
   }
 }
+# the regions take at most COPY_HEIGHT of each strip, on the stacks' side where the srams' pins are
+set reach [expr { $row * floor($::env(COPY_HEIGHT) / $row) }]
+set lower_top [expr { $row * floor(($stack_bottom - $halo) / $row) }]
+set upper_bottom [expr { $row * ceil(($stack_top + $halo) / $row) }]
 set strips [dict create \
-  lower [list [expr { $row * ceil($lower_bottom / $row) }] [expr { $row * floor(($stack_bottom - $halo) / $row) }]] \
-  upper [list [expr { $row * ceil(($stack_top + $halo) / $row) }] [expr { $row * floor($upper_top / $row) }]]]
+  lower [list [expr { max($row * ceil($lower_bottom / $row), $lower_top - $reach) }] $lower_top] \
+  upper [list $upper_bottom [expr { min($row * floor($upper_top / $row), $upper_bottom + $reach) }]]]
 
 # clusters: each fifo's write side and line slice above its stack, its read side below, everything else at
 # the west end. A tag slice sits about halfway between its partition and the notch, below the stack two

@@ -1,14 +1,12 @@
 # partitions in a row along the south edge, each channel's fifo stack above its partition
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 set width $::env(PARTITION_WIDTH)
 set height $::env(PARTITION_HEIGHT)
 set margin $::env(PARTITION_MARGIN)
 set pitch [expr { $width + $::env(PARTITION_CHANNEL) }]
 set arm_bottom [expr { $margin + $height }]
-set arm_top [expr { [$core yMax] / double($dbu) }]
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,12 +22,12 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # 256x32 with pins south over the 256x16 with pins north, backs touching at mid-arm
+  # 256x32 with pins south over the 256x16 with pins north, backs touching, the lower strip below them
   regexp {u_fifo([0-9]+)} $name -> channel
   set sram_width [expr { [$master getWidth] / double($dbu) }]
   set sram_height [expr { [$master getHeight] / double($dbu) }]
   set x [expr { 0.48 * round(($margin + $channel * $pitch + ($width - $sram_width) / 2) / 0.48) }]
-  set middle [expr { 3.78 * round(($arm_bottom + $arm_top) / 2 / 3.78) }]
+  set middle [expr { 3.78 * round(($arm_bottom + $::env(LOWER_STRIP) + $sram_height) / 3.78) }]
   if { [string match *256x32* [$master getName]] } {
     place_macro -macro_name [$inst getName] -location [list $x [expr { $middle - $sram_height }]] -orientation R0 -exact
   } else {

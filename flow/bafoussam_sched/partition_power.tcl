@@ -1,5 +1,6 @@
 # the partitions' abstracts block topmetal1 over their whole area, so pdngen stops the top's straps at each
-# partition's halo; every strap that meets a partition supply pin is carried on over the halo onto that pin
+# partition's halo; every strap that meets a partition supply pin is carried on over the halo onto that pin,
+# at the pin's width, which may be narrower than the top's own 4.0 um straps
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
         set strap ""
         foreach swire [$net getSWires] {
           foreach box [$swire getWires] {
-            if { [$box getTechLayer] eq $layer && [$box xMin] == $pin_x0 && [$box xMax] == $pin_x1 \
+            if { [$box getTechLayer] eq $layer && [$box xMin] <= $pin_x0 && [$box xMax] >= $pin_x1 \
                  && [$box yMin] >= $partition_top && [$box yMin] - $partition_top < 4 * $overlap } {
               set strap $box
               break
