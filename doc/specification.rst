@@ -1254,9 +1254,8 @@ These weaknesses of the design are known.
   Triple modular redundancy. In the partition these are the input buffer, the tag FIFO and the status
   registers.
 
-Two functions cannot be reached from the ports without error injection, so the testbench does not
-check them: the saturation of the status counts at 0xFFFF, and the decode of a single check-bit error
-in a word read back from the queue SRAM.
+The saturation of the status counts at 0xFFFF cannot be reached in a run of the testbench's length,
+so it is not checked there.
 
 Verification
 ------------
@@ -1276,7 +1275,12 @@ The top-level testbench has four runs (``workload``, ``rate_switch``, ``resets``
 checks each DFI command against a DDR2 timing and state checker and a scoreboard of accepted
 requests. It reads every channel's disagreement, corrected and uncorrectable counts over the ring at
 the end of each run and before the controller resets that would clear them, and requires them to be
-zero. The ``resets`` run also applies ``mc_rst_n`` in test mode with ``scan_clk`` held, which clears
+zero, or in the ``traffic`` run exactly the number of upsets that it injected. That run carries its
+own models of the three SRAM macros, which wrap the kit's functional core and flip chosen bits of
+chosen words as they are stored. Single upsets in every check bit and in several data bits of
+request words (in the FIFO SRAMs) and of queued words (in the queue SRAM) must be corrected, counted
+once and issued unchanged, and a double upset must be counted as uncorrectable and dropped with no
+command and no tag. The ``resets`` run also applies ``mc_rst_n`` in test mode with ``scan_clk`` held, which clears
 each register through its reset pin alone, and then gives ``scan_clk`` edges. A register without a
 reset then disagrees with its copies and is counted. The testbench prints two figures, which sign-off
 holds to their bounds.
