@@ -802,7 +802,7 @@ first synthesis.
      - 5,800 x 1,408.6 um
      - the four partitions in a row, 10 um from the south edge, with 30 um plain channels
    * - north arm
-     - full width x 480 um
+     - full width x 600 um
      - per channel a 256x32 (R0, pins south) and a 256x16 (MX, pins north) back to back above its
        partition, a strip below for the read side and the partition interface, a strip above for the
        write side and the AXI front end
@@ -810,7 +810,7 @@ first synthesis.
      - 700 x 1,408.6 um
      - the data-path block, not part of this design
    * - die
-     - 6,500 x 1,888.6 um
+     - 6,500 x 2,008.6 um
      - the bounding box
 
 The main sizes follow from the SRAMs and the cell counts.
@@ -836,8 +836,11 @@ The main sizes follow from the SRAMs and the cell counts.
      - A stack is 702.83 um wide (the 256x32) and 273.94 um tall (two SRAMs of 136.97 um). Centred
        over the partitions at their pitch of 1,452.5 um, the stacks leave gaps of 749.67 um.
    * - north arm
-     - The stacks take 274 um of the 480 um, leaving 206 um for the two strips, of which the read
-       side needs about 100 um. The front end's cells fill a small part of the free area.
+     - The stacks take 274 um of the 600 um. The lower strip, between the partitions and the
+       stacks, is 190 um tall, because under each stack the read side, the timing-set bus to all four
+       partitions, the status counters, the ring and the tags run side by side there, up to 550 nets,
+       and Metal3 and Metal5 give about 3.7 tracks a micron. A lower strip of 99 um overflowed in
+       global routing. The upper strip keeps about 136 um for the write side and the AXI front end.
    * - copy stripes
      - Stripes of 30.24 um with gaps of 29.76 um repeat A, B, C across the width, a pitch of 60 um,
        in eight triplets. Each bank's register group takes two adjacent triplets and one block of
