@@ -113,5 +113,5 @@ reason = "in test mode the reset synchronizers are bypassed, so the tester drive
 # that change, where the controller clock runs at mode fast's period
 [power]
 mode = "fast"
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"
 from_ns = "workload_fast_from_ns"

@@ -83,5 +83,5 @@ reason = "the flow replaces every flop by a scan flop and stitches the four chai
 # that change, where the controller clock runs at mode fast's period
 [power]
 mode = "fast"
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"
 from_ns = "workload_fast_from_ns"

@@ -1082,14 +1082,25 @@ module bafoussam_tb;
     wait_settled("full FIFOs");
   endtask
 
+  // the signed-off power is that of mode fast, so the run must give most of its controller cycles at the fast rate
+  task automatic fast_mix(realtime end_at);
+    set_sinks(SINK_READY);
+    while ($realtime < end_at) begin
+      for (int count = 0; count < 24; count++) send(random_burst(1'($urandom_range(1, 0))));
+      wait_settled("fast mix");
+    end
+  endtask
+
   task automatic run_workload();
+    realtime fast_from;
     start_run();
     wait_ready("workload");
     row_pool_size = 3;
     column_pool = 128;
     idle_round();
     change_rate(1, "workload");
-    $display("FIGURE workload_fast_from_ns %0d", $rtoi($realtime) + 1);
+    fast_from = $realtime;
+    $display("FIGURE workload_fast_from_ns %0d", $rtoi(fast_from) + 1);
     idle_round();
     idle_round();
     hit_stream(0, 0, 1, 1, 100);
@@ -1110,6 +1121,7 @@ module bafoussam_tb;
     read_counters();
     corner_rows();
     fill_fifos();
+    fast_mix(2.2 * fast_from);
     end_run();
   endtask
 
