@@ -150,3 +150,25 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 6,500 x 1,888.6 um
      - -
+   * - Top level, north arm and global route
+     - d6717cf
+     - bafoussam_sched
+     - global route with repair
+     - -0.67 after the tree, -0.45 at global route (flow)
+     - -1.45
+     - +0.05
+     - 0 after 5 iterations
+     - -
+     - 6,500 x 2,008.6 um
+     - 23,650 placed
+   * - Partition, Metal2 relief for detailed routing
+     - d6717cf
+     - sched_channel
+     - detailed route, converging, not finished at the time of this table
+     - -1.99 (flow, after the tree)
+     - -393
+     - +0.05
+     - 0 after 12 iterations (Metal2 derated 0.3)
+     - 90,755, 62,220, 61,211, 16,230, 9,173, 6,035 (passes 0 to 5)
+     - 1,422.5 x 1,398.6 um, 59.7% placed
+     - 79,031 synthesized
