@@ -181,8 +181,10 @@ and later work will run them.
      - Each SRAM's port registers sit on its pin side, the registered buses cross in the 127 um gaps
        between stacks or on TopMetal1, and the stacks are back to back.
      - The top's first global route (Top level, controller clock tree and first global route) did
-       not clear its overflow: 5,120 of 6,501 overflowing edges lie in the north arm's strips beside
-       the stacks. Open: a taller arm or the read side's registers in the gaps between stacks.
+       not clear its overflow, 5,120 of 6,501 overflowing edges in the north arm's strips beside the
+       stacks. With the arm 600 um tall and 190 um between the partitions and the stacks, the global
+       route clears its overflow after 5 iterations (Top level, north arm and global route). Detailed
+       routing and sign-off of the top are in the README's status.
    * - R15
      - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
        the data-path block held its data.
