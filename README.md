@@ -20,64 +20,68 @@ and four above the DFI registers, with the copies' own state in the band between
 
 ## Status
 
-Not signed off. The figures below come from the run records named in the last column; the partition's
-routed figures and its sign-off items come from commit d6717cf's RTL with the flow of commit 46ab689,
-and the sign-off command's results from runs on commit e8f8c00. The partition reached GDS from a
-detailed route that was limited to 3 of its 64 passes, so its layout is far from clean. The top
-reached its clock tree, and its global route did not clear its overflow in the north arm. The RTL is
-not frozen. A CI trial from a clean clone on commit fded7dd passed in about 36 minutes on a
-busy machine ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement);
-later commits change only documents, the pending list and a Makefile rule that CI does not use.
+Not signed off. The figures below come from the run records named in the last column. The partition's
+routed figures and its sign-off items come from commit d6717cf's RTL; those marked "limited route"
+were taken on the earlier database of the flow of commit 46ab689, whose detailed route was stopped after
+3 of its 64 passes. With the grid and global-route settings of commit b1d9af8 the partition's detailed
+route converges (6,035 violations after pass 5, against 91,742 after pass 2 before), and that route
+was still running when this status was written, so no clean partition layout, GDS or sign-off run on it
+exists yet. The top's global route now clears its overflow with a 600 um north arm. The RTL is not
+frozen. A CI trial from a clean clone on commit fded7dd passed in about 36 minutes on a busy machine
+("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement); since then the
+bench's workload run grew to 26.5 s for four runs, and the partition's grid script changed, which CI's
+flow through global placement reads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit b594da7 |
-| AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit b594da7 |
+| column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 9dab604 |
+| AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -1.99 ns after the clock tree (flow); -4.23 ns signed off on the limited route | Partition, slew target for repair_design; `signoff run --only timing` |
-| setup slack, slow corner, mode fast, top | at least 0 | -4.79 ns after the clock tree (flow), worst on the scan_in[7] budget | Top level, controller clock tree and first global route |
-| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off (3 SRAM data pins); top +0.05 after the tree | same |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.67 ns after the clock tree, -0.45 ns at global route (flow) | Top level, north arm and global route |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top +0.05 after the tree | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
 | partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
-| plain channels between partitions | under 40 um | 30.0 um | Top level, timing on the new floorplan |
-| global route overflow | 0 | partition 0; top 6,501 edges after 20 iterations, stopped | both records above |
-| detailed route, partition | clean | 91,742 router violations after 3 passes; 31,574 in the command's routing check; 80 antenna nets | Partition, slew target; `signoff run --only layout` |
+| plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
+| global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
+| detailed route, partition | clean | converging, 6,035 violations after pass 5 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing |
+| partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
+| static IR drop, partition | 2% per rail | 0.044% VDD, 0.041% VSS (limited route) | same |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 75,908 without buffers and ties | `signoff run --only logic` |
-| equivalence, RTL match, structure, crossings, gate-level bench, coverage (partition) | pass | pass on the final netlist | `signoff run --only logic`, `--only coverage,gatesim` |
+| equivalence, RTL match, structure, crossings, gate-level bench, coverage (partition) | pass | pass on the final netlist (gatesim again with the bench's SRAM models, commit 7f9705c) | `signoff run --only logic`, `--only coverage,gatesim` |
 | line and branch coverage | 90% | 99.4% / 98.4% partition, 98.9% / 97.5% top | sign-off coverage, commit 5da84b5 |
-| mutants caught, all / control | 85% / 70% | partition 17 of 19 not equivalent (89.5%) / 19 of 20; top passes with 4 survivors of 30 and 2 of 20 | `signoff run --only mutants`, commit e8f8c00 |
+| mutants caught, all / control | 85% / 70% | partition 17 of 17 / 19 of 20; top 27 of 30 / 18 of 20 | `signoff run --only mutants`, bench of commit 7f9705c |
 | static IR drop, both levels together | 3% per rail | not run on a routed layout (placed estimate 4.34% / 4.95%) | own script ir_drop |
-| LVS, partition | clean | 2,565 shorts, 9 of 10 items pass | `signoff run --only decks` |
-| DRC, partition | clean | 3 of 14 items pass (Metal2 spacing 14,121 hits, Metal4 spacing 1,651) | `signoff run --only decks` |
+| LVS, partition | clean | limited route: 2,565 shorts, 9 of 10 items pass | `signoff run --only decks` |
+| DRC, partition | clean | limited route: 3 of 14 items pass (Metal2 spacing 14,121 hits, Metal4 spacing 1,651) | `signoff run --only decks` |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
-of both levels, with each scheduler copy's registered command and the partition's inputs, tag room and
-request ready registered, the testbench and reference model (four runs pass, both figures within
-bounds), the unit tests with upset injection and copy comparison (44 top, 23 partition), the
-constraints of modes fast, slow and shift with assertions behind the same-clock hold exceptions,
-lock, design, bench, coverage and mutants at both levels, placement of both levels with copy
-separation, chains and channels held by the floorplan check, the partition's global route without
-overflow, the top's controller clock tree at its insertion target, and the project's own sign-off
-scripts (scan shift, four-state netlist simulation, flat timing, controller clock tree, IR drop of
-both levels, each seen to fail on a bad input).
+of both levels, the testbench and reference model (four runs pass, both figures within bounds; the
+traffic run upsets check and data bits of words in all three SRAM kinds through the bench's own
+models of the macros, and the workload runs most of its controller cycles at the fast period, which
+the power check needs), the unit tests with upset injection and copy comparison (44 top, 23
+partition), the constraints of modes fast, slow and shift, lock, design, bench, coverage and mutants
+at both levels, placement of both levels with copy separation, chains and channels held by the
+floorplan check, global routes of both levels without overflow, the top's controller clock tree at
+its insertion target, the partition's power and IR drop in the sign-off command, and the project's
+own sign-off scripts (scan shift, four-state netlist simulation, flat timing, controller clock tree,
+IR drop of both levels, each seen to fail on a bad input).
 
-Open, each listed in `signoff/pending` where a check measures it: a clean detailed route of the
-partition (the router needs about 27 minutes a pass and left 91,742 violations after three, mostly
-Metal2 spacing and shorts at 59.7% utilization); the top's global route, which overflows in the
-north arm's strips beside the FIFO stacks and under the partitions' north edges; timing at both
-levels (the partition's refill path from the SRAM output register through the SEC-DED decoder to
-the banks in the south row, and its tag outputs; the top's scan_in[7] budget and the partition-view
-ports); the partition's size against the sign-off setting; the power workload's period in the
-sign-off configuration, without which the command runs neither power nor IR drop; the copies' 0.2 ns
-skew in the partition's tree; the top's GDS and every top-level sign-off item; the hand-off views
-(`make views` is written, but needs routed levels); and the RTL freeze. The review rows R21 and R22
-change the plan and have not had an independent reading. Surviving mutants that still want better
-tests: a check-bit decode and one flip line of the SEC-DED decoders and the tag FIFO's push
-condition (partition), and one copy's logic in the clock mux and the scheduler copies' enqueue terms, a check-bit decode, and two FIFO read-side terms (top), which the
-voters mask at every port and only the unit benches' copy comparisons see. The tag room is a single
-shared flop, listed among the exposed parts of the specification.
+Open, each listed in `signoff/pending` where a check measures it: the end of the partition's detailed
+route with its antenna repair, and its GDS, views and full sign-off run; the top's detailed route, GDS
+and sign-off; timing at both levels (the partition's refill path from the SRAM output register through
+the SEC-DED decoder, 3.5 ns of logic, to the banks in the south row, about -2 ns, which needs an RTL
+change, and its tag outputs; the top's scan_out[0..3] budgets in modes fast and slow, whose chains end
+at `u_channel3`, 5.8 mm from the west-edge ports); the partition's size against the sign-off setting;
+the copies' 0.2 ns skew in the partition's tree; the hand-off views (`make views` is written, but needs
+routed levels); and the RTL freeze. The review rows R21 and R22 change the plan and have not had an
+independent reading. Surviving mutants without a better test: the tag FIFO's push condition
+(partition, control draw), the FIFO read side's ahead_equal and skid_load terms, one copy's logic in
+the clock mux and in the scheduler copies' enqueue terms (top), which the voters mask at every port
+and which the bench cannot see without reaching inside the design. The tag room is a single shared
+flop, listed among the exposed parts of the specification.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
