@@ -129,6 +129,23 @@ Violations left by the detailed router after each pass, 8 to 12 threads:
      - -
      - 6,035
 
+Later passes: 4,798 after pass 6 and 4,062 after pass 7, so the count now falls by about 15% a pass.
+The router's report after pass 5 puts nearly all of the 6,035 left in two places, shown here by
+100 um tile (rows are y, columns x, from the origin)::
+
+   y \ x    300  400  500  600  700  800  900
+   1200        .    .    .   12  366   21    .
+    800        .   14    9  269   18   66  415
+    700        2    .    1   81   84  579   77
+    600       86  202  359  656  370  855  263
+    500        1   72   90  232   49   23   24
+
+The larger one is the copies' state band across the middle of the outline, where every bank's report
+and control buses meet the copies' select logic, and the smaller one lies just west of the south-west corner
+of the SRAM, near its first pins. Metal2 shorts (2,919) and spacing (1,705) are still most of them. A lower
+placement density in the state band, or a taller band, is the next change if the router does not
+clear these.
+
 The narrower straps alone took 4% off the first pass, and holding back more of Metal2 a further 23%.
 The third pass, the first in which the router rips up whole regions around its markers, took the
 count from 61,211 to 16,230. The first pass took 33 minutes on 10 threads, the later ones 10 to 20.
