@@ -27,7 +27,7 @@ were taken on the earlier database of the flow of commit 46ab689, whose detailed
 route converges (6,035 violations after pass 5, against 91,742 after pass 2 before), and that route
 was still running when this status was written, so no clean partition layout, GDS or sign-off run on it
 exists yet. The top's global route now clears its overflow with a 600 um north arm. The RTL is not
-frozen. A CI trial from a clean clone on commit d1e96d2 passed in about 29 minutes on a busy machine
+frozen. A CI trial from a clean clone on commit 127aca0 passed in about 29 minutes on a busy machine
 ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement).
 
 | target | specification | measured | run |
