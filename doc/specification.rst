@@ -907,7 +907,7 @@ within 3%.
 
 The partition's rails rise to its TopMetal1 straps through a via stack at every crossing, and each
 stack blocks Metal2 to Metal5 across the strap's width. Its straps are therefore 2.2 um wide, a VDD
-and a VSS strap in every 41.5 um, centred under the top's 4 um straps that join them. At 4 um the
+and a VSS strap in every 41.5 um, each lying within one of the top's 4 um straps that join them. At 4 um the
 stacks covered 19% of the width, and global routing counted 12% fewer Metal2 and Metal4 tracks than
 at 2.2 um.
 
@@ -941,7 +941,9 @@ Scan and clock gating
 
 All flops are scan flops. Each partition has four chains stitched by location. The top has eight
 scan ports. Ports 0 to 3 carry the partitions' chains in series from ``u_channel0`` to
-``u_channel3``, and ports 4 to 7 carry the top's chains per clock domain, with a lockup latch
+``u_channel3``, and each then returns to the west edge through three or four of the top's
+controller-clock flops in the north arm, at most 1.5 mm apart, so that no scan output is driven
+across the die in one cycle of mode fast. Ports 4 to 7 carry the top's chains per clock domain, with a lockup latch
 wherever a chain changes domain. No chain ends on the first stage of a synchronizer. The mux's
 falling-edge flops head their chain. Shifting can leave both enables set, so in test mode the mux is
 held in reset whenever ``scan_en`` is low, and its own synchronizers release it after ``test_mode``

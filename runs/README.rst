@@ -172,3 +172,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - 90,755, 62,220, 61,211, 16,230, 9,173, 6,035 (passes 0 to 5)
      - 1,422.5 x 1,398.6 um, 59.7% placed
      - 79,031 synthesized
+   * - Top level, detailed routing (r3: repair margins, scan return)
+     - 33c722b
+     - bafoussam_sched
+     - detailed route, antenna repair, fill, GDS (partition cell empty)
+     - -0.29 mode fast, +0.83 mode slow (extracted)
+     - -2.93
+     - -0.16 fast and slow, -0.69 shift
+     - 0 after 4 iterations
+     - 0 after 14 iterations and one antenna round
+     - 6,500 x 2,008.6 um
+     - 23,650 placed before repair

@@ -40,7 +40,7 @@ Metal5 across the strap's width. At 4.0 um, a strap every 20.75 um covered 19% o
 Fix
 ---
 
-The partition's TopMetal1 straps are 2.2 um wide, centred where the top's 4.0 um straps stand, so the
+The partition's TopMetal1 straps are 2.2 um wide, each within one of the top's 4.0 um straps, so the
 top still joins them (its partition_power.tcl now takes the strap that contains the pin). Global
 routing then counts 12% more Metal2 and Metal4 capacity. It also holds back 0.3 of Metal2 instead of
 0.15 (``METAL2_ADJUSTMENT``), which moves about 15% of the Metal2 demand to Metal4 and still clears

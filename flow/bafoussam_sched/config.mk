@@ -22,7 +22,13 @@ export REMOVE_ABC_BUFFERS = 1
 
 # libraries and corners
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_DIR)/sched_channel.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+# The partition's own GDS is merged once it is routed. Until then its cell stays empty in the top's GDS, and the
+# pattern is set with override because the platform sets its own after this file.
+PARTITION_GDS = $(wildcard $(PARTITION_DIR)/6_final.gds)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PARTITION_GDS)
+ifeq ($(PARTITION_GDS),)
+override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|sched_channel
+endif
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 # slang elaborates the blackboxed partition's body too, so synthesis also needs its sram as a cell
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
@@ -91,6 +97,11 @@ export GLOBAL_PLACEMENT_ARGS = -max_phi_coef 1.02 -disable_revert_if_diverge \
   $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-incremental)
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
+# The extracted routes of the long nets (mc_rst_n to the four partitions, the voted SRAM addresses, scan links)
+# came out up to 92% over the slew limit after repair against placement and global-route estimates, so every
+# repair overfixes slew and capacitance.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 30
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
@@ -106,6 +117,8 @@ export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/antenna.tcl
+# decap cells placed as fill after detailed routing break the Metal1 spacing rule (M1.b), so the fill is plain
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # check_setup counts the partitions' rst_n as unconstrained, although report_checks times each against the
 # partition's clk under the bound from mc_rst_n in the level's constraints, and it counts mc_clk_out, which

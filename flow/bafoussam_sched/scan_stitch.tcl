@@ -1,5 +1,5 @@
-# chains 0 to 3 through the partitions west to east, 4 controller clock, 5 sys_clk, 6 ring_clk,
-# 7 the glitch-free mux's own falling-edge flops
+# chains 0 to 3 through the partitions west to east and back over the arm, 4 controller clock, 5 sys_clk,
+# 6 ring_clk, 7 the glitch-free mux's own falling-edge flops
 source $::env(PROJECT_FLOW_DIR)/common/scan.tcl
 
 set block [ord::get_db_block]
@@ -12,29 +12,6 @@ proc finish_chain { chain net } {
   set scan_out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   release $scan_out
   $scan_out connect $net
-}
-
-# partition chains
-set partitions {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "sched_channel" } {
-    lappend partitions $inst
-  }
-}
-set partitions [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } $partitions]
-for { set chain 0 } { $chain < 4 } { incr chain } {
-  set net [input_net [$block findBTerm "scan_in\[$chain\]"]]
-  foreach inst $partitions {
-    set scan_in [$inst findITerm "scan_in\[$chain\]"]
-    release $scan_in
-    $scan_in connect $net
-    set scan_out [$inst findITerm "scan_out\[$chain\]"]
-    release $scan_out
-    set net [odb::dbNet_create $block "scan_[$inst getName]_$chain"]
-    $scan_out connect $net
-  }
-  finish_chain $chain $net
-  utl::report "scan chain $chain: through [llength $partitions] partitions"
 }
 
 # top flops by the clock edge that reaches them in the flow constraints
@@ -64,6 +41,67 @@ foreach inst [scan_flops] {
 }
 if { [llength $loose] > 0 } {
   utl::error FLW 5 "[llength $loose] scan flops in no clock domain, first [[lindex $loose 0] getName]"
+}
+
+# partition chains
+# The partition chains end at u_channel3, about 5.8 mm from scan_out[0] to scan_out[3] on the west edge. Each
+# returns west through controller-clock flops of the arm, at most 1.5 mm apart, so that in capture the long wires
+# are paths of a whole controller period between registers and the port is driven from the west end.
+proc nearest_flop { candidates x y } {
+  set best ""
+  set best_distance ""
+  foreach inst $candidates {
+    set box [$inst getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sched_channel" } {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } $partitions]
+
+set returns {}
+dict for {inst owner} $assigned {
+  if { $owner == 4 && [$inst findITerm SCD] ne "NULL" && ![regexp $::env(SYNC_FIRST_STAGE_REGEXP) [$inst getName]] } {
+    lappend returns $inst
+  }
+}
+set hop [expr { 1500 * [$block getDbUnitsPerMicron] }]
+set west [[$block getCoreArea] xMin]
+
+for { set chain 0 } { $chain < 4 } { incr chain } {
+  set net [input_net [$block findBTerm "scan_in\[$chain\]"]]
+  foreach inst $partitions {
+    set scan_in [$inst findITerm "scan_in\[$chain\]"]
+    release $scan_in
+    $scan_in connect $net
+    set scan_out [$inst findITerm "scan_out\[$chain\]"]
+    release $scan_out
+    set net [odb::dbNet_create $block "scan_[$inst getName]_$chain"]
+    $scan_out connect $net
+  }
+
+  set pin [$scan_out getBBox]
+  set east [$pin xMin]
+  set hops [expr { int(ceil(double($east - $west) / $hop)) }]
+  set tail {}
+  for { set step 1 } { $step <= $hops } { incr step } {
+    set flop [nearest_flop $returns [expr { $east - ($east - $west) * $step / $hops }] [$pin yMax]]
+    lappend tail $flop
+    set returns [lsearch -all -inline -not -exact $returns $flop]
+    dict set assigned $flop $chain
+  }
+  finish_chain $chain [stitch $net $tail]
+  utl::report "scan chain $chain: through [llength $partitions] partitions and [llength $tail] top flops back west"
 }
 
 foreach chain {4 5 6} {

@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails go straight up to topmetal1, because metal5 straps over the cells left rails that pdngen could not join
 # (PDN-0179). the top joins its own topmetal1 straps to these, so their 41.5 um pitch divides the 1,452.5 um
 # partition pitch. each strap stands on a via stack down to every rail, which blocks metal2 to metal5 across its
-# width, so the straps are 2.2 um wide, centred where the top's 4 um straps stand. at 4 um global routing counted
+# width, so the straps are 2.2 um wide, within the top's 4 um straps. at 4 um global routing counted
 # 12% fewer metal2 and metal4 tracks
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
