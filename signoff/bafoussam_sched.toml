@@ -115,3 +115,12 @@ reason = "in test mode the reset synchronizers are bypassed, so the tester drive
 mode = "fast"
 workload = "test=workload,seed=1"
 from_ns = "workload_fast_from_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitching puts a sg13g2_dllrq_1 lockup latch wherever a chain changes clock, here from the glitch-free mux's mc_fast flops to its mc_slow flops on chain 7"
+
+[[timing.offset]]
+name = ["u_clock_switch/*"]
+reason = "chain 7's scan ports meet the glitch-free mux's own flops, which switch on the falling edge of mc_fast and mc_slow ahead of the controller tree, about 5 ns before the controller registers' mean arrival, and their budgets count from those flops"

@@ -198,13 +198,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $mux_enables
 set_false_path -hold -to $mux_enables
 
 # scan path between the two sources of the glitch-free mux
-# The chain through the mux's flops crosses from one source to the other through a lockup latch. It only shifts, so
+# The chain through the mux's flops crosses from its mc_fast flops to its mc_slow flops through a lockup latch. It only shifts, so
 # outside shift it gets the crossing bound and no hold check. Before the chains are stitched there is nothing to name.
-set fast_scan_inputs [get_pins -quiet u_clock_switch*fast*/SCD]
 set slow_scan_inputs [get_pins -quiet u_clock_switch*slow*/SCD]
-if {$timing_mode ne "shift" && [llength $fast_scan_inputs] && [llength $slow_scan_inputs]} {
+if {$timing_mode ne "shift" && [llength $slow_scan_inputs]} {
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks mc_fast] -to $slow_scan_inputs
     set_false_path -hold -from [get_clocks mc_fast] -to $slow_scan_inputs
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks mc_slow] -to $fast_scan_inputs
-    set_false_path -hold -from [get_clocks mc_slow] -to $fast_scan_inputs
 }
