@@ -248,3 +248,25 @@ The hold misses need repair on the routed database, because the repair at global
 stricter antenna deck must run again once the partition's GDS is merged, and on r3. The sign-off
 command, DRC and LVS of the top were not run, and the scan shift simulation and the floorplan check
 were not run on r3's chains.
+
+Sign-off command on r3
+----------------------
+
+``signoff run signoff/bafoussam_sched.toml --only logic,timing,layout`` ran on r3's database, with
+the partition read from its clock-stage views (4 threads, about 11 minutes). Size, equivalence,
+RTL, crossings, placement, grid, macros, routing, antenna, parasitics, corners, constrained, power
+(36.4 mW) and IR drop pass. A second run of structure, clocks, sdc and exceptions after three
+configuration fixes (the lockup latch listed under ``[[allow]]``, two reverse-direction scan exceptions
+that matched no path removed, the mux's own flops listed as clocked apart for chain 7) passes
+structure and exceptions::
+
+   FAIL  slack        67 of 78 items passed
+   FAIL  electrical   15 of 28 items passed
+   FAIL  clocks       22 of 27 items passed
+   FAIL  sdc          31 of 33 items passed
+   figures: setup_slack_ns=-0.48773 hold_slack_ns=-0.25912 power_mw=36.421
+
+Setup misses by -0.488 ns in mode fast (57 endpoints, ``u_fifo2`` skid count to
+``u_channel2/req_word[36]``), hold by -0.192 ns in fast and slow and -0.259 ns in shift. The misses
+are listed in signoff/pending with their figures. DRC, LVS and the function checks were not run on
+this database.
