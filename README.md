@@ -24,9 +24,11 @@ Not signed off. The figures below come from the run records named in the last co
 routed figures and its sign-off items come from commit d6717cf's RTL; those marked "limited route"
 were taken on the earlier database of the flow of commit 46ab689, whose detailed route was stopped after
 3 of its 64 passes. With the grid and global-route settings of commit b1d9af8 the partition's detailed
-route converges (6,035 violations after pass 5, against 91,742 after pass 2 before), and that route
+route converges (1,345 violations after pass 10, against 91,742 after pass 2 before), and that route
 was still running when this status was written, so no clean partition layout, GDS or sign-off run on it
-exists yet. The top's global route now clears its overflow with a 600 um north arm. The RTL is not
+exists yet. The top, with a 600 um north arm, routes to 0 violations and reached GDS with the
+partition's cell empty (its views come from the partition's clock stage), and the sign-off command's
+logic, timing and layout groups ran on it (runs/top_detailed_route.rst). The RTL is not
 frozen. A CI trial from a clean clone on commit 127aca0 passed in about 29 minutes on a busy machine
 ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement).
 
@@ -36,15 +38,17 @@ frozen. A CI trial from a clean clone on commit 127aca0 passed in about 29 minut
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -1.99 ns after the clock tree (flow); -4.23 ns signed off on the limited route | Partition, slew target for repair_design; `signoff run --only timing` |
-| setup slack, slow corner, mode fast, top | at least 0 | -0.67 ns after the clock tree, -0.45 ns at global route (flow) | Top level, north arm and global route |
-| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top +0.05 after the tree | same |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.488 ns signed off on the routed top (partition as views); mode slow met | Top level, detailed routing (r3); `signoff run --only logic,timing,layout` |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.192 ns in fast and slow, -0.259 ns in shift, signed off (no hold repair after routing yet) | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
 | partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
-| detailed route, partition | clean | converging, 6,035 violations after pass 5 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing |
+| detailed route, partition | clean | converging, 1,345 violations after pass 10 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing |
+| detailed route and antenna, top | clean | routing and antenna checks pass; electrical: 8 slew and 16 capacitance pins over | Top level, detailed routing (r3) |
+| top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
 | static IR drop, partition | 2% per rail | 0.044% VDD, 0.041% VSS (limited route) | same |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 75,908 without buffers and ties | `signoff run --only logic` |
@@ -68,11 +72,12 @@ own sign-off scripts (scan shift, four-state netlist simulation, flat timing, co
 IR drop of both levels, each seen to fail on a bad input).
 
 Open, each listed in `signoff/pending` where a check measures it: the end of the partition's detailed
-route with its antenna repair, and its GDS, views and full sign-off run; the top's detailed route, GDS
-and sign-off; timing at both levels (the partition's refill path from the SRAM output register through
+route with its antenna repair, and its GDS, views and full sign-off run; the top's hold repair on the
+routed database, its electrical misses, DRC and LVS (which wait for the partition's GDS), and a full
+sign-off run of both levels in one go; timing at both levels (the partition's refill path from the SRAM output register through
 the SEC-DED decoder, 3.5 ns of logic, to the banks in the south row, about -2 ns, which needs an RTL
-change, and its tag outputs; the top's scan_out[0..3] budgets in modes fast and slow, whose chains end
-at `u_channel3`, 5.8 mm from the west-edge ports); the partition's size against the sign-off setting;
+change, and its tag outputs; the top's request path from the FIFO read side into the partitions,
+-0.488 ns; chain 7's scan port budgets, which count from the mux's own flops); the partition's size against the sign-off setting;
 the copies' 0.2 ns skew in the partition's tree; the hand-off views (`make views` is written, but needs
 routed levels); and the RTL freeze. The review rows R21 and R22 change the plan and have not had an
 independent reading. Surviving mutants without a better test: the tag FIFO's push condition
