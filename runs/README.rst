@@ -169,7 +169,7 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -393
      - +0.05
      - 0 after 12 iterations (Metal2 derated 0.3)
-     - 90,755, 62,220, 61,211, 16,230, 9,173, 6,035 (passes 0 to 5)
+     - 90,755, 62,220, 61,211, 16,230, 9,173, 6,035, then 982 after pass 11
      - 1,422.5 x 1,398.6 um, 59.7% placed
      - 79,031 synthesized
    * - Top level, detailed routing (r3: repair margins, scan return)

@@ -129,7 +129,8 @@ Violations left by the detailed router after each pass, 8 to 12 threads:
      - -
      - 6,035
 
-Later passes: 4,798 after pass 6 and 4,062 after pass 7, so the count now falls by about 15% a pass.
+Later passes: 4,798, 4,062, 3,195, 2,424, 1,345 and 982 after passes 6 to 11, so the count now falls by
+15 to 45% a pass, at 10 to 25 minutes a pass.
 The router's report after pass 5 puts nearly all of the 6,035 left in two places, shown here by
 100 um tile (rows are y, columns x, from the origin)::
 

@@ -24,12 +24,12 @@ Not signed off. The figures below come from the run records named in the last co
 routed figures and its sign-off items come from commit d6717cf's RTL; those marked "limited route"
 were taken on the earlier database of the flow of commit 46ab689, whose detailed route was stopped after
 3 of its 64 passes. With the grid and global-route settings of commit b1d9af8 the partition's detailed
-route converges (1,345 violations after pass 10, against 91,742 after pass 2 before), and that route
+route converges (982 violations after pass 11, against 91,742 after pass 2 before), and that route
 was still running when this status was written, so no clean partition layout, GDS or sign-off run on it
 exists yet. The top, with a 600 um north arm, routes to 0 violations and reached GDS with the
 partition's cell empty (its views come from the partition's clock stage), and the sign-off command's
 logic, timing and layout groups ran on it (runs/top_detailed_route.rst). The RTL is not
-frozen. A CI trial from a clean clone on commit 127aca0 passed in about 29 minutes on a busy machine
+frozen. A CI trial from a clean clone on commit 7f4ab53 passed in about 30 minutes on a busy machine
 ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement).
 
 | target | specification | measured | run |
@@ -46,7 +46,7 @@ frozen. A CI trial from a clean clone on commit 127aca0 passed in about 29 minut
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
-| detailed route, partition | clean | converging, 1,345 violations after pass 10 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing |
+| detailed route, partition | clean | converging, 982 violations after pass 11 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing |
 | detailed route and antenna, top | clean | routing and antenna checks pass; electrical: 8 slew and 16 capacitance pins over | Top level, detailed routing (r3) |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
