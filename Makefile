@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts route final global-place abstract check-floorplan ci ci-flow clean-level synth-netlist \
-  model unit signoff picture
+  model unit signoff picture eco
 
 synth:
 	$(ORFS) $@
@@ -117,3 +117,11 @@ picture:
 	ODB=$(RESULTS_DIR)/$(STAGE).odb BOXES=$(BUILD_DIR)/$(STAGE).boxes openroad -no_init -exit scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(STAGE).boxes -rd image=$(BUILD_DIR)/$(STAGE).png \
 	  -rd width=$(if $(filter sched_channel,$(LEVEL)),320,640)
+
+# hold eco on a level's routed database, with the parasitics of the sign-off command's last run, into
+# 6_2_eco.odb beside it
+ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(LEVEL)/parasitics
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
+	  ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_OUT=$(RESULTS_DIR)/6_2_eco.odb \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef

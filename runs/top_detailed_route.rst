@@ -270,3 +270,42 @@ Setup misses by -0.488 ns in mode fast (57 endpoints, ``u_fifo2`` skid count to
 ``u_channel2/req_word[36]``), hold by -0.192 ns in fast and slow and -0.259 ns in shift. The misses
 are listed in signoff/pending with their figures. DRC, LVS and the function checks were not run on
 this database.
+
+Hold ECO trial on r3
+--------------------
+
+``flow/common/eco.tcl`` (now ``make LEVEL=bafoussam_sched eco``) ran on r3's ``6_final.odb`` with the
+sign-off run's slow and fast parasitics. Its first form stopped twice: setup repair on the routed
+database rebuffers from global routes that the database no longer has, and with every placed cell
+locked the legalizer found no site for the hold buffers::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fifo3/u_read/fanout5465/X' ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+With hold repair only and neighbours free to move, it inserted 13 hold buffers (mode flow, +0.051 ns
+after repair) and the incremental detailed route converged (6,282, 680, 669, 12, 0 violations).
+``signoff run --only timing`` on the result, in a scratch checkout whose ``6_final.odb`` was the
+ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r3
+     - r3 with the hold ECO
+   * - setup, mode fast, slow corner
+     - -0.488 ns, 57 endpoints
+     - -0.474 ns, 55 endpoints
+   * - hold, modes fast and slow, worst corner
+     - -0.192 ns
+     - met
+   * - hold, mode shift
+     - -0.259 ns, 51 endpoints at the fast corner
+     - -0.214 ns, 14 endpoints (``dp3_tag_ready``)
+   * - output hold, mode shift
+     - -0.024 ns on ``axi_awready``
+     - -0.023 ns
+
+The ECO's database has no GDS or report stage yet, so the sign-off configuration still reads
+``6_final.odb``. Mode shift is not part of the flow's constraints, so its hold misses need a second
+round against that mode.

@@ -6,15 +6,9 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-# unchanged cells stay where they are, so only new and resized cells move
+# Neighbours are left free to move, because with every placed cell locked the legalizer found no site for the
+# hold buffers beside the top's port registers (DPL-0036). Cells that move get their nets routed again below.
 set block [ord::get_db_block]
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
@@ -22,11 +16,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# hold only: setup repair here rebuffers from global routes, which a routed database no longer has (RSZ-0074)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
 
 # nets on new, resized or moved cells are routed again
 foreach inst [$block getInsts] {

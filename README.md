@@ -39,7 +39,7 @@ frozen. A CI trial from a clean clone on commit 7f4ab53 passed in about 30 minut
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -1.99 ns after the clock tree (flow); -4.23 ns signed off on the limited route | Partition, slew target for repair_design; `signoff run --only timing` |
 | setup slack, slow corner, mode fast, top | at least 0 | -0.488 ns signed off on the routed top (partition as views); mode slow met | Top level, detailed routing (r3); `signoff run --only logic,timing,layout` |
-| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.192 ns in fast and slow, -0.259 ns in shift, signed off (no hold repair after routing yet) | same |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.192 ns in fast and slow, -0.259 ns in shift, signed off; a hold ECO trial on the routed top met fast and slow and left -0.214 ns in shift (no GDS of it yet) | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
 | partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
@@ -72,8 +72,7 @@ own sign-off scripts (scan shift, four-state netlist simulation, flat timing, co
 IR drop of both levels, each seen to fail on a bad input).
 
 Open, each listed in `signoff/pending` where a check measures it: the end of the partition's detailed
-route with its antenna repair, and its GDS, views and full sign-off run; the top's hold repair on the
-routed database, its electrical misses, DRC and LVS (which wait for the partition's GDS), and a full
+route with its antenna repair, and its GDS, views and full sign-off run; the top's hold ECO into its GDS and a second round for mode shift, its electrical misses, DRC and LVS (which wait for the partition's GDS), and a full
 sign-off run of both levels in one go; timing at both levels (the partition's refill path from the SRAM output register through
 the SEC-DED decoder, 3.5 ns of logic, to the banks in the south row, about -2 ns, which needs an RTL
 change, and its tag outputs; the top's request path from the FIFO read side into the partitions,
@@ -105,6 +104,7 @@ needs the Debian package rumur.
 | `make unit` | unit tests of both levels |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
+| `make LEVEL=... eco` | hold repair on a routed database with the sign-off run's parasitics, into `6_2_eco.odb` |
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make LEVEL=... picture` | a small layout picture of a stage, for the run records |
