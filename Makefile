@@ -108,7 +108,8 @@ views:
 	$(MAKE) LEVEL=sched_channel final
 	$(MAKE) LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final
 	$(MAKE) LEVEL=bafoussam_sched final
-	$(MAKE) LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final
+	$(MAKE) LEVEL=bafoussam_sched eco
+	$(MAKE) LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco
 	bash scripts/collect_views.sh
 
 # small layout picture of a stage's database, for the run records
@@ -118,10 +119,18 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(STAGE).boxes -rd image=$(BUILD_DIR)/$(STAGE).png \
 	  -rd width=$(if $(filter sched_channel,$(LEVEL)),320,640)
 
-# hold eco on a level's routed database, with the parasitics of the sign-off command's last run, into
-# 6_2_eco.odb beside it
-ECO_SPEF_DIR ?= $(CURDIR)/build/signoff/$(LEVEL)/parasitics
+# hold eco on a level's routed database, as flow variant eco: a round with the flow's constraints, then one with
+# mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds
+ECO_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/eco
+ECO_ROUND = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_2_eco \
-	  ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_OUT=$(RESULTS_DIR)/6_2_eco.odb \
-	  ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_flow ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_SPEF=$(RESULTS_DIR)/6_final.spef \
+	  ECO_SDC="$(RESULTS_DIR)/6_final.sdc" ECO_OUT=$(ECO_RESULTS)/6_2_eco_flow.odb
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_ODB=$(ECO_RESULTS)/6_2_eco_flow.odb \
+	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef \
+	  ECO_SDC="$(CURDIR)/constraints/$(LEVEL)/shift.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc" \
+	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

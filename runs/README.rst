@@ -183,3 +183,15 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - 0 after 14 iterations and one antenna round
      - 6,500 x 2,008.6 um
      - 23,650 placed before repair
+   * - Top level, hold ECO as a flow variant
+     - 33c722b
+     - bafoussam_sched
+     - hold ECO in two rounds (flow constraints, mode shift), antenna repair, final report, GDS
+       (partition cell empty)
+     - -0.495 signed off
+     - -9.68 signed off
+     - met in every mode, signed off (99 hold buffers)
+     - -
+     - 0 after each round's last iteration
+     - 6,500 x 2,008.6 um
+     - -

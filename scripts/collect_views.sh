@@ -5,8 +5,10 @@ cd "$(dirname "$0")/.."
 
 out=build/views
 rm -rf "$out"
+# the top's final database is its hold eco
 for level in sched_channel bafoussam_sched; do
-  results=build/$level/results/ihp-sg13g2/$level/base
+  variant=$([ $level = bafoussam_sched ] && echo eco || echo base)
+  results=build/$level/results/ihp-sg13g2/$level/$variant
   mkdir -p "$out/$level"
 
   # layout, abstract, netlist and parasitics

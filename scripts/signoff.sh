@@ -14,7 +14,8 @@ step make LEVEL=sched_channel final
 step make LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final
 step signoff run signoff/sched_channel.toml
 step make LEVEL=bafoussam_sched final
-step make LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final
+step make LEVEL=bafoussam_sched eco
+step make LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco
 step signoff run signoff/bafoussam_sched.toml
 step make signoff-scripts
 

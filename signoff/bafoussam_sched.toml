@@ -3,8 +3,8 @@ design = "designs/bafoussam_sched.json"
 
 [files]
 synth = "build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/1_2_yosys.v"
-odb = "build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/6_final.odb"
-gds = "build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/6_final.gds"
+odb = "build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/eco/6_final.odb"
+gds = "build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,10 +1,28 @@
-# timing eco on a routed database: ECO_ODB in, ECO_OUT out, parasitics from ECO_SPEF_<CORNER>
+# hold eco on a routed database: ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and its parasitics out, the
+# constraints of ECO_SDC read as one file
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [file tail $::env(ECO_ODB)] [file rootname [file tail $::env(ECO_ODB)]].sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+
+# A mode's file sets timing_mode for the level's common file, and read_sdc keeps no variable from one file to the
+# next, so the files are joined first.
+set joined [file rootname $::env(ECO_OUT)]_mode.sdc
+set out [open $joined w]
+foreach sdc $::env(ECO_SDC) {
+  set in [open $sdc]
+  puts $out [read $in]
+  close $in
 }
+close $out
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Port budgets count from the mean clock arrival of the built tree, so the parasitics are read ahead of the
+# constraints.
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $joined
 set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 3
 
 # Neighbours are left free to move, because with every placed cell locked the legalizer found no site for the
 # hold buffers beside the top's port registers (DPL-0036). Cells that move get their nets routed again below.
@@ -34,10 +52,23 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) eco_drc.rpt] -verbose 1
+set drc [file join $::env(REPORTS_DIR) [file rootname [file tail $::env(ECO_OUT)]]_drc.rpt]
+detailed_route -output_drc $drc -verbose 1
+
+# hold buffers on long nets can break antenna rules again
+set rounds 0
+while { [check_antennas] && $rounds < 5 } {
+  repair_antennas
+  detailed_route -output_drc $drc -verbose 1
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 write_db $::env(ECO_OUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT)].sdc
+
+# Extraction goes last, because it leaves segments in the database that the detailed router rejects (DRT-1010).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(ECO_OUT)].spef

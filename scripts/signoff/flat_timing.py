@@ -13,6 +13,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 PLATFORM = "ihp-sg13g2"
 TOP = "bafoussam_sched"
 PARTITION = "sched_channel"
+# the top's final database is its hold eco
+FINAL_VARIANT = {TOP: "eco", PARTITION: "base"}
 COPIES = [f"u_channel{index}" for index in range(4)]
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typical": "typ_1p20V_25C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C", "typical": "typ_1p20V_25C"}
@@ -137,7 +139,7 @@ def level_views(level, roles, work):
     By default these are the sign-off command's own (its layout/final.v and parasitics/CORNER.spef). With
     ESTIMATE_PARASITICS=1 they are written from the level's database instead, with parasitics estimated
     from placement, which is how development databases are read."""
-    results = ROOT / "build" / level / "results" / PLATFORM / level / "base"
+    results = ROOT / "build" / level / "results" / PLATFORM / level / FINAL_VARIANT[level]
     name = "TOP" if level == TOP else "PARTITION"
     if os.environ.get("ESTIMATE_PARASITICS") == "1":
         odb = need(os.environ.get(f"{name}_ODB", results / "6_final.odb"), f"{level} database")

@@ -9,7 +9,7 @@ import sys
 
 # the shared module is imported from the checkout, which keeps no bytecode
 sys.dont_write_bytecode = True
-from flat_timing import (COPIES, CORNERS, HERE, PARTITION, PLATFORM, ROOT, THREADS, TOP, Failure, Report,
+from flat_timing import (COPIES, CORNERS, FINAL_VARIANT, HERE, PARTITION, PLATFORM, ROOT, THREADS, TOP, Failure, Report,
                          configuration, liberty, need, run, tcl_list, work_folder)
 
 NETS = os.environ.get("SUPPLY_NETS", "VDD VSS").split()
@@ -27,7 +27,7 @@ def supply_volts():
 
 def level_inputs(level):
     name = "TOP" if level == TOP else "PARTITION"
-    results = ROOT / "build" / level / "results" / PLATFORM / level / "base"
+    results = ROOT / "build" / level / "results" / PLATFORM / level / FINAL_VARIANT[level]
     odb = need(os.environ.get(f"{name}_ODB", results / "6_final.odb"), f"{level} database")
     out = pathlib.Path(os.environ.get(f"{name}_SIGNOFF", ROOT / "build" / "signoff" / level))
     return odb, out

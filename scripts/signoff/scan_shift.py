@@ -9,6 +9,8 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PLATFORM = "ihp-sg13g2"
 LEVELS = ("sched_channel", "bafoussam_sched")
+# the top's final database is its hold eco
+FINAL_VARIANT = {"sched_channel": "base", "bafoussam_sched": "eco"}
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent")) / PLATFORM / "libs.ref"
 CELL_VERILOG = KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
 CELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -67,7 +69,7 @@ def need_file(path, what):
 
 # the level's final netlist, or one written out from a database
 def final_netlist(level, variable, work, report):
-    default = ROOT / "build" / level / "results" / PLATFORM / level / "base" / "6_final.v"
+    default = ROOT / "build" / level / "results" / PLATFORM / level / FINAL_VARIANT[level] / "6_final.v"
     source = need_file(os.environ.get(variable, default), f"{level} netlist")
     if source.suffix != ".odb":
         return source

@@ -104,7 +104,7 @@ needs the Debian package rumur.
 | `make unit` | unit tests of both levels |
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
-| `make LEVEL=... eco` | hold repair on a routed database with the sign-off run's parasitics, into `6_2_eco.odb` |
+| `make LEVEL=... eco` | hold repair on a routed database as flow variant `eco`, a round with the flow's constraints and one with mode shift's, then its final report and GDS (the top's sign-off configuration reads this variant) |
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make LEVEL=... picture` | a small layout picture of a stage, for the run records |
