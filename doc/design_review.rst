@@ -115,8 +115,9 @@ and later work will run them.
      - Test muxes on ``mc_fast`` and ``mc_slow`` ahead of the glitch-free mux as well as after it.
        The mux's falling-edge flops head their chain, and the mux is reset when test mode ends.
      - Unit test ``clock_switch_jitter test_exit`` checks that the mux is in reset when test mode
-       ends. Not yet run: the scan shift simulation through every chain and a clean
-       ``check_setup`` in mode ``shift``, which follow scan insertion.
+       ends. The sign-off command's ``constrained`` check (``check_setup``) passes in mode ``shift``
+       on the routed top with its hold ECO (Top level, hold ECO as a flow variant). Not yet run: the
+       scan shift simulation through every chain on the routed layouts.
    * - R9
      - With both pointers at 37, ``sys_rst_n`` clears the write Gray pointer, the read side's
        synchronizer captures a mixed value, the FIFO looks non-empty and the old word in slot 37 is
@@ -135,8 +136,9 @@ and later work will run them.
      - moderate
      - The select is a listed crossing, bounded by pin with ``set_max_delay`` and
        ``set_false_path -hold``, with a written reason.
-     - Not yet run: placed and signed-off timing in modes ``fast`` and ``slow`` at the top's
-       placement and sign-off.
+     - On the routed top with its hold ECO, the sign-off command's crossings, constrained and
+       exceptions checks pass, and the only setup miss in modes ``fast`` and ``slow`` is the request
+       path into the partitions (Top level, hold ECO as a flow variant).
    * - R11
      - An insertion of 5.1 ns was written as a ceiling, but the chip matches the neighbours to
        5.1 ns. An unpadded tree of about 3 ns gives about -1.5 ns of DFI hold at the PHYs and cuts the
@@ -171,8 +173,10 @@ and later work will run them.
      - The read data is registered at the SRAM pins in the top and again at the partition input,
        within the 12-cycle latency.
      - The figure ``idle_activate_mc_cycles`` of bench run ``workload``, 7 at commit 9af461e
-       (Top level, first mutation run). Not yet run: the FIFO read path's signed-off timing at the
-       top's sign-off.
+       (Top level, first mutation run). Signed off on the routed top with its hold ECO, the worst
+       setup path of mode ``fast`` runs from the read side's skid count to the partition's request
+       word and misses by 0.495 ns (Top level, hold ECO as a flow variant), which stays open. The
+       other 56 failing endpoints were not listed one by one.
    * - R14
      - With both ports on one edge, the back-to-back stack points one port of each SRAM away from its
        logic (72 nets a channel across 274 um of SRAM). Metal5 runs east to west and cannot cross the
@@ -183,8 +187,9 @@ and later work will run them.
      - The top's first global route (Top level, controller clock tree and first global route) did
        not clear its overflow, 5,120 of 6,501 overflowing edges in the north arm's strips beside the
        stacks. With the arm 600 um tall and 190 um between the partitions and the stacks, the global
-       route clears its overflow after 5 iterations (Top level, north arm and global route). Detailed
-       routing and sign-off of the top are in the README's status.
+       route clears its overflow after 5 iterations (Top level, north arm and global route). The
+       detailed route converges to 0 violations and the sign-off command's routing check passes on
+       it (Top level, detailed routing, and Top level, hold ECO as a flow variant).
    * - R15
      - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
        the data-path block held its data.

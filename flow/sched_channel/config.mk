@@ -92,10 +92,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
 # setup is still far from closed after the tree, so the routed database keeps the tree's repair and later
 # timing fixes go in as an eco on it
 export SKIP_INCREMENTAL_REPAIR = 1
-export METAL3_ADJUSTMENT = 0.25
-# detailed routing left nine in ten of its violations on metal2 with global routing planning 71% of it, so 0.3
-# moves about 15% of that demand to metal4 (overflow still clears in 12 extra iterations)
-export METAL2_ADJUSTMENT = 0.3
+# Detailed routing left nine in ten of its violations on metal2 with global routing planning 71% of it. Holding
+# back 0.45 there moves about a fifth of that demand to metal4, and overflow still clears within the 50 extra
+# iterations.
+export METAL2_ADJUSTMENT = 0.45
+export METAL3_ADJUSTMENT = 0.2
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 
 # finishing
