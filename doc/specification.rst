@@ -410,8 +410,10 @@ The select starts from registers. Each copy sends the rank conditions of the nex
 WRITE, ACTIVATE and PRECHARGE allowed, per rank) to its banks, and each bank registers, one cycle
 ahead, whether it holds a row hit, the oldest hit's rank and kind and whether its timing is met, the
 head's rank, the open state of its bank and whether its command's timing is met, and whether the
-head is a hit. The next values come from the entries that stay in the look-ahead flops, or from the
-incoming entry when none stays, because an incoming entry is younger than all others. The tag room is
+head is a hit. It also registers which look-ahead slots hold the head and the oldest hit, so the
+entry fields that the command register reads back are selected by flops. The next values come from
+the entries that stay in the look-ahead flops, or from the incoming entry when none stays, because an
+incoming entry is younger than all others. The tag room is
 not registered with the candidates, because its value a cycle ahead would depend on the tag that the
 data path takes at the port in that cycle. The shared logic registers it instead, from the tags that
 the tag FIFO and the DFI output register hold after the edge, and each copy applies it to its column
@@ -544,9 +546,9 @@ to single upsets:
   the count and the registered ready), where an upset can lose, repeat or corrupt a request. The data
   is coded again behind the buffer, so a flipped data bit enters the queue with valid check bits and
   is not counted.
-- the tag FIFO (four tags, the pointers, the count and the registered tag room), which is held once,
-  where an upset can lose, repeat or corrupt a tag or let a fifth tag wait at the top's ports, and the
-  two tag entries of each tag slice, where an upset corrupts a tag,
+- the tag FIFO (four tags, the output register, the pointers, the count and the registered tag room),
+  which is held once, where an upset can lose, repeat or corrupt a tag or let a fifth tag wait at the
+  top's ports, and the two tag entries of each tag slice, where an upset corrupts a tag,
 - the disagreement flag, the registered error increments, the status counts and the status crossing,
   which are diagnostic only.
 
@@ -575,7 +577,11 @@ in ascending order, then the 6 smallest values of weight 5 in ascending order (3
 
 Single errors are corrected and double errors detected. Words are decoded at the partition input and
 again on each refill from the queue SRAM. The queue stores the corrected word with fresh check bits,
-so an error in the FIFO is counted once. These words can serve as test vectors:
+so an error in the FIFO is counted once. The outcome is looked up from the seven syndrome bits, and
+not formed from the 41 data bit matches, to keep the drop of an uncorrectable refill short. On a
+refill the copies take the word as read and its correction bits apart. The bits are cleared outside
+a refill, and the banks apply them at the end of their row compares, because they settle last.
+These words can serve as test vectors:
 
 .. list-table::
    :header-rows: 1
@@ -1201,10 +1207,15 @@ to be replaced by the delays measured at the first top placement.
 
 In mode ``shift`` all ports of both levels have 30% of ``scan_clk``.
 
-The partition keeps the paths behind its pins short. ``req_ready`` leaves a register and the tags
-leave the tag FIFO through its read multiplexer. ``req_valid`` and ``req_word`` end in the input
-buffer after the correction, ``dp_tag_ready`` ends in the tag FIFO's count and pointers and in the tag
-room register, and ``cfg_*`` and ``ctl_self_refresh`` end in each copy's input registers.
+The partition keeps the paths behind its pins short. ``req_ready`` leaves a register, and the tag
+outputs leave a register of the tag FIFO that is loaded with the slot under the next read pointer,
+the same value that a read multiplexer would give in the next cycle. ``req_word`` ends in the input
+buffer after the correction. The buffer's slot under the write pointer is free while ``req_ready`` is
+high and loads the port on every such edge, so ``req_valid`` only moves the write pointer and the
+count and does not enable the data flops. ``dp_tag_ready`` ends in the tag FIFO's count, read
+pointer and output register and in the tag room register. The output register's next value is formed
+for both outcomes of the pop, so the ready only selects between them. ``cfg_*`` and
+``ctl_self_refresh`` end in each copy's input registers.
 
 Size
 ----

@@ -171,6 +171,8 @@ package bafoussam_pkg;
     logic hit_ok;
     logic head_ok;
     logic head_hit;
+    logic [LOOKAHEAD-1:0] head_select;
+    logic [LOOKAHEAD-1:0] hit_select;
   } bank_state_t;
 
   typedef struct packed {
@@ -273,6 +275,7 @@ package bafoussam_pkg;
     logic [1:0] in_flight;
   } bank_condition_t;
 
+  // per-bank controls; the incoming entry is new_raw ^ new_flip, where new_flip holds a refill's correction
   typedef struct packed {
     logic issue_column;
     logic issue_head;
@@ -283,7 +286,8 @@ package bafoussam_pkg;
     logic refill_read;
     logic refill_arrive;
     logic refill_load;
-    entry_t new_entry;
+    entry_t new_raw;
+    entry_t new_flip;
   } bank_control_t;
 
   // per-bank candidates and queue conditions

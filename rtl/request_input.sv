@@ -11,7 +11,9 @@ module request_input #(
   output logic [WIDTH-1:0] data
 );
 
-  // two-entry buffer with pointers, so a take moves only the read pointer and never steers the data flops
+  // two-entry buffer with pointers, so a take moves only the read pointer and never steers the data flops.
+  // the slot under the write pointer is free while the ready is high, so it loads the port on every such
+  // edge, and req_valid only moves the pointer and the count.
   logic [1:0][WIDTH-1:0] slot_q;
   logic write_pointer_q;
   logic read_pointer_q;
@@ -42,8 +44,10 @@ module request_input #(
       count_q <= '0;
       ready_q <= 1'b0;
     end else begin
-      if (transfer) begin
+      if (ready_q) begin
         slot_q[write_pointer_q] <= req_data;
+      end
+      if (transfer) begin
         write_pointer_q <= !write_pointer_q;
       end
       if (pop) begin

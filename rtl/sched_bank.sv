@@ -55,9 +55,9 @@ module sched_bank
   logic [SLOT_BITS-1:0] stored;
   logic append;
   entry_t new_entry;
-  logic new_hit;
   logic [RANKS-1:0] new_row_open;
-  logic new_match;
+  logic new_head_row;
+  logic [RANKS-1:0] new_hit_rank;
   logic [LOOKAHEAD-1:0] head_match;
   logic [RANKS-1:0] activate_rank;
   logic [RANKS-1:0] precharge_rank;
@@ -65,11 +65,13 @@ module sched_bank
   logic [LOOKAHEAD-1:0] stay;
   logic stay_rank;
   logic [LOOKAHEAD-1:0] stay_hit;
+  logic [LOOKAHEAD-1:0] stay_hit_oldest;
   logic [LOOKAHEAD-1:0] stay_head;
   logic stay_head_hit;
   logic new_hit_flag;
   logic [RANKS-1:0][1:0] column_ready;
   logic [RANKS-1:0][1:0] head_ready;
+  logic [RANKS-1:0] head_ready_open;
   logic stay_hit_rank;
   logic stay_hit_write;
   logic issued;
@@ -93,21 +95,15 @@ module sched_bank
     end
   end
 
-  // head, oldest hit and the first free slot, all one-hot
+  // head and oldest hit, both one-hot and registered a cycle ahead, so the entry selects start from flops
+  assign head_select = state_q.head_select;
+  assign hit_select = state_q.hit_select;
+
+  // first free slot
   always_comb begin
     logic taken;
     taken = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
-      head_select[i] = lookahead_q.valid[i];
-      hit_select[i] = hit[i];
-      for (int j = 0; j < LOOKAHEAD; j++) begin
-        if (lookahead_q.valid[j] && older_than[j][i]) begin
-          head_select[i] = 1'b0;
-        end
-        if (hit[j] && older_than[j][i]) begin
-          hit_select[i] = 1'b0;
-        end
-      end
       free_select[i] = !lookahead_q.valid[i] && !taken;
       taken = taken || !lookahead_q.valid[i];
     end
@@ -181,20 +177,21 @@ module sched_bank
   // of the cycle loads the incoming entry whether or not it is placed. the entry fields then wait for neither
   // the select nor the enqueue decision.
   assign append = control.enqueue_bypass || control.refill_load;
-  assign new_entry = control.new_entry;
+  assign new_entry = control.new_raw ^ control.new_flip;
   assign remove = {LOOKAHEAD{control.issue_column}} & hit_select;
   assign place = {LOOKAHEAD{append}} & free_select;
 
   // row compares on the present state, so the hit flags of the next cycle only need muxes: an entry keeps
-  // its flag, hits after an activate when it matches the head's row, and misses after a precharge
+  // its flag, hits after an activate when it matches the head's row, and misses after a precharge.
+  // a refill's correction bits settle last, so the incoming entry's compares take them at the end.
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
-      new_row_open[r] = state_q.dram[r].open && (new_entry.row == open_row_q[r]);
+      new_row_open[r] = state_q.dram[r].open
+          && (((control.new_raw.row ^ open_row_q[r]) ^ control.new_flip.row) == '0);
     end
   end
 
-  assign new_hit = new_row_open[new_entry.rank];
-  assign new_match = (new_entry.rank == head_rank) && (new_entry.row == head_entry.row);
+  assign new_head_row = (((control.new_raw.row ^ head_entry.row) ^ control.new_flip.row) == '0);
 
   always_comb begin
     for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -206,10 +203,23 @@ module sched_bank
     end
   end
 
+  // hit flags of the next cycle: the entries that stay, and the incoming entry by rank, picked by its rank last
   always_comb begin
-    logic slot_rank;
-    logic keep_hit;
-    logic activate_hit;
+    stay = lookahead_q.valid & ~remove;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      logic entry_rank;
+      entry_rank = lookahead_q.entry[i].rank;
+      stay_hit[i] = stay[i]
+          && (activate_rank[entry_rank] ? head_match[i] : (!precharge_rank[entry_rank] && hit[i]));
+    end
+    for (int r = 0; r < RANKS; r++) begin
+      new_hit_rank[r] = activate_rank[r] ? ((head_rank == r[0]) && new_head_row)
+          : (!precharge_rank[r] && new_row_open[r]);
+    end
+    new_hit_flag = new_hit_rank[new_entry.rank];
+  end
+
+  always_comb begin
     lookahead_next = lookahead_q;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       if (!lookahead_q.held[i]) begin
@@ -228,16 +238,7 @@ module sched_bank
           lookahead_next.older[pair_index(i, j)] = 1'b1;
         end
       end
-      slot_rank = place[i] ? new_entry.rank : lookahead_q.entry[i].rank;
-      keep_hit = place[i] ? new_hit : hit[i];
-      activate_hit = place[i] ? new_match : head_match[i];
-      if (activate_rank[slot_rank]) begin
-        lookahead_next.hit[i] = lookahead_next.valid[i] && activate_hit;
-      end else if (precharge_rank[slot_rank]) begin
-        lookahead_next.hit[i] = 1'b0;
-      end else begin
-        lookahead_next.hit[i] = lookahead_next.valid[i] && keep_hit;
-      end
+      lookahead_next.hit[i] = place[i] ? new_hit_flag : stay_hit[i];
     end
   end
 
@@ -315,7 +316,6 @@ module sched_bank
 
     // head of the next cycle: the oldest entry that stays, else the incoming one. an incoming entry is
     // younger than all others, so its rank only picks at the end.
-    stay = lookahead_q.valid & ~remove;
     stay_rank = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       logic oldest;
@@ -328,6 +328,7 @@ module sched_bank
       stay_head[i] = oldest;
       stay_rank = stay_rank | (oldest & lookahead_q.entry[i].rank);
     end
+    state_next.head_select = (|stay) ? stay_head : place;
     state_next.head_rank = (|stay) ? stay_rank : new_entry.rank;
     state_next.head_open = (|stay) ? state_next.dram[stay_rank].open : state_next.dram[new_entry.rank].open;
 
@@ -338,20 +339,18 @@ module sched_bank
       head_ready[r] = {state_next.dram[r].precharge_done && next_condition.precharge_ok[r],
           state_next.dram[r].activate_done && next_condition.activate_ok[r]};
     end
-    state_next.head_ok = (|stay) ? head_ready[stay_rank][state_next.dram[stay_rank].open]
-        : append && head_ready[new_entry.rank][state_next.dram[new_entry.rank].open];
+    for (int r = 0; r < RANKS; r++) begin
+      head_ready_open[r] = head_ready[r][state_next.dram[r].open];
+    end
+    state_next.head_ok = (|stay) ? head_ready_open[stay_rank] : append && head_ready_open[new_entry.rank];
 
     // oldest hit of the next cycle in the same way, from the flags that the staying entries will have
     stay_hit_rank = 1'b0;
     stay_hit_write = 1'b0;
     stay_head_hit = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
-      logic entry_rank;
-      entry_rank = lookahead_q.entry[i].rank;
-      stay_hit[i] = stay[i] && (activate_rank[entry_rank] ? head_match[i] : (!precharge_rank[entry_rank] && hit[i]));
       stay_head_hit = stay_head_hit | (stay_head[i] & stay_hit[i]);
     end
-    new_hit_flag = activate_rank[new_entry.rank] ? new_match : (!precharge_rank[new_entry.rank] && new_hit);
     for (int i = 0; i < LOOKAHEAD; i++) begin
       logic oldest;
       oldest = stay_hit[i];
@@ -360,9 +359,11 @@ module sched_bank
           oldest = 1'b0;
         end
       end
+      stay_hit_oldest[i] = oldest;
       stay_hit_rank = stay_hit_rank | (oldest & lookahead_q.entry[i].rank);
       stay_hit_write = stay_hit_write | (oldest & lookahead_q.entry[i].write);
     end
+    state_next.hit_select = (|stay_hit) ? stay_hit_oldest : (place & {LOOKAHEAD{new_hit_flag}});
     state_next.hit_rank = (|stay_hit) ? stay_hit_rank : new_entry.rank;
     state_next.hit_write = (|stay_hit) ? stay_hit_write : new_entry.write;
     state_next.hit_valid = (|stay_hit) || (append && new_hit_flag);

@@ -108,7 +108,7 @@ module sched_channel
   logic [WORD_BITS-1:0] sram_read_data;
   logic [WORD_BITS-1:0] refill_word_q;
   logic refill_clk;
-  logic [DATA_BITS-1:0] refill_data;
+  logic [DATA_BITS-1:0] refill_correction;
   logic refill_corrected;
   logic refill_uncorrectable;
   logic refill_capture;
@@ -140,7 +140,8 @@ module sched_channel
     .in_valid(in_valid),
     .in_data(in_data),
     .in_uncorrectable(in_uncorrectable),
-    .refill_data(refill_data),
+    .refill_word(refill_word_q[DATA_BITS-1:0]),
+    .refill_correction(refill_correction),
     .refill_uncorrectable(refill_uncorrectable),
     .tag_room(tag_room),
     .in_take(in_take[0]),
@@ -170,7 +171,8 @@ module sched_channel
     .in_valid(in_valid),
     .in_data(in_data),
     .in_uncorrectable(in_uncorrectable),
-    .refill_data(refill_data),
+    .refill_word(refill_word_q[DATA_BITS-1:0]),
+    .refill_correction(refill_correction),
     .refill_uncorrectable(refill_uncorrectable),
     .tag_room(tag_room),
     .in_take(in_take[1]),
@@ -200,7 +202,8 @@ module sched_channel
     .in_valid(in_valid),
     .in_data(in_data),
     .in_uncorrectable(in_uncorrectable),
-    .refill_data(refill_data),
+    .refill_word(refill_word_q[DATA_BITS-1:0]),
+    .refill_correction(refill_correction),
     .refill_uncorrectable(refill_uncorrectable),
     .tag_room(tag_room),
     .in_take(in_take[2]),
@@ -227,7 +230,9 @@ module sched_channel
   // correction ahead of the input register, which then holds the data and its two flags
   secded_decode u_decode_request (
     .word(req_word),
+    .enable(1'b1),
     .data(req_data),
+    .flip(),
     .corrected(req_corrected),
     .uncorrectable(req_uncorrectable)
   );
@@ -289,9 +294,14 @@ module sched_channel
     end
   end
 
+  // the copies take the word as read and its correction bits apart, so that the correction, which settles
+  // last, is applied at the end of the banks' compares. the bits are cleared outside a refill, because the
+  // register still holds the last word while a request bypasses.
   secded_decode u_decode_refill (
     .word(refill_word_q),
-    .data(refill_data),
+    .enable(refill_valid),
+    .data(),
+    .flip(refill_correction),
     .corrected(refill_corrected),
     .uncorrectable(refill_uncorrectable)
   );

@@ -15,7 +15,8 @@ module sched_copy
   input  logic in_valid,
   input  logic [DATA_BITS-1:0] in_data,
   input  logic in_uncorrectable,
-  input  logic [DATA_BITS-1:0] refill_data,
+  input  logic [DATA_BITS-1:0] refill_word,
+  input  logic [DATA_BITS-1:0] refill_correction,
   input  logic refill_uncorrectable,
   input  logic tag_room,
   output logic in_take,
@@ -144,7 +145,9 @@ module sched_copy
   entry_t in_entry;
   request_t refill_request;
   entry_t refill_entry;
-  entry_t new_entry;
+  request_t refill_flip;
+  entry_t refill_entry_flip;
+  entry_t new_raw;
   logic [BANKS-1:0] read_need;
   logic [BANKS-1:0] bypass_room;
   logic [BANKS-1:0] write_room;
@@ -152,7 +155,8 @@ module sched_copy
   logic [BANKS-1:0] enqueue_bypass;
   logic [BANKS-1:0] enqueue_write;
   logic read_go;
-  logic [2:0] read_select;
+  logic [7:0] read_address;
+  logic [7:0] write_address;
   logic [BANKS-1:0] refill_read;
   logic column_selected;
   logic head_selected;
@@ -720,20 +724,26 @@ module sched_copy
   assign in_request = request_t'(in_data);
   assign in_entry = {in_request.write, in_request.rank, in_request.row, in_request.column, in_request.id,
       in_request.line, in_request.last};
-  assign refill_request = request_t'(refill_data);
+  assign refill_request = request_t'(refill_word);
   assign refill_entry = {refill_request.write, refill_request.rank, refill_request.row, refill_request.column,
       refill_request.id, refill_request.line, refill_request.last};
+  assign refill_flip = request_t'(refill_correction);
+  assign refill_entry_flip = {refill_flip.write, refill_flip.rank, refill_flip.row, refill_flip.column,
+      refill_flip.id, refill_flip.line, refill_flip.last};
 
   always_comb begin
     logic taken;
     taken = 1'b0;
-    read_select = '0;
+    read_address = '0;
+    write_address = '0;
     for (int k = 0; k < BANKS; k++) begin
       read_need[k] = bank_report[k].read_need;
       bypass_room[k] = bank_report[k].bypass_room;
       write_room[k] = bank_report[k].write_room;
       refill_read[k] = read_need[k] && !taken;
-      read_select = read_select | ({3{refill_read[k]}} & 3'(k));
+      read_address = read_address | ({8{refill_read[k]}} & {3'(k), bank_report[k].head_slot});
+      write_address = write_address
+          | ({8{in_request.bank == 3'(k)}} & {3'(k), bank_report[k].tail_slot});
       taken = taken || read_need[k];
     end
   end
@@ -742,8 +752,9 @@ module sched_copy
 
   // enqueue decided per bank from its own flags, so no select by the request's bank sits in front of the slots.
   // a bypass waits while a refill lands in any bank, so one source is picked for all banks and the per-bank
-  // refill flags stay off the wide entry loads.
-  assign new_entry = control_q.read_valid[1] ? refill_entry : in_entry;
+  // refill flags stay off the wide entry loads. the refill's correction bits pass the select, and are zero
+  // when no refill lands.
+  assign new_raw = control_q.read_valid[1] ? refill_entry : in_entry;
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
@@ -758,9 +769,8 @@ module sched_copy
   assign in_take = in_valid && (in_uncorrectable || bypass_go || write_go);
   assign sram_enable = read_go || write_go;
   assign sram_write = write_go;
-  assign sram_address = read_go
-      ? {read_select, bank_report[read_select].head_slot}
-      : {in_request.bank, bank_report[in_request.bank].tail_slot};
+  // the read and write addresses are or-ed from one-hot terms, so no encoded index steers a multiplexer
+  assign sram_address = read_go ? read_address : write_address;
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
@@ -780,7 +790,8 @@ module sched_copy
       bank_control[k].refill_read = refill_read[k];
       bank_control[k].refill_arrive = control_q.read_bank[1][k];
       bank_control[k].refill_load = bank_control[k].refill_arrive && !refill_uncorrectable;
-      bank_control[k].new_entry = new_entry;
+      bank_control[k].new_raw = new_raw;
+      bank_control[k].new_flip = refill_entry_flip;
     end
   end
 

@@ -7,6 +7,7 @@ module secded_tb;
   logic [DATA_BITS-1:0] decoded;
   logic corrected;
   logic uncorrectable;
+  logic enable;
   int errors;
   int singles;
   int doubles;
@@ -18,6 +19,7 @@ module secded_tb;
 
   secded_decode u_decode (
     .word(received),
+    .enable(enable),
     .data(decoded),
     .corrected(corrected),
     .uncorrectable(uncorrectable)
@@ -25,6 +27,7 @@ module secded_tb;
 
   initial begin
     errors = 0;
+    enable = 1'b1;
     singles = 0;
     doubles = 0;
     for (int trial = 0; trial < 64; trial++) begin
@@ -55,6 +58,16 @@ module secded_tb;
               corrected, uncorrectable);
           errors++;
         end
+
+        // with the correction disabled the data passes as read, and the flags still report the error
+        enable = 1'b0;
+        #1;
+        if (decoded != received[DATA_BITS-1:0] || !corrected || uncorrectable) begin
+          $display("FAIL disabled correction, bit %0d decoded %h flags %b%b", bit_index, decoded, corrected,
+              uncorrectable);
+          errors++;
+        end
+        enable = 1'b1;
       end
 
       // a sample of double errors is detected
