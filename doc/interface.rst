@@ -453,8 +453,9 @@ cycle earlier.
 
 Tags wait in the partition's tag FIFO of ``TAG_FIFO_DEPTH`` (4) entries and then in the top's
 two-entry tag slice for that channel. The slice's outputs and ``dpN_tag_ready`` meet flops, and its
-ready towards the partition is a flop too. In the partition ``dp_tag_ready`` ends in the tag FIFO's
-pointer and count registers and in its registered tag room. A column command is not issued while the
+ready towards the partition is a flop too. In the partition the tag outputs leave the tag FIFO's
+output register, and ``dp_tag_ready`` ends in that register, the FIFO's pointer and count registers
+and its registered tag room. A column command is not issued while the
 tag FIFO, together with a tag still in the DFI output register, holds 2 tags, so at most 4 column
 commands have tags not yet taken at the top's ports. Holding ``dp_tag_ready`` low delays tags and,
 once 4 are waiting, further column commands, but never a command that has already been issued. The

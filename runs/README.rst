@@ -195,3 +195,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - 0 after each round's last iteration
      - 6,500 x 2,008.6 um
      - -
+   * - Partition, RTL timing after the clock tree
+     - 983f688
+     - sched_channel
+     - clock tree
+     - -1.58 (flow, after the tree; -1.99 before)
+     - -302
+     - +0.05
+     - -
+     - -
+     - 1,422.5 x 1,398.6 um
+     - 78,558 synthesized
