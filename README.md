@@ -20,41 +20,45 @@ and four above the DFI registers, with the copies' own state in the band between
 
 ## Status
 
-Not signed off. The figures below come from the run records named in the last column. The partition's
-routed figures and its sign-off items come from commit d6717cf's RTL; those marked "limited route"
-were taken on the earlier database of the flow of commit 46ab689, whose detailed route was stopped after
-3 of its 64 passes. With the grid and global-route settings of commit b1d9af8 the partition's detailed
-route converges (982 violations after pass 11, against 91,742 after pass 2 before), and that route
-was still running when this status was written, so no clean partition layout, GDS or sign-off run on it
-exists yet. The top, with a 600 um north arm, routes to 0 violations and reached GDS with the
-partition's cell empty (its views come from the partition's clock stage), and the sign-off command's
-logic, timing and layout groups ran on it (runs/top_detailed_route.rst). The RTL is not
-frozen. A CI trial from a clean clone on commit 7f4ab53 passed in about 30 minutes on a busy machine
-("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global placement).
+Not signed off. The figures below come from the run records named in the last column. The RTL of
+commit 97ca201 changes the partition's tag outputs, input buffer and refill correction for timing
+(runs/partition_rtl_timing_tree.rst: -1.58 ns after the clock tree in the flow, against -1.99 ns);
+that RTL has been taken through the clock tree only, and every routed figure of the partition below
+comes from the RTL of commit 01c08e4. Those marked "limited route" were taken on the earlier database
+of the flow of commit 46ab689, whose detailed route was stopped after 3 of its 64 passes. With the
+global-route settings of commit 3dbe458 the partition's detailed route converges faster (80 violations
+after pass 16, against 848 after pass 12 before), but it had not finished when this status was
+written, so no clean partition layout, GDS or sign-off run exists yet. The top, with a 600 um north
+arm, routes to 0 violations and reached GDS with the partition's cell empty (its views come from the
+partition's clock stage). Its hold ECO (`make LEVEL=bafoussam_sched eco`, commit 5022c55) meets hold
+in every mode, and the sign-off command's timing, antenna, routing, placement and equivalence checks
+ran on it (runs/top_hold_eco.rst). The RTL is not frozen. A CI trial from a clean clone on commit
+caf3952 (the RTL of 97ca201) passed in 28 minutes ("ci: 10 passed, 0 failed", one listed miss, the
+floorplan check at global placement).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 9dab604 |
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
-| setup slack, slow corner, mode fast, partition | at least 0 | -1.99 ns after the clock tree (flow); -4.23 ns signed off on the limited route | Partition, slew target for repair_design; `signoff run --only timing` |
-| setup slack, slow corner, mode fast, top | at least 0 | -0.488 ns signed off on the routed top (partition as views); mode slow met | Top level, detailed routing (r3); `signoff run --only logic,timing,layout` |
-| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.192 ns in fast and slow, -0.259 ns in shift, signed off; a hold ECO trial on the routed top met fast and slow and left -0.214 ns in shift (no GDS of it yet) | same |
+| setup slack, slow corner, mode fast, partition | at least 0 | -1.58 ns after the clock tree (flow, RTL 97ca201; -1.99 ns with RTL 01c08e4); -4.23 ns signed off on the limited route | Partition, RTL timing after the clock tree; `signoff run --only timing` |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.495 ns signed off on the routed top with its hold ECO (partition as views); mode slow met | Top level, hold ECO as a flow variant; `signoff run --only timing,antenna,routing,placement,equiv` |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top met in modes fast, slow and shift, signed off on its hold ECO (-0.192 and -0.259 ns before) | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
 | partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
-| detailed route, partition | clean | converging, 982 violations after pass 11 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing |
-| detailed route and antenna, top | clean | routing and antenna checks pass; electrical: 8 slew and 16 capacitance pins over | Top level, detailed routing (r3) |
+| detailed route, partition | clean | converging, 80 violations after pass 16 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, Metal2 relief for detailed routing; this status |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the hold ECO; electrical: 4 slew and 7 capacitance pins over | Top level, hold ECO as a flow variant |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
 | static IR drop, partition | 2% per rail | 0.044% VDD, 0.041% VSS (limited route) | same |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 75,908 without buffers and ties | `signoff run --only logic` |
 | equivalence, RTL match, structure, crossings, gate-level bench, coverage (partition) | pass | pass on the final netlist (gatesim again with the bench's SRAM models, commit 7f9705c) | `signoff run --only logic`, `--only coverage,gatesim` |
 | line and branch coverage | 90% | 99.4% / 98.4% partition, 98.9% / 97.5% top | sign-off coverage, commit 5da84b5 |
-| mutants caught, all / control | 85% / 70% | partition 17 of 17 / 19 of 20; top 27 of 30 / 18 of 20 | `signoff run --only mutants`, bench of commit 7f9705c |
+| mutants caught, all / control | 85% / 70% | partition 17 of 17 / 19 of 20 (RTL 97ca201); top 27 of 30 / 18 of 20 | `signoff run --only mutants`, bench of commit 7f9705c |
 | static IR drop, both levels together | 3% per rail | not run on a routed layout (placed estimate 4.34% / 4.95%) | own script ir_drop |
 | LVS, partition | clean | limited route: 2,565 shorts, 9 of 10 items pass | `signoff run --only decks` |
 | DRC, partition | clean | limited route: 3 of 14 items pass (Metal2 spacing 14,121 hits, Metal4 spacing 1,651) | `signoff run --only decks` |
@@ -72,18 +76,23 @@ own sign-off scripts (scan shift, four-state netlist simulation, flat timing, co
 IR drop of both levels, each seen to fail on a bad input).
 
 Open, each listed in `signoff/pending` where a check measures it: the end of the partition's detailed
-route with its antenna repair, and its GDS, views and full sign-off run; the top's hold ECO into its GDS and a second round for mode shift, its electrical misses, DRC and LVS (which wait for the partition's GDS), and a full
-sign-off run of both levels in one go; timing at both levels (the partition's refill path from the SRAM output register through
-the SEC-DED decoder, 3.5 ns of logic, to the banks in the south row, about -2 ns, which needs an RTL
-change, and its tag outputs; the top's request path from the FIFO read side into the partitions,
--0.488 ns; chain 7's scan port budgets, which count from the mux's own flops); the partition's size against the sign-off setting;
-the copies' 0.2 ns skew in the partition's tree; the hand-off views (`make views` is written, but needs
-routed levels); and the RTL freeze. The review rows R21 and R22 change the plan and have not had an
-independent reading. Surviving mutants without a better test: the tag FIFO's push condition
-(partition, control draw), the FIFO read side's ahead_equal and skid_load terms, one copy's logic in
-the clock mux and in the scheduler copies' enqueue terms (top), which the voters mask at every port
-and which the bench cannot see without reaching inside the design. The tag room is a single shared
-flop, listed among the exposed parts of the specification.
+route with its antenna repair, and its GDS, views and full sign-off run, on the RTL of 97ca201; the
+top's electrical misses, DRC and LVS (which wait for the partition's GDS), and a full sign-off run of
+both levels in one go; timing at both levels (the partition's refill path, -1.34 ns in a static run
+on the new RTL, which the specification's four-edge refill cannot absorb without a cycle on upset
+words, the bank state from the copies' issue flags, the DFI command registers and the request take
+path, about -0.8 to -1.6 ns; the top's request path from the FIFO read side into the partitions,
+-0.495 ns; chain 7's scan port budgets, which count from the mux's own flops); the partition's size
+against the sign-off setting; the copies' 0.2 ns skew in the partition's tree; the hand-off views
+(`make views` is written, but needs routed levels); and the RTL freeze. The review rows R21 and R22
+change the plan and have not had an independent reading. Surviving mutants without a better test:
+the tag FIFO's output register never reset (partition, control draw; it shows only while
+`dp_tag_valid` is low), the FIFO read side's ahead_equal and skid_load terms, one copy's logic in the
+clock mux and in the scheduler copies' enqueue terms (top), which the voters mask at every port and
+which the bench cannot see without reaching inside the design. The tag room and the tag FIFO's output
+register are held once, listed among the exposed parts of the specification. With the RTL of 97ca201
+the partition's input buffer loads `req_word` on every ready cycle, which adds toggling that has not
+been measured.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
