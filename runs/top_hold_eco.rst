@@ -104,3 +104,33 @@ variant:
 
 Not run here: power and IR drop (the partition's GDS of the new grid did not exist yet), DRC and LVS.
 The setup miss on the request path from the FIFO read side into the partitions is unchanged.
+
+Slew and capacitance repair in the ECO, not kept
+------------------------------------------------
+
+A second form of the script ran ``repair_design`` (the flow's margins) ahead of the hold repair in
+each round. On global-route estimates it found 150 slew, 7 fanout and 28 capacitance violations,
+resized 105 cells and inserted 98 buffers, and the first round's route then took 15 iterations and
+an antenna round of 35 nets. The same sign-off groups on that variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hold ECO
+     - with repair_design
+   * - setup, mode fast, slow corner
+     - -0.495 ns, 57 endpoints
+     - -0.384 ns, 53 endpoints
+   * - slew, slow corner
+     - 4 pins over
+     - 30 pins over (worst 3.41 ns at a diode beside a partition input)
+   * - capacitance, slow corner
+     - 7 pins over
+     - 27 pins over (worst 524.9 fF at a new wire buffer, at most 300)
+   * - port skew, mode slow
+     - 0.500 ns (at most 0.5)
+     - met
+
+The new wire buffers drive routed nets that are longer than the estimate that placed them, so the
+repair made the electrical misses worse, and the script keeps hold repair alone.
