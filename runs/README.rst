@@ -206,3 +206,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 1,422.5 x 1,398.6 um
      - 78,558 synthesized
+   * - Partition, detailed route with Metal2 held back by 0.45
+     - 01c08e4
+     - sched_channel
+     - detailed route, not finished at the time of this table
+     - -1.99 (flow, after the tree)
+     - -393
+     - +0.05
+     - 0 within 50 iterations (Metal2 0.45, Metal3 0.2)
+     - 80,549, 48,926, 46,590, 10,638, 4,632, then 22 after pass 24
+     - 1,422.5 x 1,398.6 um, 59.7% placed
+     - 79,031 synthesized
