@@ -214,6 +214,6 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -393
      - +0.05
      - 0 within 50 iterations (Metal2 0.45, Metal3 0.2)
-     - 80,549, 48,926, 46,590, 10,638, 4,632, then 22 after pass 24
+     - 80,549, 48,926, 46,590, 10,638, 4,632, then 8 after pass 45
      - 1,422.5 x 1,398.6 um, 59.7% placed
      - 79,031 synthesized

@@ -110,6 +110,10 @@ Violations left after each pass, and the pass's time:
      - -
      - 58, 49, 47, 47, 25, 25, 22
      - 20, 1, 0.4, 0.4, 11, 2, 0.3
+   * - 25 to 45
+     - -
+     - 22, 22, 16, then 15 to 8 in the router's stubborn-tile passes
+     - 1 to 4 each
 
 The router's report after pass 10 puts the 529 violations left in the same two places as before,
 by 100 um tile (rows are y, columns x)::
@@ -123,7 +127,14 @@ by 100 um tile (rows are y, columns x)::
 Metal2 shorts (198) and spacing (169) are still most of them, in the copies' state band, where the
 banks' report and control buses meet the select logic.
 
-The route was still running after pass 24 when this record was written. The passes alternate
-between long ones, which reroute the state band, and short ones, which settle single markers.
-Against the earlier run, the count after each pass is about half, and the 848 violations that the
-earlier run had after pass 12 fell below 100 after pass 15.
+The route was still running in pass 46 (8 violations left after pass 45, over 23 minutes into the
+pass) when this record was written, so no antenna repair, GDS or sign-off run followed, and the
+database is not saved until the stage ends. The passes alternate between long ones, which reroute
+the state band, and short ones, which settle single markers. Against the earlier run, the count
+after each pass is about half, and the 848 violations that the earlier run had after pass 12 fell
+below 100 after pass 15.
+
+The RTL of commit 97ca201 was taken through the same flow in a build of its own (6 threads): global
+routing cleared its overflow after 36 extra iterations, and the detailed route left 83,607, 49,435,
+49,682 and 13,121 violations after passes 0 to 3, close to this run's figures. It too was still
+running.

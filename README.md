@@ -26,8 +26,8 @@ commit 97ca201 changes the partition's tag outputs, input buffer and refill corr
 that RTL has been taken through the clock tree only, and every routed figure of the partition below
 comes from the RTL of commit 01c08e4. Those marked "limited route" were taken on the earlier database
 of the flow of commit 46ab689, whose detailed route was stopped after 3 of its 64 passes. With the
-global-route settings of commit 3dbe458 the partition's detailed route converges faster (22 violations
-after pass 24, against 848 after pass 12 before; runs/partition_detailed_route.rst), but it had not finished when this status was
+global-route settings of commit 3dbe458 the partition's detailed route converges faster (8 violations
+after pass 45, against 848 after pass 12 before; runs/partition_detailed_route.rst), but it had not finished when this status was
 written, so no clean partition layout, GDS or sign-off run exists yet. The top, with a 600 um north
 arm, routes to 0 violations and reached GDS with the partition's cell empty (its views come from the
 partition's clock stage). Its hold ECO (`make LEVEL=bafoussam_sched eco`, commit 5022c55) meets hold
@@ -50,7 +50,7 @@ floorplan check at global placement).
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
-| detailed route, partition | clean | converging, 22 violations after pass 24 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, detailed route with Metal2 held back by 0.45 |
+| detailed route, partition | clean | converging, 8 violations after pass 45 (run still going); limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, detailed route with Metal2 held back by 0.45 |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the hold ECO; electrical: 4 slew and 7 capacitance pins over | Top level, hold ECO as a flow variant |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
