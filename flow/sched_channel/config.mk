@@ -92,11 +92,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
 # setup is still far from closed after the tree, so the routed database keeps the tree's repair and later
 # timing fixes go in as an eco on it
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing left nine in ten of its violations on metal2 with global routing planning 71% of it. Holding
-# back 0.45 there moves about a fifth of that demand to metal4, and overflow still clears within the 50 extra
-# iterations.
-export METAL2_ADJUSTMENT = 0.45
-export METAL3_ADJUSTMENT = 0.2
+# Vertical wiring binds in this block. Metal2 held back by 0.3 and Metal3 by 0.1 cleared global routing's
+# overflow once the dfi registers moved into a low band along the south edge, where 0.45 and 0.2 left about 1,000
+# gcells over by a track.
+export METAL2_ADJUSTMENT = 0.3
+export METAL3_ADJUSTMENT = 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # the router reached 8 violations after pass 45 on this block, in a few stubborn tiles where each further
 # pass of the full area took 10 to 23 minutes; it stops after pass 48 and what is left is repaired on the routed

@@ -71,7 +71,7 @@ proc largest { members } {
 # band heights at the target fill, from the largest copy of each kind
 set band [expr { $row * ceil([largest $grouped] / $columns / ($width * $fill) / $row) }]
 set rest_band [expr { $row * ceil([largest $rest] / ($triplets * $width * $fill) / $row) }]
-set dfi_band [expr { $row * ceil([largest $dfi] / ($width * $fill) / $row) }]
+set dfi_band [expr { $row * ceil([largest $dfi] / ($triplets * $width * $fill) / $row) }]
 set needed [expr { $rows * $band + $rest_band + $dfi_band }]
 if { $needed > $y1 - $y0 } {
   utl::error FLW 3 "stripes need $needed um of height, [expr { $y1 - $y0 }] um is free"
@@ -87,7 +87,6 @@ set state_bottom [expr { $y0 + $row * round((($upper_bottom + $lower_top - $rest
 utl::report "copy stripes: $triplets triplets, $width um wide, $gap um apart, $columns triplets and $band um\
   per group, $rest_band um for copy state at $state_bottom um, $dfi_band um for dfi registers"
 
-set middle [expr { $triplets / 2 }]
 foreach copy {a b c} {
   set offset [lsearch {a b c} $copy]
   set column [expr { $left + $offset * $pitch }]
@@ -120,7 +119,15 @@ foreach copy {a b c} {
       [lrange $insts [expr { $triplet * $chunk }] [expr { ($triplet + 1) * $chunk - 1 }]]
   }
 
-  set xa [expr { $column + 3 * $middle * $pitch }]
-  make_fence "copy_${copy}_dfi" [list [list $xa $y0 [expr { $xa + $width }] [expr { $y0 + $dfi_band }]]] \
-    [dict get $dfi $copy]
+  # the dfi registers in a low band along the south edge under every triplet, like the copy state, so that
+  # the lower banks start close to the edge and their spare logic settles next to the select logic, not in
+  # a pool below them (a tall dfi stripe left 166 um of free rows there, and global routing overflowed in the
+  # vertical layers across them)
+  set insts [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [dict get $dfi $copy]]
+  set chunk [expr { ([llength $insts] + $triplets - 1) / $triplets }]
+  for { set triplet 0 } { $triplet < $triplets } { incr triplet } {
+    set xa [expr { $column + 3 * $triplet * $pitch }]
+    make_fence "copy_${copy}_dfi_${triplet}" [list [list $xa $y0 [expr { $xa + $width }] [expr { $y0 + $dfi_band }]]] \
+      [lrange $insts [expr { $triplet * $chunk }] [expr { ($triplet + 1) * $chunk - 1 }]]
+  }
 }
