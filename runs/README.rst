@@ -305,6 +305,17 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 1,422.5 x 1,398.6 um
      - -
+   * - Partition, DFI registers in a low band
+     - 3f2007a
+     - sched_channel
+     - global route (detailed route started)
+     - -0.52 (flow, after the tree); -0.16 with test_mode held
+     - -1.87
+     - +0.05
+     - 0 after 34 iterations
+     - -
+     - 1,422.5 x 1,398.6 um
+     - -
    * - Top level on the partition views of 3f2007a
      - 3f2007a
      - bafoussam_sched
