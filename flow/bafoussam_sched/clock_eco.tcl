@@ -89,7 +89,13 @@ proc early_registers { } {
       if { [get_property [get_cells -of_objects $gate] ref_name] ne "sg13g2_slgcp_1" } {
         continue
       }
-      set registers [sinks_below [output_of [get_cells -of_objects $gate]] {buf|inv|dlygate}]
+      # antenna diodes that repair put on the gated net are sinks without an output, and are left out
+      set registers [lmap pin [sinks_below [output_of [get_cells -of_objects $gate]] {buf|inv|dlygate}] {
+        if { [llength [output_of [get_cells -of_objects $pin]]] == 0 } {
+          continue
+        }
+        set pin
+      }]
       set clock [lindex [dict keys [arrivals [lindex $registers 0]]] 0]
       set mean [mean_arrival $clock]
       set times [lmap register $registers { dict get [arrivals $register] $clock }]
