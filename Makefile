@@ -146,14 +146,22 @@ picture:
 
 # hold eco on a level's routed database, as flow variant eco: a round with the flow's constraints, then one with
 # mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds
-# At the top a last round pads the controller clock's port registers that its wide gate leaves early.
+# At the top a first round repairs slew, capacitance and the worst setup paths on the extracted wires, and a last
+# round pads the controller clock's port registers that its wide gate leaves early.
 ECO_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/eco
 ECO_ROUND = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
+ELECTRICAL_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/electrical_eco.tcl)
+FLOW_ECO_IN = $(if $(ELECTRICAL_ECO),$(ECO_RESULTS)/6_2_eco_electrical,$(RESULTS_DIR)/6_final)
 CLOCK_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/clock_eco.tcl)
 SHIFT_ECO_OUT = $(ECO_RESULTS)/$(if $(CLOCK_ECO),6_2_eco_shift,6_1_fill).odb
 eco:
 	mkdir -p $(ECO_RESULTS)
-	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_flow ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_SPEF=$(RESULTS_DIR)/6_final.spef \
+ifneq ($(ELECTRICAL_ECO),)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ELECTRICAL_ECO) RUN_LOG_NAME_STEM=6_2_eco_electrical \
+	  ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_SPEF=$(RESULTS_DIR)/6_final.spef ECO_SDC=$(RESULTS_DIR)/6_final.sdc \
+	  ECO_OUT=$(ECO_RESULTS)/6_2_eco_electrical.odb
+endif
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_flow ECO_ODB=$(FLOW_ECO_IN).odb ECO_SPEF=$(FLOW_ECO_IN).spef \
 	  ECO_SDC="$(RESULTS_DIR)/6_final.sdc" ECO_OUT=$(ECO_RESULTS)/6_2_eco_flow.odb
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_ODB=$(ECO_RESULTS)/6_2_eco_flow.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef \

@@ -1,0 +1,139 @@
+# slew, capacitance and setup repair on a routed database: ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and its
+# parasitics out, the level's flow constraints in ECO_SDC. It runs ahead of the hold rounds, which then time the
+# new buffers on extracted wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+proc driver_of { net } {
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# sizing on the extracted wires
+# Only sizing and pin swaps, since rebuffering needs global routes, which a routed database no longer has.
+# Sign-off's slow corner gave the request word paths 0.10 ns and the partitions' sts_ready paths about 0.25 ns less
+# slack than this extraction, so the repair keeps a margin.
+set setup_margin 0.3
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_last_gasp \
+  -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
+report_worst_slack -max -digits 3
+
+# weak drivers on paths still inside the margin
+# A stage whose load sees more than 0.5 ns of slew is a small gate or a partition output driving a long wire (the
+# request word at 74 to 88 fF, sts_ready at 164 fF). It gets a buffer beside it, which takes the wire.
+set weak_slew 0.5
+set weak [dict create]
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $setup_margin] {
+  set load ""
+  foreach pin [[$end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      break
+    }
+    if { [sta::pin_direction $pin] eq "output" && $load ne "" && ![$pin is_top_level_port]
+         && [get_property $load slew_max] > $weak_slew } {
+      dict set weak $net $pin
+    }
+    set load $pin
+  }
+}
+set buffered 0
+dict for {net driver} $weak {
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  incr buffered
+  set buffer electrical_eco_drive_$buffered
+  set inst [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $buffer \
+    -net_name ${buffer}_net -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]]
+  [sta::sta_to_db_inst $inst] rename $buffer
+  utl::report "$buffer after [get_full_name $driver]"
+}
+utl::report "buffers after weak drivers: $buffered"
+
+# nets near their slew or capacitance limit on this extraction
+# Sign-off's slow corner reads the wires about 12% heavier than the flow's extraction (capacitance times 1.12 and
+# its own via resistance), so every net within a fifth of a limit here is repaired, by the limit and value of
+# its worst pin. A net split above is left out, because its parasitics are still those of the whole old wire.
+set nearness 0.8
+set nets [dict create]
+foreach net [get_nets *] {
+  if { [[sta::sta_to_db_net $net] getSigType] ni {SIGNAL RESET} || [driver_of $net] eq ""
+       || [dict exists $weak $net] } {
+    continue
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -net $net -verbose -digits 5
+  set text [sta::redirect_string_end]
+  foreach {check value} {{max slew} slew {max capacitance} capacitance} {
+    if { [regexp "\n${check}\\s+(\[0-9.\]+)\n${value}\\s+(\[0-9.\]+)" $text -> most found]
+         && $found > $nearness * $most } {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+}
+utl::report "nets near a slew or capacitance limit: [dict size $nets]"
+
+# repair on placement estimates of the new wires, with the flow's margins, one net at a time
+estimate_parasitics -placement
+set max_length [rsz::check_max_wire_length 0 false]
+dict for {name net} $nets {
+  utl::report "repairing $name"
+  rsz::repair_net_cmd $net $max_length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+}
+detailed_placement
+
+# nets on new, resized or moved cells are routed again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+set drc [file join $::env(REPORTS_DIR) [file rootname [file tail $::env(ECO_OUT)]]_drc.rpt]
+detailed_route -output_drc $drc -verbose 1
+
+set rounds 0
+while { [check_antennas] && $rounds < 5 } {
+  repair_antennas
+  detailed_route -output_drc $drc -verbose 1
+  incr rounds
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUT)
+
+# Extraction goes last, because it leaves segments in the database that the detailed router rejects (DRT-1010).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(ECO_OUT)].spef
+
+# the repaired nets and setup on the new parasitics
+read_spef [file rootname $::env(ECO_OUT)].spef
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max -digits 3
+report_tns -digits 3
