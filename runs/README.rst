@@ -327,3 +327,14 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - 0
      - 1.3056e7 um2 die
      - -
+   * - Top level, electrical and setup round of the ECO
+     - 3f2007a
+     - bafoussam_sched
+     - routed, electrical and setup round, hold ECO and clock padding, sign-off timing, routing, antenna and placement groups
+     - -0.149 (signed off, partition as clock-stage views; -0.316 before)
+     - -
+     - +0.026
+     - 0
+     - 0
+     - 1.3056e7 um2 die
+     - -

@@ -36,7 +36,9 @@ lowest bank rows; runs/partition_global_route_queue_flags.rst), so its detailed 
 The top was built again on the clock-stage views of the partition RTL of 3f2007a, routes to 0
 violations, and after its hold ECO the sign-off command's timing, antenna, routing and placement
 groups give setup -0.316 ns, hold +0.037 ns and port register skew within its limit
-(runs/top_partition_views_3f2007a.rst). Its GDS has the partition's cell empty. A CI run from a clean
+(runs/top_partition_views_3f2007a.rst). The ECO's new electrical and setup round clears the slew and
+capacitance misses and leaves setup at -0.149 ns on 2 endpoints, with one net whose parasitics the
+sign-off extraction finds partial (runs/top_electrical_eco.rst). Its GDS has the partition's cell empty. A CI run from a clean
 clone on commit c3e9bde (the partition RTL of 3f2007a with the top's clock ECO round and chain 7's
 constraints) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global
 placement) in about 30 minutes on a machine busy with flow runs.
@@ -47,8 +49,8 @@ placement) in about 30 minutes on a machine busy with flow runs.
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -0.44 ns after the clock tree (flow, RTL 3f2007a; -1.58 ns with RTL 97ca201); -4.23 ns signed off on the limited route | Partition, clock tree with rebuffer runs matched inside the hierarchy; `signoff run --only timing` |
-| setup slack, slow corner, mode fast, top | at least 0 | -0.316 ns signed off on the routed top with its hold ECO (partition as clock-stage views of RTL 3f2007a); mode slow met | Top level on the partition views of 3f2007a; `signoff run --only timing,antenna,routing,placement` |
-| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top +0.037 ns in modes fast, slow and shift, signed off on its hold ECO | same |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.149 ns (2 endpoints) signed off on the routed top with its ECO (partition as clock-stage views of RTL 3f2007a), -0.316 ns before the electrical and setup round; mode slow met | Top level, electrical and setup round of the ECO; `signoff run --only timing,antenna,routing,placement` |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top +0.026 ns in modes fast, slow and shift, signed off on its ECO | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
 | partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
@@ -56,7 +58,7 @@ placement) in about 30 minutes on a machine busy with flow runs.
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
 | detailed route, partition | clean | not finished since the limited route; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, detailed route with Metal2 held back by 0.45 |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the hold ECO; electrical: 6 slew and 12 capacitance pins over | Top level on the partition views of 3f2007a |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; no pin over slew or capacitance (6 and 12 before its electrical round); one scan_en net with partial parasitics | Top level, electrical and setup round of the ECO |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
 | static IR drop, partition | 2% per rail | 0.044% VDD, 0.041% VSS (limited route) | same |
@@ -129,7 +131,7 @@ needs the Debian package rumur.
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
 | `make LEVEL=... route-chunks` | detailed routing in chunks from the global route, a saved database after each, so that a stopped route resumes at its last chunk; `route` and `final` then go on from its result |
-| `make LEVEL=... eco` | hold repair on a routed database as flow variant `eco`, a round with the flow's constraints and one with mode shift's, at the top a last round that pads the clock of port registers behind the controller clock's wide gate, then its final report and GDS (the top's sign-off configuration reads this variant) |
+| `make LEVEL=... eco` | hold repair on a routed database as flow variant `eco`, a round with the flow's constraints and one with mode shift's, at the top a first round that repairs slew, capacitance and the worst setup paths and a last round that pads the clock of port registers behind the controller clock's wide gate, then its final report and GDS (the top's sign-off configuration reads this variant) |
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make LEVEL=... picture` | a small layout picture of a stage, for the run records |
