@@ -11,61 +11,61 @@ from `mc_fast` (137.5 MHz) or `mc_slow` (100 MHz); the rate changes in self-refr
 register ring. The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![partition after its clock tree](runs/partition_rebuffer_match.png)
+![partition after its clock tree](runs/partition_dfi_band.png)
 
-The partition `sched_channel` after its clock tree (record "Partition, clock tree with rebuffer runs
-matched inside the hierarchy" in `runs/`): copy A, B and C flops in red, blue and yellow stripes, each bank's flops
-in one block of rows across two stripe triplets, four banks under the queue SRAM (purple, north-east)
-and four above the DFI registers, with the copies' own state in the band between them.
+The partition `sched_channel` after its clock tree (record "Partition, DFI registers in a low band" in
+`runs/`): copy A, B and C flops in red, blue and yellow stripes, each bank's flops in one block of rows
+across two stripe triplets, four banks under the queue SRAM (purple, north-east) and four above the
+DFI registers along the south edge, with the copies' own state in the band between them.
 
 ## Status
 
 Not signed off, and the RTL is not frozen. The figures below come from the run records named in the
 last column. The partition RTL on main is that of commit 3f2007a: refill words are loaded as read
-(commit c3f3d7c) and the queue port is decided from registered flags. With the clock stage of commit
-a1b0811 it misses setup by 0.44 ns after its clock tree (runs/partition_rebuffer_match.rst), against
-1.58 ns for the RTL of 97ca201. No partition route has finished on any RTL since the limited route of
-the flow of commit 46ab689, which was stopped after 3 of its 64 passes, so every routed partition
-figure below (marked "limited route") comes from that database and the RTL of 01c08e4. The last two
-full routes were stopped, one at 8 violations after pass 45 and one, on the RTL of 97ca201, by a
-machine stop at 251 violations after pass 13 (runs/partition_detailed_route.rst). Detailed routing now
-runs in chunks with a saved database after each (`make route-chunks`), so a stop loses one chunk at
-most. The global route of the RTL of 3f2007a does not clear its overflow with the flow's settings
-(1,344 gcells over by one track after 40 iterations, most of it vertical in the DFI band and the
-lowest bank rows; runs/partition_global_route_queue_flags.rst), so its detailed route has not started.
+(commit c3f3d7c) and the queue port is decided from registered flags. Its global route did not clear
+its overflow on the earlier floorplan, whose tall DFI stripe left free rows under the lower banks
+(runs/partition_global_route_queue_flags.rst). The DFI registers now stand in a low band along the
+south edge, the free rows sit next to the copy state, and with Metal2 and Metal3 held back by 0.3 and
+0.1 the global route clears after 34 iterations with 8% less wiring (runs/partition_dfi_band.rst).
+After its clock tree the partition misses setup by 0.16 ns with `test_mode` held as in the sign-off
+modes (0.52 ns in the flow, whose constraints leave `test_mode` free), within the 5% target of
+0.36 ns. Its detailed route runs in chunks with a saved database after each (`make route-chunks`)
+and had not finished when these figures were taken, so every routed partition figure below (marked
+"limited route") still comes from the limited route of commit 46ab689 and the RTL of 01c08e4.
+
 The top was built again on the clock-stage views of the partition RTL of 3f2007a, routes to 0
 violations, and after its hold ECO the sign-off command's timing, antenna, routing and placement
 groups give setup -0.316 ns, hold +0.037 ns and port register skew within its limit
 (runs/top_partition_views_3f2007a.rst). The ECO's new electrical and setup round clears the slew and
 capacitance misses and leaves setup at -0.149 ns on 2 endpoints, with one net whose parasitics the
-sign-off extraction finds partial (runs/top_electrical_eco.rst). Its GDS has the partition's cell empty. A CI run from a clean
-clone on commit c3e9bde (the partition RTL of 3f2007a with the top's clock ECO round and chain 7's
-constraints) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at global
-placement) in about 30 minutes on a machine busy with flow runs.
+sign-off extraction finds partial (runs/top_electrical_eco.rst). Its GDS has the partition's cell
+empty. A CI run from a clean clone on commit 78aedee (the low DFI band, the top's electrical round and
+its SRAM read register placement) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan
+check at global placement) in 59 minutes on a machine busy with flow runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 9dab604 |
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
-| setup slack, slow corner, mode fast, partition | at least 0 | -0.44 ns after the clock tree (flow, RTL 3f2007a; -1.58 ns with RTL 97ca201); -4.23 ns signed off on the limited route | Partition, clock tree with rebuffer runs matched inside the hierarchy; `signoff run --only timing` |
+| setup slack, slow corner, mode fast, partition | at least 0 | -0.16 ns after the clock tree with `test_mode` held at 0 (-0.52 ns in the flow; RTL 3f2007a, low DFI band); -4.23 ns signed off on the limited route | Partition, DFI registers in a low band; `signoff run --only timing` |
 | setup slack, slow corner, mode fast, top | at least 0 | -0.149 ns (2 endpoints) signed off on the routed top with its ECO (partition as clock-stage views of RTL 3f2007a), -0.316 ns before the electrical and setup round; mode slow met | Top level, electrical and setup round of the ECO; `signoff run --only timing,antenna,routing,placement` |
 | hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top +0.026 ns in modes fast, slow and shift, signed off on its ECO | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
-| partition utilization | 53% at the start | 53% at global placement, 59.7% after repair_design | Partition, slew target for repair_design |
+| partition utilization | 53% at the start | 57.8% at global placement, 64.2% after repair_design (RTL 3f2007a; 53% and 59.7% with RTL d6717cf) | CI run on 78aedee; Partition, DFI registers in a low band |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
-| global route overflow | 0 | partition 0 after 12 iterations; top 0 after 5 | Partition, Metal2 relief; Top level, north arm |
-| detailed route, partition | clean | not finished since the limited route; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, detailed route with Metal2 held back by 0.45 |
+| global route overflow | 0 | partition 0 after 34 iterations (RTL 3f2007a, low DFI band); top 0 after 5 | Partition, DFI registers in a low band; Top level, north arm |
+| detailed route, partition | clean | running on the RTL of 3f2007a, not finished; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, DFI registers in a low band; Partition, detailed route with Metal2 held back by 0.45 |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; no pin over slew or capacitance (6 and 12 before its electrical round); one scan_en net with partial parasitics | Top level, electrical and setup round of the ECO |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
 | static IR drop, partition | 2% per rail | 0.044% VDD, 0.041% VSS (limited route) | same |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 75,908 without buffers and ties (RTL 01c08e4); 82,387 synthesized cells with RTL 3f2007a | `signoff run --only logic`; Partition, queue port from registered flags |
 | equivalence, RTL match, structure, crossings, gate-level bench, coverage (partition) | pass | pass on the final netlist (gatesim again with the bench's SRAM models, commit 7f9705c) | `signoff run --only logic`, `--only coverage,gatesim` |
-| line and branch coverage | 90% | 99.7% / 99.1% partition, 99.2% / 97.7% top (RTL 3f2007a, CI run on 8463c54) | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | partition 19 of 19 / 19 of 20 (RTL 3f2007a, CI run on 8463c54); top 29 of 30 / 18 of 20 (same run) | `signoff run --only mutants` |
+| line and branch coverage | 90% | 99.7% / 99.1% partition, 99.2% / 97.7% top (RTL 3f2007a, CI run on 78aedee) | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | partition 19 of 19 / 19 of 20 (RTL 3f2007a, CI run on 78aedee); top 29 of 30 / 18 of 20 (same run) | `signoff run --only mutants` |
 | static IR drop, both levels together | 3% per rail | not run on a routed layout (placed estimate 4.34% / 4.95%) | own script ir_drop |
 | LVS, partition | clean | limited route: 2,565 shorts, 9 of 10 items pass | `signoff run --only decks` |
 | DRC, partition | clean | limited route: 3 of 14 items pass (Metal2 spacing 14,121 hits, Metal4 spacing 1,651) | `signoff run --only decks` |
@@ -77,24 +77,23 @@ models of the macros, and the workload runs most of its controller cycles at the
 the power check needs), the unit tests with upset injection and copy comparison (44 top, 29
 partition), the constraints of modes fast, slow and shift, lock, design, bench, coverage and mutants
 at both levels, placement of both levels with copy separation, chains and channels held by the
-floorplan check, global routes of both levels without overflow (the partition on the RTL of 97ca201), the top's controller clock tree at
-its insertion target, the partition's power and IR drop in the sign-off command, and the project's
+floorplan check, global routes of both levels without overflow (the partition on the RTL of 3f2007a with the low DFI
+band), the top's controller clock tree at its insertion target, the partition's power and IR drop in the sign-off command, and the project's
 own sign-off scripts (scan shift, four-state netlist simulation, flat timing, controller clock tree,
 IR drop of both levels, each seen to fail on a bad input).
 
-Open, each listed in `signoff/pending` where a check measures it: room for the vertical wiring in the
-partition's DFI band and lowest bank rows, where the global route of the RTL of 3f2007a overflows; the
-partition's detailed route with its antenna repair, and its GDS, views and full sign-off run, on the
-RTL of 3f2007a; the top's electrical misses (slew at antenna diodes on long partition input nets, the
-rate sequencer's fanout, FIFO SRAM read outputs), DRC and LVS (which wait for the partition's GDS),
-and a full sign-off run of both levels in one go; timing at both levels (the partition's select loop
-and the banks' hit select and report, -0.31 to -0.44 ns after the tree; the top's path from the FIFO
-read side into the partitions' request word, -0.316 ns; `scan_in[7]`'s budget in mode fast, which
+Open, each listed in `signoff/pending` where a check measures it: the partition's detailed route with
+its antenna repair, and its GDS, views and full sign-off run, on the RTL of 3f2007a; the partition's
+utilization, 57.8% at global placement against 53% +- 3 on this RTL; the top's DRC and LVS (which
+wait for the partition's GDS), its scan_en net with partial parasitics after the electrical round,
+and a full sign-off run of both levels in one go; timing at both levels (the partition's bank state
+and head issue paths, -0.16 ns after the tree; the top's tag ready input behind a hold buffer,
+-0.149 ns, with the partition as clock-stage views; `scan_in[7]`'s budget in mode fast, which
 counts from the mux's own flops and which the sign-off command reads against the whole controller
 clock's mean arrival, listed as a fault of the command with the script `offset_budget` in its place,
-which itself misses by 11 ps on the top of 3f2007a because the budget counts from the first of the
-mux's flops, runs/top_status_clock_and_scan_ports.rst); the partition's size against the sign-off
-setting; the copies' 0.2 ns skew in the partition's tree; the hand-off views (`make views` is written,
+tried again with signoff 1.6d with the same result, and which itself misses by 11 ps on the top of
+3f2007a because the budget counts from the first of the mux's flops,
+runs/top_status_clock_and_scan_ports.rst); the partition's size against the sign-off setting; the copies' 0.2 ns skew in the partition's tree; the hand-off views (`make views` is written,
 but needs routed levels); and the RTL freeze. The review rows R21 and R22 change the plan and have not
 had an independent reading. Surviving mutants without a better test in the sign-off bench: the
 partition's tag FIFO output register without reset (the top's tag slice does not define its data while
