@@ -926,7 +926,12 @@ The main sizes follow from the SRAMs and the cell counts.
        own logic then stays beside its flops, and only its report and control buses cross to the
        select logic. An earlier arrangement that split each bank into a half under the SRAM and a
        half above the DFI registers joined flops about 600 um apart, and its global route did not
-       clear its overflow. The copies' logic sits in the gaps beside their flops. Copies A and C of one triplet
+       clear its overflow. The DFI registers of each copy stand in a band 22.7 um tall along the
+       south edge, split by name across all eight triplets. A single stripe 166 um tall in the middle
+       triplet left the rows beside it free, and the lower banks' logic settled there, below its
+       flops, which overflowed the vertical layers of the global route along the block's lower edge.
+       The rows gained go to two free bands of about 110 um above and below the copy state. The
+       copies' logic sits in the gaps beside their flops. Copies A and C of one triplet
        are 120 um apart centre to centre, under the 130 um allowed for voter wires. Each stripe is
        filled to 55%, below the placement density of 62%, because global placement cannot spread a
        fuller stripe.
