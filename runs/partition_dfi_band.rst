@@ -106,3 +106,64 @@ analysis. Without it the worst endpoints are bank state bit 27 of banks 0, 1 and
 ns) and the copies' head issue flag (-0.16 ns), so placed timing is within the 5% target of -0.36 ns.
 Both figures come from one placement each, and the earlier records saw up to 1.2 ns between
 placements of one RTL.
+
+Detailed route
+--------------
+
+``make route-chunks`` from the flow's global route, 10 threads on a machine shared with a top
+rebuild and a CI run. Violations left after each pass, against the earlier full routes of
+runs/partition_detailed_route.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - tall stripe, RTL 01c08e4, Metal2 0.3
+     - tall stripe, RTL 01c08e4, Metal2 0.45
+     - low DFI band, RTL 3f2007a, Metal2 0.3
+     - minutes
+   * - 0
+     - 90,755
+     - 80,549
+     - 135,323
+     - 31
+   * - 1
+     - 62,220
+     - 48,926
+     - 103,608
+     - 30
+   * - 2
+     - 61,211
+     - 46,590
+     - 103,390
+     - 31
+   * - 3
+     - 16,230
+     - 10,638
+     - 53,494
+     - 41
+   * - 4
+     - 9,173
+     - 4,632
+     - 41,240
+     - 35
+   * - 5
+     - 6,035
+     - 2,969
+     - 35,955
+     - 29
+
+The route converges far more slowly than the earlier ones. The router's report during pass 5 puts the
+violations in the copy state band and the free rows beside it, by 100 um tile (rows are y,
+columns x; Metal2 spacing 6,509 and shorts 4,810 of 18,805 markers)::
+
+   y \ x   300   400   500   600   700   800
+   800     189   207   176    62   140   238
+   700     195   150  1018   558  2453   146
+   600      43   656   849   990  1999   633
+   500      36   312   722  1875   354   178
+   400      37   422  1553   594   342   312
+
+These are the bands where the banks' report and control buses meet the select logic, now with the
+free rows beside the copy state filled to the placement density. The nets in the markers are mostly
+the copies' state (``state_b``, ``state_c``) and the select logic's nets.
