@@ -165,5 +165,9 @@ columns x; Metal2 spacing 6,509 and shorts 4,810 of 18,805 markers)::
    400      37   422  1553   594   342   312
 
 These are the bands where the banks' report and control buses meet the select logic, now with the
-free rows beside the copy state filled to the placement density. The nets in the markers are mostly
-the copies' state (``state_b``, ``state_c``) and the select logic's nets.
+free rows beside the copy state filled to the placement density. Of the nets named in the markers,
+36% are the copies' own unnamed logic (the select and vote logic inside ``u_copy_a`` to ``u_copy_c``),
+17% the copies' registered state (``state_a`` to ``state_c``), 17% unnamed logic at the partition's
+top, 8% the banks' and 5% the next-state nets. The next placement should leave these bands less full
+(a lower density over the free rows, or padding on the select logic), and be judged at global route
+and in the first passes of detailed routing.
