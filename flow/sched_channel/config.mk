@@ -29,8 +29,8 @@ export CORNERS ?= slow fast
 # floorplan
 # near square, so that each copy's select loop spans half the block and not its height; 1.02e6 um2 of cells
 # and sram fill 51.6% of the core. the width plus the top's 30 um channel is 35 pitches of the top's straps
-export DIE_AREA = 0 0 1422.5 1398.6
-export CORE_AREA = 0.96 3.78 1421.54 1394.82
+export DIE_AREA = 0 0 1422.5 1527.12
+export CORE_AREA = 0.96 3.78 1421.54 1523.34
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/common/scan_replace.tcl
