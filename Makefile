@@ -145,33 +145,40 @@ picture:
 	  -rd width=$(if $(filter sched_channel,$(LEVEL)),320,640)
 
 # hold eco on a level's routed database, as flow variant eco: a round with the flow's constraints, then one with
-# mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds
-# At the top a first round repairs slew, capacitance and the worst setup paths on the extracted wires, and a last
-# round pads the controller clock's port registers that its wide gate leaves early.
+# mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds.
+# At the top, two rounds first repair slew, capacitance and the worst setup paths on the extracted wires (the
+# second takes the nets that the first one's buffers and reroute left near a limit, such as a voter at 2.95 ns
+# behind its new buffers), and a clock round then pads the controller clock's port registers that its wide gate
+# leaves early and splits clock leaves near the clock slew limit. The clock round goes ahead of the hold rounds:
+# padding moves the register from which mode shift counts its port budgets, and run after them it had left a tag
+# input 11 ps short of hold in that mode.
 ECO_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/eco
 ECO_ROUND = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 ELECTRICAL_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/electrical_eco.tcl)
-FLOW_ECO_IN = $(if $(ELECTRICAL_ECO),$(ECO_RESULTS)/6_2_eco_electrical,$(RESULTS_DIR)/6_final)
 CLOCK_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/clock_eco.tcl)
-SHIFT_ECO_OUT = $(ECO_RESULTS)/$(if $(CLOCK_ECO),6_2_eco_shift,6_1_fill).odb
+CLOCK_ECO_IN = $(if $(ELECTRICAL_ECO),$(ECO_RESULTS)/6_2_eco_electrical,$(RESULTS_DIR)/6_final)
+FLOW_ECO_IN = $(if $(CLOCK_ECO),$(ECO_RESULTS)/6_2_eco_clock,$(CLOCK_ECO_IN))
 eco:
 	mkdir -p $(ECO_RESULTS)
 ifneq ($(ELECTRICAL_ECO),)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ELECTRICAL_ECO) RUN_LOG_NAME_STEM=6_2_eco_electrical \
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ELECTRICAL_ECO) RUN_LOG_NAME_STEM=6_2_eco_electrical1 \
 	  ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_SPEF=$(RESULTS_DIR)/6_final.spef ECO_SDC=$(RESULTS_DIR)/6_final.sdc \
-	  ECO_OUT=$(ECO_RESULTS)/6_2_eco_electrical.odb
+	  ECO_OUT=$(ECO_RESULTS)/6_2_eco_electrical1.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ELECTRICAL_ECO) RUN_LOG_NAME_STEM=6_2_eco_electrical \
+	  ECO_ODB=$(ECO_RESULTS)/6_2_eco_electrical1.odb ECO_SPEF=$(ECO_RESULTS)/6_2_eco_electrical1.spef \
+	  ECO_SDC=$(RESULTS_DIR)/6_final.sdc ECO_OUT=$(ECO_RESULTS)/6_2_eco_electrical.odb
+endif
+ifneq ($(CLOCK_ECO),)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CLOCK_ECO) RUN_LOG_NAME_STEM=6_2_eco_clock \
+	  ECO_ODB=$(CLOCK_ECO_IN).odb ECO_SPEF=$(CLOCK_ECO_IN).spef ECO_SDC=$(FLOW_SDC) \
+	  ECO_OUT=$(ECO_RESULTS)/6_2_eco_clock.odb
 endif
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_flow ECO_ODB=$(FLOW_ECO_IN).odb ECO_SPEF=$(FLOW_ECO_IN).spef \
 	  ECO_SDC="$(RESULTS_DIR)/6_final.sdc" ECO_OUT=$(ECO_RESULTS)/6_2_eco_flow.odb
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_ODB=$(ECO_RESULTS)/6_2_eco_flow.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef \
 	  ECO_SDC="$(CURDIR)/constraints/$(LEVEL)/shift.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc" \
-	  ECO_OUT=$(SHIFT_ECO_OUT)
-ifneq ($(CLOCK_ECO),)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CLOCK_ECO) RUN_LOG_NAME_STEM=6_2_eco_clock \
-	  ECO_ODB=$(SHIFT_ECO_OUT) ECO_SPEF=$(basename $(SHIFT_ECO_OUT)).spef ECO_SDC=$(FLOW_SDC) \
 	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
-endif
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -274,7 +274,8 @@ and later work will run them.
        select logic below them, the banks' report and control buses overflowed the vertical layers
        in global route (113,827 with flat adjustments).
      - serious
-     - The partition is near square, 1,422.5 x 1,398.6 um, with one bank group a stripe triplet,
+     - The partition is near square, 1,422.5 x 1,527.12 um (1,398.6 um until the RTL of 3f2007a
+       filled it to 57.8%), with one bank group a stripe triplet,
        and each group is split into a half under the SRAM and a half above the DFI registers, with
        the copies' own state in a band between them (Specification, section Floorplan).
      - Placement converges at 54.0% and the floorplan check passes. Global route trials fell to

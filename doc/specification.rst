@@ -872,11 +872,11 @@ first synthesis.
      - size
      - contents
    * - partition
-     - 1,422.5 x 1,398.6 um
+     - 1,422.5 x 1,527.12 um
      - queue SRAM in the north-east corner with its pins facing south, copies in stripes below it,
        DFI voters along the south edge
    * - south leg
-     - 5,800 x 1,408.6 um
+     - 5,800 x 1,537.12 um
      - the four partitions in a row, 10 um from the south edge, with 30 um plain channels
    * - north arm
      - full width x 600 um
@@ -884,10 +884,10 @@ first synthesis.
        partition, a strip below for the read side and the partition interface, a strip above for the
        write side and the AXI front end
    * - notch
-     - 700 x 1,408.6 um
+     - 700 x 1,537.12 um
      - the data-path block, not part of this design
    * - die
-     - 6,500 x 2,008.6 um
+     - 6,500 x 2,137.12 um
      - the bounding box
 
 The main sizes follow from the SRAMs and the cell counts.
@@ -899,10 +899,12 @@ The main sizes follow from the SRAMs and the cell counts.
    * - size
      - derivation
    * - partition area
-     - The 72,186 cells and the 256x48 SRAM (596.48 x 118.78 um) take about 1,020,000 um², which
-       at 53% needs about 1,930,000 um² of core. The outline is kept close to square, because each
-       copy is spread over the whole partition by its stripes, so the select loop of a copy spans
-       about half the outline's perimeter. An outline 800 um wide, as first planned, needed 3,198 um
+     - The 75,908 cells of the RTL of 3f2007a (without buffers and ties) and the 256x48 SRAM
+       (596.48 x 118.78 um) take about 1,142,000 um² at global placement, which at 53% needs about
+       2,155,000 um² of core: 1,420.58 x 1,519.56 um inside the rows. The first synthesis (72,186
+       cells, about 1,020,000 um²) set a height of 1,398.6 um, which this RTL filled to 57.8%. The
+       outline is kept close to square, because each copy is spread over the whole partition by its
+       stripes, so the select loop of a copy spans about half the outline's perimeter. An outline 800 um wide, as first planned, needed 3,198 um
        of height once placement in the stripes converged, and its loop wires alone exceeded the period.
    * - partition width and channels
      - The width of 1,422.5 um plus one 30 um channel is 35 pitches of the top's 41.5 um TopMetal1

@@ -1,5 +1,5 @@
-# clock padding of early port registers on a routed database: ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and
-# its parasitics out, the level's flow constraints in ECO_SDC
+# clock padding of early port registers, and clock leaves near the clock slew limit split, on a routed database:
+# ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and its parasitics out, the level's flow constraints in ECO_SDC
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -25,6 +25,10 @@ proc loads_of { driver } {
 
 proc output_of { cell } {
   return [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+proc driver_pin { net } {
+  return [get_pins -of_objects $net -filter "direction == output"]
 }
 
 proc sinks_below { driver through } {
@@ -145,6 +149,61 @@ dict for {register entry} $pads {
   }
 }
 utl::report "clock padding cells: $count"
+
+# clock slew
+# Sign-off holds register clock pins to 150 ps at the typical corner, where the status leaves read 0.84 of their
+# slow-corner slew (152 ps typical and 182 ps slow on the worst hold register leaf, a buf_16 with 15 sinks spread
+# along its column). A leaf whose slowest register pin passes 160 ps at the slow corner here (about 135 ps typical)
+# is split in two by location, each half behind a buffer of its own at its centre. Both halves gain the same
+# stage, and the hold rounds after this one time the new arrivals.
+set clock_slew_limit 0.160
+set leaves [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if { [llength [output_of $cell]] == 0 || [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $clock_slew_limit } {
+    continue
+  }
+  dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+}
+set split 0
+foreach name [dict keys $leaves] {
+  set net [get_nets $name]
+  set sinks {}
+  foreach pin [loads_of [driver_pin $net]] {
+    if { [llength [output_of [get_cells -of_objects $pin]]] > 0 } {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend sinks [list $pin $x $y]
+    }
+  }
+  if { [llength $sinks] < 2 } {
+    utl::warn FLW 1 "clock leaf $name over the slew limit has a single sink, left as it is"
+    continue
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sinks [lsort -real -index $axis $sinks]
+  set half [expr { [llength $sinks] / 2 }]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach part [list [lrange $sinks 0 [expr { $half - 1 }]] [lrange $sinks $half end]] {
+    incr split
+    set x [expr { [tcl::mathop::+ {*}[lmap sink $part { lindex $sink 1 }]] / double([llength $part]) / $dbu }]
+    set y [expr { [tcl::mathop::+ {*}[lmap sink $part { lindex $sink 2 }]] / double([llength $part]) / $dbu }]
+    set buffer clock_eco_split_$split
+    set inst [insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins [lmap sink $part { lindex $sink 0 }] \
+      -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_net]
+    [sta::sta_to_db_inst $inst] rename $buffer
+    [[[sta::sta_to_db_inst $inst] getFirstOutput] getNet] rename ${buffer}_net
+    [[[sta::sta_to_db_inst $inst] getFirstOutput] getNet] setSigType CLOCK
+  }
+  utl::report "clock leaf $name split in two ([llength $sinks] sinks)"
+}
+utl::report "clock split buffers: $split"
 detailed_placement
 
 # nets on new or moved cells are routed again
@@ -184,3 +243,10 @@ write_spef [file rootname $::env(ECO_OUT)].spef
 # arrivals on the new parasitics
 read_spef [file rootname $::env(ECO_OUT)].spef
 early_registers
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $clock_slew_limit } {
+    utl::report [format "clock pin %s still at %.3f ns" [get_full_name $pin] $slew]
+  }
+}
+

@@ -84,8 +84,11 @@ export IO_PLACER_V = Metal2 Metal4
 export IO_PLACER_H = Metal3 Metal5
 export SCAN_CHAINS = 8
 export SYNC_FIRST_STAGE_REGEXP = stage1_q
-# ports join their logic straight, the dfi ports sit 10 um under the partitions' own output registers
+# Sign-off's electrical check wants a buffer at each port that switches. The flow's own port buffering is off,
+# and a hook buffers every port but those that join a partition pin straight (the dfi ports, 10 um under the
+# partitions' own output registers).
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/ports.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # a second placement with the pins starts from fresh fillers and diverges in the fenced regions (GPL-0307),

@@ -15,3 +15,14 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::report "copy fences removed before routing: $fences"
+
+# cell padding for the detailed router
+# With the fences gone, ROUTE_CELL_PADDING sites are kept free on each side of every cell and the placement is
+# legalized again, so that neighbouring cells' pins do not crowd Metal2 at pin access. The placer's own padding
+# (CELL_PAD_IN_SITES_DETAIL_PLACEMENT) crashes the legalizer while the fences stand (signal 11 in placeGroups).
+if { [info exists ::env(ROUTE_CELL_PADDING)] && $::env(ROUTE_CELL_PADDING) > 0 } {
+  set_placement_padding -global -left $::env(ROUTE_CELL_PADDING) -right $::env(ROUTE_CELL_PADDING)
+  detailed_placement
+  check_placement -verbose
+  utl::report "cells legalized with $::env(ROUTE_CELL_PADDING) free sites on each side"
+}
