@@ -152,8 +152,15 @@ runs/partition_detailed_route.rst:
      - 2,969
      - 35,955
      - 29
+   * - 6
+     - 4,798
+     - 2,015
+     - 32,482
+     - 28
 
-The route converges far more slowly than the earlier ones. The router's report during pass 5 puts the
+The first chunk (passes 0 to 6) saved its database, and the route was then stopped to free the
+machine for the top's ECO and the outline trial below. It converges far more slowly than the earlier
+ones. The router's report during pass 5 puts the
 violations in the copy state band and the free rows beside it, by 100 um tile (rows are y,
 columns x; Metal2 spacing 6,509 and shorts 4,810 of 18,805 markers)::
 
