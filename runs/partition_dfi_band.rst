@@ -156,7 +156,7 @@ runs/partition_detailed_route.rst:
      - 4,798
      - 2,015
      - 32,482
-     - 28
+     - 32
 
 The first chunk (passes 0 to 6) saved its database, and the route was then stopped to free the
 machine for the top's ECO and the outline trial below. It converges far more slowly than the earlier
