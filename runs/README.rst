@@ -316,6 +316,17 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -
      - 1,422.5 x 1,398.6 um
      - -
+   * - Top level on the partition views of the low DFI band
+     - 3f2007a
+     - bafoussam_sched
+     - routed, ECO with its electrical round, sign-off timing, antenna, routing and placement groups
+     - +0.031 (signed off, partition as clock-stage views)
+     - 0
+     - -0.011 (mode shift, fast corner)
+     - 0 after 5 iterations
+     - 0 after pass 11
+     - 1.3056e7 um2 die
+     - -
    * - Top level on the partition views of 3f2007a
      - 3f2007a
      - bafoussam_sched

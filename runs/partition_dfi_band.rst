@@ -178,3 +178,38 @@ free rows beside the copy state filled to the placement density. Of the nets nam
 top, 8% the banks' and 5% the next-state nets. The next placement should leave these bands less full
 (a lower density over the free rows, or padding on the select logic), and be judged at global route
 and in the first passes of detailed routing.
+
+Outline trial
+-------------
+
+The RTL of 3f2007a fills 57.8% of the core at global placement, against the 53% start of the
+specification, which the outline met with the smaller RTL of d6717cf. A trial with the outline
+128.5 um taller (``DIE_AREA = 0 0 1422.5 1527.12``, ``CORE_AREA = 0.96 3.78 1421.54 1523.34``, 402
+rows; the width stays tied to the top's strap pitch) and otherwise the flow of this record, 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,398.6 um outline
+     - 1,527.1 um outline
+   * - free bands beside the copy state
+     - about 110 um each
+     - about 174 um each
+   * - flow after the tree: WNS, TNS
+     - -0.52, -1.87
+     - -0.66, -5.24
+   * - OpenSTA with ``test_mode`` held at 0: WNS, TNS
+     - -0.16, -2.25
+     - -0.25, -3.50 (banks 4 and 5's hit select)
+   * - global route
+     - 0 after 34 iterations, 10.28 m
+     - 0 after 17 iterations (32 and 5 gcells after 5 and 10), 10.18 m
+   * - usage of Metal2 to Metal5
+     - 76.1%, 72.5%, 59.6%, 42.5%
+     - 74.3%, 68.2%, 57.3%, 31.4%
+
+The taller outline routes globally with about half the iterations and more room on every layer,
+and its placed timing stays within the 5% target. Its detailed route has not been run. It is not
+yet the flow's setting: the top's leg grows by the same 128.5 um, and the top has not been built on
+it.
