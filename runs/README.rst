@@ -360,3 +360,25 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - 0
      - 1.3056e7 um2 die
      - -
+   * - Partition, taller outline and its detailed route
+     - 3f2007a
+     - sched_channel
+     - global route; detailed route in chunks, running (pass figures in the record)
+     - -0.25 (OpenSTA after the tree, test_mode held at 0)
+     - -3.50
+     - -
+     - 0 after 17 iterations
+     - 25,380 after pass 4, running
+     - 1,422.5 x 1,527.12 um, 52.9% at global placement
+     - -
+   * - Top level on the taller partition, with port buffers
+     - 3f2007a
+     - bafoussam_sched
+     - routed, before the ECO, sign-off timing, antenna, routing and placement groups
+     - -0.392 (signed off, partition as clock-stage views, before the ECO)
+     - -
+     - -0.170 (mode shift, fast corner)
+     - 0 after 6 iterations
+     - 0 after pass 11 and four antenna rounds
+     - 1.3891e7 um2 die
+     - -

@@ -29,38 +29,46 @@ south edge, the free rows sit next to the copy state, and with Metal2 and Metal3
 0.1 the global route clears after 34 iterations with 8% less wiring (runs/partition_dfi_band.rst).
 After its clock tree the partition misses setup by 0.16 ns with `test_mode` held as in the sign-off
 modes (0.52 ns in the flow, whose constraints leave `test_mode` free), within the 5% target of
-0.36 ns. Its detailed route, in chunks with a saved database after each (`make route-chunks`),
-converged slowly, with 32,482 violations after pass 6 in the copy state band, and was stopped there,
-so every routed partition figure below (marked "limited route") still comes from the limited route of
-commit 46ab689 and the RTL of 01c08e4. The RTL of 3f2007a fills 57.8% of the core at global
-placement against the specification's 53%. A trial outline 128.5 um taller restores 53%, clears its
-global route in half the iterations and stays within the timing target after its tree; it is not yet
-the flow's setting, since the top has not been built on it.
+0.36 ns. The RTL of 3f2007a filled 57.8% of that core at global placement against the specification's
+53%, so the partition is now 128.5 um taller (1,422.5 x 1,527.12 um): 52.9% at global placement, the
+global route clears after 17 iterations, and after its tree the partition misses setup by 0.25 ns with
+`test_mode` held (runs/partition_outline_route.rst). Its detailed route runs in chunks with a saved
+database after each (`make route-chunks`): 119,399, 88,365, 84,977, 35,417 and 25,380 violations after
+passes 0 to 4, against 135,323 to 41,240 on the earlier outline, and it had not finished when these
+figures were taken, so every routed partition figure below (marked "limited route") still comes from
+the limited route of commit 46ab689 and the RTL of 01c08e4. Holding Metal2 back by 0.5 did not clear
+the global route, and one free site beside every cell gave no fewer violations early in the first pass.
 
-The top was built again on the clock-stage views of the partition with the low DFI band, with its
-SRAM read registers placed at their pins and the ECO's new electrical and setup round
-(runs/top_electrical_eco.rst). Its routed database meets setup in every mode and corner in the sign-off
-command (worst +0.031 ns), misses hold by 0.011 ns at two tag inputs in mode shift, and leaves 6 slew,
-3 capacitance and 7 clock slew pins over their limits (runs/top_dfi_band_views.rst). Its GDS has the
-partition's cell empty. A CI run from a clean clone on commit 78aedee (the low DFI band, the top's electrical round and
-its SRAM read register placement) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan
-check at global placement) in 59 minutes on a machine busy with flow runs.
+The top on the earlier outline's views, with its SRAM read registers placed at their pins and the ECO's
+electrical and setup round, meets setup in every mode and corner in the sign-off command (worst +0.031
+ns), misses hold by 0.011 ns at two tag inputs in mode shift, and leaves 6 slew, 3 capacitance and 7
+clock slew pins over their limits (runs/top_dfi_band_views.rst). The top was built again on the taller
+partition's clock-stage views (die 6,500 x 2,137.12 um), with a buffer at every port but the 215 that
+join a partition pin (the flow's own port buffering overflowed the global route under the partitions):
+it routes clean, and before its ECO the sign-off command reads setup -0.392 ns, hold -0.170 ns in mode
+shift, and 121 unbuffered ports, against 204 before (runs/top_outline_ports.rst). The ECO now runs the
+clock round ahead of the hold rounds, splits clock leaves near the clock slew limit (152 to 130 ps on
+the earlier top's worst pin) and repeats its electrical round; it had not ended on this top when these
+figures were taken. The GDS has the partition's cell empty. A CI run from a clean clone on commit
+30707ad (the taller outline) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at
+global placement, now for 59 tie cells in the SRAM's keep-out at 52.9%) in 131 minutes at the lowest
+priority on a machine busy with flow runs (59 minutes on 78aedee).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 9dab604 |
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
-| setup slack, slow corner, mode fast, partition | at least 0 | -0.16 ns after the clock tree with `test_mode` held at 0 (-0.52 ns in the flow; RTL 3f2007a, low DFI band); -4.23 ns signed off on the limited route | Partition, DFI registers in a low band; `signoff run --only timing` |
-| setup slack, slow corner, mode fast, top | at least 0 | +0.031 ns signed off on the routed top with its ECO, every mode and corner met (partition as clock-stage views of the low DFI band) | Top level on the partition views of the low DFI band; `signoff run --only timing,antenna,routing,placement` |
+| setup slack, slow corner, mode fast, partition | at least 0 | -0.25 ns after the clock tree with `test_mode` held at 0 on the taller outline (-0.16 ns on the earlier one; RTL 3f2007a); -4.23 ns signed off on the limited route | Partition, DFI registers in a low band (outline trial); `signoff run --only timing` |
+| setup slack, slow corner, mode fast, top | at least 0 | +0.031 ns signed off on the routed top with its ECO, every mode and corner met (partition as clock-stage views of the low DFI band); -0.392 ns on the top of the taller outline before its ECO (Top level on the taller partition, with port buffers) | Top level on the partition views of the low DFI band; `signoff run --only timing,antenna,routing,placement` |
 | hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.011 ns in mode shift at the fast corner (2 tag inputs), +0.040 ns in mode fast, signed off on its ECO | same |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
-| partition utilization | 53% at the start | 57.8% at global placement, 64.2% after repair_design (RTL 3f2007a; 53% and 59.7% with RTL d6717cf) | CI run on 78aedee; Partition, DFI registers in a low band |
+| partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design (RTL 3f2007a; 57.8% and 64.2% on the earlier outline) | CI run on 30707ad; Partition, taller outline and its detailed route |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
-| global route overflow | 0 | partition 0 after 34 iterations (RTL 3f2007a, low DFI band); top 0 after 5 | Partition, DFI registers in a low band; Top level, north arm |
-| detailed route, partition | clean | running on the RTL of 3f2007a, not finished; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, DFI registers in a low band; Partition, detailed route with Metal2 held back by 0.45 |
+| global route overflow | 0 | partition 0 after 17 iterations on the taller outline (34 on the earlier one); top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
+| detailed route, partition | clean | running on the RTL of 3f2007a and the taller outline, 25,380 violations after pass 4, not finished; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, taller outline and its detailed route; Partition, detailed route with Metal2 held back by 0.45 |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; 6 slew, 3 capacitance and 7 clock slew (typical corner, 152 ps against 150) pins over | Top level on the partition views of the low DFI band |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
@@ -80,16 +88,18 @@ models of the macros, and the workload runs most of its controller cycles at the
 the power check needs), the unit tests with upset injection and copy comparison (44 top, 29
 partition), the constraints of modes fast, slow and shift, lock, design, bench, coverage and mutants
 at both levels, placement of both levels with copy separation, chains and channels held by the
-floorplan check, global routes of both levels without overflow (the partition on the RTL of 3f2007a with the low DFI
-band), the top's controller clock tree at its insertion target, the partition's power and IR drop in the sign-off command, and the project's
+floorplan check, global routes of both levels without overflow (the partition on the RTL of 3f2007a and its taller
+outline), the top's controller clock tree at its insertion target, the partition's power and IR drop in the sign-off command, and the project's
 own sign-off scripts (scan shift, four-state netlist simulation, flat timing, controller clock tree,
 IR drop of both levels, each seen to fail on a bad input).
 
 Open, each listed in `signoff/pending` where a check measures it: the partition's detailed route with
 its antenna repair, and its GDS, views and full sign-off run, on the RTL of 3f2007a; the partition's
-utilization, 57.8% at global placement against 53% +- 3 on this RTL; the top's DRC and LVS (which
-wait for the partition's GDS), its slew, capacitance and clock slew pins, and a full sign-off run of both levels in one go; timing at both levels (the partition's bank state
-and head issue paths, -0.16 ns after the tree; the top's hold in mode shift at two tag inputs,
+floorplan check at global placement (52.9% on the taller outline, but 59 tie cells of the SRAM not yet
+legalized out of its keep-out there); the top's DRC and LVS (which
+wait for the partition's GDS), its slew, capacitance and clock slew pins, the 121 ports that join a partition pin without a
+buffer, the ECO on the top of the taller outline, and a full sign-off run of both levels in one go; timing at both levels (the partition's bank state
+and head issue paths, -0.25 ns after the tree on the taller outline; the top's hold in mode shift at two tag inputs,
 -0.011 ns, with the partition as clock-stage views; `scan_in[7]`'s budget in mode fast, which
 counts from the mux's own flops and which the sign-off command reads against the whole controller
 clock's mean arrival, listed as a fault of the command with the script `offset_budget` in its place,
