@@ -368,7 +368,7 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -3.50
      - -
      - 0 after 17 iterations
-     - 25,380 after pass 4, running
+     - 18,836 after pass 6 (first chunk), running
      - 1,422.5 x 1,527.12 um, 52.9% at global placement
      - -
    * - Top level on the taller partition, with port buffers

@@ -80,15 +80,26 @@ Detailed route
    * - 5
      - 35,955
      - 21,196
+   * - 6 (end of the first chunk, saved)
+     - 32,482
+     - 18,836
 
 Passes took 35 to 40 minutes each on a machine that also ran the top, CI and, for about two hours,
 the padding trial below at 4 threads. Each pass on the taller outline left 12 to 41% fewer violations
 than the same pass on the earlier one.
 
+The first chunk's report lists 14,859 markers (shorts stop at 10,000 there): Metal2 shorts 5,552,
+Metal2 spacing 3,735, Metal3 shorts 2,191, Metal4 shorts 1,538. Nine in ten lie in x 200 to 1,000 um,
+y 400 to 1,000 um, the copy state band and the free rows beside it, as on the earlier outline; the
+south band of DFI registers and the banks under the SRAM are nearly clean. Lower cell density in those
+free rows is the next thing to judge there.
+
 The padding trial's own detailed route (4 threads, from its global route) had 25,479 violations at
 30% of pass 0, against 23,898 at the same point without padding, and was stopped there: one free
 site beside every cell gave no fewer violations where the first pass had reached, for 5.7% more
 wire.
+
+The second chunk was running when this record was written; its database is not part of these figures.
 
 Not run: the route's later chunks, antenna repair, fill, GDS, the partition's views and its sign-off
 run.

@@ -33,8 +33,8 @@ modes (0.52 ns in the flow, whose constraints leave `test_mode` free), within th
 53%, so the partition is now 128.5 um taller (1,422.5 x 1,527.12 um): 52.9% at global placement, the
 global route clears after 17 iterations, and after its tree the partition misses setup by 0.25 ns with
 `test_mode` held (runs/partition_outline_route.rst). Its detailed route runs in chunks with a saved
-database after each (`make route-chunks`): 119,399, 88,365, 84,977, 35,417 and 25,380 violations after
-passes 0 to 4, against 135,323 to 41,240 on the earlier outline, and it had not finished when these
+database after each (`make route-chunks`): 119,399, 88,365, 84,977, 35,417, 25,380, 21,196 and 18,836 violations
+after passes 0 to 6, against 135,323 to 32,482 on the earlier outline, mostly in the copy state band, and it had not finished when these
 figures were taken, so every routed partition figure below (marked "limited route") still comes from
 the limited route of commit 46ab689 and the RTL of 01c08e4. Holding Metal2 back by 0.5 did not clear
 the global route, and one free site beside every cell gave no fewer violations early in the first pass.
@@ -68,7 +68,7 @@ priority on a machine busy with flow runs (59 minutes on 78aedee).
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | same, and Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline (34 on the earlier one); top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | running on the RTL of 3f2007a and the taller outline, 25,380 violations after pass 4, not finished; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, taller outline and its detailed route; Partition, detailed route with Metal2 held back by 0.45 |
+| detailed route, partition | clean | running on the RTL of 3f2007a and the taller outline, 18,836 violations after pass 6, not finished; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, taller outline and its detailed route; Partition, detailed route with Metal2 held back by 0.45 |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; 6 slew, 3 capacitance and 7 clock slew (typical corner, 152 ps against 150) pins over | Top level on the partition views of the low DFI band |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
