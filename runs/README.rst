@@ -374,10 +374,10 @@ the record says otherwise; a dash is a figure that the run did not reach.
    * - Top level on the taller partition, with port buffers
      - 3f2007a
      - bafoussam_sched
-     - routed, before the ECO, sign-off timing, antenna, routing and placement groups
-     - -0.392 (signed off, partition as clock-stage views, before the ECO)
-     - -
-     - -0.170 (mode shift, fast corner)
+     - routed, ECO with two electrical rounds and the clock round ahead of the hold rounds, sign-off timing, antenna, routing and placement groups
+     - +0.047 (signed off, partition as clock-stage views; -0.392 before the ECO)
+     - 0
+     - -0.196 (mode shift, fast corner)
      - 0 after 6 iterations
      - 0 after pass 11 and four antenna rounds
      - 1.3891e7 um2 die

@@ -95,11 +95,73 @@ hold rounds of the flow's constraints and of mode shift:
 - A second electrical round takes the nets that the first round's buffers and reroute left near a
   limit: on the earlier top a voter reached 2.95 ns at its two buffers after the first round.
 
-On this top the first electrical round sized 57 cells, added one drive buffer and repaired 43 nets
-near a limit (flow WNS -0.157 -> +0.111 ns on its extraction). Its detailed route left 8,199, 1,093,
-999 and 100 violations after passes 0 to 3, then stayed at 90% of pass 4 (a "guides tiles" pass)
-for over 40 minutes with one thread busy. The ECO had not ended when this record was written, so
-none of the ECO's figures here come from this top.
+On this top:
 
-Not run: the ECO's later rounds and its sign-off, DRC and LVS (the partition's GDS does not exist),
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - changes
+     - detailed route, violations after each pass
+   * - electrical 1
+     - 55 cells sized up, 5 pin swaps, 1 drive buffer, 43 nets near a limit repaired (flow WNS
+       -0.157 -> +0.093 ns on its extraction), 14 diodes
+     - 8,199, 1,093, 999, 100, 23, 11, 11, 0 (pass 4, a "guides tiles" pass, held one thread at 90%
+       for about 45 minutes), then an antenna round to 0
+   * - electrical 2
+     - 10 cells sized up, 1 drive buffer, 23 nets near a limit (flow WNS +0.295 ns), 1 diode
+     - 1,887, 379, 335, 8, 0, then an antenna round to 0
+   * - clock
+     - status hold gate: 195 registers 0.259 ns before the mean arrival, 1 padding cell; one status
+       leaf split (7 sinks, 2 buffers)
+     - 817, 182, 161, 0, then an antenna round to 0
+   * - flow constraints, hold
+     - 148 endpoints under the margin (worst -0.321 ns), 29 hold buffers
+     - 2,889, 646, 595, 68, 0, then an antenna round to 0
+   * - mode shift, hold
+     - 4 endpoints (worst -0.304 ns), 4 hold buffers
+     - 466, 173, 170, 0, then an antenna round to 0
+
+Sign-off groups after the ECO (``eco/6_final``, the level's own sign-off file):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO
+     - after the ECO
+   * - setup, every mode and corner
+     - -0.392 ns
+     - met, worst +0.047 ns
+   * - hold
+     - -0.009 ns modes fast and slow; -0.170 ns mode shift; output hold -0.256 ns mode shift
+     - met in modes fast and slow; -0.196 ns in mode shift at the fast corner (33 endpoints,
+       ``dp1_tag_ready`` to ``u_tag_slice1/u_spare_valid``), -0.195 ns at the typical corner
+   * - clock slew at the typical corner
+     - 1 pin, 159.86 ps
+     - pass
+   * - port skew, mode shift
+     - 1.250 ns against 1.2
+     - 1.340 ns (``u_status/destination_data[189]`` at 2.98 ns, mean 4.32 ns)
+   * - slew / capacitance pins
+     - 6 / 5
+     - 0 / 1 (``u_fifo2/u_read/pin_word_q[40]`` 303.4 fF against 300)
+   * - ports without a buffer
+     - 121
+     - 121
+   * - sdc
+     - ``scan_in[7]``, ``scan_out[7]``
+     - the same two (``scan_out[7]`` 3.3 ps)
+   * - placement, antenna, parasitics, routing, corners, constrained, exceptions
+     - pass
+     - pass
+
+The hold miss in mode shift is the flow's blind spot: the shift round loads both corners, and its
+constraints count every port budget in that mode from the register nearest the mean arrival of
+``scan_clk``, which it picks from that session; the sign-off command loads one corner at a time and
+finds 33 endpoints under 0 at the fast corner where the round found 4. Run again with the fast
+corner alone (``CORNERS=fast``, on ``eco/6_1_fill``), the same round found 31 endpoints (worst
+-0.146 ns) and inserted 5 hold buffers; that trial's result is given below if it ended in time.
+
+Not run: DRC and LVS (the partition's GDS does not exist),
 power and IR drop, the function and logic groups on this netlist, and the project's own scripts.

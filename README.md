@@ -45,11 +45,13 @@ ns), misses hold by 0.011 ns at two tag inputs in mode shift, and leaves 6 slew,
 clock slew pins over their limits (runs/top_dfi_band_views.rst). The top was built again on the taller
 partition's clock-stage views (die 6,500 x 2,137.12 um), with a buffer at every port but the 215 that
 join a partition pin (the flow's own port buffering overflowed the global route under the partitions):
-it routes clean, and before its ECO the sign-off command reads setup -0.392 ns, hold -0.170 ns in mode
-shift, and 121 unbuffered ports, against 204 before (runs/top_outline_ports.rst). The ECO now runs the
-clock round ahead of the hold rounds, splits clock leaves near the clock slew limit (152 to 130 ps on
-the earlier top's worst pin) and repeats its electrical round; it had not ended on this top when these
-figures were taken. The GDS has the partition's cell empty. A CI run from a clean clone on commit
+it routes clean. After its ECO, which now runs the clock round ahead of the hold rounds, splits
+clock leaves near the clock slew limit and repeats its electrical round, the sign-off command's
+timing, antenna, routing and placement groups give setup met in every mode and corner (worst +0.047
+ns), hold met in modes fast and slow, clock slew within its limit, no slew pin and one capacitance
+pin over (303.4 fF against 300), and 121 ports without a buffer, against 204 before; hold misses by
+0.196 ns in mode shift at 33 tag inputs, which the ECO's shift round, with both corners loaded, does
+not see, and port skew in mode shift is 1.340 ns against 1.2 (runs/top_outline_ports.rst). The GDS has the partition's cell empty. A CI run from a clean clone on commit
 30707ad (the taller outline) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at
 global placement, now for 59 tie cells in the SRAM's keep-out at 52.9%) in 131 minutes at the lowest
 priority on a machine busy with flow runs (59 minutes on 78aedee).
@@ -60,8 +62,8 @@ priority on a machine busy with flow runs (59 minutes on 78aedee).
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604 |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -0.25 ns after the clock tree with `test_mode` held at 0 on the taller outline (-0.16 ns on the earlier one; RTL 3f2007a); -4.23 ns signed off on the limited route | Partition, DFI registers in a low band (outline trial); `signoff run --only timing` |
-| setup slack, slow corner, mode fast, top | at least 0 | +0.031 ns signed off on the routed top with its ECO, every mode and corner met (partition as clock-stage views of the low DFI band); -0.392 ns on the top of the taller outline before its ECO (Top level on the taller partition, with port buffers) | Top level on the partition views of the low DFI band; `signoff run --only timing,antenna,routing,placement` |
-| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.011 ns in mode shift at the fast corner (2 tag inputs), +0.040 ns in mode fast, signed off on its ECO | same |
+| setup slack, slow corner, mode fast, top | at least 0 | +0.031 ns signed off on the routed top with its ECO, every mode and corner met (partition as clock-stage views of the low DFI band); +0.047 ns on the top of the taller outline with its ECO, every mode and corner met (Top level on the taller partition, with port buffers) | Top level on the partition views of the low DFI band; `signoff run --only timing,antenna,routing,placement` |
+| hold slack | at least 0 | partition +0.05 after the tree, -0.072 ns signed off on the limited route (3 SRAM data pins); top -0.011 ns in mode shift at the fast corner (2 tag inputs), +0.040 ns in mode fast, signed off on its ECO; on the taller outline -0.196 ns in mode shift (33 tag inputs), modes fast and slow met | same; Top level on the taller partition, with port buffers |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | 5.115 ns mean, window 0.54 ns (placed, partitions as views); flat 5.026 ns, 0.720 ns | Top level, controller clock tree and first global route |
 | copies of one register, clock arrival | within 0.2 ns | 0.248 ns (partition's own tree) | same, own script clock_tree |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design (RTL 3f2007a; 57.8% and 64.2% on the earlier outline) | CI run on 30707ad; Partition, taller outline and its detailed route |
@@ -69,7 +71,7 @@ priority on a machine busy with flow runs (59 minutes on 78aedee).
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline (34 on the earlier one); top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
 | detailed route, partition | clean | running on the RTL of 3f2007a and the taller outline, 18,836 violations after pass 6, not finished; RTL 97ca201 at 251 violations after pass 13 when the machine stopped; limited route: 31,574 in the command's routing check, 80 antenna nets | Partition, taller outline and its detailed route; Partition, detailed route with Metal2 held back by 0.45 |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; 6 slew, 3 capacitance and 7 clock slew (typical corner, 152 ps against 150) pins over | Top level on the partition views of the low DFI band |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO on the taller outline; no slew and no clock slew pin over, 1 capacitance pin (303.4 fF against 300), 121 ports without a buffer (6 slew, 3 capacitance and 7 clock slew pins on the earlier outline) | Top level on the taller partition, with port buffers |
 | top power and IR drop | figure; 1% per rail | 36.4 mW; IR drop passes | same |
 | partition power, mode fast, workload | figure | 67.1 mW (limited route, typical corner) | `signoff run --only power,ir`, commit 9dab604 |
 | static IR drop, partition | 2% per rail | 0.044% VDD, 0.041% VSS (limited route) | same |
@@ -97,10 +99,10 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 its antenna repair, and its GDS, views and full sign-off run, on the RTL of 3f2007a; the partition's
 floorplan check at global placement (52.9% on the taller outline, but 59 tie cells of the SRAM not yet
 legalized out of its keep-out there); the top's DRC and LVS (which
-wait for the partition's GDS), its slew, capacitance and clock slew pins, the 121 ports that join a partition pin without a
-buffer, the ECO on the top of the taller outline, and a full sign-off run of both levels in one go; timing at both levels (the partition's bank state
-and head issue paths, -0.25 ns after the tree on the taller outline; the top's hold in mode shift at two tag inputs,
--0.011 ns, with the partition as clock-stage views; `scan_in[7]`'s budget in mode fast, which
+wait for the partition's GDS), its one capacitance pin, the 121 ports that join a partition pin without a buffer, its port
+skew in mode shift, and a full sign-off run of both levels in one go; timing at both levels (the partition's bank state
+and head issue paths, -0.25 ns after the tree on the taller outline; the top's hold in mode shift at 33 tag inputs,
+-0.196 ns, with the partition as clock-stage views; `scan_in[7]`'s budget in mode fast, which
 counts from the mux's own flops and which the sign-off command reads against the whole controller
 clock's mean arrival, listed as a fault of the command with the script `offset_budget` in its place,
 tried again with signoff 1.6d with the same result, and which itself misses by 11 ps on the top of
