@@ -152,12 +152,17 @@ picture:
 # leaves early and splits clock leaves near the clock slew limit. The clock round goes ahead of the hold rounds:
 # padding moves the register from which mode shift counts its port budgets, and run after them it had left a tag
 # input 11 ps short of hold in that mode.
+# Mode shift's round runs twice, the second time with the fast corner alone: its constraints count every port
+# budget from the register nearest the mean arrival of scan_clk, which the sign-off command picks one corner at a
+# time. With both corners loaded the round found 4 of the 33 tag inputs that sign-off then read 0.196 ns short of
+# hold at the fast corner; the fast round on its output found 31 and left hold met in every mode and corner.
 ECO_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/eco
 ECO_ROUND = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 ELECTRICAL_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/electrical_eco.tcl)
 CLOCK_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/clock_eco.tcl)
 CLOCK_ECO_IN = $(if $(ELECTRICAL_ECO),$(ECO_RESULTS)/6_2_eco_electrical,$(RESULTS_DIR)/6_final)
 FLOW_ECO_IN = $(if $(CLOCK_ECO),$(ECO_RESULTS)/6_2_eco_clock,$(CLOCK_ECO_IN))
+SHIFT_SDC = $(CURDIR)/constraints/$(LEVEL)/shift.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc
 eco:
 	mkdir -p $(ECO_RESULTS)
 ifneq ($(ELECTRICAL_ECO),)
@@ -176,9 +181,9 @@ endif
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_flow ECO_ODB=$(FLOW_ECO_IN).odb ECO_SPEF=$(FLOW_ECO_IN).spef \
 	  ECO_SDC="$(RESULTS_DIR)/6_final.sdc" ECO_OUT=$(ECO_RESULTS)/6_2_eco_flow.odb
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_ODB=$(ECO_RESULTS)/6_2_eco_flow.odb \
-	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef \
-	  ECO_SDC="$(CURDIR)/constraints/$(LEVEL)/shift.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc" \
-	  ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_2_eco_shift.odb
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift_fast CORNERS=fast ECO_ODB=$(ECO_RESULTS)/6_2_eco_shift.odb \
+	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_shift.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -161,7 +161,12 @@ constraints count every port budget in that mode from the register nearest the m
 ``scan_clk``, which it picks from that session; the sign-off command loads one corner at a time and
 finds 33 endpoints under 0 at the fast corner where the round found 4. Run again with the fast
 corner alone (``CORNERS=fast``, on ``eco/6_1_fill``), the same round found 31 endpoints (worst
--0.146 ns) and inserted 5 hold buffers; that trial's result is given below if it ended in time.
+-0.146 ns) and inserted 5 hold buffers, and its route ended clean. The sign-off command's timing
+group on that database (a copy of the level's sign-off file pointed at it, not committed): slack
+passes all 78 items, setup +0.047 ns and hold +0.033 ns in every mode and corner; the capacitance
+pin, the port buffers, the port skew in mode shift and the two scan port budgets stay as above. That
+round is now the ECO's last (``make eco``: mode shift's round, then the same round with
+``CORNERS=fast``), not yet run as part of a whole ``make eco``.
 
 Not run: DRC and LVS (the partition's GDS does not exist),
 power and IR drop, the function and logic groups on this netlist, and the project's own scripts.

@@ -51,7 +51,8 @@ timing, antenna, routing and placement groups give setup met in every mode and c
 ns), hold met in modes fast and slow, clock slew within its limit, no slew pin and one capacitance
 pin over (303.4 fF against 300), and 121 ports without a buffer, against 204 before; hold misses by
 0.196 ns in mode shift at 33 tag inputs, which the ECO's shift round, with both corners loaded, does
-not see, and port skew in mode shift is 1.340 ns against 1.2 (runs/top_outline_ports.rst). The GDS has the partition's cell empty. A CI run from a clean clone on commit
+not see; the same round with the fast corner alone, now the ECO's last round, left hold met everywhere (+0.033
+ns), and port skew in mode shift is 1.340 ns against 1.2 (runs/top_outline_ports.rst). The GDS has the partition's cell empty. A CI run from a clean clone on commit
 30707ad (the taller outline) passed ("ci: 10 passed, 0 failed", one listed miss, the floorplan check at
 global placement, now for 59 tie cells in the SRAM's keep-out at 52.9%) in 131 minutes at the lowest
 priority on a machine busy with flow runs (59 minutes on 78aedee).
