@@ -377,7 +377,7 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - routed, ECO with two electrical rounds and the clock round ahead of the hold rounds, sign-off timing, antenna, routing and placement groups
      - +0.047 (signed off, partition as clock-stage views; -0.392 before the ECO)
      - 0
-     - -0.196 (mode shift, fast corner)
+     - -0.196 (mode shift, fast corner); +0.033 after the round with the fast corner alone
      - 0 after 6 iterations
      - 0 after pass 11 and four antenna rounds
      - 1.3891e7 um2 die
