@@ -7,7 +7,7 @@ RESULTS_DIR = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts global-route route route-chunks final global-place abstract check-floorplan ci ci-flow clean-level synth-netlist \
+.PHONY: synth floorplan place cts global-route route route-chunks route-stop final global-place abstract check-floorplan ci ci-flow clean-level synth-netlist \
   model unit signoff picture eco
 
 synth:
@@ -41,6 +41,15 @@ route-chunks: global-route
 	  input=$$output; \
 	done; \
 	[ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ]
+
+# ends the route at the newest saved chunk: the schedule's three first passes, which leave routed nets alone, then
+# the stage's database with the violations that are left and without antenna repair (see route_chunk.tcl). For a
+# first pass to gds and sign-off before the route has converged; route and final then go on as usual.
+route-stop:
+	@chunk=$$(cd $(RESULTS_DIR) && ls -t 5_2_route_chunk*.odb | head -1); [ -n "$$chunk" ] || exit 1; \
+	echo "route-stop: from $$chunk"; \
+	$(ROUTE_CHUNK) RUN_LOG_NAME_STEM=5_2_route_stop ROUTE_CHUNK_IN=$$chunk ROUTE_CHUNK_OUT=5_2_route_stop.odb \
+	  ROUTE_CHUNK_END=2 ROUTE_CHUNK_SKIP_ANTENNAS=1 ROUTE_CHUNK_LAST=1
 
 # the synthesized netlist alone, which the top's early sign-off run reads before any partition view exists
 synth-netlist:
@@ -137,12 +146,13 @@ views:
 	$(MAKE) LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco
 	bash scripts/collect_views.sh
 
-# small layout picture of a stage's database, for the run records
+# small layout picture of a stage's database, for the run records; MARKERS names a detailed-route report whose
+# violations are drawn over it
 STAGE ?= 3_place
 picture:
 	ODB=$(RESULTS_DIR)/$(STAGE).odb BOXES=$(BUILD_DIR)/$(STAGE).boxes openroad -no_init -exit scripts/layout_picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD_DIR)/$(STAGE).boxes -rd image=$(BUILD_DIR)/$(STAGE).png \
-	  -rd width=$(if $(filter sched_channel,$(LEVEL)),320,640)
+	  -rd width=$(if $(filter sched_channel,$(LEVEL)),320,640) $(if $(MARKERS),-rd markers=$(MARKERS))
 
 # hold eco on a level's routed database, as flow variant eco: a round with the flow's constraints, then one with
 # mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds.

@@ -32,6 +32,26 @@ with open(boxes_file) as source:
         else:
             top.shapes(layers[kind]).insert(box)
 
+# router violations from a detailed-route report (bbox lines), drawn over the cells as 5 um squares
+markers_file = globals().get("markers", "")
+if markers_file:
+    colors["marker"] = 0xff40ff
+    layers["marker"] = layout.layer(len(colors), 0)
+    half = 2500
+    count = 0
+    with open(markers_file) as source:
+        for line in source:
+            if "bbox = (" not in line:
+                continue
+            numbers = line.replace("(", " ").replace(")", " ").replace(",", " ").replace("-", " ").split()
+            x0, y0, x1, y1 = (float(value) for value in numbers[2:6])
+            cx, cy = int((x0 + x1) * 500), int((y0 + y1) * 500)
+            top.shapes(layers["marker"]).insert(db.Box(cx - half, cy - half, cx + half, cy + half))
+            count += 1
+    if count == 0:
+        raise SystemExit(f"layout_picture: no violation boxes in {markers_file}")
+    print(f"layout_picture: {count} violation markers")
+
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
