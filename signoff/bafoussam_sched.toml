@@ -1,5 +1,7 @@
 include = "signoff/bafoussam_sched.limits.toml"
 design = "designs/bafoussam_sched.json"
+# the top's GDS holds four routed partitions, and the decks took about 50 minutes on one partition alone
+patience = 4
 
 [files]
 synth = "build/bafoussam_sched/results/ihp-sg13g2/bafoussam_sched/base/1_2_yosys.v"

@@ -30,8 +30,11 @@ ifeq ($(PARTITION_GDS),)
 override export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|sched_channel
 endif
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
-# slang elaborates the blackboxed partition's body too, so synthesis also needs its sram as a cell
-export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+# slang elaborates the blackboxed partition's body too, so synthesis also needs its sram as a cell. The level's own
+# views (make abstract, which sets ABSTRACT_SOURCE) also read the partition's typical view, without which the
+# top's typical Liberty had no arcs through the partitions
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+  $(if $(ABSTRACT_SOURCE),$(PARTITION_DIR)/sched_channel_typ.lib)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(PARTITION_DIR)/sched_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
