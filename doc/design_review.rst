@@ -14,8 +14,8 @@ top-level testbench (``workload``, ``rate_switch``, ``resets`` and ``traffic``).
 as their scripts name them, the top's by bench and test (``fifo_jitter reset_sweep``) and the
 partition's with their ``LOOKAHEAD`` (``channel_hits_la2`` and ``_la3``). Murphi runs are named as in
 the Protocol models document, section Results. Every test and run named here has run on the committed
-sources and passes, unless it is marked not yet run. Those need a placed, routed or signed-off database,
-and later work will run them.
+sources and passes, unless it is marked not yet run or as a miss that stays open. Those need a placed,
+routed or signed-off database, and later work will run them.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,10 @@ and later work will run them.
      - Bench run ``rate_switch`` asserts ``mc_rst_n`` in the high phase of ``mc_fast`` and in
        both phases of ``mc_slow``, and bench run ``traffic`` in the low phase of ``mc_fast``. Unit
        tests ``clock_switch_jitter switch`` and ``clock_switch_jitter reset`` hold every phase of
-       the output to half a period of ``mc_fast`` and check that it keeps running.
+       the output to half a period of ``mc_fast`` and check that it keeps running. The bench passes
+       on the top's final netlist after its ECO on the routed partition's views (the command's gatesim
+       check), and the four-state simulation of both final netlists leaves no control output unknown
+       after reset (Top level on the routed partition, first whole sign-off run).
    * - R7
      - One upset outside the copies corrupts all three. An upset mux enable gives cycles of 4.0 ns
        and 3.27 ns with a 0.27 ns low phase, below the SRAM's 0.4 ns minimum pulse width. One flip
@@ -116,8 +119,9 @@ and later work will run them.
        The mux's falling-edge flops head their chain, and the mux is reset when test mode ends.
      - Unit test ``clock_switch_jitter test_exit`` checks that the mux is in reset when test mode
        ends. The sign-off command's ``constrained`` check (``check_setup``) passes in mode ``shift``
-       on the routed top with its hold ECO (Top level, hold ECO as a flow variant). Not yet run: the
-       scan shift simulation through every chain on the routed layouts.
+       on the routed top with its hold ECO (Top level, hold ECO as a flow variant). The scan shift
+       simulation passes through all eight chains of the final netlists, the partitions' chains
+       among them, from two random starts (Top level on the routed partition, first whole sign-off run).
    * - R9
      - With both pointers at 37, ``sys_rst_n`` clears the write Gray pointer, the read side's
        synchronizer captures a mixed value, the FIFO looks non-empty and the old word in slot 37 is
@@ -138,7 +142,9 @@ and later work will run them.
        ``set_false_path -hold``, with a written reason.
      - On the routed top with its hold ECO, the sign-off command's crossings, constrained and
        exceptions checks pass, and the only setup miss in modes ``fast`` and ``slow`` is the request
-       path into the partitions (Top level, hold ECO as a flow variant).
+       path into the partitions (Top level, hold ECO as a flow variant). After the ECO on the routed
+       partition's views these checks pass again and setup and hold are met in every mode and corner
+       (Top level on the routed partition, first whole sign-off run).
    * - R11
      - An insertion of 5.1 ns was written as a ceiling, but the chip matches the neighbours to
        5.1 ns. An unpadded tree of about 3 ns gives about -1.5 ns of DFI hold at the PHYs and cuts the
@@ -154,8 +160,9 @@ and later work will run them.
        195 status hold registers behind the controller clock's wide gate arrived about 0.5 ns before
        the other controller registers, which widens the window to about 0.91 ns; the ECO's clock
        round pads the port registers among them (Top level, status register clock and chain 7's scan
-       ports), and the rest waits for the clock stage. Not yet run: the flat clock script on the final
-       layout at each corner and mode.
+       ports), and the rest waits for the clock stage. On the routed layouts of both levels the flat
+       clock script gives 4.994 ns mean insertion at the slow corner over 28,140 clock pins, within a
+       0.694 ns window, 6 ps under the target's band, which stays open (Top level on the routed partition, first whole sign-off run).
    * - R12
      - The loop was given 6.2 ns, but clock to output (0.37 ns), setup (0.34 ns), uncertainty and
        derates leave 6.0 ns at zero skew and about 5.2 ns at 0.8 ns of skew. Nothing tied bit n of
@@ -168,7 +175,11 @@ and later work will run them.
        target for repair_design), and the copies' next states are compared before the voters in the
        channel unit bench. After the partition's clock tree the worst setup path is the refill path,
        not the loop (-1.99 ns in the flow). Copies of one register are up to 0.248 ns apart in the
-       partition's tree against 0.2 ns (clock_tree script, placed), which stays open.
+       partition's tree against 0.2 ns (clock_tree script, placed), and 0.215 ns on the routed
+       layouts (Top level on the routed partition, first whole sign-off run), which stays open. On the partition's first routed layout the worst setup
+       path runs from a copy C bank flop through copy C's select logic and copy B's control voter to a
+       copy B state flop, -2.391 ns, with a net that the unconverged route left long (Partition, first
+       pass to GDS and sign-off on an unconverged route).
    * - R13
      - The FIFO read data was counted as reaching the partition's input register in the same cycle.
        A derated access of 5.66 ns, about 0.25 ns of wire to the far bit, setup and uncertainty leave
@@ -179,8 +190,9 @@ and later work will run them.
      - The figure ``idle_activate_mc_cycles`` of bench run ``workload``, 7 at commit 9af461e
        (Top level, first mutation run). Signed off on the routed top with its hold ECO, the worst
        setup path of mode ``fast`` runs from the read side's skid count to the partition's request
-       word and misses by 0.495 ns (Top level, hold ECO as a flow variant), which stays open. The
-       other 56 failing endpoints were not listed one by one.
+       word and misses by 0.495 ns (Top level, hold ECO as a flow variant). On the top after its ECO
+       on the routed partition's views, setup is met in every mode and corner, worst +0.066 ns
+       (Top level on the routed partition, first whole sign-off run).
    * - R14
      - With both ports on one edge, the back-to-back stack points one port of each SRAM away from its
        logic (72 nets a channel across 274 um of SRAM). Metal5 runs east to west and cannot cross the
@@ -193,7 +205,8 @@ and later work will run them.
        stacks. With the arm 600 um tall and 190 um between the partitions and the stacks, the global
        route clears its overflow after 5 iterations (Top level, north arm and global route). The
        detailed route converges to 0 violations and the sign-off command's routing check passes on
-       it (Top level, detailed routing, and Top level, hold ECO as a flow variant).
+       it (Top level, detailed routing, and Top level, hold ECO as a flow variant), and again after
+       the ECO on the routed partition's views (Top level on the routed partition, first whole sign-off run).
    * - R15
      - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
        the data-path block held its data.

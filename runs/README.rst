@@ -4,6 +4,11 @@ Runs
 One row for each run that decided something. Slack is at the slow corner in mode fast unless
 the record says otherwise; a dash is a figure that the run did not reach.
 
+``signoff.csv`` is generated: the sign-off command writes it (``signoff run ... --record``), and its
+record check holds later runs to its figures. The partition's rows come from its second whole run on
+the first routed layout, the top's from the run of every group but DRC in the record "Top level on the
+routed partition, first whole sign-off run".
+
 .. list-table::
    :header-rows: 1
 
@@ -380,5 +385,27 @@ the record says otherwise; a dash is a figure that the run did not reach.
      - -0.196 (mode shift, fast corner); +0.033 after the round with the fast corner alone
      - 0 after 6 iterations
      - 0 after pass 11 and four antenna rounds
+     - 1.3891e7 um2 die
+     - -
+   * - Partition, first pass to GDS and sign-off on an unconverged route
+     - 3f2007a
+     - sched_channel
+     - route stopped after pass 6 (make route-stop), fill, GDS, views, whole sign-off run; placement density 0.58 trial to 30% of the first pass
+     - -2.391 (signed off, mode fast, slow corner)
+     - -1,155
+     - +0.0115
+     - 0 after 17 iterations
+     - 19,055 in the router; 17,783 rule hits and 6,167 shorts in sign-off; DRC 3 of 11 rules pass, LVS 544 shorts
+     - 1,422.5 x 1,527.12 um, 63% after routing
+     - 78,897 without buffers and ties
+   * - Top level on the routed partition, first whole sign-off run
+     - 3f2007a
+     - bafoussam_sched
+     - ECO on the routed partition's views, sign-off (whole run stopped by the out-of-memory killer in DRC, other groups run again), own scripts on both routed levels
+     - +0.066 (signed off, every mode and corner met)
+     - 0
+     - +0.025
+     - 0 after 6 iterations
+     - routing check passes; DRC not run to the end
      - 1.3891e7 um2 die
      - -

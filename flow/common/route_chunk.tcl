@@ -27,8 +27,8 @@ if { $violations > 0 && !$::env(ROUTE_CHUNK_LAST) } {
 
 # antennas and the stage's database, as the flow's own detailed routing step ends. A route stopped with violations
 # left (ROUTE_CHUNK_SKIP_ANTENNAS=1) keeps its antenna violations and only reports them: on the partition, after
-# pass 6, the diodes' legalization moved cells under routed wires, and the router's first passes, which leave
-# routed nets alone, then ended at 43,221 violations after one round and 68,773 after two, against 19,055 before.
+# pass 6, each diode round legalized the placement again, and the router's first passes, which leave routed nets
+# alone, then ended at 43,221 violations after one round and 68,773 after two, against 19,055 before.
 set repair_antennas_iters 1
 if { [info exists ::env(ROUTE_CHUNK_SKIP_ANTENNAS)] && $::env(ROUTE_CHUNK_SKIP_ANTENNAS) } {
   utl::report "route chunk: antenna repair skipped, the route stops with violations left"
