@@ -126,6 +126,15 @@ voters (888 of 984), all of the request decoder (366), a third of the cells outs
 15,337, mostly repair buffers) and 11% of the bank logic (5,858 of 53,584). The banks' report buses
 from the rows above and below meet there, at every copy's select logic.
 
+A second count (also not committed) takes every signal net of at least 100 um half-perimeter whose
+pins' box touches that region, by the modules of its driver and loads: 3.37 m in all. The largest
+shares are nets inside a copy's own select and control logic (3,022 nets, 0.78 m, 260 um each on
+average), nets between cells outside modules (1,882 nets, 0.61 m), bank outputs to the select logic
+and to cells outside modules (394 nets, 0.25 m), select logic to the banks (370 and 278 nets, 0.38 m)
+and nets inside the bank logic (979 nets, 0.20 m). So the select logic's own nets, not only the banks'
+buses, cross long distances there: each copy's state flops stand in stripes across the whole width of
+the state band, and the select logic between them spans it.
+
 Placement density trial
 -----------------------
 

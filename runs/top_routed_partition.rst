@@ -125,6 +125,18 @@ checks above, and these for the rest:
    * - ir
      - static drop 1.21% on both rails against 1% per rail, at u_channel3, with the power that the
        routed partition's views carry (an earlier top on the clock-stage views passed)
+   * - power
+     - 358.2 mW in mode fast on the workload, 323.0 mW of it in the views of the partitions and SRAMs
+       (36.4 mW on an earlier top on the partition's clock-stage views; the difference was not analysed)
+   * - mutants, coverage
+     - 29 of 30 and 18 of 20 in control logic (survivors: a clock mux copy's running flop, the FIFO read
+       side's ahead_equal term and its third skid slot's load, as listed); lines 99.2%, branches 97.7%
+   * - levels
+     - open: the partition's own run is OPEN
+
+Its verdict: ``SIGNOFF FAIL bafoussam_sched (not signed off): 22 passed; failed: ir; open: macros,
+lvs, clocks, electrical, sdc, levels; not applicable: frozen, rebuilt, faults, record; not run: drc``.
+The static drop is now listed. The run wrote the top's figures to runs/signoff.csv (``--record``).
 
 Own scripts on the routed layouts
 ---------------------------------
@@ -149,7 +161,10 @@ run (its netlist and parasitics had been written before the stop):
      - FAIL: setup WNS -2.391 ns in mode fast at the slow corner, inside each partition copy (TNS -4,538
        ns); hold WNS -0.044 ns in mode shift at the fast corner, ``u_ring_node/out_data[2]`` to the port
        ``ring_out_data[2]`` (TNS -0.142 ns), which the command, timing the partitions by their views,
-       reads met; every other mode and corner met
+       reads met; every other mode and corner met. Mode shift's constraints count port budgets from
+       the register nearest the mean arrival of ``scan_clk``: the flat run picks a partition register
+       (``u_channel3/u_copy_b/bank_1/state[164]``, clock at 2.174 ns with its uncertainty), the
+       command a top register (``u_status/u_ack_sync/stage1_q``), from the reports of each
    * - clock_tree
      - FAIL: controller clock at the slow corner 4.994 ns mean over 28,140 clock pins (top registers
        5.052, partition registers 4.989, SRAM clock pins 4.998), window 4.620 to 5.314 ns; copies of

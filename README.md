@@ -82,12 +82,12 @@ sign-off runs.
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO on the routed partition's views; 2 slew pins (antenna diodes on `cfg[29]`), 1 capacitance pin (302.2 fF against 300), 121 ports without a buffer | Top level on the routed partition, first whole sign-off run |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
-| static IR drop, top | 1% per rail | 1.21% on VDD and VSS at u_channel3 with the routed partition's views (an earlier top on the clock-stage views passed) | Top level on the routed partition, first whole sign-off run |
+| top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.2 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 1.21% on VDD and VSS at u_channel3 with the routed partition's views (an earlier top on the clock-stage views, 36.4 mW, passed) | Top level on the routed partition, first whole sign-off run |
 | static IR drop, both levels together | 3% per rail | 1.47% VDD, 1.43% VSS on the routed layouts | own script ir_drop, Top level on the routed partition |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 78,897 without buffers and ties on the final netlist; 82,386 synthesized cells (RTL 3f2007a) | Partition, first pass to GDS |
 | equivalence, RTL match, structure, crossings, gate-level bench (both levels) | pass | pass on the final netlists of the first routed partition and of the top after its ECO | the two records above |
-| line and branch coverage | 90% | 99.7% / 99.1% partition (whole sign-off run), 99.2% / 97.7% top (CI run on 78aedee) | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | partition 19 of 19 / 19 of 20 (whole sign-off run); top 29 of 30 / 18 of 20 (CI run on 78aedee) | sign-off mutants |
+| line and branch coverage | 90% | 99.7% / 99.1% partition (whole sign-off run), 99.2% / 97.7% top (its sign-off groups on the routed partition's views) | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | partition 19 of 19 / 19 of 20 (whole sign-off run); top 29 of 30 / 18 of 20 (its sign-off groups on the routed partition's views) | sign-off mutants |
 | scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level on the routed partition |
 | LVS, partition | clean | first routed layout: 544 shorts, 9 of 10 items pass | Partition, first pass to GDS |
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
