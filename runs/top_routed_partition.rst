@@ -183,8 +183,9 @@ Hand-off views
 ``scripts/collect_views.sh`` gathered GDS, LEF, Liberty at three corners, netlist, SPEF and SDC by mode of
 both levels into ``build/views``. The top's typical Liberty first had no arcs through the partitions,
 since the level's typical library list did not name the partition's typical view; the level's
-configuration now adds it for the views. ``make views`` as one command would rebuild the top from
-synthesis (its ORFS stages see newer inputs), which was not run.
+configuration now adds it for the views. ``make views`` as one command would also place and route the
+top again, since the flow's stages depend on the partition's LEF, which is now the routed one; that is
+the rebuild that the macros check asks for, and it had not ended when this record was written.
 
 Not run: DRC of the top to its end, a top placed and routed on the routed partition's abstract, an
 ECO for the ``cfg[29]`` slew pins.

@@ -57,8 +57,9 @@ partition's -2.391 ns, and -0.044 ns of hold at `ring_out_data[2]` in mode shift
 reads met) and the controller clock script fails (mean insertion 4.994 ns against 5.1 +- 0.1, copies
 0.215 ns apart against 0.2). The hand-off views were collected from these databases (`make
 LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then
-`scripts/collect_views.sh`); `make views` as one command rebuilds the top from synthesis, which has not
-been run.
+`scripts/collect_views.sh`); `make views` as one command also places and routes the top again, since
+its stages depend on the partition's LEF, which is now the routed one, and that had not ended when
+these figures were taken.
 
 A CI run from a clean clone on commit 2b9d351 passed ("ci: 10 passed, 0 failed", one listed miss, the
 floorplan check at global placement) in 42 minutes at the lowest priority, on a machine busy with
