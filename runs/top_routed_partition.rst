@@ -187,5 +187,15 @@ configuration now adds it for the views. ``make views`` as one command would als
 top again, since the flow's stages depend on the partition's LEF, which is now the routed one; that is
 the rebuild that the macros check asks for, and it had not ended when this record was written.
 
-Not run: DRC of the top to its end, a top placed and routed on the routed partition's abstract, an
+Top placed and routed again on the routed abstract
+--------------------------------------------------
+
+At the end of the session the top was built again from its synthesized netlist on the routed
+partition's LEF and views (``make LEVEL=bafoussam_sched final``, 6 threads, flow of commit 0083ad9). In
+the flow: global route 0 overflow, 3.75 m; after the clock tree WNS -0.05 ns, TNS -0.20 ns, hold +0.05
+ns; detailed route 21,163, 7,281, 6,445, 989, 260, 180, 121, 87, 24, 23, 6, 3, 3 and 0 violations after
+passes 0 to 13, then two antenna rounds that each routed clean again, 41 minutes in all. Its final
+stage, ECO and sign-off had not run when this record was written.
+
+Not run: DRC of the top to its end, the ECO and sign-off of the top built on the routed abstract, an
 ECO for the ``cfg[29]`` slew pins.

@@ -46,7 +46,9 @@ checks pass; open are two slew pins and one capacitance pin, the static drop (1.
 rail, with the routed partition's power), LVS (one wire at a partition's edge), the 121 ports that join
 a partition pin without a buffer, port skew in mode shift (1.315 ns against 1.2), two port budgets of the scan ports
 (one a listed fault of the command), and the partition's LEF, which differs from the clock-stage
-abstract that the top was laid out with. The top's whole sign-off run was stopped by the machine's
+abstract that the top was laid out with; the top built again on the routed abstract routes clean (0
+violations after pass 13 and two antenna rounds), and its ECO and sign-off had not run when these
+figures were taken. The top's whole sign-off run was stopped by the machine's
 out-of-memory killer during its DRC (four deck parts of 5 to 14 GB each beside the partition's run), so
 the top has no DRC result yet; the other groups ran again on their own (record).
 
