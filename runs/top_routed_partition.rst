@@ -54,7 +54,10 @@ process (9.6 GB) and two deck parts; the run ended without a verdict and its rem
 stopped by hand. The groups that had printed their lines are below. Every group but DRC then ran again
 on its own (``--only`` all other groups, ``--record``, 4 threads, its own folder), with the results in
 the second table; DRC ran in a run of its own (2 threads, a raised out-of-memory score so that it would
-be stopped first), which had not ended when these figures were taken. Lines from the first run's log:
+be stopped first). That run was stopped by the out-of-memory killer too, after 2 h 21 min, when the
+kit's maximal deck had grown to 33 GB beside the top's flow run; its other two items pass (no shape of
+the database missing from the GDS, no cell differing). The top's DRC needs the machine to itself.
+Lines from the first run's log:
 
 .. code-block:: text
 

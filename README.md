@@ -49,8 +49,9 @@ a partition pin without a buffer, port skew in mode shift (1.315 ns against 1.2)
 abstract that the top was laid out with; the top built again on the routed abstract routes clean (0
 violations after pass 13 and two antenna rounds), and its ECO and sign-off had not run when these
 figures were taken. The top's whole sign-off run was stopped by the machine's
-out-of-memory killer during its DRC (four deck parts of 5 to 14 GB each beside the partition's run), so
-the top has no DRC result yet; the other groups ran again on their own (record).
+out-of-memory killer during its DRC (four deck parts of 5 to 14 GB each beside the partition's run), and
+a DRC run of its own was stopped the same way (the kit's maximal deck at 33 GB beside a flow run), so the
+top has no DRC result yet; the other groups ran again on their own (record).
 
 **Own scripts** on the routed layouts of both levels: scan shift through all 8 chains passes, the
 four-state simulation passes, IR drop of both levels together passes (1.47% VDD, 1.43% VSS against
@@ -94,7 +95,7 @@ sign-off runs.
 | scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level on the routed partition |
 | LVS, partition | clean | first routed layout: 544 shorts, 9 of 10 items pass | Partition, first pass to GDS |
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
-| DRC and LVS, top | clean | DRC not run to its end (the whole run was stopped by the machine's out-of-memory killer in DRC); LVS 11 of 13 items pass (one top wire touches the partition's Metal4 at its north edge; the partition's inside is not shown clean while its own run is open) | Top level on the routed partition |
+| DRC and LVS, top | clean | DRC not run to its end (stopped twice by the machine's out-of-memory killer; the kit's maximal deck reached 33 GB on the top's GDS; the GDS matches the database); LVS 11 of 13 items pass (one top wire touches the partition's Metal4 at its north edge; the partition's inside is not shown clean while its own run is open) | Top level on the routed partition |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
 of both levels, the testbench and reference model (four runs pass, both figures within bounds; the
