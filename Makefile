@@ -166,10 +166,12 @@ picture:
 # budget from the register nearest the mean arrival of scan_clk, which the sign-off command picks one corner at a
 # time. With both corners loaded the round found 4 of the 33 tag inputs that sign-off then read 0.196 ns short of
 # hold at the fast corner; the fast round on its output found 31 and left hold met in every mode and corner.
+# At the top the partitions' supply pins then become top supply pins as well (supply_pins.tcl).
 ECO_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/eco
 ECO_ROUND = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
 ELECTRICAL_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/electrical_eco.tcl)
 CLOCK_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/clock_eco.tcl)
+SUPPLY_PINS = $(wildcard $(CURDIR)/flow/$(LEVEL)/supply_pins.tcl)
 CLOCK_ECO_IN = $(if $(ELECTRICAL_ECO),$(ECO_RESULTS)/6_2_eco_electrical,$(RESULTS_DIR)/6_final)
 FLOW_ECO_IN = $(if $(CLOCK_ECO),$(ECO_RESULTS)/6_2_eco_clock,$(CLOCK_ECO_IN))
 SHIFT_SDC = $(CURDIR)/constraints/$(LEVEL)/shift.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc
@@ -194,6 +196,10 @@ endif
 	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_2_eco_shift.odb
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift_fast CORNERS=fast ECO_ODB=$(ECO_RESULTS)/6_2_eco_shift.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_shift.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+ifneq ($(SUPPLY_PINS),)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(SUPPLY_PINS) RUN_LOG_NAME_STEM=6_2_eco_supply_pins \
+	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+endif
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -991,9 +991,14 @@ within 3%.
 
 The partition's rails rise to its TopMetal1 straps through a via stack at every crossing, and each
 stack blocks Metal2 to Metal5 across the strap's width. Its straps are therefore 2.2 um wide, a VDD
-and a VSS strap in every 41.5 um, each lying within one of the top's 4 um straps that join them. At 4 um the
-stacks covered 19% of the width, and global routing counted 12% fewer Metal2 and Metal4 tracks than
-at 2.2 um.
+and a VSS strap in every 41.5 um, each in line with one of the top's 4 um straps, which end at the
+partition's north edge and join it there. At 4 um the stacks covered 19% of the width, and global
+routing counted 12% fewer Metal2 and Metal4 tracks than at 2.2 um.
+
+Every partition supply strap is also one of the top's supply pins, at its own width and length, so
+that the chip's TopMetal2 feeds each partition wherever it crosses it. Fed only from the north edge,
+the partitions' 2.2 um straps carried their whole current down 1,527 um, and the top's static drop
+was 1.21% at the partitions' middle.
 
 Static IR drop is limited to 3% per rail in total. It is shared as 2% (24 mV at 1.2 V) inside the
 partition and 1% (12 mV) from the top's supply pins to the partition's pins and the top's cells,

@@ -409,3 +409,14 @@ routed partition, first whole sign-off run".
      - routing check passes; DRC not run to the end
      - 1.3891e7 um2 die
      - -
+   * - Top level placed and routed again on the routed partition's abstract
+     - 3f2007a
+     - bafoussam_sched
+     - floorplan to GDS on the routed partition's LEF and views, ECO, partition straps as top supply pins, sign-off groups but DRC, then DRC alone
+     - -0.000041 (signed off, 1 endpoint; modes slow and shift met)
+     - -0.000041
+     - +0.014
+     - 0 after 6 iterations, 3.75 m
+     - routing check passes
+     - 1.3891e7 um2 die
+     - -

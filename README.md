@@ -23,7 +23,8 @@ router's violations that are left in magenta, most of them in the middle of the 
 
 Not signed off, and the RTL is not frozen. The figures below come from the run records named in the
 last column; those of the first pass to GDS come from commit 2b9d351 (flow) on the RTL of commit 3f2007a,
-the RTL on main.
+the RTL on main, and those of the top laid out again from commit 1142d29 with the supply pin stage that
+the commit of its record adds.
 
 **Partition.** On its taller outline (1,422.5 x 1,527.12 um, 52.9% at global placement) the global route
 clears, but the detailed route had not converged: 18,836 router violations after pass 6 of its chunks
@@ -38,22 +39,24 @@ slew pins) are open. 97% of the router's violations lie in the middle fifth of t
 banks' report buses meet the copies' select logic; a lower placement density gave no fewer violations
 there.
 
-**Top.** The top's routed database (laid out on the partition's clock-stage abstract, die 6,500 x
-2,137.12 um) went through its ECO again on the routed partition's views, with the partition's GDS
-merged (runs/top_routed_partition.rst). In the sign-off command, setup and hold are met in every mode
-and corner (setup +0.066 ns, hold +0.025 ns), and the routing, antenna, power, function and logic
-checks pass; open are two slew pins and one capacitance pin, the static drop (1.21% against 1% per
-rail, with the routed partition's power), LVS (one wire at a partition's edge), the 121 ports that join
-a partition pin without a buffer, port skew in mode shift (1.315 ns against 1.2), two port budgets of the scan ports
-(one a listed fault of the command), and the partition's LEF, which differs from the clock-stage
-abstract that the top was laid out with; the top built again on the routed abstract routes clean (0
-violations after pass 13 and two antenna rounds), and its ECO and sign-off had not run when these
-figures were taken. The top's whole sign-off run was stopped by the machine's
-out-of-memory killer during its DRC (four deck parts of 5 to 14 GB each beside the partition's run), and
-a DRC run of its own was stopped the same way (the kit's maximal deck at 33 GB beside a flow run), so the
-top has no DRC result yet; the other groups ran again on their own (record).
+**Top.** The top was placed and routed again on the routed partition's abstract (die 6,500 x
+2,137.12 um; global route 3.75 m without overflow, detailed route clean after pass 13 and two antenna
+rounds) and taken through its ECO, with the partition's GDS merged (record "Top level placed and routed again on the routed partition's abstract").
+Each partition supply strap is now also one of the top's supply pins, where the chip's TopMetal2
+crosses it, and the static drop fell from 1.21% to 0.064% per rail. In the sign-off command the macros,
+IR, routing, antenna, power (358.1 mW), function and logic checks pass, hold is met in every mode and
+corner (+0.014 ns), and setup in every mode and corner but one, where one path into a partition's
+request word misses by 41 fs (mode fast, slow corner). Open are that path, one slew pin (an antenna
+diode on `cfg[60]`, 2.524 ns against 2.507), one register clock pin at 180 ps against 150 at the
+typical corner, port skew in mode shift (1.273 ns against 1.2), the 121 ports that join a partition pin
+without a buffer, the port budget of `scan_in[7]` (a listed fault of the command), and LVS, which cannot
+show the partition's inside clean while the partition's own run is open. The top's DRC on this layout had not
+ended when these figures were taken.
 
-**Own scripts** on the routed layouts of both levels: scan shift through all 8 chains passes, the
+**Own scripts.** On the top laid out again, scan shift (8 chains), the four-state simulation and the
+scan port budget (within the script's 10 ps tolerance) pass again; the three scripts that load both
+levels' databases had not run on it, and their figures below are those of the earlier top. On the
+routed layouts of both levels with the earlier top: scan shift through all 8 chains passes, the
 four-state simulation passes, IR drop of both levels together passes (1.47% VDD, 1.43% VSS against
 3%), the scan port budget passes within the script's 10 ps tolerance; flat timing fails (the
 partition's -2.391 ns, and -0.044 ns of hold at `ring_out_data[2]` in mode shift, which the command
@@ -74,8 +77,8 @@ sign-off runs.
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | +0.066 ns signed off after the ECO on the routed partition's views, every mode and corner met | Top level on the routed partition, first whole sign-off run |
-| hold slack | at least 0 | partition +0.0115 ns, top +0.025 ns, signed off in every mode and corner on the same layouts; flat timing of both levels -0.044 ns in mode shift at one top port | same two records; own script flat_timing |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.000041 ns signed off on the top laid out again on the routed partition's abstract (1 of 9,237 endpoints, into a partition's request word; modes slow +0.522 ns and shift +1.780 ns); +0.066 ns on the earlier top | Top level placed and routed again on the routed partition's abstract |
+| hold slack | at least 0 | partition +0.0115 ns, top +0.014 ns, signed off in every mode and corner; flat timing of both levels -0.044 ns in mode shift at one top port of the earlier top | Partition, first pass to GDS; Top level placed and routed again on the routed partition's abstract; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.994 ns mean, window 0.694 ns (5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level on the routed partition |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
@@ -83,10 +86,10 @@ sign-off runs.
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
 | detailed route, partition | clean | not converged: stopped after pass 6 and passes 0 to 2 again, 19,055 router violations; in the command's routing check 17,783 rule hits and 6,167 shorts; 189 antenna nets, not repaired | Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO on the routed partition's views; 2 slew pins (antenna diodes on `cfg[29]`), 1 capacitance pin (302.2 fF against 300), 121 ports without a buffer | Top level on the routed partition, first whole sign-off run |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; 1 slew pin (the antenna diode on `cfg[60]`, 2.524 ns against 2.507), 121 ports without a buffer | Top level placed and routed again on the routed partition's abstract |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
-| top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.2 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 1.21% on VDD and VSS at u_channel3 with the routed partition's views (an earlier top on the clock-stage views, 36.4 mW, passed) | Top level on the routed partition, first whole sign-off run |
+| top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
 | static IR drop, both levels together | 3% per rail | 1.47% VDD, 1.43% VSS on the routed layouts | own script ir_drop, Top level on the routed partition |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 78,897 without buffers and ties on the final netlist; 82,386 synthesized cells (RTL 3f2007a) | Partition, first pass to GDS |
 | equivalence, RTL match, structure, crossings, gate-level bench (both levels) | pass | pass on the final netlists of the first routed partition and of the top after its ECO | the two records above |
@@ -95,7 +98,7 @@ sign-off runs.
 | scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level on the routed partition |
 | LVS, partition | clean | first routed layout: 544 shorts, 9 of 10 items pass | Partition, first pass to GDS |
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
-| DRC and LVS, top | clean | DRC not run to its end (stopped twice by the machine's out-of-memory killer; the kit's maximal deck reached 33 GB on the top's GDS; the GDS matches the database); LVS 11 of 13 items pass (one top wire touches the partition's Metal4 at its north edge; the partition's inside is not shown clean while its own run is open) | Top level on the routed partition |
+| DRC and LVS, top | clean | DRC not run to its end on the earlier top (stopped twice by the machine's out-of-memory killer; the kit's maximal deck reached 33 GB on the top's GDS); LVS 12 of 13 items pass (the partition's inside is not shown clean while its own run is open) | Top level on the routed partition; Top level placed and routed again on the routed partition's abstract |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
 of both levels, the testbench and reference model (four runs pass, both figures within bounds; the
@@ -104,8 +107,8 @@ models of the macros, and the workload runs most of its controller cycles at the
 the power check needs), the unit tests with upset injection and copy comparison (44 top, 29
 partition), the constraints of modes fast, slow and shift, lock, design, bench, coverage and mutants
 at both levels, placement of both levels with copy separation, chains and channels held by the
-floorplan check, global routes of both levels without overflow, the top's routing, antenna check and
-setup and hold in every mode and corner (on the routed partition's views), the partition's power and IR
+floorplan check, global routes of both levels without overflow, the top's layout on the routed partition's
+abstract, its routing, antenna, macros and static drop checks and its hold in every mode and corner, the partition's power and IR
 drop in the sign-off command, and of the project's own sign-off scripts on the routed layouts: scan
 shift, four-state netlist simulation and IR drop of both levels (each script seen to fail on a bad
 input).
@@ -115,11 +118,10 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 59 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
-size against the sign-off setting; the top's layout on the routed partition's abstract (the command's
-macros check), its DRC and LVS, its static drop against 1% per rail, two slew and one capacitance pin, the 121 ports that join a partition
-pin without a buffer, its port skew in mode shift, and the two scan port budgets (`scan_in[7]`'s is
-listed as a fault of the command, with the script `offset_budget` in its place, which passes only
-within its 10 ps tolerance); flat timing (the partition's miss, and 44 ps of hold at one port in mode
+size against the sign-off setting; the top's setup miss of 41 fs, its DRC and LVS, one slew pin and one
+register clock pin at the typical corner, the 121 ports that join a partition pin without a buffer, its
+port skew in mode shift, and the port budget of `scan_in[7]` (listed as a fault of the command, with
+the script `offset_budget` in its place, which passes only within its 10 ps tolerance); flat timing (the partition's miss, and 44 ps of hold at one port in mode
 shift); the controller clock's mean insertion (4.994 ns against 5.1 +- 0.1) and the copies' 0.2 ns
 skew in the partition's tree; a whole sign-off run of the top to its end; `make views` as one command
 from a clean checkout; and the RTL freeze, which waits for the partition's route. The review rows
