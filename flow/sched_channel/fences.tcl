@@ -110,15 +110,6 @@ foreach copy {a b c} {
     }
   }
 
-  set insts [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } [dict get $rest $copy]]
-  set chunk [expr { ([llength $insts] + $triplets - 1) / $triplets }]
-  for { set triplet 0 } { $triplet < $triplets } { incr triplet } {
-    set xa [expr { $column + 3 * $triplet * $pitch }]
-    make_fence "copy_${copy}_state_${triplet}" \
-      [list [list $xa $state_bottom [expr { $xa + $width }] [expr { $state_bottom + $rest_band }]]] \
-      [lrange $insts [expr { $triplet * $chunk }] [expr { ($triplet + 1) * $chunk - 1 }]]
-  }
-
   # the dfi registers in a low band along the south edge under every triplet, like the copy state, so that
   # the lower banks start close to the edge and their spare logic settles next to the select logic, not in
   # a pool below them (a tall dfi stripe left 166 um of free rows there, and global routing overflowed in the
@@ -129,5 +120,66 @@ foreach copy {a b c} {
     set xa [expr { $column + 3 * $triplet * $pitch }]
     make_fence "copy_${copy}_dfi_${triplet}" [list [list $xa $y0 [expr { $xa + $width }] [expr { $y0 + $dfi_band }]]] \
       [lrange $insts [expr { $triplet * $chunk }] [expr { ($triplet + 1) * $chunk - 1 }]]
+  }
+}
+
+# copy state across the triplets, west to east
+# Dealt out by name, the state put the timing set at the west edge and the rank state beside it, and their
+# fanout to every bank and to the select logic crossed the middle of the core. With STATE_ORDER = placement a
+# trial global placement without these fences first places each register near its loads, and the registers
+# go to the triplets in the order of their mean x over the three copies.
+proc state_key { name } {
+  regsub $::env(COPY_REGEXP) [string map {\\ ""} $name] "" key
+  return $key
+}
+
+proc state_position { name } {
+  set key [state_key $name]
+  if { [dict exists $::state_position $key] } {
+    return [dict get $::state_position $key]
+  }
+  return 0.0
+}
+
+set ::state_position [dict create]
+if { [info exists ::env(STATE_ORDER)] && $::env(STATE_ORDER) eq "placement" } {
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    dict set status $inst [$inst getPlacementStatus]
+  }
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+  foreach copy {a b c} {
+    foreach inst [dict get $rest $copy] {
+      set box [$inst getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      dict set ::state_position [state_key [$inst getName]] [expr { [state_position [$inst getName]] + $x }]
+    }
+  }
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+}
+
+proc state_order { a b } {
+  set difference [expr { [state_position [$a getName]] - [state_position [$b getName]] }]
+  if { $difference != 0.0 } {
+    return [expr { $difference < 0 ? -1 : 1 }]
+  }
+  return [string compare [$a getName] [$b getName]]
+}
+
+foreach copy {a b c} {
+  set column [expr { $left + [lsearch {a b c} $copy] * $pitch }]
+  set insts [lsort -command state_order [dict get $rest $copy]]
+  set chunk [expr { ([llength $insts] + $triplets - 1) / $triplets }]
+  for { set triplet 0 } { $triplet < $triplets } { incr triplet } {
+    set xa [expr { $column + 3 * $triplet * $pitch }]
+    set members [lrange $insts [expr { $triplet * $chunk }] [expr { ($triplet + 1) * $chunk - 1 }]]
+    make_fence "copy_${copy}_state_${triplet}" \
+      [list [list $xa $state_bottom [expr { $xa + $width }] [expr { $state_bottom + $rest_band }]]] $members
+    if { $copy eq "a" } {
+      utl::report "copy state triplet $triplet: [state_key [[lindex $members 0] getName]] to\
+        [state_key [[lindex $members end] getName]]"
+    }
   }
 }

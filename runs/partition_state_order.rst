@@ -1,0 +1,87 @@
+Partition, copy state dealt to the triplets by a trial placement
+================================================================
+
+The partition on its taller outline, RTL of 3f2007a, the flow of commit 1142d29 with
+``STATE_ORDER = placement`` (flow/sched_channel/fences.tcl), 8 threads, its own build folder. The
+first routed layout (record "Partition, first pass to GDS and sign-off on an unconverged route")
+left 97% of the router's violations in the middle fifth of the core, and this run tries the first
+cause found there.
+
+.. image:: partition_state_order.png
+
+The picture is the database after the clock tree, drawn as in the earlier records.
+
+Cause
+-----
+
+Each copy's own state (465 flops a copy outside the banks: the copy's ``state`` vector of 228 bits,
+the timing set ``cfg_timing_q`` of 82, the two ranks' state of 64 each, and a few flags) is split
+into eight equal parts, one in each triplet of the state band. The parts were taken in name order,
+so on the first routed layout the timing set stood in the westmost triplet (x 14 to 208 um), the
+ranks' state in the next three (x 190 to 568 um) and the ``state`` vector east of them, although the
+timing set and the ranks' state feed every bank and the select logic. Counting the final database's
+cells by module (a script read in OpenROAD, not committed), all of the ranks' 4,300 cells lay west of
+x = 900 um, and the region of the router's violations held the densest logic of the core (68%
+against 59% elsewhere, 0.165 signal pins per um2 against 0.125, in 50 um bins).
+
+Fix
+---
+
+With ``STATE_ORDER = placement``, the floorplan hook that builds the copy fences first runs a global
+placement with the bank and DFI fences only, reads where each copy state register settles, and deals
+the registers to the triplets from west to east in the order of their mean x over the three copies,
+so that the three copies of a register still share a triplet. The cells are then unplaced again, and
+the flow goes on as before. The log names each triplet's first and last register (copy A)::
+
+   copy state triplet 0: u_reset_sync/stage1_q$_DFF_PN0_ to cfg_timing_q[65]$_DFF_PN1_
+   copy state triplet 3: state[1922]$_DFF_PN0_ to rank_0/state[35]$_DFF_PN0_
+   copy state triplet 7: next_state[1875]$_DFF_PN0_ to rank_1/state[60]$_DFF_PN0_
+
+The ranks' state now lies in the eastern half, and the select logic's mean x moved from about 790 to
+about 630 um.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - by name (first routed layout)
+     - by trial placement (this run)
+   * - placement wirelength (HPWL)
+     - 7.557 m
+     - 7.265 m
+   * - after the tree, OpenSTA with placement parasitics, ``test_mode`` and ``scan_en`` held at 0
+     - -0.25 ns, TNS -3.50 ns, 49 endpoints
+     - -0.73 ns, TNS -53.61 ns, 253 endpoints
+   * - global route
+     - 10.18 m, 0 overflow after 17 extra iterations
+     - 9.87 m, 0 overflow after 9
+   * - Metal2 to Metal5 use at global route
+     - 74.3%, 68.2%, 57.3%, 31.4%
+     - 74.3%, 66.9%, 55.6%, 27.6%
+   * - detailed route, pass 0
+     - 119,399
+     - 106,247
+   * - pass 1
+     - 88,365
+     - 77,966
+   * - pass 2
+     - 84,977
+     - 74,791
+
+The worst paths after the tree are the same kind in both: a copy's ``state[1877]`` fans out across
+the whole core to every bank and ends, through the bank's logic and voter, at a bank's hit select or
+report register. One placement each cannot separate the ordering from the placement's own spread,
+which earlier records put at up to 1.2 ns on one RTL.
+
+A second trial held back 0.45 of Metal2 and 0.2 of Metal3 at global route on this placement, as the
+route that converged on the earlier RTL did; its overflow was not cleared after 26 extra iterations
+(15 minutes), and it was stopped to free memory for the top's DRC.
+
+Each of the router's first three passes left 11 to 12% fewer violations than on the first routed
+layout. The route was then stopped in its pass 3 (31 minutes a pass, 8 threads), before the first
+chunk had saved its database: a watch on the machine's free memory stopped it when the top's DRC
+deck (31 GB) and a second deck part (7 GB) left 0.7 GB free, so that the top's DRC could end. It was started again from the same global route once that DRC
+had ended.
