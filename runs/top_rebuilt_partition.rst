@@ -158,6 +158,42 @@ Not done
 --------
 
 None of these last misses was repaired: the partition is to change (its route has not converged), and
-the top will be laid out again on its next abstract. The top's DRC on this layout was started in a
-run of its own after these groups (2 threads, beside the partition's route trial); its result is not
-part of this record.
+the top will be laid out again on its next abstract.
+
+DRC
+---
+
+``signoff run signoff/bafoussam_sched.toml --only drc -j 2``, its own folder, with a raised
+out-of-memory score, beside the partition's route trial (8 threads). The kit's maximal deck part grew
+to 32.9 GB, and the machine's out-of-memory killer stopped it after about an hour, as on the earlier
+top; a watch on free memory had stopped the partition's route a moment before. The other parts ran
+to their end (2 h 49 min in all), and the command gave no verdict:
+
+.. code-block:: text
+
+   OPEN  drc          2 of 3 items passed, 10131 s
+           error run: klayout exited with -9: no output; see .../drc/extra.log
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+The reports that the finished parts wrote hold 21,710 markers (counted by rule and place from the
+deck's own report files, by a script that is not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - markers
+   * - inside the partitions
+     - M2.b 9,350, M4.b 1,783, M3.b 1,073, M5.b 308, M2.a 216, M5.e 104, V2.b 9, V4.a 4: the
+       router's violations of the partition's unconverged route, four times its own run's figures;
+       and ``metal1_pin_Offgrid`` 3,072, 768 in each partition, all inside its queue SRAM (the kit's
+       macro), which the partition's own run leaves as a black box and the top's run checks, since
+       the SRAM is not placed at the top level
+   * - the top's own area
+     - M2.b 5,791 and NW.b1 27, all at y 1,863.54 um, where each FIFO's 256x32 and 256x16 SRAMs abut
+       back to back: the two macros' Metal2 shapes stand 0.06 um apart across the line
+       (``edge-pair: (5203.074,1863.51;5203.385,1863.51)|(5203.475,1863.57;5203.275,1863.57)``)
+
+The SRAMs were placed with their backs touching (flow/bafoussam_sched/macros.tcl). Each kit SRAM
+brings its Metal2 and n-well within 0.03 um of its edge, so the stack needs a gap between them; that
+change goes into the next top layout, with the partition's next abstract.

@@ -37,7 +37,11 @@ mutants 19 of 19 and 19 of 20, logic, crossings, grid, power 80.6 mW, IR drop 0.
 (setup -2.391 ns in mode fast at the slow corner, modes slow and shift and all hold met) and electrical (6
 slew pins) are open. 97% of the router's violations lie in the middle fifth of the core, where the
 banks' report buses meet the copies' select logic; a lower placement density gave no fewer violations
-there.
+there. Dealing the copies' own state to the triplets in the order of a trial placement instead of by
+name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in each of the router's first three
+passes and a global route 3% shorter, with setup after the tree at -0.73 ns against -0.25 (record
+"Partition, copy state dealt to the triplets by a trial placement"); its full first chunk is running
+again, and the flow keeps the order by name until a route decides.
 
 **Top.** The top was placed and routed again on the routed partition's abstract (die 6,500 x
 2,137.12 um; global route 3.75 m without overflow, detailed route clean after pass 13 and two antenna
@@ -50,8 +54,10 @@ request word misses by 41 fs (mode fast, slow corner). Open are that path, one s
 diode on `cfg[60]`, 2.524 ns against 2.507), one register clock pin at 180 ps against 150 at the
 typical corner, port skew in mode shift (1.273 ns against 1.2), the 121 ports that join a partition pin
 without a buffer, the port budget of `scan_in[7]` (a listed fault of the command), and LVS, which cannot
-show the partition's inside clean while the partition's own run is open. The top's DRC on this layout had not
-ended when these figures were taken.
+show the partition's inside clean while the partition's own run is open. The top's DRC has no verdict: the kit's
+maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
+parts found, besides the partitions' own violations, 5,791 Metal2 spacing markers where each FIFO's two
+SRAMs abut back to back, which the next top layout must space apart.
 
 **Own scripts.** On the top laid out again, scan shift (8 chains), the four-state simulation and the
 scan port budget (within the script's 10 ps tolerance) pass again; the three scripts that load both
@@ -98,7 +104,7 @@ sign-off runs.
 | scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level on the routed partition |
 | LVS, partition | clean | first routed layout: 544 shorts, 9 of 10 items pass | Partition, first pass to GDS |
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
-| DRC and LVS, top | clean | DRC not run to its end on the earlier top (stopped twice by the machine's out-of-memory killer; the kit's maximal deck reached 33 GB on the top's GDS); LVS 12 of 13 items pass (the partition's inside is not shown clean while its own run is open) | Top level on the routed partition; Top level placed and routed again on the routed partition's abstract |
+| DRC and LVS, top | clean | no DRC verdict (the kit's maximal deck stopped by the out-of-memory killer at 32.9 GB, three times in all); the other deck parts: the partitions' own violations, 3,072 off-grid Metal1 pins inside the partitions' queue SRAMs, and 5,791 Metal2 spacing markers where the FIFO SRAMs abut; LVS 12 of 13 items pass (the partition's inside is not shown clean while its own run is open) | Top level placed and routed again on the routed partition's abstract |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
 of both levels, the testbench and reference model (four runs pass, both figures within bounds; the
@@ -118,7 +124,8 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 59 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
-size against the sign-off setting; the top's setup miss of 41 fs, its DRC and LVS, one slew pin and one
+size against the sign-off setting; the top's setup miss of 41 fs, its DRC (no verdict; the FIFO SRAMs abut back to back and need a
+gap) and LVS, one slew pin and one
 register clock pin at the typical corner, the 121 ports that join a partition pin without a buffer, its
 port skew in mode shift, and the port budget of `scan_in[7]` (listed as a fault of the command, with
 the script `offset_budget` in its place, which passes only within its 10 ps tolerance); flat timing (the partition's miss, and 44 ps of hold at one port in mode
