@@ -162,7 +162,9 @@ routed or signed-off database, and later work will run them.
        round pads the port registers among them (Top level, status register clock and chain 7's scan
        ports), and the rest waits for the clock stage. On the routed layouts of both levels the flat
        clock script gives 4.994 ns mean insertion at the slow corner over 28,140 clock pins, within a
-       0.694 ns window, 6 ps under the target's band, which stays open (Top level on the routed partition, first whole sign-off run).
+       0.694 ns window, 6 ps under the target's band (Top level on the routed partition, first whole
+       sign-off run), and with the top laid out again on the routed partition's abstract 4.982 ns
+       within 0.666 ns, 18 ps under the band, which stays open (Top level placed and routed again on the routed partition's abstract).
    * - R12
      - The loop was given 6.2 ns, but clock to output (0.37 ns), setup (0.34 ns), uncertainty and
        derates leave 6.0 ns at zero skew and about 5.2 ns at 0.8 ns of skew. Nothing tied bit n of
@@ -192,7 +194,10 @@ routed or signed-off database, and later work will run them.
        setup path of mode ``fast`` runs from the read side's skid count to the partition's request
        word and misses by 0.495 ns (Top level, hold ECO as a flow variant). On the top after its ECO
        on the routed partition's views, setup is met in every mode and corner, worst +0.066 ns
-       (Top level on the routed partition, first whole sign-off run).
+       (Top level on the routed partition, first whole sign-off run). Laid out again on the routed
+       partition's abstract, the same path misses by 41 fs in mode fast at the slow corner, against
+       the 2.674 ns of setup that the partition's view asks at its request word, which stays open
+       (Top level placed and routed again on the routed partition's abstract).
    * - R14
      - With both ports on one edge, the back-to-back stack points one port of each SRAM away from its
        logic (72 nets a channel across 274 um of SRAM). Metal5 runs east to west and cannot cross the
@@ -206,7 +211,10 @@ routed or signed-off database, and later work will run them.
        route clears its overflow after 5 iterations (Top level, north arm and global route). The
        detailed route converges to 0 violations and the sign-off command's routing check passes on
        it (Top level, detailed routing, and Top level, hold ECO as a flow variant), and again after
-       the ECO on the routed partition's views (Top level on the routed partition, first whole sign-off run).
+       the ECO on the routed partition's views (Top level on the routed partition, first whole sign-off run),
+       and on the top laid out again on the routed partition's abstract. There the DRC deck's finished
+       parts find Metal2 spacing markers along the line where each stack's two SRAMs abut back to back,
+       so the next layout leaves a gap between them (Top level placed and routed again on the routed partition's abstract).
    * - R15
      - AW was accepted without regard to the write data, and a WRITE could be issued on DFI before
        the data-path block held its data.

@@ -151,8 +151,22 @@ with the partition's folder of its whole run:
    * - four_state
      - PASS: no control output unknown after reset, partition in modes fast and slow and the top
 
-Not run on this layout: ir_drop, clock_tree and flat_timing, which load both levels' databases, since
-the top's DRC deck needed the memory; their figures in the README are those of the earlier top.
+   * - ir_drop
+     - PASS: both levels together 0.070% VDD and 0.063% VSS against 3% (the top's share 0.064%, the
+       partitions' 0.070%), against 1.47% and 1.43% on the earlier top
+   * - clock_tree
+     - FAIL: controller clock at the slow corner 4.982 ns mean over 28,140 clock pins (top registers
+       5.097, partition registers 4.973, SRAM clock pins 5.036) against 5.1 +- 0.1, window 4.633 to
+       5.299 ns; copies of one partition register up to 0.215 ns apart (the partition's own tree)
+   * - flat_timing
+     - FAIL: setup -2.391 ns in mode fast at the slow corner inside each partition copy (TNS -4,539
+       ns), the partition's own miss; hold -0.067 ns in mode shift at the fast corner at the port
+       ``axi_arready`` (the earlier top: -0.044 ns at ``ring_out_data[2]``), which the command reads
+       met, for the reason given in the pending row; 6 unconstrained endpoints in mode shift, as on the
+       earlier top: the first stages of the reset hold synchronizers (``u_mc_reset_a/u_hold/stage1_q`` and five more)
+
+ir_drop, clock_tree and flat_timing ran after the DRC run, once the memory was free
+(``make signoff-ir_drop signoff-clock_tree signoff-flat_timing`` with the same folders).
 
 Not done
 --------

@@ -59,19 +59,14 @@ maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third ti
 parts found, besides the partitions' own violations, 5,791 Metal2 spacing markers where each FIFO's two
 SRAMs abut back to back, which the next top layout must space apart.
 
-**Own scripts.** On the top laid out again, scan shift (8 chains), the four-state simulation and the
-scan port budget (within the script's 10 ps tolerance) pass again; the three scripts that load both
-levels' databases had not run on it, and their figures below are those of the earlier top. On the
-routed layouts of both levels with the earlier top: scan shift through all 8 chains passes, the
-four-state simulation passes, IR drop of both levels together passes (1.47% VDD, 1.43% VSS against
-3%), the scan port budget passes within the script's 10 ps tolerance; flat timing fails (the
-partition's -2.391 ns, and -0.044 ns of hold at `ring_out_data[2]` in mode shift, which the command
-reads met) and the controller clock script fails (mean insertion 4.994 ns against 5.1 +- 0.1, copies
-0.215 ns apart against 0.2). The hand-off views were collected from these databases (`make
-LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then
-`scripts/collect_views.sh`); `make views` as one command also places and routes the top again, since
-its stages depend on the partition's LEF, which is now the routed one, and that had not ended when
-these figures were taken.
+**Own scripts** on the routed partition and the top laid out again on its abstract: scan shift
+through all 8 chains passes, the four-state simulation passes, IR drop of both levels together passes
+(0.070% VDD, 0.063% VSS against 3%, with the partitions' straps as top supply pins), the scan port
+budget passes within the script's 10 ps tolerance; flat timing fails (the partition's -2.391 ns, and
+-0.067 ns of hold at `axi_arready` in mode shift, which the command reads met) and the controller clock
+script fails (mean insertion 4.982 ns against 5.1 +- 0.1, copies 0.215 ns apart against 0.2). The
+hand-off views were collected from the earlier top's databases (`make LEVEL=bafoussam_sched abstract
+ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then `scripts/collect_views.sh`) and not yet from this one.
 
 A CI run from a clean clone on commit 2b9d351 passed ("ci: 10 passed, 0 failed", one listed miss, the
 floorplan check at global placement) in 42 minutes at the lowest priority, on a machine busy with
@@ -84,8 +79,8 @@ sign-off runs.
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
 | setup slack, slow corner, mode fast, top | at least 0 | -0.000041 ns signed off on the top laid out again on the routed partition's abstract (1 of 9,237 endpoints, into a partition's request word; modes slow +0.522 ns and shift +1.780 ns); +0.066 ns on the earlier top | Top level placed and routed again on the routed partition's abstract |
-| hold slack | at least 0 | partition +0.0115 ns, top +0.014 ns, signed off in every mode and corner; flat timing of both levels -0.044 ns in mode shift at one top port of the earlier top | Partition, first pass to GDS; Top level placed and routed again on the routed partition's abstract; own script flat_timing |
-| controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.994 ns mean, window 0.694 ns (5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level on the routed partition |
+| hold slack | at least 0 | partition +0.0115 ns, top +0.014 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Partition, first pass to GDS; Top level placed and routed again on the routed partition's abstract; own script flat_timing |
+| controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
@@ -96,12 +91,12 @@ sign-off runs.
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
-| static IR drop, both levels together | 3% per rail | 1.47% VDD, 1.43% VSS on the routed layouts | own script ir_drop, Top level on the routed partition |
+| static IR drop, both levels together | 3% per rail | 0.070% VDD, 0.063% VSS on the routed layouts (1.47% and 1.43% before the partitions' straps became top supply pins) | own script ir_drop, Top level placed and routed again on the routed partition's abstract |
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 78,897 without buffers and ties on the final netlist; 82,386 synthesized cells (RTL 3f2007a) | Partition, first pass to GDS |
 | equivalence, RTL match, structure, crossings, gate-level bench (both levels) | pass | pass on the final netlists of the first routed partition and of the top after its ECO | the two records above |
 | line and branch coverage | 90% | 99.7% / 99.1% partition (whole sign-off run), 99.2% / 97.7% top (its sign-off groups on the routed partition's views) | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | partition 19 of 19 / 19 of 20 (whole sign-off run); top 29 of 30 / 18 of 20 (its sign-off groups on the routed partition's views) | sign-off mutants |
-| scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level on the routed partition |
+| scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level placed and routed again on the routed partition's abstract |
 | LVS, partition | clean | first routed layout: 544 shorts, 9 of 10 items pass | Partition, first pass to GDS |
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
 | DRC and LVS, top | clean | no DRC verdict (the kit's maximal deck stopped by the out-of-memory killer at 32.9 GB, three times in all); the other deck parts: the partitions' own violations, 3,072 off-grid Metal1 pins inside the partitions' queue SRAMs, and 5,791 Metal2 spacing markers where the FIFO SRAMs abut; LVS 12 of 13 items pass (the partition's inside is not shown clean while its own run is open) | Top level placed and routed again on the routed partition's abstract |
@@ -128,9 +123,9 @@ size against the sign-off setting; the top's setup miss of 41 fs, its DRC (no ve
 gap) and LVS, one slew pin and one
 register clock pin at the typical corner, the 121 ports that join a partition pin without a buffer, its
 port skew in mode shift, and the port budget of `scan_in[7]` (listed as a fault of the command, with
-the script `offset_budget` in its place, which passes only within its 10 ps tolerance); flat timing (the partition's miss, and 44 ps of hold at one port in mode
-shift); the controller clock's mean insertion (4.994 ns against 5.1 +- 0.1) and the copies' 0.2 ns
-skew in the partition's tree; a whole sign-off run of the top to its end; `make views` as one command
+the script `offset_budget` in its place, which passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one port in mode
+shift); the controller clock's mean insertion (4.982 ns against 5.1 +- 0.1) and the copies' 0.2 ns
+skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more memory than this machine had beside other runs; `make views` as one command
 from a clean checkout; and the RTL freeze, which waits for the partition's route. The review rows
 R21 and R22 change the plan and have not had an independent reading. Surviving mutants without a better test in the sign-off bench: the
 partition's tag FIFO output register without reset (the top's tag slice does not define its data while
