@@ -880,8 +880,8 @@ first synthesis.
      - the four partitions in a row, 10 um from the south edge, with 30 um plain channels
    * - north arm
      - full width x 600 um
-     - per channel a 256x32 (R0, pins south) and a 256x16 (MX, pins north) back to back above its
-       partition, a strip below for the read side and the partition interface, a strip above for the
+     - per channel a 256x32 (R0, pins south) and a 256x16 (MX, pins north) back to back, one row
+       (3.78 um) apart, above its partition, a strip below for the read side and the partition interface, a strip above for the
        write side and the AXI front end
    * - notch
      - 700 x 1,537.12 um

@@ -209,5 +209,7 @@ deck's own report files, by a script that is not committed):
        (``edge-pair: (5203.074,1863.51;5203.385,1863.51)|(5203.475,1863.57;5203.275,1863.57)``)
 
 The SRAMs were placed with their backs touching (flow/bafoussam_sched/macros.tcl). Each kit SRAM
-brings its Metal2 and n-well within 0.03 um of its edge, so the stack needs a gap between them; that
-change goes into the next top layout, with the partition's next abstract.
+brings its Metal2 and n-well within 0.03 um of its edge, so the stack needs a gap between them. The
+script now places the 256x16 one row (3.78 um) above the 256x32; the top's floorplan stage was run
+with it (each 256x32 ends at y 1,863.54 um and its 256x16 starts at 1,867.32 um, and the grid joins
+all 272 partition straps), and the rest of the top's flow waits for the partition's next abstract.

@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # 256x32 with pins south over the 256x16 with pins north, backs touching, the lower strip below them
+  # 256x32 with pins south under the 256x16 with pins north, back to back, the lower strip below them
+  # The two stand a row apart: each kit SRAM draws Metal2 and n-well within 0.03 um of its edge, and with
+  # their backs touching the deck found Metal2 and n-well spacing errors all along the joint.
   regexp {u_fifo([0-9]+)} $name -> channel
   set sram_width [expr { [$master getWidth] / double($dbu) }]
   set sram_height [expr { [$master getHeight] / double($dbu) }]
@@ -31,7 +33,7 @@ foreach inst [$block getInsts] {
   if { [string match *256x32* [$master getName]] } {
     place_macro -macro_name [$inst getName] -location [list $x [expr { $middle - $sram_height }]] -orientation R0 -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $middle] -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location [list $x [expr { $middle + 3.78 }]] -orientation MX -exact
   }
   $inst setPlacementStatus FIRM
 }

@@ -57,7 +57,7 @@ without a buffer, the port budget of `scan_in[7]` (a listed fault of the command
 show the partition's inside clean while the partition's own run is open. The top's DRC has no verdict: the kit's
 maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
 parts found, besides the partitions' own violations, 5,791 Metal2 spacing markers where each FIFO's two
-SRAMs abut back to back, which the next top layout must space apart.
+SRAMs abut back to back; the floorplan script now leaves a row between them, for the next top layout.
 
 **Own scripts** on the routed partition and the top laid out again on its abstract: scan shift
 through all 8 chains passes, the four-state simulation passes, IR drop of both levels together passes
@@ -65,8 +65,9 @@ through all 8 chains passes, the four-state simulation passes, IR drop of both l
 budget passes within the script's 10 ps tolerance; flat timing fails (the partition's -2.391 ns, and
 -0.067 ns of hold at `axi_arready` in mode shift, which the command reads met) and the controller clock
 script fails (mean insertion 4.982 ns against 5.1 +- 0.1, copies 0.215 ns apart against 0.2). The
-hand-off views were collected from the earlier top's databases (`make LEVEL=bafoussam_sched abstract
-ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then `scripts/collect_views.sh`) and not yet from this one.
+hand-off views were collected from these databases (`make LEVEL=bafoussam_sched abstract
+ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then `scripts/collect_views.sh`); the top's LEF now carries
+the partitions' straps among its supply pins (452 VDD shapes).
 
 A CI run from a clean clone on commit 2b9d351 passed ("ci: 10 passed, 0 failed", one listed miss, the
 floorplan check at global placement) in 42 minutes at the lowest priority, on a machine busy with
@@ -119,8 +120,8 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 59 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
-size against the sign-off setting; the top's setup miss of 41 fs, its DRC (no verdict; the FIFO SRAMs abut back to back and need a
-gap) and LVS, one slew pin and one
+size against the sign-off setting; the top's setup miss of 41 fs, its DRC (no verdict; the FIFO SRAMs abutted back to back, and stand a
+row apart in the next layout) and LVS, one slew pin and one
 register clock pin at the typical corner, the 121 ports that join a partition pin without a buffer, its
 port skew in mode shift, and the port budget of `scan_in[7]` (listed as a fault of the command, with
 the script `offset_budget` in its place, which passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one port in mode
