@@ -7,47 +7,26 @@ set tech [[ord::get_db] getTech]
 set layer [$tech findLayer TopMetal1]
 set overlap [expr { 10 * $dbu }]
 
+source $::env(PROJECT_FLOW_DIR)/bafoussam_sched/partition_pins.tcl
+
 set joined 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "sched_channel" } {
-    continue
-  }
-  if { [$inst getOrient] ne "R0" } {
-    utl::error FLW 9 "[$inst getName] is not R0"
-  }
-  lassign [$inst getLocation] origin_x origin_y
-  set partition_top [[$inst getBBox] yMax]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ni {POWER GROUND} } {
-      continue
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if { [$geometry getTechLayer] ne $layer } {
-          continue
-        }
-        set pin_x0 [expr { $origin_x + [$geometry xMin] }]
-        set pin_x1 [expr { $origin_x + [$geometry xMax] }]
-        set pin_y1 [expr { $origin_y + [$geometry yMax] }]
-        set strap ""
-        foreach swire [$net getSWires] {
-          foreach box [$swire getWires] {
-            if { [$box getTechLayer] eq $layer && [$box xMin] <= $pin_x0 && [$box xMax] >= $pin_x1 \
-                 && [$box yMin] >= $partition_top && [$box yMin] - $partition_top < 4 * $overlap } {
-              set strap $box
-              break
-            }
-          }
-        }
-        if { $strap eq "" } {
-          utl::error FLW 8 "no top strap of [$net getName] over [$inst getName] at x [expr { $pin_x0 / double($dbu) }]"
-        }
-        set swire [lindex [$net getSWires] 0]
-        odb::dbSBox_create $swire $layer $pin_x0 [expr { $pin_y1 - $overlap }] $pin_x1 [expr { [$strap yMin] + $overlap }] STRIPE
-        incr joined
+foreach pin [partition_supply_pins $layer] {
+  lassign $pin net pin_x0 pin_y0 pin_x1 pin_y1 partition_top
+  set strap ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] eq $layer && [$box xMin] <= $pin_x0 && [$box xMax] >= $pin_x1 \
+           && [$box yMin] >= $partition_top && [$box yMin] - $partition_top < 4 * $overlap } {
+        set strap $box
+        break
       }
     }
   }
+  if { $strap eq "" } {
+    utl::error FLW 8 "no top strap of [$net getName] over a partition at x [expr { $pin_x0 / double($dbu) }]"
+  }
+  set swire [lindex [$net getSWires] 0]
+  odb::dbSBox_create $swire $layer $pin_x0 [expr { $pin_y1 - $overlap }] $pin_x1 [expr { [$strap yMin] + $overlap }] STRIPE
+  incr joined
 }
 utl::report "partition supply pins joined to the top grid: $joined"

@@ -6,41 +6,20 @@
 # The pins add no metal and route nothing, so they go in after routing, on ECO_ODB, written back to ECO_OUT.
 read_db $::env(ECO_ODB)
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source $::env(PROJECT_FLOW_DIR)/bafoussam_sched/partition_pins.tcl
 set layer [[[ord::get_db] getTech] findLayer TopMetal1]
 
 set added 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] ne "sched_channel" } {
-    continue
+foreach shape [partition_supply_pins $layer] {
+  lassign $shape net x0 y0 x1 y1
+  set port [lindex [$net getBTerms] 0]
+  if { $port eq "" } {
+    utl::error FLW 11 "[$net getName] has no top supply pin"
   }
-  if { [$inst getOrient] ne "R0" } {
-    utl::error FLW 10 "[$inst getName] is not R0"
-  }
-  lassign [$inst getLocation] origin_x origin_y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ni {POWER GROUND} } {
-      continue
-    }
-    set port [lindex [$net getBTerms] 0]
-    if { $port eq "" } {
-      utl::error FLW 11 "[$net getName] has no top supply pin"
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if { [$geometry getTechLayer] ne $layer } {
-          continue
-        }
-        set pin [odb::dbBPin_create $port]
-        odb::dbBox_create $pin $layer [expr { $origin_x + [$geometry xMin] }] [expr { $origin_y + [$geometry yMin] }] \
-          [expr { $origin_x + [$geometry xMax] }] [expr { $origin_y + [$geometry yMax] }]
-        $pin setPlacementStatus FIRM
-        incr added
-      }
-    }
-  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
+  incr added
 }
 if { $added == 0 } {
   utl::error FLW 12 "no partition supply pin on TopMetal1"
