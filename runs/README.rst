@@ -423,11 +423,11 @@ routed partition, first whole sign-off run".
    * - Partition, copy state dealt to the triplets by a trial placement
      - 3f2007a
      - sched_channel
-     - copy state fences in the order of a trial placement, clock tree, global route, detailed route stopped in pass 3; global route with Metal2 0.45 stopped
+     - copy state fences in the order of a trial placement, clock tree, global route, detailed route to pass 3 (stopped once for memory, then again from global route); global route with Metal2 0.45 stopped
      - -0.73 (after the tree, OpenSTA, test_mode held; -0.25 by name)
      - -53.61
      - +0.05
      - 0 after 9 iterations, 9.87 m
-     - 74,791 after pass 2 (84,977 by name)
+     - 22,642 after pass 3 (35,417 by name)
      - 1,422.5 x 1,527.12 um
      - -

@@ -70,6 +70,9 @@ Results
    * - pass 2
      - 84,977
      - 74,791
+   * - pass 3
+     - 35,417
+     - 22,642
 
 The worst paths after the tree are the same kind in both: a copy's ``state[1877]`` fans out across
 the whole core to every bank and ends, through the bank's logic and voter, at a bank's hit select or
@@ -83,5 +86,8 @@ route that converged on the earlier RTL did; its overflow was not cleared after 
 Each of the router's first three passes left 11 to 12% fewer violations than on the first routed
 layout. The route was then stopped in its pass 3 (31 minutes a pass, 8 threads), before the first
 chunk had saved its database: a watch on the machine's free memory stopped it when the top's DRC
-deck (31 GB) and a second deck part (7 GB) left 0.7 GB free, so that the top's DRC could end. It was started again from the same global route once that DRC
-had ended.
+deck (31 GB) and a second deck part (7 GB) left 0.7 GB free, so that the top's DRC could end. Started again from the same global route once that DRC had ended,
+it repeated passes 0 to 2 to the violation (106,247, 77,966 and 74,791), as the router does at a
+fixed thread count. Its pass 3 left 22,642 violations, 36% fewer than the 35,417 of the first
+routed layout's pass 3 and close to that route's 21,196 after pass 5. The route's later passes were
+still running when this record was written.

@@ -38,10 +38,11 @@ mutants 19 of 19 and 19 of 20, logic, crossings, grid, power 80.6 mW, IR drop 0.
 slew pins) are open. 97% of the router's violations lie in the middle fifth of the core, where the
 banks' report buses meet the copies' select logic; a lower placement density gave no fewer violations
 there. Dealing the copies' own state to the triplets in the order of a trial placement instead of by
-name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in each of the router's first three
-passes and a global route 3% shorter, with setup after the tree at -0.73 ns against -0.25 (record
-"Partition, copy state dealt to the triplets by a trial placement"); its full first chunk is running
-again, and the flow keeps the order by name until a route decides.
+name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in the router's first three passes and
+36% fewer after its pass 3 (22,642 against 35,417), with a global route 3% shorter and setup after the
+tree at -0.73 ns against -0.25 (record "Partition, copy state dealt to the triplets by a trial
+placement"); its route was still running, and the flow keeps the order by name until a route
+decides.
 
 **Top.** The top was placed and routed again on the routed partition's abstract (die 6,500 x
 2,137.12 um; global route 3.75 m without overflow, detailed route clean after pass 13 and two antenna
@@ -69,9 +70,8 @@ hand-off views were collected from these databases (`make LEVEL=bafoussam_sched 
 ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then `scripts/collect_views.sh`); the top's LEF now carries
 the partitions' straps among its supply pins (452 VDD shapes).
 
-A CI run from a clean clone on commit 2b9d351 passed ("ci: 10 passed, 0 failed", one listed miss, the
-floorplan check at global placement) in 42 minutes at the lowest priority, on a machine busy with
-sign-off runs.
+A CI run from a clean clone on commit 8f94462 passed ("ci: 10 passed, 0 failed", one listed miss, the
+floorplan check at global placement) in 39 minutes at the lowest priority, beside a partition route.
 
 | target | specification | measured | run |
 |---|---|---|---|
