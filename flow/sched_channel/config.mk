@@ -44,8 +44,9 @@ export PDN_TCL = $(PROJECT_FLOW_DIR)/sched_channel/pdn.tcl
 export COPY_REGEXP = ^u_(?:copy|dfi)_([abc])/
 export GROUP_REGEXP = ^u_copy_[abc]/bank[_\[]([0-9]+)
 export SOUTH_REGEXP = ^u_dfi_[abc]/
-# the copy state is dealt to the triplets by name; STATE_ORDER = placement deals it in the order of a trial
-# placement instead
+# the copy state goes to the triplets in the order of a trial placement; dealt out by name, it left 35,417
+# violations after the router's pass 3 against 22,642
+export STATE_ORDER = placement
 
 # one bank group a triplet, with gaps wide enough to take the copies' logic beside their flops
 export STRIPE_WIDTH = 30.24
