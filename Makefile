@@ -18,27 +18,26 @@ synth:
 place cts route final: floorplan
 	$(ORFS) $@
 
-# detailed routing in chunks, each resumed from the last one's saved database, so that a stopped route loses one
-# chunk at most. Every chunk runs the router's pass schedule up to its end, of which the first three passes leave
-# routed nets alone, so a resumed chunk works in its later passes and the last chunks reach the schedule's late,
-# costlier passes. The last chunk, or the first that ends clean, repairs antennas and writes the stage's database,
-# after which route and final go on as usual.
-ROUTE_CHUNK_ENDS ?= 6 8 10 12 16 24 32 48
+# detailed routing in chunks, each resumed from the last one's saved database at the router's next pass, so that
+# a stopped route loses one chunk at most. The last chunk, or the first that ends clean, repairs antennas and
+# writes the stage's database, after which route and final go on as usual.
+ROUTE_CHUNK_ENDS ?= 6 9 12 16 20 24 32 40 48
 ROUTE_CHUNK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_chunk.tcl
 # global routing alone, which the chunks start from
 global-route: floorplan
 	$(ORFS) $(RESULTS_DIR)/5_1_grt.odb
 
 route-chunks: global-route
-	@input=5_1_grt.odb; count=0; last=$(words $(ROUTE_CHUNK_ENDS)); \
+	@input=5_1_grt.odb; count=0; start=0; last=$(words $(ROUTE_CHUNK_ENDS)); \
 	for end in $(ROUTE_CHUNK_ENDS); do \
 	  count=$$((count + 1)); output=5_2_route_chunk$$count.odb; \
 	  if [ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ]; then break; fi; \
 	  if [ ! $(RESULTS_DIR)/$$output -nt $(RESULTS_DIR)/$$input ]; then \
 	    $(ROUTE_CHUNK) RUN_LOG_NAME_STEM=5_2_route_chunk$$count ROUTE_CHUNK_IN=$$input ROUTE_CHUNK_OUT=$$output \
-	      ROUTE_CHUNK_END=$$end ROUTE_CHUNK_LAST=$$([ $$count = $$last ] && echo 1 || echo 0) || exit 1; \
+	      ROUTE_CHUNK_START=$$start ROUTE_CHUNK_END=$$end \
+	      ROUTE_CHUNK_LAST=$$([ $$count = $$last ] && echo 1 || echo 0) || exit 1; \
 	  fi; \
-	  input=$$output; \
+	  input=$$output; start=$$((end + 1)); \
 	done; \
 	[ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ]
 
@@ -49,7 +48,7 @@ route-stop:
 	@chunk=$$(cd $(RESULTS_DIR) && ls -t 5_2_route_chunk*.odb | head -1); [ -n "$$chunk" ] || exit 1; \
 	echo "route-stop: from $$chunk"; \
 	$(ROUTE_CHUNK) RUN_LOG_NAME_STEM=5_2_route_stop ROUTE_CHUNK_IN=$$chunk ROUTE_CHUNK_OUT=5_2_route_stop.odb \
-	  ROUTE_CHUNK_END=2 ROUTE_CHUNK_SKIP_ANTENNAS=1 ROUTE_CHUNK_LAST=1
+	  ROUTE_CHUNK_START=0 ROUTE_CHUNK_END=2 ROUTE_CHUNK_SKIP_ANTENNAS=1 ROUTE_CHUNK_LAST=1
 
 # the synthesized netlist alone, which the top's early sign-off run reads before any partition view exists
 synth-netlist:

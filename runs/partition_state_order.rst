@@ -89,5 +89,15 @@ chunk had saved its database: a watch on the machine's free memory stopped it wh
 deck (31 GB) and a second deck part (7 GB) left 0.7 GB free, so that the top's DRC could end. Started again from the same global route once that DRC had ended,
 it repeated passes 0 to 2 to the violation (106,247, 77,966 and 74,791), as the router does at a
 fixed thread count. Its pass 3 left 22,642 violations, 36% fewer than the 35,417 of the first
-routed layout's pass 3 and close to that route's 21,196 after pass 5. The route's later passes were
-still running when this record was written.
+routed layout's pass 3 and close to that route's 21,196 after pass 5. The route was stopped again in
+its pass 4 by the end of the machine session, before its first chunk (passes 0 to 6) had saved a
+database, so passes 4 to 6 were not compared.
+
+Outcome
+-------
+
+``STATE_ORDER = placement`` is the partition's setting from commit 423f5da on, on the strength of
+the router's first four passes and the shorter global route. The setup after the tree (-0.73 ns
+against -0.25) is left to the partition's ECO on the routed database. The route that decides the
+order for good is the one of the ``make signoff`` run from a clean clone of that commit, which
+places and routes the partition again from its RTL.

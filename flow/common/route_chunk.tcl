@@ -1,13 +1,90 @@
-# one chunk of detailed routing: ROUTE_CHUNK_IN in, passes up to ROUTE_CHUNK_END, ROUTE_CHUNK_OUT out. The router
-# keeps the wires of a routed database and works on its violations, so each chunk resumes where the last ended.
+# one chunk of detailed routing: ROUTE_CHUNK_IN in, the router's passes ROUTE_CHUNK_START to ROUTE_CHUNK_END,
+# ROUTE_CHUNK_OUT out
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_CHUNK_IN) 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+file delete -force $drc_report
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(ROUTE_CHUNK_END) -verbose 1 \
   -drc_report_iter_step 5]
-log_cmd detailed_route {*}$route_args
+
+# A chunk that starts at pass 0 is the router's own run. A later chunk steps through the router's schedule from
+# ROUTE_CHUNK_START on, since a plain run on a routed database starts the schedule again at pass 3 and repeats the
+# passes that the chunks before it ran. The schedule is the router's own (its source, with the default costs of
+# 8 a route shape and 32 a marker): size, offset, maze iterations, drc, marker and fixed shape costs, marker
+# decay, ripup mode (0 drc, 1 all, 2 near drc, 3 incremental) and whether guides are followed. The database keeps
+# no violations, and a step in drc mode works only where it knows of one, so a resumed chunk first takes pass 0 as
+# the router's own run takes it on a routed database (incremental, routed nets left alone), which finds them.
+set schedule {
+  {7 0 3 8 0 8 0.95 1 1}
+  {7 -2 3 8 8 8 0.95 1 1}
+  {7 -5 3 8 8 8 0.95 1 1}
+  {7 0 8 8 32 16 0.95 0 0}
+  {7 -1 8 8 32 16 0.95 0 0}
+  {7 -2 8 8 32 16 0.95 0 0}
+  {7 -3 8 8 32 16 0.95 0 0}
+  {7 -4 8 8 32 16 0.95 0 0}
+  {7 -5 8 8 32 16 0.95 0 0}
+  {7 -6 8 8 32 16 0.95 0 0}
+  {7 0 8 16 32 24 0.95 0 0}
+  {7 -1 8 16 32 24 0.95 0 0}
+  {7 -2 8 16 32 24 0.95 0 0}
+  {7 -3 8 16 32 24 0.95 0 0}
+  {7 -4 8 16 32 24 0.95 0 0}
+  {7 -5 8 16 32 32 0.95 0 0}
+  {7 -6 8 16 32 32 0.95 0 0}
+  {7 -3 8 8 32 32 0.95 1 0}
+  {7 0 8 32 32 32 0.95 0 0}
+  {7 -1 8 32 32 32 0.95 0 0}
+  {7 -2 8 32 32 80 0.95 0 0}
+  {7 -3 8 32 32 80 0.95 0 0}
+  {7 -4 8 32 32 80 0.95 0 0}
+  {7 -5 8 8 32 80 0.95 2 0}
+  {7 -6 8 32 32 80 0.95 0 0}
+  {5 -2 8 8 32 80 0.95 1 0}
+  {7 0 8 64 64 80 0.95 0 0}
+  {7 -1 8 64 64 80 0.95 0 0}
+  {7 -2 8 64 64 80 0.95 0 0}
+  {7 -3 8 64 64 80 0.95 0 0}
+  {7 -4 8 8 32 400 0.95 2 0}
+  {7 -5 8 64 64 400 0.95 0 0}
+  {7 -6 8 64 64 400 0.95 0 0}
+  {3 -1 8 8 32 400 0.95 1 0}
+  {7 0 8 128 128 400 0.95 0 0}
+  {7 -1 8 128 128 400 0.95 0 0}
+  {7 -2 8 128 128 400 0.95 0 0}
+  {7 -3 8 8 32 400 0.95 2 0}
+  {7 -4 8 128 128 400 0.95 0 0}
+  {7 -5 8 128 128 400 0.95 0 0}
+  {7 -6 8 128 128 800 0.99 0 0}
+  {3 -2 8 8 32 800 0.99 1 0}
+  {7 0 16 128 128 800 0.99 0 0}
+  {7 -1 16 128 128 800 0.99 0 0}
+  {7 -2 16 8 32 800 0.99 2 0}
+  {7 -3 16 128 128 800 0.99 0 0}
+  {7 -4 16 128 128 800 0.99 0 0}
+  {7 -5 16 128 128 800 0.99 0 0}
+  {7 -6 16 128 128 800 0.99 0 0}
+}
+set start $::env(ROUTE_CHUNK_START)
+if { $start == 0 } {
+  log_cmd detailed_route {*}$route_args
+} else {
+  detailed_route {*}$route_args -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  utl::report "route chunk: [drt::detailed_route_num_drvs] violations on the routed database"
+  for { set pass $start } { $pass <= $::env(ROUTE_CHUNK_END) } { incr pass } {
+    utl::report "route chunk: pass $pass"
+    drt::step_dr {*}[lindex $schedule $pass]
+    set left [drt::detailed_route_num_drvs]
+    utl::report "route chunk: pass $pass left $left violations"
+    if { $left == 0 } {
+      break
+    }
+  }
+  drt::step_end
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTE_CHUNK_OUT)
 
 # violations left, from the router's own report
