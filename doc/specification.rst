@@ -926,10 +926,13 @@ The main sizes follow from the SRAMs and the cell counts.
        rows, split by name across the two, so four banks stand side by side under the SRAM and four
        above the DFI registers, with each copy's own state in a band between the two rows. A bank's
        own logic then stays beside its flops, and only its report and control buses cross to the
-       select logic. An earlier arrangement that split each bank into a half under the SRAM and a
-       half above the DFI registers joined flops about 600 um apart, and its global route did not
-       clear its overflow. The DFI registers of each copy stand in a band 22.7 um tall along the
-       south edge, split by name across all eight triplets. A single stripe 166 um tall in the middle
+       select logic. The copy state is dealt to the triplets from west to east in the order in which
+       a trial placement without the copy fences puts its registers, because dealt by name it put the
+       timing set and the ranks' state, which feed every bank, at the west edge, and after the router's
+       pass 3 the route had 36% more violations. An earlier arrangement that split each bank into a
+       half under the SRAM and a half above the DFI registers joined flops about 600 um apart, and its
+       global route did not clear its overflow. The DFI registers of each copy stand in a band 22.7 um
+       tall along the south edge, split by name across all eight triplets. A single stripe 166 um tall in the middle
        triplet left the rows beside it free, and the lower banks' logic settled there, below its
        flops, which overflowed the vertical layers of the global route along the block's lower edge.
        The rows gained go to two free bands of about 110 um above and below the copy state. The
