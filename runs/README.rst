@@ -431,3 +431,25 @@ routed partition, first whole sign-off run".
      - 22,642 after pass 3 (35,417 by name)
      - 1,422.5 x 1,527.12 um
      - -
+   * - Detailed routing resumed from a saved database
+     - 3f2007a
+     - sched_channel
+     - resumed at the router's next pass: the partition's saved route after pass 6, in single-step mode (4 threads)
+     - -
+     - -
+     - -
+     - 0
+     - 19,070 found on the saved route, 17,174 after pass 7 (17,528 after the router's own resumed pass 3)
+     - 1,422.5 x 1,527.12 um
+     - -
+   * - Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds
+     - 3f2007a
+     - bafoussam_sched
+     - ECO again on the same routed top with three changed stages, sign-off groups but drc, lvs and function; a last round with the flow's constraints tried and dropped
+     - -0.005461 (signed off, 1 endpoint; -0.122 with the dropped round)
+     - -0.005461
+     - +0.026
+     - 0 after 6 iterations, 3.75 m
+     - routing check passes
+     - 1.3891e7 um2 die
+     - 24,448 placed

@@ -155,7 +155,9 @@ utl::report "clock padding cells: $count"
 # slow-corner slew (152 ps typical and 182 ps slow on the worst hold register leaf, a buf_16 with 15 sinks spread
 # along its column). A leaf whose slowest register pin passes 160 ps at the slow corner here (about 135 ps typical)
 # is split in two by location, each half behind a buffer of its own at its centre. Both halves gain the same
-# stage, and the hold rounds after this one time the new arrivals.
+# stage, and the hold rounds after this one time the new arrivals. The cut goes at the widest gap between sinks
+# along the leaf's longer side, diodes included: halves of equal count had put a status register 1,300 um from its
+# half's buffer (0.213 ns at the slow corner after the split).
 set clock_slew_limit 0.160
 set leaves [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -173,14 +175,15 @@ set split 0
 foreach name [dict keys $leaves] {
   set net [get_nets $name]
   set sinks {}
+  set registers 0
   foreach pin [loads_of [driver_pin $net]] {
-    if { [llength [output_of [get_cells -of_objects $pin]]] > 0 } {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      lappend sinks [list $pin $x $y]
-    }
+    set register [expr { [llength [output_of [get_cells -of_objects $pin]]] > 0 }]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend sinks [list $pin $x $y $register]
+    incr registers $register
   }
-  if { [llength $sinks] < 2 } {
-    utl::warn FLW 1 "clock leaf $name over the slew limit has a single sink, left as it is"
+  if { $registers < 2 } {
+    utl::warn FLW 1 "clock leaf $name over the slew limit has fewer than two registers, left as it is"
     continue
   }
   set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -188,7 +191,17 @@ foreach name [dict keys $leaves] {
   set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
   set sinks [lsort -real -index $axis $sinks]
-  set half [expr { [llength $sinks] / 2 }]
+  set half 0
+  set widest -1
+  set west 0
+  for { set index 1 } { $index < [llength $sinks] } { incr index } {
+    incr west [lindex $sinks [expr { $index - 1 }] 3]
+    set gap [expr { [lindex $sinks $index $axis] - [lindex $sinks [expr { $index - 1 }] $axis] }]
+    if { $west > 0 && $west < $registers && $gap > $widest } {
+      set widest $gap
+      set half $index
+    }
+  }
   set dbu [$block getDbUnitsPerMicron]
   foreach part [list [lrange $sinks 0 [expr { $half - 1 }]] [lrange $sinks $half end]] {
     incr split

@@ -68,9 +68,11 @@ utl::report "buffers after weak drivers: $buffered"
 
 # nets near their slew or capacitance limit on this extraction
 # Sign-off's slow corner reads the wires about 12% heavier than the flow's extraction (capacitance times 1.12 and
-# its own via resistance), so every net within a fifth of a limit here is repaired, by the limit and value of
-# its worst pin. A net split above is left out, because its parasitics are still those of the whole old wire.
-set nearness 0.8
+# its own via resistance), and the later rounds route some nets again, so every net within 30% of a limit here is
+# repaired, by the limit and value of its worst pin. At 20%, one of the sequencer's cfg nets to the four
+# partitions came out of the second round at 0.88 of its slew limit and sign-off read it at 1.007. A net split
+# above is left out, because its parasitics are still those of the whole old wire.
+set nearness 0.7
 set nets [dict create]
 foreach net [get_nets *] {
   if { [[sta::sta_to_db_net $net] getSigType] ni {SIGNAL RESET} || [driver_of $net] eq ""

@@ -1,5 +1,5 @@
-# hold eco on a routed database: ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and its parasitics out, the
-# constraints of ECO_SDC read as one file
+# hold eco on a routed database, with setup sizing after it: ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and
+# its parasitics out, the constraints of ECO_SDC read as one file
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
@@ -34,8 +34,18 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# hold only: setup repair here rebuffers from global routes, which a routed database no longer has (RSZ-0074)
+# hold first: setup repair here rebuffers from global routes, which a routed database no longer has (RSZ-0074)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold buffers take setup from paths that the electrical round had left inside its margin (a skid counter to a
+# partition's request word ended 41 fs short at sign-off), so paths under this margin are sized up again and hold
+# is repaired once more on the result.
+set setup_margin 0.1
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_last_gasp \
+  -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 detailed_placement
 
 # nets on new, resized or moved cells are routed again

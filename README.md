@@ -21,10 +21,11 @@ router's violations that are left in magenta, most of them in the middle of the 
 
 ## Status
 
-Not signed off, and the RTL is not frozen. The figures below come from the run records named in the
-last column; those of the first pass to GDS come from commit 2b9d351 (flow) on the RTL of commit 3f2007a,
-the RTL on main, and those of the top laid out again from commit 1142d29 with the supply pin stage that
-the commit of its record adds.
+Not signed off. The RTL is frozen at commit 3f2007a (below). The figures below come from the run
+records named in the last column; those of the first pass to GDS come from commit 2b9d351 (flow) on
+the RTL of commit 3f2007a, those of the top laid out again from commit 1142d29 with the supply pin
+stage that the commit of its record adds, and those of the top's ECO stages from the commit that adds
+the record "Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds".
 
 **Partition.** On its taller outline (1,422.5 x 1,527.12 um, 52.9% at global placement) the global route
 clears, but the detailed route had not converged: 18,836 router violations after pass 6 of its chunks
@@ -41,21 +42,29 @@ there. Dealing the copies' own state to the triplets in the order of a trial pla
 name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in the router's first three passes and
 36% fewer after its pass 3 (22,642 against 35,417), with a global route 3% shorter and setup after the
 tree at -0.73 ns against -0.25 (record "Partition, copy state dealt to the triplets by a trial
-placement"); its route was still running, and the flow keeps the order by name until a route
-decides.
+placement"), and the flow deals it so from commit 423f5da on. A `make signoff` run from a clean clone
+of commit f0903ec placed the partition again from its RTL, and the router's pass 0 left exactly the
+trial's 106,247 violations; that route was in its first chunk (passes 0 to 6) when this README was
+written. A resumed route chunk now steps on through the router's schedule from its next pass instead
+of starting it again at pass 3 (record "Detailed routing resumed from a saved database": 19,070
+violations found on a saved partition route, 17,174 after its pass 7).
 
 **Top.** The top was placed and routed again on the routed partition's abstract (die 6,500 x
 2,137.12 um; global route 3.75 m without overflow, detailed route clean after pass 13 and two antenna
 rounds) and taken through its ECO, with the partition's GDS merged (record "Top level placed and routed again on the routed partition's abstract").
 Each partition supply strap is now also one of the top's supply pins, where the chip's TopMetal2
-crosses it, and the static drop fell from 1.21% to 0.064% per rail. In the sign-off command the macros,
-IR, routing, antenna, power (358.1 mW), function and logic checks pass, hold is met in every mode and
-corner (+0.014 ns), and setup in every mode and corner but one, where one path into a partition's
-request word misses by 41 fs (mode fast, slow corner). Open are that path, one slew pin (an antenna
-diode on `cfg[60]`, 2.524 ns against 2.507), one register clock pin at 180 ps against 150 at the
-typical corner, port skew in mode shift (1.273 ns against 1.2), the 121 ports that join a partition pin
-without a buffer, the port budget of `scan_in[7]` (a listed fault of the command), and LVS, which cannot
-show the partition's inside clean while the partition's own run is open. The top's DRC has no verdict: the kit's
+crosses it, and the static drop fell from 1.21% to 0.064% per rail. The ECO was then run again on the
+same routed database with three changes to its stages (record "Top ECO, clock leaves cut at their
+widest gap and setup sized after the hold rounds"): the clock round cuts a clock leaf at the widest gap
+between its sinks, the electrical rounds repair nets within 30% of a limit, and each hold round sizes
+setup paths under 0.1 ns after its hold repair. In the sign-off command the macros, IR, routing,
+antenna, power (358.1 mW), function and logic checks pass, slew and clock slew pass (96.5 ps at the
+typical corner, 180.3 ps before), hold is met in every mode and corner (+0.026 ns), and setup in every
+mode and corner but one, where a tag input misses by 5.5 ps (mode fast, slow corner; the earlier miss
+of 41 fs into a partition's request word is met). Open are that path, port skew in mode shift (1.293
+ns against 1.2), the 121 ports that join a partition pin without a buffer, the port budget of
+`scan_in[7]` (a listed fault of the command), and LVS, which cannot show the partition's inside clean
+while the partition's own run is open. The top's DRC has no verdict: the kit's
 maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
 parts found, besides the partitions' own violations, 5,791 Metal2 spacing markers where each FIFO's two
 SRAMs abut back to back; the floorplan script now leaves a row between them, for the next top layout.
@@ -70,8 +79,20 @@ hand-off views were collected from these databases (`make LEVEL=bafoussam_sched 
 ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then `scripts/collect_views.sh`); the top's LEF now carries
 the partitions' straps among its supply pins (452 VDD shapes).
 
-A CI run from a clean clone on commit 8f94462 passed ("ci: 10 passed, 0 failed", one listed miss, the
-floorplan check at global placement) in 39 minutes at the lowest priority, beside a partition route.
+**RTL freeze.** The RTL is frozen at commit 3f2007a, the RTL of every layout above; the freeze is
+declared in the commit that adds this paragraph. From here an RTL change needs a reason from a report,
+a review or a failing test. The partition's size stays above the sign-off setting, which the
+specification answers by correcting the planned size, not the logic, and the partition's setup in
+mode fast is left to its ECO on the converged route. The measured outline at the freeze:
+
+| level | die | core in the floorplan | utilization |
+|---|---|---|---|
+| `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, copy state by name) |
+| `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again) |
+
+A CI run from a clean clone on commit 25d4439 passed ("ci: 10 passed, 0 failed", one listed miss, the
+floorplan check at global placement: 53 of the SRAM's tie cells not yet legalized out of its
+keep-out) in 68 minutes at the lowest priority, beside a partition route and a top ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -79,8 +100,8 @@ floorplan check at global placement) in 39 minutes at the lowest priority, besid
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | -0.000041 ns signed off on the top laid out again on the routed partition's abstract (1 of 9,237 endpoints, into a partition's request word; modes slow +0.522 ns and shift +1.780 ns); +0.066 ns on the earlier top | Top level placed and routed again on the routed partition's abstract |
-| hold slack | at least 0 | partition +0.0115 ns, top +0.014 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Partition, first pass to GDS; Top level placed and routed again on the routed partition's abstract; own script flat_timing |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.005461 ns signed off after the ECO with its new stages (1 of 9,237 endpoints, a tag input; modes slow +0.537 ns and shift +1.874 ns); -0.000041 ns before them; +0.066 ns on the earlier top | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| hold slack | at least 0 | partition +0.0115 ns, top +0.026 ns (+0.014 ns before the ECO's new stages), signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port (before the new stages) | Partition, first pass to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
@@ -88,7 +109,7 @@ floorplan check at global placement) in 39 minutes at the lowest priority, besid
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
 | detailed route, partition | clean | not converged: stopped after pass 6 and passes 0 to 2 again, 19,055 router violations; in the command's routing check 17,783 rule hits and 6,167 shorts; 189 antenna nets, not repaired | Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; 1 slew pin (the antenna diode on `cfg[60]`, 2.524 ns against 2.507), 121 ports without a buffer | Top level placed and routed again on the routed partition's abstract |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; slew passes with its new stages (1 antenna diode pin at 2.524 ns against 2.507 before them); 121 ports without a buffer | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
@@ -103,7 +124,7 @@ floorplan check at global placement) in 39 minutes at the lowest priority, besid
 | DRC and LVS, top | clean | no DRC verdict (the kit's maximal deck stopped by the out-of-memory killer at 32.9 GB, three times in all); the other deck parts: the partitions' own violations, 3,072 off-grid Metal1 pins inside the partitions' queue SRAMs, and 5,791 Metal2 spacing markers where the FIFO SRAMs abut; LVS 12 of 13 items pass (the partition's inside is not shown clean while its own run is open) | Top level placed and routed again on the routed partition's abstract |
 
 Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
-of both levels, the testbench and reference model (four runs pass, both figures within bounds; the
+of both levels (frozen at commit 3f2007a), the testbench and reference model (four runs pass, both figures within bounds; the
 traffic run upsets check and data bits of words in all three SRAM kinds through the bench's own
 models of the macros, and the workload runs most of its controller cycles at the fast period, which
 the power check needs), the unit tests with upset injection and copy comparison (44 top, 29
@@ -119,15 +140,17 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 (not converged; congestion in the middle of the core, where the copies' select logic meets the banks'
 report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
-placement, where 59 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
-size against the sign-off setting; the top's setup miss of 41 fs, its DRC (no verdict; the FIFO SRAMs abutted back to back, and stand a
-row apart in the next layout) and LVS, one slew pin and one
-register clock pin at the typical corner, the 121 ports that join a partition pin without a buffer, its
-port skew in mode shift, and the port budget of `scan_in[7]` (listed as a fault of the command, with
-the script `offset_budget` in its place, which passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one port in mode
-shift); the controller clock's mean insertion (4.982 ns against 5.1 +- 0.1) and the copies' 0.2 ns
-skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more memory than this machine had beside other runs; `make views` as one command
-from a clean checkout; and the RTL freeze, which waits for the partition's route. The review rows
+placement, where 53 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
+size against the sign-off setting; the top's setup miss of 5.5 ps at a tag input, its DRC (no
+verdict; the FIFO SRAMs abutted back to back, and stand a row apart in the next layout) and LVS, the
+121 ports that join a partition pin without a buffer, its port skew in mode shift, and the port budget
+of `scan_in[7]` (listed as a fault of the command, with the script `offset_budget` in its place, which
+passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one
+port in mode shift); the controller clock's mean insertion (4.982 ns against 5.1 +- 0.1) and the
+copies' 0.2 ns skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more
+memory than this machine had beside other runs; the partition's ECO stage, which `make signoff` does
+not have yet; and `make signoff` and `make views` from a clean checkout, whose partition route was
+running in its first chunk when this README was written. The review rows
 R21 and R22 change the plan and have not had an independent reading. Surviving mutants without a better test in the sign-off bench: the
 partition's tag FIFO output register without reset (the top's tag slice does not define its data while
 `dpN_tag_valid` is low, so the bench, which sees the partition only through the top, cannot observe
