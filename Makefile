@@ -155,10 +155,11 @@ picture:
 
 # hold eco on a level's routed database, as flow variant eco: a round with the flow's constraints, then one with
 # mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds.
+# Each round sizes setup paths under 0.1 ns after its hold repair and repairs hold again.
 # At the top, two rounds first repair slew, capacitance and the worst setup paths on the extracted wires (the
 # second takes the nets that the first one's buffers and reroute left near a limit, such as a voter at 2.95 ns
 # behind its new buffers), and a clock round then pads the controller clock's port registers that its wide gate
-# leaves early and splits clock leaves near the clock slew limit. The clock round goes ahead of the hold rounds:
+# leaves early and the ring clock's status gate, and splits clock leaves near the clock slew limit. The clock round goes ahead of the hold rounds:
 # padding moves the register from which mode shift counts its port budgets, and run after them it had left a tag
 # input 11 ps short of hold in that mode.
 # Mode shift's round runs twice, the second time with the fast corner alone: its constraints count every port

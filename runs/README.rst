@@ -445,11 +445,22 @@ routed partition, first whole sign-off run".
    * - Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds
      - 3f2007a
      - bafoussam_sched
-     - ECO again on the same routed top with three changed stages, sign-off groups but drc, lvs and function; a last round with the flow's constraints tried and dropped
-     - -0.005461 (signed off, 1 endpoint; -0.122 with the dropped round)
-     - -0.005461
-     - +0.026
+     - ECO again on the same routed top with three changed stages, then from its clock round with the ring clock's status gate padded; sign-off groups but drc, lvs and function; a last round with the flow's constraints tried and dropped
+     - -0.015141 (signed off, 1 endpoint; -0.005461 before the gate padding, -0.122 with the dropped round)
+     - -0.015141
+     - +0.036
      - 0 after 6 iterations, 3.75 m
      - routing check passes
      - 1.3891e7 um2 die
-     - 24,448 placed
+     - 24,442 placed
+   * - Partition, copy state dealt to the triplets by a trial placement
+     - 3f2007a
+     - sched_channel
+     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's pass 4 (first chunk still running)
+     - -
+     - -
+     - -
+     - 0 after 9 iterations, 9.87 m
+     - 14,902 after pass 4 (25,380 by name)
+     - 1,422.5 x 1,527.12 um
+     - -

@@ -98,6 +98,34 @@ Outcome
 
 ``STATE_ORDER = placement`` is the partition's setting from commit 423f5da on, on the strength of
 the router's first four passes and the shorter global route. The setup after the tree (-0.73 ns
-against -0.25) is left to the partition's ECO on the routed database. The route that decides the
-order for good is the one of the ``make signoff`` run from a clean clone of that commit, which
-places and routes the partition again from its RTL.
+against -0.25) is left to the partition's ECO on the routed database.
+
+The ``make signoff`` run from a clean clone of commit f0903ec (the same partition flow, 8 threads)
+placed and routed the partition again from its RTL. Its router repeated the trial's passes to the
+violation, and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - copy state by name (first routed layout)
+     - 119,399
+     - 88,365
+     - 84,977
+     - 35,417
+     - 25,380
+   * - by trial placement, clean clone
+     - 106,247
+     - 77,966
+     - 74,791
+     - 22,642
+     - 14,902
+
+Pass 4 left 41% fewer violations than the first routed layout's, and fewer than that route's 18,836
+after pass 6. Passes 5 and 6, and the chunk's saved database, were still to come when this record
+was written.

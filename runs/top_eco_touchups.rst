@@ -3,9 +3,10 @@ Top ECO, clock leaves cut at their widest gap and setup sized after the hold rou
 
 The top of the record "Top level placed and routed again on the routed partition's abstract" (RTL
 of 3f2007a, same routed database ``base/6_final.odb``), taken through ``make LEVEL=bafoussam_sched
-eco`` again with three changes to its stages, 4 threads, beside a partition route. Three of that
-record's open items came from the ECO's own stages, and this run answers them on the same layout, so
-that the top laid out on the next partition abstract starts with them.
+eco`` again with three changes to its stages, 4 threads, beside a partition route, and then from its
+clock round on with a fourth, 6 threads. Four of that record's open items came from the ECO's own
+stages, and these runs answer them on the same layout, so that the top laid out on the next
+partition abstract starts with them.
 
 .. image:: top_eco_touchups.png
 
@@ -43,46 +44,79 @@ extraction) to -0.000041 ns at sign-off. Each hold round now sizes up and swaps 
 the flow's constraints found one such path (``u_channel1/req_word[25]``, +0.085 ns) and left +0.130
 ns on the flow's extraction.
 
+Port skew in mode shift. Mode shift holds every port register to 1.2 ns of the mean arrival of
+``scan_clk`` over all 371 of them, most of which sit at the controller clock's 5.1 ns. The status
+destination registers (195, all at ports) hang on ring_clk's wide buffer through the status take gate,
+and came 1.27 to 1.29 ns before that mean. Their path in mode shift, read in OpenSTA on the ECO's
+output (slow corner)::
+
+   0.309 ^ u_ring_clk_mux/u_cell/X (sg13g2_mux2_2)
+   0.463 ^ ring_clk_wide/X (sg13g2_buf_16)
+   0.929 ^ u_status/u_take_gate/u_cell/GCLK (sg13g2_slgcp_1)
+   2.826 ^ u_status/destination_data[189]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+
+The clock round now also pads the clock input of each gate behind ring_clk's wide buffer to the ring
+clock's mean arrival, one chain for the whole group, as the clock stage pads the controller clock's
+gates (flow/bafoussam_sched/clock_eco.tcl). It read the take gate's group 0.390 ns before the ring
+clock's mean and put a dlygate4sd2_1 and a buf_2 ahead of the gate, which also took the gate's own
+clock pin off its 0.373 ns slew. The registers that mode shift counts its port budgets from stay among
+the controller clock's.
+
 Results
 -------
 
 ``signoff run signoff/bafoussam_sched.toml --only`` placement, macros, grid, routing, antenna, power,
 ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, equiv, structure and
-crossings, ``-j 4``, folder of its own. Every group passes but slack, clocks, electrical (port
-buffers alone) and sdc (``scan_in[7]``, the listed fault of the command).
+crossings, ``-j 4`` and ``-j 6``, a folder of its own for each. With the three stages every group
+passes but slack, clocks, electrical (port buffers alone) and sdc (``scan_in[7]``, the listed fault
+of the command); with the padded gate the clocks group passes too (its pending row then failed the
+run, as it must, and is removed).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - before (record named above)
-     - after
+     - three stages
+     - and the ring clock's gate padded
    * - setup, mode fast, slow corner
      - -0.000041 ns, ``u_channel1/req_word[25]``
      - -0.005461 ns, ``dp1_tag_ready`` to ``u_tag_slice1/u_main_valid/u_copy_b/q``
+     - -0.015141 ns, the same path
    * - hold, worst over modes and corners
      - +0.014 ns
      - +0.026 ns (mode shift, fast corner, ``dp3_tag_ready``)
+     - +0.036 ns (fast corner, an SRAM data input)
    * - register clock slew, typical corner
      - 180.3 ps, 1 pin over 150
+     - 96.5 ps, none over
      - 96.5 ps, none over
    * - slew pins over Liberty's limit
      - 1 (``partition_antenna_19/A``, 2.524 ns)
      - 0 (worst 0.390 ns of 0.595 at an SRAM address pin)
+     - 0
    * - port skew, mode shift, slow corner
      - 1.273 ns (``u_status/destination_data[189]``)
      - 1.293 ns, the same register
+     - 0.961 ns (``u_tag_slice1/out_data[1]``, 0.961 ns late)
+   * - port skew of ring_clk, slow corner
+     - -
+     - -
+     - 0.168 ns (at most 1.5)
    * - ports without a buffer
+     - 121
      - 121
      - 121
    * - placed cells, cell area
      - 24,401, 494,827 um2
      - 24,448, 495,551 um2
+     - 24,442, 495,465 um2
    * - power, static drop
      - 358.1 mW, 0.064%
      - 358.1 mW, 0.064%
+     - 358.1 mW, 0.064%
 
-The slew and clock slew items pass. The setup miss moved to a tag input: ``dp1_tag_ready`` needs hold
+The slew, clock slew and port skew items pass. The setup miss moved to a tag input: ``dp1_tag_ready`` needs hold
 buffers in mode shift (record "Top level, hold ECO as a flow variant"), and the shift rounds, which time only mode
 shift's constraints, ran after the round that sized mode fast's paths.
 
@@ -94,6 +128,5 @@ endpoints), and the round's own sizing had only met ``u_channel1/req_word[25]`` 
 ``dp1_tag_ready`` stood above 0.1 ns on the flow's extraction. That round is not in the flow, and
 the database was written again from the ECO's output before it.
 
-Not done: the port skew in mode shift (the status registers' scan_clk arrival is not what the clock
-round pads), and a setup repair that sees modes fast and shift together. Not run on this result:
-drc, lvs, size, rtl and the function groups.
+Not done: a setup repair that sees modes fast and shift together, which the tag input's 15 ps need.
+Not run on these results: drc, lvs, size, rtl, the function groups and the project's own scripts.

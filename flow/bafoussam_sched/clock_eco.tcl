@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # before the controller clock's mean arrival). Only their port registers are padded here, to the mean arrival of
 # their clock. Padded as a whole, the group moved the register nearest the mean arrival of scan_clk, from which
 # mode shift counts its port budgets, so the tag inputs needed hold buffers in shift that cost them setup in
-# mode fast. ring_clk's wide gate is left as it is, since only the controller clock has a window target.
+# mode fast.
 set corner slow
 set block [ord::get_db_block]
 
@@ -118,6 +118,34 @@ proc early_registers { } {
 }
 
 set pads [early_registers]
+
+# ring clock's gates
+# Mode shift holds every port register to 1.2 ns of the mean arrival of scan_clk over all of them, most of which
+# sit at the controller clock's 5.1 ns. ring_clk's wide buffer feeds only the status take gate, whose destination
+# registers, all at ports, came 1.29 ns before that mean (2.83 ns at the slow corner, against 3.43 ns for the
+# ring clock's registers). The gate's clock input is padded to the ring clock's mean arrival instead, one chain
+# for the group, which leaves mode shift's reference register among the controller clock's.
+foreach wide [get_cells -quiet ring_clk_wide] {
+  foreach gate [sinks_below [output_of $wide] {buf|dlygate}] {
+    if { [get_property [get_cells -of_objects $gate] ref_name] ne "sg13g2_slgcp_1" } {
+      continue
+    }
+    set registers [lmap pin [sinks_below [output_of [get_cells -of_objects $gate]] {buf|inv|dlygate}] {
+      if { [llength [output_of [get_cells -of_objects $pin]]] == 0 } {
+        continue
+      }
+      set pin
+    }]
+    set clock [lindex [dict keys [arrivals [lindex $registers 0]]] 0]
+    set times [lmap register $registers { dict get [arrivals $register] $clock }]
+    set early [expr { [mean_arrival $clock] - [tcl::mathop::+ {*}$times] / [llength $times] }]
+    utl::report [format "%s: %d registers on %s, %.3f ns before its mean arrival" [get_full_name $gate] \
+      [llength $times] $clock $early]
+    if { $early > 0 } {
+      dict set pads [get_full_name $gate] [list $clock $early]
+    }
+  }
+}
 
 # padding
 # Steps are the clock stage's delays at the slow corner, each cell driving the next, to within half the finest.

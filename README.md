@@ -43,9 +43,9 @@ name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in the router's
 36% fewer after its pass 3 (22,642 against 35,417), with a global route 3% shorter and setup after the
 tree at -0.73 ns against -0.25 (record "Partition, copy state dealt to the triplets by a trial
 placement"), and the flow deals it so from commit 423f5da on. A `make signoff` run from a clean clone
-of commit f0903ec placed the partition again from its RTL, and the router's pass 0 left exactly the
-trial's 106,247 violations; that route was in its first chunk (passes 0 to 6) when this README was
-written. A resumed route chunk now steps on through the router's schedule from its next pass instead
+of commit f0903ec placed the partition again from its RTL; its router repeated the trial's first
+four passes to the violation and left 14,902 violations after pass 4, against 25,380 with the state
+dealt by name, and the route was in its first chunk (passes 0 to 6) when this README was written. A resumed route chunk now steps on through the router's schedule from its next pass instead
 of starting it again at pass 3 (record "Detailed routing resumed from a saved database": 19,070
 violations found on a saved partition route, 17,174 after its pass 7).
 
@@ -54,15 +54,16 @@ violations found on a saved partition route, 17,174 after its pass 7).
 rounds) and taken through its ECO, with the partition's GDS merged (record "Top level placed and routed again on the routed partition's abstract").
 Each partition supply strap is now also one of the top's supply pins, where the chip's TopMetal2
 crosses it, and the static drop fell from 1.21% to 0.064% per rail. The ECO was then run again on the
-same routed database with three changes to its stages (record "Top ECO, clock leaves cut at their
+same routed database with four changes to its stages (record "Top ECO, clock leaves cut at their
 widest gap and setup sized after the hold rounds"): the clock round cuts a clock leaf at the widest gap
-between its sinks, the electrical rounds repair nets within 30% of a limit, and each hold round sizes
-setup paths under 0.1 ns after its hold repair. In the sign-off command the macros, IR, routing,
-antenna, power (358.1 mW), function and logic checks pass, slew and clock slew pass (96.5 ps at the
-typical corner, 180.3 ps before), hold is met in every mode and corner (+0.026 ns), and setup in every
-mode and corner but one, where a tag input misses by 5.5 ps (mode fast, slow corner; the earlier miss
-of 41 fs into a partition's request word is met). Open are that path, port skew in mode shift (1.293
-ns against 1.2), the 121 ports that join a partition pin without a buffer, the port budget of
+between its sinks and pads the ring clock's status gate to that clock's mean arrival, the electrical
+rounds repair nets within 30% of a limit, and each hold round sizes setup paths under 0.1 ns after its
+hold repair. In the sign-off command the macros, IR, routing, antenna, power (358.1 mW), clocks,
+function and logic checks pass, slew and clock slew pass (96.5 ps at the typical corner, 180.3 ps
+before), port skew in mode shift passes (0.961 ns against 1.2; 1.273 ns before), hold is met in every
+mode and corner (+0.036 ns), and setup in every mode and corner but one, where a tag input misses by 15
+ps (mode fast, slow corner; the earlier miss of 41 fs into a partition's request word is met). Open
+are that path, the 121 ports that join a partition pin without a buffer, the port budget of
 `scan_in[7]` (a listed fault of the command), and LVS, which cannot show the partition's inside clean
 while the partition's own run is open. The top's DRC has no verdict: the kit's
 maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
@@ -100,8 +101,8 @@ keep-out) in 68 minutes at the lowest priority, beside a partition route and a t
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | -0.005461 ns signed off after the ECO with its new stages (1 of 9,237 endpoints, a tag input; modes slow +0.537 ns and shift +1.874 ns); -0.000041 ns before them; +0.066 ns on the earlier top | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
-| hold slack | at least 0 | partition +0.0115 ns, top +0.026 ns (+0.014 ns before the ECO's new stages), signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port (before the new stages) | Partition, first pass to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; own script flat_timing |
+| setup slack, slow corner, mode fast, top | at least 0 | -0.015141 ns signed off after the ECO with its new stages (1 of 9,237 endpoints, a tag input; modes slow +0.537 ns and shift +1.872 ns); -0.000041 ns before them; +0.066 ns on the earlier top | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| hold slack | at least 0 | partition +0.0115 ns, top +0.036 ns (+0.014 ns before the ECO's new stages), signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port (before the new stages) | Partition, first pass to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
@@ -141,9 +142,9 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 53 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
-size against the sign-off setting; the top's setup miss of 5.5 ps at a tag input, its DRC (no
+size against the sign-off setting; the top's setup miss of 15 ps at a tag input, its DRC (no
 verdict; the FIFO SRAMs abutted back to back, and stand a row apart in the next layout) and LVS, the
-121 ports that join a partition pin without a buffer, its port skew in mode shift, and the port budget
+121 ports that join a partition pin without a buffer, and the port budget
 of `scan_in[7]` (listed as a fault of the command, with the script `offset_budget` in its place, which
 passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one
 port in mode shift); the controller clock's mean insertion (4.982 ns against 5.1 +- 0.1) and the
@@ -187,7 +188,7 @@ needs the Debian package rumur.
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
 | `make LEVEL=... route-chunks` | detailed routing in chunks from the global route, a saved database after each, so that a stopped route resumes at its last chunk; `route` and `final` then go on from its result |
 | `make LEVEL=sched_channel route-stop` | ends a route that has not converged at its last saved chunk (the router's first passes again, no antenna repair), so that `final`, the views and sign-off can run on it |
-| `make LEVEL=... eco` | hold repair on a routed database as flow variant `eco`, a round with the flow's constraints and one with mode shift's, at the top a first round that repairs slew, capacitance and the worst setup paths and a last round that pads the clock of port registers behind the controller clock's wide gate, then its final report and GDS (the top's sign-off configuration reads this variant) |
+| `make LEVEL=... eco` | hold repair on a routed database as flow variant `eco`, a round with the flow's constraints and one with mode shift's, each round sizing setup paths under 0.1 ns after its hold repair; at the top two first rounds that repair slew, capacitance and the worst setup paths, and a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; then its final report and GDS (the top's sign-off configuration reads this variant) |
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make LEVEL=... picture` | a small layout picture of a stage, for the run records; `MARKERS=` a detailed-route report draws its violations over it |
