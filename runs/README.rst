@@ -456,11 +456,11 @@ routed partition, first whole sign-off run".
    * - Partition, copy state dealt to the triplets by a trial placement
      - 3f2007a
      - sched_channel
-     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's pass 4 (first chunk still running)
+     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved
      - -
      - -
      - -
      - 0 after 9 iterations, 9.87 m
-     - 14,902 after pass 4 (25,380 by name)
+     - 9,107 after pass 6 (18,836 by name)
      - 1,422.5 x 1,527.12 um
      - -

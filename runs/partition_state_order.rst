@@ -113,19 +113,27 @@ violation, and went on:
      - 2
      - 3
      - 4
+     - 5
+     - 6
    * - copy state by name (first routed layout)
      - 119,399
      - 88,365
      - 84,977
      - 35,417
      - 25,380
+     - 21,196
+     - 18,836
    * - by trial placement, clean clone
      - 106,247
      - 77,966
      - 74,791
      - 22,642
      - 14,902
+     - 11,396
+     - 9,107
 
-Pass 4 left 41% fewer violations than the first routed layout's, and fewer than that route's 18,836
-after pass 6. Passes 5 and 6, and the chunk's saved database, were still to come when this record
-was written.
+Pass 6 left 52% fewer violations than the first routed layout's, and the first chunk saved its
+database (about 35 minutes a pass on 8 threads, 4 hours for the chunk). The run was then stopped
+in the router's own resumed chunk, the clone brought to the commit that resumes chunks at the next
+pass, and ``make signoff`` started again there, so that its second chunk steps on from pass 7; that
+chunk was running when this record was written.

@@ -44,8 +44,9 @@ name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in the router's
 tree at -0.73 ns against -0.25 (record "Partition, copy state dealt to the triplets by a trial
 placement"), and the flow deals it so from commit 423f5da on. A `make signoff` run from a clean clone
 of commit f0903ec placed the partition again from its RTL; its router repeated the trial's first
-four passes to the violation and left 14,902 violations after pass 4, against 25,380 with the state
-dealt by name, and the route was in its first chunk (passes 0 to 6) when this README was written. A resumed route chunk now steps on through the router's schedule from its next pass instead
+four passes to the violation and left 14,902, 11,396 and 9,107 violations after passes 4 to 6,
+against 25,380, 21,196 and 18,836 with the state dealt by name. Its first chunk is saved, and its
+second (passes 7 to 9, resumed at the router's next pass) was running when this README was written. A resumed route chunk now steps on through the router's schedule from its next pass instead
 of starting it again at pass 3 (record "Detailed routing resumed from a saved database": 19,070
 violations found on a saved partition route, 17,174 after its pass 7).
 
@@ -151,7 +152,7 @@ port in mode shift); the controller clock's mean insertion (4.982 ns against 5.1
 copies' 0.2 ns skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more
 memory than this machine had beside other runs; the partition's ECO stage, which `make signoff` does
 not have yet; and `make signoff` and `make views` from a clean checkout, whose partition route was
-running in its first chunk when this README was written. The review rows
+in its second chunk when this README was written. The review rows
 R21 and R22 change the plan and have not had an independent reading. Surviving mutants without a better test in the sign-off bench: the
 partition's tag FIFO output register without reset (the top's tag slice does not define its data while
 `dpN_tag_valid` is low, so the bench, which sees the partition only through the top, cannot observe
