@@ -92,9 +92,10 @@ mode fast is left to its ECO on the converged route. The measured outline at the
 | `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, copy state by name) |
 | `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again) |
 
-A CI run from a clean clone on commit 25d4439 passed ("ci: 10 passed, 0 failed", one listed miss, the
+A CI run from a clean clone on commit 7610e8a passed ("ci: 10 passed, 0 failed", one listed miss, the
 floorplan check at global placement: 53 of the SRAM's tie cells not yet legalized out of its
-keep-out) in 68 minutes at the lowest priority, beside a partition route and a top ECO.
+keep-out) in 43 minutes at the lowest priority, beside a partition route (68 minutes on commit
+25d4439, beside a route and a top ECO).
 
 | target | specification | measured | run |
 |---|---|---|---|
