@@ -64,13 +64,16 @@ floorplan:
 	  mv $(RESULTS_DIR)/$$sdc.new $(RESULTS_DIR)/$$sdc || exit 1; \
 	done
 
-# the top reads the placed partition as a macro
-PARTITION_LEF = $(CURDIR)/build/sched_channel/results/$(PLATFORM)/sched_channel/base/sched_channel.lef
+# the top reads the partition as a macro: its views from its ECO once they exist (flow/bafoussam_sched/config.mk),
+# before that from its base flow
+PARTITION_RESULTS = $(CURDIR)/build/sched_channel/results/$(PLATFORM)/sched_channel
+PARTITION_BASE_LEF = $(PARTITION_RESULTS)/base/sched_channel.lef
+PARTITION_LEF = $(firstword $(wildcard $(PARTITION_RESULTS)/eco/sched_channel.lef) $(PARTITION_BASE_LEF))
 ifeq ($(LEVEL),bafoussam_sched)
 floorplan place cts route final global-place global-route: $(PARTITION_LEF)
 endif
 # the top's clock stage reads the partition's tree latency from its views, so they come from its tree or later
-$(PARTITION_LEF):
+$(PARTITION_BASE_LEF):
 	$(MAKE) LEVEL=sched_channel cts abstract ABSTRACT_SOURCE=4_cts
 
 global-place: floorplan
@@ -139,7 +142,8 @@ signoff-selftests:
 views:
 	$(MAKE) LEVEL=sched_channel route-chunks
 	$(MAKE) LEVEL=sched_channel final
-	$(MAKE) LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final
+	$(MAKE) LEVEL=sched_channel eco
+	$(MAKE) LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco
 	$(MAKE) LEVEL=bafoussam_sched final
 	$(MAKE) LEVEL=bafoussam_sched eco
 	$(MAKE) LEVEL=bafoussam_sched abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco
@@ -156,9 +160,9 @@ picture:
 # hold eco on a level's routed database, as flow variant eco: a round with the flow's constraints, then one with
 # mode shift's, each on parasitics extracted from its own input, and the variant's final report and gds.
 # Each round sizes setup paths under 0.1 ns after its hold repair and repairs hold again.
-# At the top, two rounds first repair slew, capacitance and the worst setup paths on the extracted wires (the
+# At both levels two rounds first repair slew, capacitance and the worst setup paths on the extracted wires (the
 # second takes the nets that the first one's buffers and reroute left near a limit, such as a voter at 2.95 ns
-# behind its new buffers), and a clock round then pads the controller clock's port registers that its wide gate
+# behind its new buffers). At the top a clock round then pads the controller clock's port registers that its wide gate
 # leaves early and the ring clock's status gate, and splits clock leaves near the clock slew limit. The clock round goes ahead of the hold rounds:
 # padding moves the register from which mode shift counts its port budgets, and run after them it had left a tag
 # input 11 ps short of hold in that mode.
@@ -166,28 +170,34 @@ picture:
 # budget from the register nearest the mean arrival of scan_clk, which the sign-off command picks one corner at a
 # time. With both corners loaded the round found 4 of the 33 tag inputs that sign-off then read 0.196 ns short of
 # hold at the fast corner; the fast round on its output found 31 and left hold met in every mode and corner.
+# A last round with mode fast's constraints sizes the setup paths that the shift rounds' hold buffers slowed, which
+# those rounds do not see, since they time mode shift alone (a tag input read 15 ps short at sign-off). It keeps
+# the electrical round's margin of 0.3 ns, as the flow's extraction reads some ports' paths 0.10 to 0.25 ns
+# lighter than sign-off does, and sizes cells up without pin swaps: swaps on a skid counter's voter, better in the flow's
+# extraction, left the partition's request word 6 ps short at sign-off. Scan enable is held there, so its hold
+# repair leaves the scan ports alone (a round with the flow's constraints here put hold buffers on scan_in[2]).
 # At the top the partitions' supply pins then become top supply pins as well (supply_pins.tcl).
+# On a route stopped before it converged, ECO_ROUTE_END_ITER and ECO_SKIP_ANTENNAS shorten each round's routing
+# (flow/common/eco_common.tcl).
 ECO_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/eco
 ECO_ROUND = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl
-ELECTRICAL_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/electrical_eco.tcl)
+ELECTRICAL_ECO = $(CURDIR)/flow/common/electrical_eco.tcl
 CLOCK_ECO = $(wildcard $(CURDIR)/flow/$(LEVEL)/clock_eco.tcl)
 SUPPLY_PINS = $(wildcard $(CURDIR)/flow/$(LEVEL)/supply_pins.tcl)
-CLOCK_ECO_IN = $(if $(ELECTRICAL_ECO),$(ECO_RESULTS)/6_2_eco_electrical,$(RESULTS_DIR)/6_final)
-FLOW_ECO_IN = $(if $(CLOCK_ECO),$(ECO_RESULTS)/6_2_eco_clock,$(CLOCK_ECO_IN))
+FLOW_ECO_IN = $(ECO_RESULTS)/6_2_eco_$(if $(CLOCK_ECO),clock,electrical)
 SHIFT_SDC = $(CURDIR)/constraints/$(LEVEL)/shift.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc
+FAST_SDC = $(CURDIR)/constraints/$(LEVEL)/fast.sdc $(CURDIR)/constraints/$(LEVEL)/flow.sdc
 eco:
 	mkdir -p $(ECO_RESULTS)
-ifneq ($(ELECTRICAL_ECO),)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ELECTRICAL_ECO) RUN_LOG_NAME_STEM=6_2_eco_electrical1 \
 	  ECO_ODB=$(RESULTS_DIR)/6_final.odb ECO_SPEF=$(RESULTS_DIR)/6_final.spef ECO_SDC=$(RESULTS_DIR)/6_final.sdc \
 	  ECO_OUT=$(ECO_RESULTS)/6_2_eco_electrical1.odb
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ELECTRICAL_ECO) RUN_LOG_NAME_STEM=6_2_eco_electrical \
 	  ECO_ODB=$(ECO_RESULTS)/6_2_eco_electrical1.odb ECO_SPEF=$(ECO_RESULTS)/6_2_eco_electrical1.spef \
 	  ECO_SDC=$(RESULTS_DIR)/6_final.sdc ECO_OUT=$(ECO_RESULTS)/6_2_eco_electrical.odb
-endif
 ifneq ($(CLOCK_ECO),)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CLOCK_ECO) RUN_LOG_NAME_STEM=6_2_eco_clock \
-	  ECO_ODB=$(CLOCK_ECO_IN).odb ECO_SPEF=$(CLOCK_ECO_IN).spef ECO_SDC=$(FLOW_SDC) \
+	  ECO_ODB=$(ECO_RESULTS)/6_2_eco_electrical.odb ECO_SPEF=$(ECO_RESULTS)/6_2_eco_electrical.spef ECO_SDC=$(FLOW_SDC) \
 	  ECO_OUT=$(ECO_RESULTS)/6_2_eco_clock.odb
 endif
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_flow ECO_ODB=$(FLOW_ECO_IN).odb ECO_SPEF=$(FLOW_ECO_IN).spef \
@@ -195,7 +205,10 @@ endif
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift ECO_ODB=$(ECO_RESULTS)/6_2_eco_flow.odb \
 	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_flow.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_2_eco_shift.odb
 	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_shift_fast CORNERS=fast ECO_ODB=$(ECO_RESULTS)/6_2_eco_shift.odb \
-	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_shift.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
+	  ECO_SPEF=$(ECO_RESULTS)/6_2_eco_shift.spef ECO_SDC="$(SHIFT_SDC)" ECO_OUT=$(ECO_RESULTS)/6_2_eco_shift_fast.odb
+	$(ECO_ROUND) RUN_LOG_NAME_STEM=6_2_eco_fast ECO_SETUP_MARGIN=0.3 ECO_SETUP_SEQUENCE=sizeup \
+	  ECO_ODB=$(ECO_RESULTS)/6_2_eco_shift_fast.odb ECO_SPEF=$(ECO_RESULTS)/6_2_eco_shift_fast.spef \
+	  ECO_SDC="$(FAST_SDC)" ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb
 ifneq ($(SUPPLY_PINS),)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(SUPPLY_PINS) RUN_LOG_NAME_STEM=6_2_eco_supply_pins \
 	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb

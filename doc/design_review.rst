@@ -196,8 +196,12 @@ routed or signed-off database, and later work will run them.
        on the routed partition's views, setup is met in every mode and corner, worst +0.066 ns
        (Top level on the routed partition, first whole sign-off run). Laid out again on the routed
        partition's abstract, the same path misses by 41 fs in mode fast at the slow corner, against
-       the 2.674 ns of setup that the partition's view asks at its request word, which stays open
-       (Top level placed and routed again on the routed partition's abstract).
+       the 2.674 ns of setup that the partition's view asks at its request word (Top level placed and
+       routed again on the routed partition's abstract). The ECO's setup sizing after its hold rounds
+       met it (Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds),
+       and after the ECO's last round in mode fast it is the worst path of that mode at +0.015 ns, setup
+       met in every mode and corner (Top ECO, a last round that sizes mode fast's setup paths after
+       the shift rounds).
    * - R14
      - With both ports on one edge, the back-to-back stack points one port of each SRAM away from its
        logic (72 nets a channel across 274 um of SRAM). Metal5 runs east to west and cannot cross the

@@ -456,11 +456,33 @@ routed partition, first whole sign-off run".
    * - Partition, copy state dealt to the triplets by a trial placement
      - 3f2007a
      - sched_channel
-     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved
+     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved; second chunk (passes 7 to 9) on ea2b760, saved
      - -
      - -
      - -
      - 0 after 9 iterations, 9.87 m
-     - 9,107 after pass 6 (18,836 by name)
+     - 9,107 after pass 6 (18,836 by name), 6,298 after pass 9
      - 1,422.5 x 1,527.12 um
      - -
+   * - Top ECO, a last round that sizes mode fast's setup paths after the shift rounds
+     - 3f2007a
+     - bafoussam_sched
+     - one more ECO round on the ECO's result, three forms; sign-off groups but drc, lvs and function on the one kept
+     - +0.014567 (signed off; -0.005644 with pin swaps)
+     - 0
+     - +0.036
+     - 0 after 6 iterations, 3.75 m
+     - routing check passes
+     - 1.3891e7 um2 die
+     - 24,444 placed
+   * - Partition ECO stage
+     - 3f2007a
+     - sched_channel
+     - the stage's first electrical round on the first routed layout (unconverged), stopped in its detailed route; the rest of the chain on a copy of the final database
+     - -1.817 before the round, -1.006 after its sizing (flow extraction)
+     - -643.9 before the round
+     - -
+     - -
+     - -
+     - -
+     - 133 buffers, 2,389 cells sized up

@@ -136,4 +136,23 @@ Pass 6 left 52% fewer violations than the first routed layout's, and the first c
 database (about 35 minutes a pass on 8 threads, 4 hours for the chunk). The run was then stopped
 in the router's own resumed chunk, the clone brought to the commit that resumes chunks at the next
 pass, and ``make signoff`` started again there, so that its second chunk steps on from pass 7; that
-chunk was running when this record was written.
+chunk was lost at the session's stop before it saved.
+
+Second chunk
+------------
+
+``make signoff`` was started again in the clone on commit ea2b760 (same route chunk code), 8 threads,
+beside other runs of 4 threads each. The chunk resumed from the first chunk's database in single-step
+mode; its incremental pass found the saved violations again, and the router's passes 7 to 9 followed
+(``5_2_route_chunk2.log``)::
+
+   [INFO DRT-0199]   Number of violations = 9383.
+   [INFO DRT-0199]   Number of violations = 7964.
+   [INFO DRT-0199]   Number of violations = 7001.
+   [INFO DRT-0199]   Number of violations = 6298.
+   route chunk 5_2_route_chunk2.odb: 6298 violations left
+
+About 26 minutes a pass, 1 h 22 min for the chunk with loading and the incremental pass. The pace is
+15%, 12% and 10% fewer a pass. Carried on at 10%, pass 48, the last chunk's end, would leave about
+100; the passes from 10 on raise the marker costs (the router's schedule), whose effect on this
+route is not known yet. The third chunk (passes 10 to 12) was running when this record was written.

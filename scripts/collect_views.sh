@@ -5,10 +5,9 @@ cd "$(dirname "$0")/.."
 
 out=build/views
 rm -rf "$out"
-# the top's final database is its hold eco
+# each level's final database is its eco
 for level in sched_channel bafoussam_sched; do
-  variant=$([ $level = bafoussam_sched ] && echo eco || echo base)
-  results=build/$level/results/ihp-sg13g2/$level/$variant
+  results=build/$level/results/ihp-sg13g2/$level/eco
   mkdir -p "$out/$level"
 
   # layout, abstract, netlist and parasitics

@@ -12,7 +12,8 @@ step() {
 
 step make LEVEL=sched_channel route-chunks
 step make LEVEL=sched_channel final
-step make LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final
+step make LEVEL=sched_channel eco
+step make LEVEL=sched_channel abstract ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco
 step signoff run signoff/sched_channel.toml
 step make LEVEL=bafoussam_sched final
 step make LEVEL=bafoussam_sched eco

@@ -19,9 +19,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "sched_channel"
-lef = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/sched_channel.lef"
-gds = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/6_final.gds"
-lib = { slow = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/sched_channel_slow.lib", typical = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/sched_channel_typ.lib", fast = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/sched_channel_fast.lib" }
+lef = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/sched_channel.lef"
+gds = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/6_final.gds"
+lib = { slow = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/sched_channel_slow.lib", typical = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/sched_channel_typ.lib", fast = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/sched_channel_fast.lib" }
 
 [[mode]]
 name = "fast"

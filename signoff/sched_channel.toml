@@ -3,8 +3,8 @@ design = "designs/sched_channel.json"
 
 [files]
 synth = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/1_2_yosys.v"
-odb = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/6_final.odb"
-gds = "build/sched_channel/results/ihp-sg13g2/sched_channel/base/6_final.gds"
+odb = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/6_final.odb"
+gds = "build/sched_channel/results/ihp-sg13g2/sched_channel/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

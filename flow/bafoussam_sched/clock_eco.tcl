@@ -2,6 +2,7 @@
 # ECO_ODB and its parasitics ECO_SPEF in, ECO_OUT and its parasitics out, the level's flow constraints in ECO_SDC
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(ECO_SPEF)
@@ -151,10 +152,7 @@ foreach wide [get_cells -quiet ring_clk_wide] {
 # Steps are the clock stage's delays at the slow corner, each cell driving the next, to within half the finest.
 remove_fillers
 global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-}
+set before [eco_placement]
 
 set count 0
 dict for {register entry} $pads {
@@ -247,39 +245,7 @@ foreach name [dict keys $leaves] {
 utl::report "clock split buffers: $split"
 detailed_placement
 
-# nets on new or moved cells are routed again
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-set drc [file join $::env(REPORTS_DIR) [file rootname [file tail $::env(ECO_OUT)]]_drc.rpt]
-detailed_route -output_drc $drc -verbose 1
-
-set rounds 0
-while { [check_antennas] && $rounds < 5 } {
-  repair_antennas
-  detailed_route -output_drc $drc -verbose 1
-  incr rounds
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(ECO_OUT)
-
-# Extraction goes last, because it leaves segments in the database that the detailed router rejects (DRT-1010).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(ECO_OUT)].spef
+eco_finish $before
 
 # arrivals on the new parasitics
 read_spef [file rootname $::env(ECO_OUT)].spef

@@ -6,7 +6,10 @@ export PROJECT_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(PROJECT_FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-PARTITION_DIR = $(PROJECT_DIR)/build/sched_channel/results/ihp-sg13g2/sched_channel/base
+# the partition's views from its ECO (make LEVEL=sched_channel eco, then its abstract in flow variant eco) once
+# they exist, and from its base flow before that: its clock stage's abstract for a first top layout
+PARTITION_RESULTS = $(PROJECT_DIR)/build/sched_channel/results/ihp-sg13g2/sched_channel
+PARTITION_DIR = $(if $(wildcard $(PARTITION_RESULTS)/eco/sched_channel.lef),$(PARTITION_RESULTS)/eco,$(PARTITION_RESULTS)/base)
 
 # synthesis
 # the partition is read as a macro from its abstract

@@ -13,8 +13,8 @@ HERE = pathlib.Path(__file__).resolve().parent
 PLATFORM = "ihp-sg13g2"
 TOP = "bafoussam_sched"
 PARTITION = "sched_channel"
-# the top's final database is its hold eco
-FINAL_VARIANT = {TOP: "eco", PARTITION: "base"}
+# each level's final database is its eco
+FINAL_VARIANT = {TOP: "eco", PARTITION: "eco"}
 COPIES = [f"u_channel{index}" for index in range(4)]
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C", "typical": "typ_1p20V_25C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C", "typical": "typ_1p20V_25C"}

@@ -9,8 +9,8 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PLATFORM = "ihp-sg13g2"
 LEVELS = ("sched_channel", "bafoussam_sched")
-# the top's final database is its hold eco
-FINAL_VARIANT = {"sched_channel": "base", "bafoussam_sched": "eco"}
+# each level's final database is its eco
+FINAL_VARIANT = {"sched_channel": "eco", "bafoussam_sched": "eco"}
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/nonexistent")) / PLATFORM / "libs.ref"
 CELL_VERILOG = KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"
 CELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"

@@ -3,6 +3,7 @@
 # new buffers on extracted wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(ECO_SPEF)
@@ -14,10 +15,7 @@ report_tns -digits 3
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-}
+set before [eco_placement]
 remove_fillers
 global_route -start_incremental
 
@@ -43,8 +41,9 @@ foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endp
                -slack_max $setup_margin] {
   set load ""
   foreach pin [[$end path] pins] {
+    # the partition's input ports give NULL here, and the walk ends there as it does at an empty answer
     set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+    if { $net in {"" NULL} || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
       break
     }
     if { [sta::pin_direction $pin] eq "output" && $load ne "" && ![$pin is_top_level_port]
@@ -94,45 +93,16 @@ utl::report "nets near a slew or capacitance limit: [dict size $nets]"
 # repair on placement estimates of the new wires, with the flow's margins, one net at a time
 estimate_parasitics -placement
 set max_length [rsz::check_max_wire_length 0 false]
+# the level's own repair margins, none where the level sets none, as its flow's repair_design has it
+set slew_margin [expr { [info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0 }]
+set cap_margin [expr { [info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 0 }]
 dict for {name net} $nets {
   utl::report "repairing $name"
-  rsz::repair_net_cmd $net $max_length $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+  rsz::repair_net_cmd $net $max_length $slew_margin $cap_margin
 }
 detailed_placement
 
-# nets on new, resized or moved cells are routed again
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_route -end_incremental
-set drc [file join $::env(REPORTS_DIR) [file rootname [file tail $::env(ECO_OUT)]]_drc.rpt]
-detailed_route -output_drc $drc -verbose 1
-
-set rounds 0
-while { [check_antennas] && $rounds < 5 } {
-  repair_antennas
-  detailed_route -output_drc $drc -verbose 1
-  incr rounds
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(ECO_OUT)
-
-# Extraction goes last, because it leaves segments in the database that the detailed router rejects (DRT-1010).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(ECO_OUT)].spef
+eco_finish $before
 
 # the repaired nets and setup on the new parasitics
 read_spef [file rootname $::env(ECO_OUT)].spef

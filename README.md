@@ -24,15 +24,17 @@ router's violations that are left in magenta, most of them in the middle of the 
 Not signed off. The RTL is frozen at commit 3f2007a (below). The figures below come from the run
 records named in the last column; those of the first pass to GDS come from commit 2b9d351 (flow) on
 the RTL of commit 3f2007a, those of the top laid out again from commit 1142d29 with the supply pin
-stage that the commit of its record adds, and those of the top's ECO stages from the commit that adds
-the record "Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds".
+stage that the commit of its record adds, those of the top's ECO stages from the commit that adds
+the record "Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds", and
+those of its last round in mode fast from the commit that adds the record "Top ECO, a last round that
+sizes mode fast's setup paths after the shift rounds".
 
 **Partition.** On its taller outline (1,422.5 x 1,527.12 um, 52.9% at global placement) the global route
 clears, but the detailed route had not converged: 18,836 router violations after pass 6 of its chunks
-(runs/partition_outline_route.rst). The first pass to GDS takes that route as it stands (`make
+(record "Partition, taller outline and its detailed route"). The first pass to GDS takes that route as it stands (`make
 route-stop`: 19,055 violations, no antenna repair, since diodes on the unconverged route tripled the
 violations) to fill, GDS, LEF and Liberty at each corner, and a whole sign-off run
-(runs/partition_first_gds.rst): `SIGNOFF OPEN`, 21 checks pass (function, coverage 99.7% / 99.1%,
+(record "Partition, first pass to GDS and sign-off on an unconverged route"): `SIGNOFF OPEN`, 21 checks pass (function, coverage 99.7% / 99.1%,
 mutants 19 of 19 and 19 of 20, logic, crossings, grid, power 80.6 mW, IR drop 0.07%), and size, routing
 (17,783 rule hits, 6,167 shorts), antenna (189 nets), DRC (3 of 11 rules pass), LVS (544 shorts), slack
 (setup -2.391 ns in mode fast at the slow corner, modes slow and shift and all hold met) and electrical (6
@@ -45,8 +47,11 @@ tree at -0.73 ns against -0.25 (record "Partition, copy state dealt to the tripl
 placement"), and the flow deals it so from commit 423f5da on. A `make signoff` run from a clean clone
 of commit f0903ec placed the partition again from its RTL; its router repeated the trial's first
 four passes to the violation and left 14,902, 11,396 and 9,107 violations after passes 4 to 6,
-against 25,380, 21,196 and 18,836 with the state dealt by name. Its first chunk is saved, and its
-second (passes 7 to 9, resumed at the router's next pass) was running when this README was written. A resumed route chunk now steps on through the router's schedule from its next pass instead
+against 25,380, 21,196 and 18,836 with the state dealt by name. Its second chunk, resumed at the
+router's next pass, left 7,964, 7,001 and 6,298 after passes 7 to 9 (about 26 minutes a pass on 8
+threads), and both chunks are saved; the third (passes 10 to 12) was running when this README was
+written. At about 10% fewer a pass, the route would not be clean by pass 48, the last chunk's end,
+unless the later passes' higher marker costs speed it up. A resumed route chunk now steps on through the router's schedule from its next pass instead
 of starting it again at pass 3 (record "Detailed routing resumed from a saved database": 19,070
 violations found on a saved partition route, 17,174 after its pass 7).
 
@@ -62,9 +67,12 @@ rounds repair nets within 30% of a limit, and each hold round sizes setup paths 
 hold repair. In the sign-off command the macros, IR, routing, antenna, power (358.1 mW), clocks,
 function and logic checks pass, slew and clock slew pass (96.5 ps at the typical corner, 180.3 ps
 before), port skew in mode shift passes (0.961 ns against 1.2; 1.273 ns before), hold is met in every
-mode and corner (+0.036 ns), and setup in every mode and corner but one, where a tag input misses by 15
-ps (mode fast, slow corner; the earlier miss of 41 fs into a partition's request word is met). Open
-are that path, the 121 ports that join a partition pin without a buffer, the port budget of
+mode and corner (+0.036 ns), and setup in every mode and corner but one, where a tag input missed by 15
+ps (mode fast, slow corner), behind hold buffers of the shift rounds, which time mode shift alone. A
+last ECO round now sizes mode fast's setup paths after the shift rounds (record "Top ECO, a last round
+that sizes mode fast's setup paths after the shift rounds", run on that ECO's result): setup is met in
+every mode and corner, worst +0.015 ns into a partition's request word, and hold +0.036 ns. Open
+are the 121 ports that join a partition pin without a buffer, the port budget of
 `scan_in[7]` (a listed fault of the command), and LVS, which cannot show the partition's inside clean
 while the partition's own run is open. The top's DRC has no verdict: the kit's
 maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
@@ -103,8 +111,8 @@ keep-out) in 43 minutes at the lowest priority, beside a partition route (68 min
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | -0.015141 ns signed off after the ECO with its new stages (1 of 9,237 endpoints, a tag input; modes slow +0.537 ns and shift +1.872 ns); -0.000041 ns before them; +0.066 ns on the earlier top | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
-| hold slack | at least 0 | partition +0.0115 ns, top +0.036 ns (+0.014 ns before the ECO's new stages), signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port (before the new stages) | Partition, first pass to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; own script flat_timing |
+| setup slack, slow corner, mode fast, top | at least 0 | +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns); -0.015141 ns at a tag input before that round, -0.000041 ns before the ECO's new stages; +0.066 ns on the earlier top | Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| hold slack | at least 0 | partition +0.0115 ns, top +0.036 ns (+0.014 ns before the ECO's new stages; +0.036 ns with its last round too), signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port (before the new stages, not run since) | Partition, first pass to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
@@ -144,15 +152,17 @@ Open, each listed in `signoff/pending` where a check measures it: the partition'
 report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 53 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
-size against the sign-off setting; the top's setup miss of 15 ps at a tag input, its DRC (no
+size against the sign-off setting; the top's DRC (no
 verdict; the FIFO SRAMs abutted back to back, and stand a row apart in the next layout) and LVS, the
 121 ports that join a partition pin without a buffer, and the port budget
 of `scan_in[7]` (listed as a fault of the command, with the script `offset_budget` in its place, which
 passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one
 port in mode shift); the controller clock's mean insertion (4.982 ns against 5.1 +- 0.1) and the
 copies' 0.2 ns skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more
-memory than this machine had beside other runs; the partition's ECO stage, which `make signoff` does
-not have yet; and `make signoff` and `make views` from a clean checkout, whose partition route was
+memory than this machine had beside other runs; the partition's ECO stage, which `make signoff` and
+`make views` now run but which has been run on the partition only in part, on its unconverged first
+routed layout (record "Partition ECO stage"); the top's ECO with its last round, run by hand on the
+earlier ECO's result and not yet as a whole `make eco`; and `make signoff` and `make views` from a clean checkout, whose partition route was
 in its second chunk when this README was written. The review rows
 R21 and R22 change the plan and have not had an independent reading. Surviving mutants without a better test in the sign-off bench: the
 partition's tag FIFO output register without reset (the top's tag slice does not define its data while
@@ -190,7 +200,8 @@ needs the Debian package rumur.
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
 | `make LEVEL=... route-chunks` | detailed routing in chunks from the global route, a saved database after each, so that a stopped route resumes at its last chunk; `route` and `final` then go on from its result |
 | `make LEVEL=sched_channel route-stop` | ends a route that has not converged at its last saved chunk (the router's first passes again, no antenna repair), so that `final`, the views and sign-off can run on it |
-| `make LEVEL=... eco` | hold repair on a routed database as flow variant `eco`, a round with the flow's constraints and one with mode shift's, each round sizing setup paths under 0.1 ns after its hold repair; at the top two first rounds that repair slew, capacitance and the worst setup paths, and a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; then its final report and GDS (the top's sign-off configuration reads this variant) |
+| `make LEVEL=... eco` | the ECO on a routed database as flow variant `eco`: two rounds that repair slew, capacitance and the worst setup paths on the extracted wires; at the top a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; hold rounds with the flow's constraints and mode shift's, each sizing setup paths under 0.1 ns after its hold repair; a last round that sizes mode fast's setup paths; then its final report and GDS. Both levels' sign-off configurations, the top's flow (once the partition's ECO views exist) and `make views` read this variant; `ECO_ROUTE_END_ITER` and `ECO_SKIP_ANTENNAS` shorten its routing on a route that has not converged |
+| `make LEVEL=sched_channel abstract FLOW_VARIANT=eco ABSTRACT_SOURCE=6_final` | the partition's LEF and Liberty from its ECO, one session a corner |
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make LEVEL=... picture` | a small layout picture of a stage, for the run records; `MARKERS=` a detailed-route report draws its violations over it |
