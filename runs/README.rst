@@ -456,12 +456,12 @@ routed partition, first whole sign-off run".
    * - Partition, copy state dealt to the triplets by a trial placement
      - 3f2007a
      - sched_channel
-     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved; second chunk (passes 7 to 9) on ea2b760, saved
+     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved; second and third chunks (passes 7 to 12) on ea2b760, fourth and fifth (13 to 20) on 30bfef0, saved
      - -
      - -
      - -
      - 0 after 9 iterations, 9.87 m
-     - 9,107 after pass 6 (18,836 by name), 6,298 after pass 9
+     - 9,107 after pass 6 (18,836 by name), 6,298 after pass 9, 2,871 after pass 12, 2,022 after pass 16, 2,055 after pass 20 (most in one 200 x 120 um window of voters)
      - 1,422.5 x 1,527.12 um
      - -
    * - Top ECO, a last round that sizes mode fast's setup paths after the shift rounds
@@ -486,3 +486,14 @@ routed partition, first whole sign-off run".
      - -
      - -
      - 133 buffers, 2,389 cells sized up
+   * - Top level laid out again with a row between each FIFO's SRAMs, on the state-order partition's views
+     - 3f2007a
+     - bafoussam_sched
+     - synthesis to GDS and the whole ECO with its last round in mode fast; sign-off groups but drc, lvs and function; DRC in a run of its own without the partitions' GDS
+     - +0.053156 (signed off)
+     - 0
+     - +0.026
+     - 0 after 3 extra iterations, 3.69 m
+     - 0 after pass 21 and three antenna rounds; DRC front, back and wells parts no marker
+     - 1.3891e7 um2 die
+     - 24,264 placed

@@ -155,4 +155,42 @@ mode; its incremental pass found the saved violations again, and the router's pa
 About 26 minutes a pass, 1 h 22 min for the chunk with loading and the incremental pass. The pace is
 15%, 12% and 10% fewer a pass. Carried on at 10%, pass 48, the last chunk's end, would leave about
 100; the passes from 10 on raise the marker costs (the router's schedule), whose effect on this
-route is not known yet. The third chunk (passes 10 to 12) was running when this record was written.
+route is not known yet.
+
+Third and fourth chunks
+-----------------------
+
+The third chunk, on the same commit, found 6,496 violations on the second chunk's database and took
+them to 4,476, 3,503 and 2,871 after passes 10 to 12 (marker cost 24 to 32 in the router's schedule,
+against 8 to 16 before), 54 minutes for the chunk. ``make signoff`` was then started again on commit
+30bfef0 (the partition's ECO stage), and the fourth chunk found 2,988 and left 2,492, 2,327, 2,184
+and 2,022 after passes 13 to 16, about 15 minutes a pass::
+
+   route chunk 5_2_route_chunk3.odb: 2871 violations left
+   route chunk 5_2_route_chunk4.odb: 2022 violations left
+
+The higher marker costs took 30%, 22% and 18% a pass in the third chunk, and the fourth is back at 6
+to 8%.
+
+Fifth chunk
+-----------
+
+Pass 17 is the schedule's first pass that rips up every net in its windows (ripup mode 1, drc cost
+8), 1 h 10 min; it left 6,129 violations, and passes 18 to 20 took them to 2,831, 2,255 and 2,055::
+
+   route chunk 5_2_route_chunk5.odb: 2055 violations left
+
+.. image:: partition_route_chunk5.png
+
+The chunk's report (kept before the next chunk deletes it), drawn in magenta over the saved
+database: 910 Metal2 shorts, 467 Metal2 spacing, 270 Metal3 shorts, 184 Metal4 shorts, 112 Metal5
+shorts and 112 spacing markers on Metal3 to Metal5. 1,851 of the 2,055 lie in the middle fifth of the
+core's width and 1,727 in the second fifth of its height, most of them in one window of about 200 x
+120 um (x 560 to 760 um, y 520 to 640 um), in the band between the lower and middle bank blocks.
+Read from the database, that window holds 1,329 cells with 15,430 um2 of cell area (64%, against
+about 59% over the core): the three copies' issued and control voters (``u_copy_*/u_vote_issued``,
+``u_copy_*/u_vote_control``), the DFI voters (``u_dfi_*/u_vote``), the SRAM port voter
+(``u_vote_sram``) and 422 cells at the partition's own level, each voter taking its inputs from all
+three copies. The nets most often in the markers are such nets (``sram_address_vote[4]``,
+``u_copy_a/net10331``) and the supplies. The rest of the core is nearly clean after pass 20. The
+sixth chunk (passes 21 to 24) was running when this record was written.

@@ -27,7 +27,9 @@ the RTL of commit 3f2007a, those of the top laid out again from commit 1142d29 w
 stage that the commit of its record adds, those of the top's ECO stages from the commit that adds
 the record "Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds", and
 those of its last round in mode fast from the commit that adds the record "Top ECO, a last round that
-sizes mode fast's setup paths after the shift rounds".
+sizes mode fast's setup paths after the shift rounds" (30bfef0), those of the top laid out again with a
+row between the FIFO SRAMs from commits ea2b760 (layout) and 30bfef0 (ECO), and the partition route's
+from the clean clone on commits ea2b760 and 30bfef0.
 
 **Partition.** On its taller outline (1,422.5 x 1,527.12 um, 52.9% at global placement) the global route
 clears, but the detailed route had not converged: 18,836 router violations after pass 6 of its chunks
@@ -49,9 +51,16 @@ of commit f0903ec placed the partition again from its RTL; its router repeated t
 four passes to the violation and left 14,902, 11,396 and 9,107 violations after passes 4 to 6,
 against 25,380, 21,196 and 18,836 with the state dealt by name. Its second chunk, resumed at the
 router's next pass, left 7,964, 7,001 and 6,298 after passes 7 to 9 (about 26 minutes a pass on 8
-threads), and both chunks are saved; the third (passes 10 to 12) was running when this README was
-written. At about 10% fewer a pass, the route would not be clean by pass 48, the last chunk's end,
-unless the later passes' higher marker costs speed it up. A resumed route chunk now steps on through the router's schedule from its next pass instead
+threads). The third and fourth chunks, with the schedule's higher marker costs from pass 10 on, left
+4,476, 3,503 and 2,871 after passes 10 to 12 and 2,492, 2,327, 2,184 and 2,022 after passes 13 to 16
+(about 15 minutes a pass). The fifth chunk's pass 17, the schedule's first that rips up every net in
+its windows, went up to 6,129, and passes 18 to 20 brought it to 2,055. All five chunks are saved, and
+the sixth (passes 21 to 24) was running when this README was written. Most of the 2,055 lie in one
+window of about 200 x 120 um in the band between the lower and middle bank blocks, where the copies'
+issued, control, DFI and SRAM voters sit at 64% cell area (record "Partition, copy state dealt to the
+triplets by a trial placement"); the rest of the core is nearly clean. `make signoff` in the clone was
+started again on commit 30bfef0 after the third chunk, so that it takes the partition through its ECO
+stage when the route ends. A resumed route chunk now steps on through the router's schedule from its next pass instead
 of starting it again at pass 3 (record "Detailed routing resumed from a saved database": 19,070
 violations found on a saved partition route, 17,174 after its pass 7).
 
@@ -77,7 +86,16 @@ are the 121 ports that join a partition pin without a buffer, the port budget of
 while the partition's own run is open. The top's DRC has no verdict: the kit's
 maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
 parts found, besides the partitions' own violations, 5,791 Metal2 spacing markers where each FIFO's two
-SRAMs abut back to back; the floorplan script now leaves a row between them, for the next top layout.
+SRAMs abut back to back; the floorplan script now leaves a row between them. The top was then laid
+out again from synthesis with that row, on the clock-stage views of the partition that the clean
+clone is routing, and taken through the whole ECO with its last round (record "Top level laid out
+again with a row between each FIFO's SRAMs, on the state-order partition's views"): detailed route
+clean after pass 21 and three antenna rounds; in the sign-off command setup is met in every mode and
+corner (+0.053 ns), hold +0.026 ns, port skew 0.986 ns, and 16 groups pass; open are one tag output
+register at 305.9 fF against 300, the 121 ports and `scan_in[7]`. Its DRC, run without the
+partitions' GDS, finds no marker in the deck's front, back and wells parts, where the earlier top had 5,791 Metal2
+spacing and 27 NW.b1 markers at the FIFO joints; its maximal deck part was still running (2 h 25 min,
+5.5 GB) when this README was written.
 
 **Own scripts** on the routed partition and the top laid out again on its abstract: scan shift
 through all 8 chains passes, the four-state simulation passes, IR drop of both levels together passes
@@ -100,10 +118,10 @@ mode fast is left to its ECO on the converged route. The measured outline at the
 | `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, copy state by name) |
 | `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again) |
 
-A CI run from a clean clone on commit 7610e8a passed ("ci: 10 passed, 0 failed", one listed miss, the
+A CI run from a clean clone on commit 30bfef0 passed ("ci: 10 passed, 0 failed", one listed miss, the
 floorplan check at global placement: 53 of the SRAM's tie cells not yet legalized out of its
-keep-out) in 43 minutes at the lowest priority, beside a partition route (68 minutes on commit
-25d4439, beside a route and a top ECO).
+keep-out) in 41 minutes at the lowest priority, beside a partition route and a top layout (43
+minutes on commit 7610e8a, 68 minutes on commit 25d4439).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -119,7 +137,7 @@ keep-out) in 43 minutes at the lowest priority, beside a partition route (68 min
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged: stopped after pass 6 and passes 0 to 2 again, 19,055 router violations; in the command's routing check 17,783 rule hits and 6,167 shorts; 189 antenna nets, not repaired | Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route, partition | clean | not converged: 2,055 router violations after pass 20 with the copy state dealt by a trial placement (clean clone, still routing); first routed layout (by name) stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; slew passes with its new stages (1 antenna diode pin at 2.524 ns against 2.507 before them); 121 ports without a buffer | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
@@ -148,8 +166,8 @@ shift, four-state netlist simulation and IR drop of both levels (each script see
 input).
 
 Open, each listed in `signoff/pending` where a check measures it: the partition's detailed route
-(not converged; congestion in the middle of the core, where the copies' select logic meets the banks'
-report buses) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
+(not converged; 2,055 router violations after pass 20, most of them in one window of the copies'
+voters) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 53 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
 size against the sign-off setting; the top's DRC (no
@@ -161,8 +179,8 @@ port in mode shift); the controller clock's mean insertion (4.982 ns against 5.1
 copies' 0.2 ns skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more
 memory than this machine had beside other runs; the partition's ECO stage, which `make signoff` and
 `make views` now run but which has been run on the partition only in part, on its unconverged first
-routed layout (record "Partition ECO stage"); the top's ECO with its last round, run by hand on the
-earlier ECO's result and not yet as a whole `make eco`; and `make signoff` and `make views` from a clean checkout, whose partition route was
+routed layout (record "Partition ECO stage"); the capacitance of one tag output register on the top laid out again with
+the FIFO row (305.9 fF against 300, after its first whole `make eco` with the last round); and `make signoff` and `make views` from a clean checkout, whose partition route was
 in its second chunk when this README was written. The review rows
 R21 and R22 change the plan and have not had an independent reading. Surviving mutants without a better test in the sign-off bench: the
 partition's tag FIFO output register without reset (the top's tag slice does not define its data while
