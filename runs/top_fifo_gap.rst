@@ -112,8 +112,11 @@ name, were not applied). 16 groups pass::
      - 0.058%
 
 The power figure (35.6 mW) leaves out the partitions, whose clock-stage views state no power. The
-capacitance miss is new: the electrical rounds run first, and it is left to read where the later
-rounds' buffers and reroute put its load (not yet read).
+capacitance miss is new. Read on the ECO's database, its net ``net5340`` runs 1.02 mm from the
+register (x 5,004 um) to the output port's buffer ``output5341`` (x 6,027 um), with one scan input
+beside the register. Both electrical rounds listed it near its limit (``repairing net5340`` in each
+log) and ran the net repair on it, which added no buffer: that repair judges the net on placement
+estimates of its wire, with the flow's margins, not on the extraction that listed it.
 
 DRC
 ---
