@@ -456,12 +456,12 @@ routed partition, first whole sign-off run".
    * - Partition, copy state dealt to the triplets by a trial placement
      - 3f2007a
      - sched_channel
-     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved; second and third chunks (passes 7 to 12) on ea2b760, fourth and fifth (13 to 20) on 30bfef0, saved
+     - ``make signoff`` from a clean clone of f0903ec: synthesis to the detailed route's first chunk (passes 0 to 6), saved; second and third chunks (passes 7 to 12) on ea2b760, fourth to sixth (13 to 24) on 30bfef0, saved
      - -
      - -
      - -
      - 0 after 9 iterations, 9.87 m
-     - 9,107 after pass 6 (18,836 by name), 6,298 after pass 9, 2,871 after pass 12, 2,022 after pass 16, 2,055 after pass 20 (most in one 200 x 120 um window of voters)
+     - 9,107 after pass 6 (18,836 by name), 6,298 after pass 9, 2,871 after pass 12, 2,022 after pass 16, 2,055 after pass 20 (most in one 200 x 120 um window of voters), 1,730 after pass 24
      - 1,422.5 x 1,527.12 um
      - -
    * - Top ECO, a last round that sizes mode fast's setup paths after the shift rounds

@@ -192,5 +192,11 @@ about 59% over the core): the three copies' issued and control voters (``u_copy_
 ``u_copy_*/u_vote_control``), the DFI voters (``u_dfi_*/u_vote``), the SRAM port voter
 (``u_vote_sram``) and 422 cells at the partition's own level, each voter taking its inputs from all
 three copies. The nets most often in the markers are such nets (``sram_address_vote[4]``,
-``u_copy_a/net10331``) and the supplies. The rest of the core is nearly clean after pass 20. The
-sixth chunk (passes 21 to 24) was running when this record was written.
+``u_copy_a/net10331``) and the supplies. The rest of the core is nearly clean after pass 20.
+
+The sixth chunk left 1,899, 1,807, 1,802 and 1,730 after passes 21 to 24 (4 to 5% a pass)::
+
+   route chunk 5_2_route_chunk6.odb: 1730 violations left
+
+Its report was deleted by the seventh chunk before it could be kept. The seventh chunk (passes 25 to
+32) was running when this record was written. At this pace the route will not be clean by pass 48.

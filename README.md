@@ -54,8 +54,9 @@ router's next pass, left 7,964, 7,001 and 6,298 after passes 7 to 9 (about 26 mi
 threads). The third and fourth chunks, with the schedule's higher marker costs from pass 10 on, left
 4,476, 3,503 and 2,871 after passes 10 to 12 and 2,492, 2,327, 2,184 and 2,022 after passes 13 to 16
 (about 15 minutes a pass). The fifth chunk's pass 17, the schedule's first that rips up every net in
-its windows, went up to 6,129, and passes 18 to 20 brought it to 2,055. All five chunks are saved, and
-the sixth (passes 21 to 24) was running when this README was written. Most of the 2,055 lie in one
+its windows, went up to 6,129, and passes 18 to 20 brought it to 2,055; the sixth left 1,730 after pass 24 (4 to 5% a pass). All six chunks are saved,
+and the seventh (passes 25 to 32) was running when this README was written; at this pace the route
+will not be clean by pass 48. Most of the 2,055 lie in one
 window of about 200 x 120 um in the band between the lower and middle bank blocks, where the copies'
 issued, control, DFI and SRAM voters sit at 64% cell area (record "Partition, copy state dealt to the
 triplets by a trial placement"); the rest of the core is nearly clean. `make signoff` in the clone was
@@ -137,7 +138,7 @@ minutes on commit 7610e8a, 68 minutes on commit 25d4439).
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged: 2,055 router violations after pass 20 with the copy state dealt by a trial placement (clean clone, still routing); first routed layout (by name) stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route, partition | clean | not converged: 1,730 router violations after pass 24 (2,055 after pass 20) with the copy state dealt by a trial placement (clean clone, still routing); first routed layout (by name) stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; slew passes with its new stages (1 antenna diode pin at 2.524 ns against 2.507 before them); 121 ports without a buffer | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
@@ -166,8 +167,8 @@ shift, four-state netlist simulation and IR drop of both levels (each script see
 input).
 
 Open, each listed in `signoff/pending` where a check measures it: the partition's detailed route
-(not converged; 2,055 router violations after pass 20, most of them in one window of the copies'
-voters) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
+(not converged; 1,730 router violations after pass 24, most of them after pass 20 in one window of
+the copies' voters) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
 the partition's floorplan check (59.0% after repair_design against 53% +- 3; 52.9% at global
 placement, where 53 tie cells of the SRAM are not yet legalized out of its keep-out); the partition's
 size against the sign-off setting; the top's DRC (no
