@@ -10,6 +10,60 @@ proc eco_placement {} {
   return $placement
 }
 
+# signal nets named in a detailed-route report
+proc violation_nets { drc } {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set report [open $drc]
+  while { [gets $report line] >= 0 } {
+    if { ![string match "*srcs:*" $line] } {
+      continue
+    }
+    foreach source [lrange [split [string trim $line] " "] 1 end] {
+      if { ![string match "net:*" $source] } {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if { $net eq "NULL" } {
+        error "violation_nets: net $name of $drc not in the design"
+      }
+      if { [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $report
+  return [dict values $nets]
+}
+
+# The router's last passes can stall on a few markers where the wires already laid leave no other way, as at a
+# FIFO's SRAM pins on the top after its antenna rounds (24 markers in every pass from the 32nd to the 40th). The
+# nets named in the report lose their wires and are routed again, from new global routes, up to three times.
+proc reroute_violations { drc route_args } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set nets [violation_nets $drc]
+    if { [llength $nets] == 0 } {
+      return 0
+    }
+    utl::report "reroute round $round: [llength $nets] nets in the router's violations lose their wires"
+    global_route -start_incremental
+    foreach net $nets {
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+  }
+  set left [llength [violation_nets $drc]]
+  utl::report "reroute: nets with violations left after three rounds: $left"
+  return $left
+}
+
 # detailed routing of the round's new and reopened nets, then antenna repair.
 # A level whose route was stopped before it converged (make route-stop) holds thousands of violations, which the
 # router's full schedule would take hours to work through in every round. ECO_ROUTE_END_ITER then ends each
@@ -33,6 +87,7 @@ proc eco_route { drc } {
     detailed_route {*}$args
     incr rounds
   }
+  reroute_violations $drc $args
 }
 
 # the round's end, after its detailed placement, given the placement from before the round

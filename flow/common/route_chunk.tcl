@@ -118,6 +118,10 @@ if { [info exists ::env(ROUTE_CHUNK_SKIP_ANTENNAS)] && $::env(ROUTE_CHUNK_SKIP_A
     detailed_route {*}$route_args
     incr repair_antennas_iters
   }
+
+  # each diode round's route starts the router's schedule again and can end with markers left
+  source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
+  reroute_violations $drc_report $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if { ![design_is_routed] } {
