@@ -97,6 +97,8 @@ while { [gets $report line] >= 0 } {
 }
 close $report
 utl::report "route chunk $::env(ROUTE_CHUNK_OUT): $violations violations left"
+# the next chunk starts its report afresh, so each chunk keeps a copy of its own
+file copy -force $drc_report $::env(REPORTS_DIR)/[file rootname $::env(ROUTE_CHUNK_OUT)]_drc.rpt
 
 if { $violations > 0 && !$::env(ROUTE_CHUNK_LAST) } {
   exit
