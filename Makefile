@@ -21,7 +21,7 @@ place cts route final: floorplan
 # detailed routing in chunks, each resumed from the last one's saved database at the router's next pass, so that
 # a stopped route loses one chunk at most. The last chunk, or the first that ends clean, repairs antennas and
 # writes the stage's database, after which route and final go on as usual.
-ROUTE_CHUNK_ENDS ?= 6 9 12 16 20 24 28 32 40 48
+ROUTE_CHUNK_ENDS ?= 6 9 12 16 20 24 28 32 36 40 44 48
 ROUTE_CHUNK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_chunk.tcl
 # global routing alone, which the chunks start from
 global-route: floorplan
