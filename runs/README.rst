@@ -527,17 +527,28 @@ routed partition, first whole sign-off run".
      - -0.38
      - +0.05
      - 0, 9.94 m
-     - 7,232 after pass 9
+     - 1,088 after pass 28 (7,232 after pass 9, 1,270 after pass 24)
      - 1,422.5 x 1,527.12 um
      - 91,779 after the tree
+   * - Both levels laid out again on the repaired RTL, trial of cells spread in the crowded windows
+     - 03f6dea
+     - sched_channel
+     - first step of a route chunk from pass 24's database, stopped
+     - -
+     - -
+     - -
+     - -
+     - 61,158 at 90% of the step (1,380 unchanged)
+     - 1,422.5 x 1,527.12 um
+     - 10,446 cells spread
    * - Both levels laid out again on the repaired RTL
      - 03f6dea
      - bafoussam_sched
-     - detailed route on the partition's clock-stage views
-     - -0.05 after the tree (flow estimate)
-     - -0.05
-     - +0.05
+     - ECO and sign-off groups (no drc, lvs) on the partition's clock-stage views
+     - -0.064 signed off, modes fast and slow (-0.05 after the tree, flow estimate)
+     - -0.064
+     - +0.028 signed off
      - 0, 3.68 m
-     - 0 after pass 39, 24 after three antenna rounds
+     - 0 after pass 39, 24 after three antenna rounds, 0 after the ECO
      - 6,500 x 2,137.12 um
      - -

@@ -40,6 +40,15 @@ Partition
      - 106,247, 77,966, 74,791, 22,642, 14,902, 11,396, 9,107, 7,964, 7,001, 6,298 (the clean clone's
        run, 8 threads)
      - 108,360, 78,917, 76,196, 24,419, 16,249, 12,071, 9,600, 8,298, 7,727, 7,232 (10 threads)
+   * - detailed route after passes 10 to 16
+     - 4,476, 3,503, 2,871, 2,492, 2,327, 2,184, 2,022
+     - 5,176, 4,012, 3,411, 3,022, 2,760, 2,570, 2,430 (10 threads)
+   * - detailed route after passes 17 to 24
+     - 6,129 after pass 17, 2,055 after pass 20, 1,730 after pass 24
+     - 5,625, 2,453, 1,662, 1,498, 1,447, 1,345, 1,341, 1,270 (10 threads)
+   * - detailed route after passes 25 to 28
+     - -
+     - 2,533, 1,553, 1,351, 1,088 (6 threads)
 
 The global route on the RTL of 3f2007a repeated the clean clone's (9.87 m, the same use on each
 layer), so its placement is taken to be that of the route whose chunks reached 1,730 violations after pass 24 (record
@@ -104,12 +113,103 @@ Top
 The top after its route's last chunk (``make LEVEL=bafoussam_sched STAGE=5_2_route_chunk8 picture``):
 the four partitions and the FIFO SRAMs as macros, the front end's flops in the north arm.
 
+Partition route, passes 10 to 28
+--------------------------------
+
+The second session resumed the route at its newest saved chunk (``make LEVEL=sched_channel
+NUM_CORES=10 route-chunks`` in the same build), at about 13 minutes a pass for passes 10 to 16 and 5 to
+12 minutes for passes 18 to 24, beside the top's ECO at 4 threads. From pass 18 on the repaired RTL's
+route stays below the earlier RTL's (1,498 against 2,055 after pass 20, 1,270 against 1,730 after
+pass 24). Passes 17 and 25 are the schedule's steps that rip up every net in their windows, and the
+count rose after each (5,625 and 2,533). Chunks now end every four passes from pass 16 on
+(``ROUTE_CHUNK_ENDS``), and each keeps a copy of its own report (``5_2_route_chunkN_drc.rpt``). The
+route was restarted at 6 threads after pass 24 to make room for the trial below. Its seventh chunk
+left 1,088 after pass 28 (saved), and the eighth (passes 29 to 32, 14 threads) was running when this
+section was written.
+
+.. image:: repaired_rtl_partition_chunk6.png
+
+The router's 1,270 markers after pass 24, in magenta over the sixth chunk's database. By kind: Metal2
+shorts 617, Metal2 spacing 308, Metal3 shorts 122, Metal4 shorts 99, Metal5 shorts 50, and 73
+spacing markers on Metal3 to Metal5. Nearly all lie in the two logic bands on either side of the
+copies' state band, the densest 50 um tiles being those from (650, 900) um (131 markers),
+(450, 450) um (109) and (650, 850) um (109). The banks' stripes, the queue SRAM and the DFI band are
+nearly clean.
+
+Trial: cells spread in the crowded windows
+------------------------------------------
+
+A script on the sixth chunk's database (not committed) took the 50 um tiles with 30 markers or
+more and their neighbours (72 tiles), gave each of the 10,446 cells inside one free site on each side,
+locked the other 81,333 cells, legalized (average move 0.6 um), and took the wires off the 10,637 nets
+of moved cells and of the report's markers, to be routed again along their global guides in a chunk
+of passes 25 to 28 at 4 threads. The chunk's first step, which routes the unrouted nets, stood at
+21,330 markers at 50% and 61,158 at 90% of the die, against 1,380 at the same step of the
+unchanged route, and the trial was stopped. So many rerouted nets reopen the route far more than the
+spreading gains, and the spread is not taken into the flow.
+
+Top, final stage, ECO and sign-off
+----------------------------------
+
+The final stage had been cut in its report's pictures and was run again (``make
+LEVEL=bafoussam_sched NUM_CORES=4 final``). ``make LEVEL=bafoussam_sched NUM_CORES=4 eco`` then ran
+every round with the flow of commit a74b04c. The first round's route ended with no router violation,
+so the 24 markers of the routed database were cleared by the round's own route, and the new step that
+routes the nets of markers left after the antenna rounds again (flow/common/eco_common.tcl,
+flow/common/route_chunk.tcl) had nothing to do in any round. The capacitance buffer of commit fc33f51
+was placed once, after u_status/_5_/Y (358.2 fF against 300 before the ECO).
+
+The sign-off command ran on the top's database before and after the ECO, with an untracked
+configuration that reads the partition's clock-stage views and leaves the partition's GDS out (``--only
+logic,layout,timing`` and, after the ECO, ``gatesim``; drc and lvs not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO (base 6_final)
+     - after the ECO
+   * - groups passed
+     - 15 (routing, slack, clocks, electrical, sdc fail)
+     - 18 (slack, electrical, sdc fail), gatesim 8 of 8
+   * - router check
+     - 3 shorts at u_fifo2's read side (the 24 markers)
+     - pass
+   * - setup, slow corner
+     - -0.815 ns, mode fast, 54 endpoints (a FIFO skid count to its clock gate)
+     - -0.064 ns in modes fast and slow, 1 endpoint, u_fifo1/u_write/u_state/u_copy_c/q[0] to
+       u_line_slice1/u_main_gate/u_cell/GATE
+   * - hold
+     - -0.282 ns at axi_arready in mode shift, -0.007 ns at a FIFO SRAM input
+     - met in every mode and corner (+0.028 ns)
+   * - slew and capacitance
+     - 12 slew pins (3.217 ns at an antenna diode), 3 capacitance pins (u_sequencer/_210_/Y 1,318 fF)
+     - 4 slew pins at 2.52 ns against 2.507 (ANTENNA_545/A and u_fifo1/u_sram_high/wire5927/A);
+       capacitance passes
+   * - clocks
+     - clock slew 205.7 ps against 150 at the typical corner, port skew 1.272 ns in mode shift
+     - pass
+   * - port budgets
+     - scan_in[7] in modes fast and slow, scan_out[7] in mode fast
+     - the same: scan_in[7] [-5.263, -3.081] ns in mode fast (the listed fault of the command),
+       [0.010, 2.192] ns in mode slow (min at most 0), scan_out[7] [-0.0165, 2.983] ns in mode fast
+       (max at least 3)
+   * - power, IR drop
+     - 35.51 mW, drop passes
+     - 35.53 mW, drop passes (453 VSS pin shapes)
+   * - note
+     - the power counts the partitions only as far as their clock-stage views state any, an estimate
+       (358.1 mW on the earlier top with the routed partition's views)
+     -
+
+The flow's own extraction read the last round's setup at +0.188 ns, where sign-off reads -0.064 ns, a
+larger gap than the 0.10 to 0.25 ns that the last round's margin of 0.3 ns was set from. These
+figures rest on the partition's clock-stage views and are estimates for the top as it will be built
+on the final partition.
+
 Not run
 -------
 
-The partition's route had not converged when this record was written (its third chunk was in pass
-10), so its ECO stage, views and sign-off were not run, and the top was routed on the partition's
-clock-stage views. The top's final stage, ECO and sign-off had not ended either, and its 24 router violations were not
-read.
-The new buffer of the electrical ECO round for drivers over their capacitance limit (commit fc33f51)
-has not run yet.
+The partition's route had not converged when this record was written, so its ECO stage, views,
+sign-off, DRC and LVS were not run, and the top was routed on the partition's clock-stage views. The
+top's DRC and LVS were not run on this layout, nor the project's own scripts at either level.

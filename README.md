@@ -11,152 +11,76 @@ from `mc_fast` (137.5 MHz) or `mc_slow` (100 MHz); the rate changes in self-refr
 register ring. The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![partition, first routed layout](runs/partition_first_gds.png)
+![partition, repaired RTL, route after pass 24](runs/repaired_rtl_partition_chunk6.png)
 
-The partition `sched_channel` on its first routed layout (record "Partition, first pass to GDS and
-sign-off on an unconverged route" in `runs/`): copy A, B and C flops in red, blue and yellow stripes,
+The partition `sched_channel` of the repaired RTL after pass 24 of its detailed route (record "Both
+levels laid out again on the repaired RTL"): copy A, B and C flops in red, blue and yellow stripes,
 each bank's flops in one block of rows, four banks under the queue SRAM (purple, north-east) and four
 above the DFI registers along the south edge, the copies' own state in the band between them, and the
-router's violations that are left in magenta, most of them in the middle of the core.
+router's 1,270 violations that are left in magenta, in the logic bands on either side of that state.
 
 ## Status
 
-Not signed off. The RTL was frozen at commit 3f2007a and has since been repaired for six faults
-that tests showed (paragraph Repaired RTL below). Every layout and sign-off figure below is of the
-RTL of 3f2007a unless it names the repaired RTL. The figures come from the run records named in the
-last column; those of the first pass to GDS come from commit 2b9d351 (flow) on
-the RTL of commit 3f2007a, those of the top laid out again from commit 1142d29 with the supply pin
-stage that the commit of its record adds, those of the top's ECO stages from the commit that adds
-the record "Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds", and
-those of its last round in mode fast from the commit that adds the record "Top ECO, a last round that
-sizes mode fast's setup paths after the shift rounds" (30bfef0), those of the top laid out again with a
-row between the FIFO SRAMs from commits ea2b760 (layout) and 30bfef0 (ECO), and the partition route's
-from the clean clone on commits ea2b760 and 30bfef0.
-
-**Repaired RTL.** Six faults of the RTL of 3f2007a were repaired at commit 03f6dea (record "RTL
-repairs: initialization, unaligned INCR bursts, DLL relock, refresh behind a tag stall, mux reset,
-disagreement count"). Initialization now ends with the OCD default and OCD exit writes of EMR1. An INCR
-burst ends at its start aligned to the size plus its bytes. No READ follows a DLL reset within 100
-controller cycles (200 DRAM clocks). A due refresh is selected apart from an aged head, so a stalled
-tag link no longer holds it back. Each mux enable opens only on a view of the other enable taken after
-its own source was selected, also after `mc_rst_n` in the handover and after test mode. The
+Not signed off. The RTL was frozen at commit 3f2007a and repaired at commit 03f6dea for six faults
+that tests showed (record "RTL repairs: initialization, unaligned INCR bursts, DLL relock, refresh
+behind a tag stall, mux reset, disagreement count"). Initialization ends with the OCD default and OCD
+exit writes of EMR1, an INCR burst ends at its size-aligned start plus its bytes, no command follows a
+DLL reset within 100 controller cycles, a due refresh is selected apart from an aged head, each mux
+enable opens only on a view of the other enable taken after its own source was selected, and the
 disagreement count starts once every copy is out of reset. Each repair has a unit test and a
-top-level bench check that fail on the RTL of 3f2007a and pass on the repaired RTL, and a CI run passes
-on it (below). The repaired RTL is being laid out again from synthesis at both levels, with the flow
-of commit e1a31ab (record "Both levels laid out again on the repaired RTL"). The partition's tree leaves -0.09 ns of
-setup in the flow's estimate (-1.32 ns on the RTL of 3f2007a, same flow and machine), its global
-route 9.94 m without overflow, and its detailed route 7,232 violations after pass 9 (second chunk saved), 2 to 15% more than
-the earlier RTL's route after each of the first ten passes (6,298 after pass 9), most of them in the
-middle of the core as before. The top's
-global route on the partition's clock-stage views is 3.68 m without overflow, and its detailed route
-was clean after pass 39. Its antenna repair found 133, 8 and 3 antenna violations in three rounds
-and none after the third, but the route of each round ended with router violations left (11, 21 and
-24), so the top's routed database holds 24; its final stage was running when this README was
-written. Sign-off at both
-levels, the ECO stages and the project's own scripts have not been run on the repaired RTL yet. No ECO
-patch or metal change of the earlier layouts exists (the ECO stage is a flow stage on each routed
-database), so nothing had to be set aside. The clean clone's partition route of the RTL of 3f2007a
-(paragraph Partition) did not go on: its machine was replaced, and its saved chunks were lost with it.
+top-level bench check that fail on 3f2007a and pass on 03f6dea. An RTL change needs a reason from a
+report, a review or a failing test.
 
-**Partition.** On its taller outline (1,422.5 x 1,527.12 um, 52.9% at global placement) the global route
-clears, but the detailed route had not converged: 18,836 router violations after pass 6 of its chunks
-(record "Partition, taller outline and its detailed route"). The first pass to GDS takes that route as it stands (`make
-route-stop`: 19,055 violations, no antenna repair, since diodes on the unconverged route tripled the
-violations) to fill, GDS, LEF and Liberty at each corner, and a whole sign-off run
-(record "Partition, first pass to GDS and sign-off on an unconverged route"): `SIGNOFF OPEN`, 21 checks pass (function, coverage 99.7% / 99.1%,
-mutants 19 of 19 and 19 of 20, logic, crossings, grid, power 80.6 mW, IR drop 0.07%), and size, routing
-(17,783 rule hits, 6,167 shorts), antenna (189 nets), DRC (3 of 11 rules pass), LVS (544 shorts), slack
-(setup -2.391 ns in mode fast at the slow corner, modes slow and shift and all hold met) and electrical (6
-slew pins) are open. 97% of the router's violations lie in the middle fifth of the core, where the
-banks' report buses meet the copies' select logic; a lower placement density gave no fewer violations
-there. Dealing the copies' own state to the triplets in the order of a trial placement instead of by
-name (flow option `STATE_ORDER`) left 11 to 12% fewer violations in the router's first three passes and
-36% fewer after its pass 3 (22,642 against 35,417), with a global route 3% shorter and setup after the
-tree at -0.73 ns against -0.25 (record "Partition, copy state dealt to the triplets by a trial
-placement"), and the flow deals it so from commit 423f5da on. A `make signoff` run from a clean clone
-of commit f0903ec placed the partition again from its RTL; its router repeated the trial's first
-four passes to the violation and left 14,902, 11,396 and 9,107 violations after passes 4 to 6,
-against 25,380, 21,196 and 18,836 with the state dealt by name. Its second chunk, resumed at the
-router's next pass, left 7,964, 7,001 and 6,298 after passes 7 to 9 (about 26 minutes a pass on 8
-threads). The third and fourth chunks, with the schedule's higher marker costs from pass 10 on, left
-4,476, 3,503 and 2,871 after passes 10 to 12 and 2,492, 2,327, 2,184 and 2,022 after passes 13 to 16
-(about 15 minutes a pass). The fifth chunk's pass 17, the schedule's first that rips up every net in
-its windows, went up to 6,129, and passes 18 to 20 brought it to 2,055; the sixth left 1,730 after pass 24 (4 to 5% a pass). All six chunks are saved,
-and the seventh (passes 25 to 32) was running when this README was written; at this pace the route
-will not be clean by pass 48. Most of the 2,055 lie in one
-window of about 200 x 120 um in the band between the lower and middle bank blocks, where the copies'
-issued, control, DFI and SRAM voters sit at 64% cell area (record "Partition, copy state dealt to the
-triplets by a trial placement"); the rest of the core is nearly clean. `make signoff` in the clone was
-started again on commit 30bfef0 after the third chunk, so that it takes the partition through its ECO
-stage when the route ends. A resumed route chunk now steps on through the router's schedule from its next pass instead
-of starting it again at pass 3 (record "Detailed routing resumed from a saved database": 19,070
-violations found on a saved partition route, 17,174 after its pass 7).
+Every layout figure names its RTL. Those of the repaired RTL come from the flow of commit e1a31ab,
+with the route and ECO stages of commit a74b04c (record "Both levels laid out again on the repaired
+RTL"). The table keeps the figures of the earlier layouts of 3f2007a where the repaired RTL has none
+yet, with the records that made them.
 
-**Top.** The top was placed and routed again on the routed partition's abstract (die 6,500 x
-2,137.12 um; global route 3.75 m without overflow, detailed route clean after pass 13 and two antenna
-rounds) and taken through its ECO, with the partition's GDS merged (record "Top level placed and routed again on the routed partition's abstract").
-Each partition supply strap is now also one of the top's supply pins, where the chip's TopMetal2
-crosses it, and the static drop fell from 1.21% to 0.064% per rail. The ECO was then run again on the
-same routed database with four changes to its stages (record "Top ECO, clock leaves cut at their
-widest gap and setup sized after the hold rounds"): the clock round cuts a clock leaf at the widest gap
-between its sinks and pads the ring clock's status gate to that clock's mean arrival, the electrical
-rounds repair nets within 30% of a limit, and each hold round sizes setup paths under 0.1 ns after its
-hold repair. In the sign-off command the macros, IR, routing, antenna, power (358.1 mW), clocks,
-function and logic checks pass, slew and clock slew pass (96.5 ps at the typical corner, 180.3 ps
-before), port skew in mode shift passes (0.961 ns against 1.2; 1.273 ns before), hold is met in every
-mode and corner (+0.036 ns), and setup in every mode and corner but one, where a tag input missed by 15
-ps (mode fast, slow corner), behind hold buffers of the shift rounds, which time mode shift alone. A
-last ECO round now sizes mode fast's setup paths after the shift rounds (record "Top ECO, a last round
-that sizes mode fast's setup paths after the shift rounds", run on that ECO's result): setup is met in
-every mode and corner, worst +0.015 ns into a partition's request word, and hold +0.036 ns. Open
-are the 121 ports that join a partition pin without a buffer, the port budget of
-`scan_in[7]` (a listed fault of the command), and LVS, which cannot show the partition's inside clean
-while the partition's own run is open. The top's DRC has no verdict: the kit's
-maximal deck was stopped by the out-of-memory killer at 32.9 GB for the third time, and the other deck
-parts found, besides the partitions' own violations, 5,791 Metal2 spacing markers where each FIFO's two
-SRAMs abut back to back; the floorplan script now leaves a row between them. The top was then laid
-out again from synthesis with that row, on the clock-stage views of the partition that the clean
-clone is routing, and taken through the whole ECO with its last round (record "Top level laid out
-again with a row between each FIFO's SRAMs, on the state-order partition's views"): detailed route
-clean after pass 21 and three antenna rounds; in the sign-off command setup is met in every mode and
-corner (+0.053 ns), hold +0.026 ns, port skew 0.986 ns, and 16 groups pass; open are one tag output
-register at 305.9 fF against 300, the 121 ports and `scan_in[7]`. Its DRC, run without the
-partitions' GDS, finds no marker in the deck's front, back and wells parts, where the earlier top had 5,791 Metal2
-spacing and 27 NW.b1 markers at the FIFO joints; its maximal deck part was still running (2 h 25 min,
-5.5 GB) when this README was written.
+**Partition, repaired RTL.** After the clock tree the flow's setup estimate is -0.09 ns (-1.32 ns on
+3f2007a, same flow and machine). Global route is 9.94 m without overflow. The detailed route has not
+converged: 1,270 router violations after pass 24 and 1,088 after pass 28 (seventh chunk saved), where
+the route of 3f2007a had 1,730 after pass 24. The violations lie in the two logic bands on either
+side of the copies' state band, where the copies' select logic and voters meet the banks' buses, and
+77% of them are on Metal2. Spreading the cells of those bands on the routed database and routing
+their nets again reopened the route (61,158 markers in the first step) and was dropped. The
+partition's ECO stage, views, sign-off, DRC and LVS wait for its route.
 
-**Own scripts** on the routed partition and the top laid out again on its abstract: scan shift
-through all 8 chains passes, the four-state simulation passes, IR drop of both levels together passes
-(0.070% VDD, 0.063% VSS against 3%, with the partitions' straps as top supply pins), the scan port
-budget passes within the script's 10 ps tolerance; flat timing fails (the partition's -2.391 ns, and
--0.067 ns of hold at `axi_arready` in mode shift, which the command reads met) and the controller clock
-script fails (mean insertion 4.982 ns against 5.1 +- 0.1, copies 0.215 ns apart against 0.2). The
-hand-off views were collected from these databases (`make LEVEL=bafoussam_sched abstract
-ABSTRACT_SOURCE=6_final FLOW_VARIANT=eco`, then `scripts/collect_views.sh`); the top's LEF now carries
-the partitions' straps among its supply pins (452 VDD shapes).
+**Top, repaired RTL**, on the partition's clock-stage views (an estimate of the top on the final
+partition): global route 3.68 m without overflow, detailed route clean after pass 39, and 24 router
+markers left by the antenna rounds, which the ECO's first route cleared. After the whole `make eco`,
+18 groups of the sign-off command pass (routing, antenna, clocks, gatesim, power, IR among them), hold
+is met in every mode and corner (+0.028 ns), and capacitance passes. Open are setup at one clock gate
+enable (-0.064 ns in modes fast and slow), 4 slew pins at 2.52 ns against 2.507, the 121 ports that
+join a partition pin without a buffer, and the port budgets of `scan_in[7]` (the listed fault of the
+command in mode fast, and 10 ps in mode slow) and `scan_out[7]` (17 ps in mode fast). DRC, LVS and
+the project's own scripts were not run on this layout.
 
-**RTL freeze.** The RTL was frozen at commit 3f2007a, the RTL of every layout above but those of the
-repaired RTL; the freeze is declared in the commit that adds this paragraph. An RTL change needs a
-reason from a report, a review or a failing test, and the six repairs of commit 03f6dea each come with
-a test that failed. The partition's size stays above the sign-off setting, which the
-specification answers by correcting the planned size, not the logic, and the partition's setup in
-mode fast is left to its ECO on the converged route. The measured outline at the freeze:
+**Earlier layouts of 3f2007a.** The partition's first routed layout, a route stopped after pass 6
+and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged route"), gave
+`SIGNOFF OPEN` with 21 checks passing and routing, antenna, DRC, LVS, setup in mode fast (-2.391 ns)
+and 6 slew pins open. The top on that partition's abstract was taken through its whole ECO (records
+"Top ECO, a last round that sizes mode fast's setup paths after the shift rounds" and "Top level laid
+out again with a row between each FIFO's SRAMs, on the state-order partition's views"), with setup
+and hold met in every mode and corner. The project's own scripts on those layouts: scan shift through
+all 8 chains, the four-state simulation and IR drop of both levels pass, and flat timing and the
+controller clock script fail. The hand-off views were collected from those databases (`make views`).
+
+The measured outline:
 
 | level | die | core in the floorplan | utilization |
 |---|---|---|---|
-| `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, copy state by name) |
-| `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again) |
+| `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, RTL 3f2007a) |
+| `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again, RTL 3f2007a) |
 
-A CI run from a clean clone on commit e1a31ab, the repaired RTL, passed ("ci: 11 passed, 0 failed",
-no listed miss) in 52 minutes at the lowest priority, beside a partition route and a top layout (41
-minutes on commit 30bfef0). The floorplan check at global placement is a gate again: it judges a cell
-in a macro keep-out once the cell stands on a row and holds the rows out of every keep-out, and its
-bad-input step passes only on the miss that its input causes (record "Partition floorplan check as a
-CI gate at global placement"). On the repaired RTL the mutant check caught 16 of 18 mutants that are
-not equivalent, and 16 of 20 in control logic, at the partition, and 28 of 30 and 18 of 20 at the
-top; coverage is 99.7% of lines and 99.1% of branches at the partition. The commits after e1a31ab
-change the documents, the run records, comments of the bench and the electrical ECO round, which CI
-does not run, and CI was not run on them.
+**CI.** A run from a clean clone on commit e1a31ab passed ("ci: 11 passed, 0 failed", no listed
+miss) in 52 minutes at the lowest priority beside two layouts. The commits after it change the route,
+ECO and electrical ECO stages and the route chunk ends, which CI does not run, and the documents. On
+the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
+and 18 of 20 at the top; coverage is 99.7% of lines and 99.1% of branches at the partition. The
+floorplan check at global placement is a gate in CI (record "Partition floorplan check as a CI gate
+at global placement").
+
+Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -164,16 +88,16 @@ does not run, and CI was not run on them.
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns); -0.015141 ns at a tag input before that round, -0.000041 ns before the ECO's new stages; +0.066 ns on the earlier top | Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
-| hold slack | at least 0 | partition +0.0115 ns, top +0.036 ns (+0.014 ns before the ECO's new stages; +0.036 ns with its last round too), signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port (before the new stages, not run since) | Partition, first pass to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
+| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO: -0.064 ns at one clock gate enable, modes fast and slow (estimate). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Both levels laid out again on the repaired RTL; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
+| hold slack | at least 0 | repaired RTL top on the partition's clock-stage views +0.028 ns after the ECO in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Both levels laid out again on the repaired RTL; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged: 1,730 router violations after pass 24 (2,055 after pass 20) with the copy state dealt by a trial placement (clean clone, still routing); first routed layout (by name) stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO; slew passes with its new stages (1 antenna diode pin at 2.524 ns against 2.507 before them); 121 ports without a buffer | Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| detailed route, partition | clean | not converged. Repaired RTL: 1,088 router violations after pass 28 (1,270 after pass 24). RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL: 4 slew pins at 2.52 ns against 2.507; 121 ports without a buffer | Both levels laid out again on the repaired RTL; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
@@ -194,57 +118,65 @@ models of the macros, and the workload runs most of its controller cycles at the
 the power check needs), the unit tests with upset injection and copy comparison (47 top, 43
 partition, on the repaired RTL), the constraints of modes fast, slow and shift, lock, design, bench, coverage and mutants
 at both levels, placement of both levels with copy separation, chains and channels held by the
-floorplan check, global routes of both levels without overflow, the top's layout on the routed partition's
-abstract, its routing, antenna, macros and static drop checks and its hold in every mode and corner, the partition's power and IR
+floorplan check, global routes of both levels without overflow, the top's layout of 3f2007a on the routed partition's
+abstract, its routing, antenna, macros and static drop checks and its hold in every mode and corner, on the top of the
+repaired RTL after its ECO the command's routing, antenna, clocks, gatesim, power and IR groups and hold (on the partition's
+clock-stage views), the partition's power and IR
 drop in the sign-off command, and of the project's own sign-off scripts on the routed layouts: scan
 shift, four-state netlist simulation and IR drop of both levels (each script seen to fail on a bad
 input).
 
-Open, each listed in `signoff/pending` where a check measures it: the partition's detailed route
-(not converged; 1,730 router violations after pass 24, most of them after pass 20 in one window of
-the copies' voters) with its antenna repair, and with it its DRC, LVS, setup in mode fast and slew pins;
-the partition's floorplan check at detailed placement, where `make signoff` runs it (58.9% after
-repair_design against 53% +- 3; at global placement, where CI runs it, it passes at 52.9%);
-the layout, ECO stages and sign-off of the repaired RTL at both levels (record "Both levels laid out
-again on the repaired RTL"); the partition's
-size against the sign-off setting; the top's DRC (no
-verdict; the FIFO SRAMs abutted back to back, and stand a row apart in the next layout) and LVS, the
-121 ports that join a partition pin without a buffer, and the port budget
-of `scan_in[7]` (listed as a fault of the command, with the script `offset_budget` in its place, which
-passes only within its 10 ps tolerance); flat timing (the partition's miss, and 67 ps of hold at one
-port in mode shift); the controller clock's mean insertion (4.982 ns against 5.1 +- 0.1) and the
-copies' 0.2 ns skew in the partition's tree; a DRC verdict at the top, whose kit deck needs more
-memory than this machine had beside other runs; the partition's ECO stage, which `make signoff` and
-`make views` now run but which has been run on the partition only in part, on its unconverged first
-routed layout (record "Partition ECO stage"); the capacitance of one tag output register on the top laid out again with
-the FIFO row (305.9 fF against 300, after its first whole `make eco` with the last round); and `make signoff` and `make views` from a clean checkout, whose partition route was
-in its second chunk when this README was written. The review rows
-R21 and R22 change the plan and have not had an independent reading. Surviving mutants without a better test in the sign-off bench: the
-partition's tag FIFO output register without reset (the top's tag slice does not define its data while
-`dpN_tag_valid` is low, so the bench, which sees the partition only through the top, cannot observe
-it; the partition's unit test `tag_reset` catches it and fails on a forced bad register), and at the
-top (CI run on commit 8463c54) one copy's running flop in the clock mux (the mux enables have no
-disagreement compare, a known limit of the specification), the FIFO read side's ahead_equal term (the
-FIFO then reads a word every second cycle, which the queue SRAM's port hides and for which the
-specification gives no rate) and its third skid slot's load (it reloads the word that the SRAM output
-still holds); the DFI command and tag logs of all four runs match the unmutated design cycle by cycle
-for each. The tag room, the tag FIFO's output register and the input buffer with the second copy of
-its read pointer are held once, listed among the exposed parts of the specification. The partition's
-input buffer loads `req_word` on every ready cycle, which adds toggling that has not been measured.
-The Murphi models pass with the time limit raised to 1,800 s on a loaded machine
-(`MURPHI_TIME_LIMIT`). Weaknesses of the repairs, listed in their record: the aged target is the
-lowest-numbered aged bank, where the specification's fairness table speaks of a rotation, and the
-fairness bound was not derived again for the refresh target selected apart; the mux's longest output
-stop at a handover grew from about 40 to about 54 ns, which no document bounds, and its new wait counts
-are not voted; an upset in the first cycle after an aligned release of the copies is not counted; the
-relock wait holds every command of the channel for 100 cycles, not only its READs; and since the
-disagreement count now starts a cycle after the copies' release, the bench's reset in test mode no
-longer shows a copy register without a reset, which it did before (in the mutant checks on commit
-e1a31ab, lost resets of the bank registers `head_open` and `head_rank` in one copy survive at the
-partition for this reason; an inverted bank control bit in one copy's next-state logic at the
-partition, and one copy's reset synchronizer stuck high in a partition at the top, survive as well,
-because the voting corrects them and they differ only in the first cycle after a release; no test
-at the ports can catch these four kinds on this RTL).
+Open, each listed in `signoff/pending` where a check measures it:
+
+- the partition's detailed route of the repaired RTL (1,088 router violations after pass 28, in the
+  logic bands beside the copies' state), and after it the partition's antenna repair, ECO stage, views,
+  sign-off, DRC and LVS, and the top on the final partition views with its ECO and sign-off;
+- on the top of the repaired RTL (partition clock-stage views): setup at one clock gate enable
+  (-0.064 ns), 4 slew pins at 2.52 ns, and the port budgets of `scan_in[7]` in mode slow and
+  `scan_out[7]` in mode fast, which met on the earlier tops and are not yet diagnosed;
+- the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
+  `offset_budget` in its place (it passes only within its 10 ps tolerance);
+- the 121 top ports that join a partition pin without a buffer;
+- the partition's floorplan check at detailed placement, where `make signoff` runs it (58.9% after
+  repair_design against 53% +- 3; at global placement, where CI runs it, it passes at 52.9%), and the
+  partition's size against the sign-off setting;
+- the top's DRC (no verdict, since the kit's maximal deck needs more memory than this machine had
+  beside other runs) and LVS, which cannot show the partition's inside clean while its own run is open;
+- flat timing and the controller clock script (RTL 3f2007a: the partition's setup miss, 67 ps of hold
+  at one port in mode shift, mean insertion 4.982 ns against 5.1 +- 0.1, copies 0.215 ns apart against
+  0.2);
+- `make signoff` and `make views` from a clean checkout, which have not ended, since the partition's
+  route takes longer than a session;
+- the review rows R21 and R22, which change the plan and have not had an independent reading.
+
+Weaknesses:
+
+- Surviving mutants without a better test in the sign-off bench: the partition's tag FIFO output
+  register without reset (the top's tag slice does not define its data while `dpN_tag_valid` is low,
+  so the bench cannot observe it; the partition's unit test `tag_reset` catches it), and at the top one
+  copy's running flop in the clock mux (the mux enables have no disagreement compare, a known limit of
+  the specification), the FIFO read side's ahead_equal term (the FIFO then reads a word every second
+  cycle, which the queue SRAM's port hides and for which the specification gives no rate) and its third
+  skid slot's load (it reloads the word that the SRAM output still holds). The DFI command and tag logs
+  of all four runs match the unmutated design cycle by cycle for each.
+- On the repaired RTL, lost resets of the bank registers `head_open` and `head_rank` in one copy, an
+  inverted bank control bit in one copy's next-state logic, and one copy's reset synchronizer stuck
+  high in a partition at the top survive, because the voting corrects them and they differ only in the
+  first cycle after a release, which the disagreement count no longer sees. No test at the ports can
+  catch these four kinds on this RTL.
+- The aged target is the lowest-numbered aged bank, where the specification's fairness table speaks
+  of a rotation, and the fairness bound was not derived again for the refresh target selected apart.
+- The mux's longest output stop at a handover grew from about 40 to about 54 ns, which no document
+  bounds, and its new wait counts are not voted. An upset in the first cycle after an aligned release
+  of the copies is not counted. The relock wait holds every command of the channel for 100 cycles, not
+  only its READs.
+- The tag room, the tag FIFO's output register and the input buffer with the second copy of its read
+  pointer are held once, listed among the exposed parts of the specification. The partition's input
+  buffer loads `req_word` on every ready cycle, which adds toggling that has not been measured.
+- The Murphi models pass with the time limit raised to 1,800 s on a loaded machine
+  (`MURPHI_TIME_LIMIT`).
+- The top's figures on the repaired RTL rest on the partition's clock-stage views, so they are
+  estimates for the top on the final partition.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
