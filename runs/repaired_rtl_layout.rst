@@ -203,7 +203,11 @@ logic,layout,timing`` and, after the ECO, ``gatesim``; drc and lvs not run):
      -
 
 The flow's own extraction read the last round's setup at +0.188 ns, where sign-off reads -0.064 ns, a
-larger gap than the 0.10 to 0.25 ns that the last round's margin of 0.3 ns was set from. These
+larger gap than the 0.10 to 0.25 ns that the last round's margin of 0.3 ns was set from. The path
+runs through weak drivers on long nets that the electrical rounds left inside the slew limit: the
+register's own output drives 200 fF at a 1.25 ns slew, u_fifo1/u_write/_413_ (inv_1) 224 fF at
+1.14 ns, and u_line_slice1/_115_ (nand2_1) 246.7 fF at 2.29 ns into the gate's enable, where the
+gate's setup alone takes 0.637 ns. With slews this slow the two extractions differ most. These
 figures rest on the partition's clock-stage views and are estimates for the top as it will be built
 on the final partition.
 

@@ -132,7 +132,8 @@ Open, each listed in `signoff/pending` where a check measures it:
   logic bands beside the copies' state), and after it the partition's antenna repair, ECO stage, views,
   sign-off, DRC and LVS, and the top on the final partition views with its ECO and sign-off;
 - on the top of the repaired RTL (partition clock-stage views): setup at one clock gate enable
-  (-0.064 ns), 4 slew pins at 2.52 ns, and the port budgets of `scan_in[7]` in mode slow and
+  (-0.064 ns, behind a nand2_1 that drives 246.7 fF at a 2.29 ns slew), 4 slew pins at 2.52 ns, and
+  the port budgets of `scan_in[7]` in mode slow and
   `scan_out[7]` in mode fast, which met on the earlier tops and are not yet diagnosed;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
   `offset_budget` in its place (it passes only within its 10 ps tolerance);
