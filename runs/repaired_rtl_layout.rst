@@ -48,7 +48,7 @@ Partition
      - 5,625, 2,453, 1,662, 1,498, 1,447, 1,345, 1,341, 1,270 (10 threads)
    * - detailed route after passes 25 to 28
      - -
-     - 2,533, 1,553, 1,351, 1,088 (6 threads)
+     - 2,533, 1,553, 1,351, 1,088 (6 threads); 990 after pass 29 (14 threads, chunk not saved)
 
 The global route on the RTL of 3f2007a repeated the clean clone's (9.87 m, the same use on each
 layer), so its placement is taken to be that of the route whose chunks reached 1,730 violations after pass 24 (record
@@ -124,8 +124,8 @@ pass 24). Passes 17 and 25 are the schedule's steps that rip up every net in the
 count rose after each (5,625 and 2,533). Chunks now end every four passes from pass 16 on
 (``ROUTE_CHUNK_ENDS``), and each keeps a copy of its own report (``5_2_route_chunkN_drc.rpt``). The
 route was restarted at 6 threads after pass 24 to make room for the trial below. Its seventh chunk
-left 1,088 after pass 28 (saved), and the eighth (passes 29 to 32, 14 threads) was running when this
-section was written.
+left 1,088 after pass 28 (saved). The eighth (passes 29 to 32, 14 threads) left 990 after pass 29
+and was running, not yet saved, when this section was written.
 
 .. image:: repaired_rtl_partition_chunk6.png
 

@@ -38,7 +38,8 @@ yet, with the records that made them.
 
 **Partition, repaired RTL.** After the clock tree the flow's setup estimate is -0.09 ns (-1.32 ns on
 3f2007a, same flow and machine). Global route is 9.94 m without overflow. The detailed route has not
-converged: 1,270 router violations after pass 24 and 1,088 after pass 28 (seventh chunk saved), where
+converged: 1,270 router violations after pass 24, 1,088 after pass 28 (seventh chunk saved) and 990
+after pass 29 (its chunk not saved when this was written), where
 the route of 3f2007a had 1,730 after pass 24. The violations lie in the two logic bands on either
 side of the copies' state band, where the copies' select logic and voters meet the banks' buses, and
 77% of them are on Metal2. Spreading the cells of those bands on the routed database and routing
