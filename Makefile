@@ -165,8 +165,7 @@ picture:
 # hold at the fast corner; the fast round on its output found 31 and left hold met in every mode and corner.
 # A last round with mode fast's constraints sizes the setup paths that the shift rounds' hold buffers slowed, which
 # those rounds do not see, since they time mode shift alone (a tag input read 15 ps short at sign-off). It keeps
-# the electrical round's margin of 0.3 ns, as the flow's extraction reads some ports' paths 0.10 to 0.25 ns
-# lighter than sign-off does, and sizes cells up without pin swaps: swaps on a skid counter's voter, better in the flow's
+# the electrical round's margin of 0.3 ns and sizes cells up without pin swaps: swaps on a skid counter's voter, better in the flow's
 # extraction, left the partition's request word 6 ps short at sign-off. Scan enable is held there, so its hold
 # repair leaves the scan ports alone (a round with the flow's constraints here put hold buffers on scan_in[2]).
 # At the top the partitions' supply pins then become top supply pins as well (supply_pins.tcl).

@@ -55,11 +55,32 @@ if {[info exists writing_views]} {
 }
 set_load 0.020 [all_outputs]
 
+# the earliest and latest arrival at a register's clock pin less the clock's mean arrival, over the corners
+proc mean_offsets {clock pin} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return {0.0 0.0}
+    }
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    set offsets {}
+    dict for {corner time} [dict get $arrivals $name] {
+        lappend offsets [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    }
+    return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 # In mode fast mc_slow reaches only the mux's falling-edge flops, and in mode slow mc_fast likewise, so a budget on
 # such a clock counts from the falling edge at one of those flops. A budget given a pattern of registers counts from
 # the falling edge at the first of them that matches.
+# Where the clock reaches those flops alone, sign-off counts the window from their mean arrival, which lies a few ps
+# from the chosen flop's, so the window is widened by that offset, to the next ps, at each end. This only tightens
+# the budget.
 proc port_budget {direction clock budget ports {registers ""}} {
-    if {$registers ne "" || [catch {at_mean_arrival $clock} outside]} {
+    set early 0.000
+    set late $budget
+    set alone [catch {at_mean_arrival $clock} outside]
+    if {$registers ne "" || $alone} {
         set pins [all_registers -fall_clock $clock -clock_pins]
         if {$registers ne ""} {
             set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] $registers]
@@ -69,9 +90,18 @@ proc port_budget {direction clock budget ports {registers ""}} {
             error "port_budget: $clock reaches no register"
         }
         set outside [list -clock $clock -clock_fall -reference_pin [get_pins $pin]]
+        if {$alone} {
+            # an input's delay adds to the flop's offset, an output's is taken from it
+            lassign [mean_offsets $clock $pin] low high
+            if {$direction eq "input"} {
+                lassign [list [expr {-$high}] [expr {-$low}]] low high
+            }
+            set early [expr {min(0.0, floor(1000.0 * $low) / 1000.0)}]
+            set late [expr {max($budget, ceil(1000.0 * ($budget + $high)) / 1000.0)}]
+        }
     }
-    set_${direction}_delay {*}$outside -max $budget $ports
-    set_${direction}_delay {*}$outside -min 0.000 $ports
+    set_${direction}_delay {*}$outside -max $late $ports
+    set_${direction}_delay {*}$outside -min $early $ports
 }
 
 set data_inputs [get_ports {axi_* dp* ring_in_* scan_in*} -filter "direction == input"]

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ECO_SPEF)
+read_corner_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -248,7 +248,7 @@ detailed_placement
 eco_finish $before
 
 # arrivals on the new parasitics
-read_spef [file rootname $::env(ECO_OUT)].spef
+read_corner_spef [file rootname $::env(ECO_OUT)].spef
 early_registers
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]

@@ -19,7 +19,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Port budgets count from the mean clock arrival of the built tree, so the parasitics are read ahead of the
 # constraints.
-read_spef $::env(ECO_SPEF)
+read_corner_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $joined
 set_propagated_clock [all_clocks]

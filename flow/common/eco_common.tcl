@@ -10,6 +10,28 @@ proc eco_placement {} {
   return $placement
 }
 
+# parasitics for each corner as sign-off reads them
+# The sign-off command extracts with the kit's rules as the flow does, then scales every capacitance by 1.12 at the
+# slow corner and by 0.88 at the fast one. Read unscaled, weak drivers on long wires timed up to 0.64 ns better here
+# than at sign-off (a clock gate enable on the top). Each corner reads a copy of the file with its scale.
+proc read_corner_spef { spef } {
+  set scales [dict create slow 1.12 fast 0.88]
+  if { ![info exists ::env(CORNERS)] || $::env(CORNERS) eq "" } {
+    read_spef $spef
+    return
+  }
+  foreach corner $::env(CORNERS) {
+    set scale [expr { [dict exists $scales $corner] ? [dict get $scales $corner] : 1.0 }]
+    if { [exec grep -m1 "^\\*C_UNIT" $spef] ne "*C_UNIT 1 PF" } {
+      error "read_corner_spef: $spef does not give its capacitance as 1 PF"
+    }
+    set scaled [file rootname $spef]_$corner.[pid].spef
+    exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
 # signal nets named in a detailed-route report
 proc violation_nets { drc } {
   set block [ord::get_db_block]

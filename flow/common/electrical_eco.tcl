@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
 read_db $::env(ECO_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ECO_SPEF)
+read_corner_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -24,9 +24,8 @@ proc driver_of { net } {
 }
 
 # sizing on the extracted wires
-# Only sizing and pin swaps, since rebuffering needs global routes, which a routed database no longer has.
-# Sign-off's slow corner gave the request word paths 0.10 ns and the partitions' sts_ready paths about 0.25 ns less
-# slack than this extraction, so the repair keeps a margin.
+# Only sizing and pin swaps, since rebuffering needs global routes, which a routed database no longer has. The
+# margin leaves room for the hold buffers and the routes of the later rounds.
 set setup_margin 0.3
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_last_gasp \
   -max_passes $::env(SETUP_REPAIR_PASSES) -verbose
@@ -70,11 +69,9 @@ dict for {net driver} $weak {
 utl::report "buffers after weak drivers: $buffered"
 
 # nets near their slew or capacitance limit on this extraction
-# Sign-off's slow corner reads the wires about 12% heavier than the flow's extraction (capacitance times 1.12 and
-# its own via resistance), and the later rounds route some nets again, so every net within 30% of a limit here is
-# repaired, by the limit and value of its worst pin. At 20%, one of the sequencer's cfg nets to the four
-# partitions came out of the second round at 0.88 of its slew limit and sign-off read it at 1.007. A net split
-# above is left out, because its parasitics are still those of the whole old wire.
+# The later rounds route some nets again, so every net within 30% of a limit here is repaired, by the limit and
+# value of its worst pin. A net split above is left out, because its parasitics are still those of the whole old
+# wire.
 set nearness 0.7
 set nets [dict create]
 set over [dict create]
@@ -125,7 +122,7 @@ detailed_placement
 eco_finish $before
 
 # the repaired nets and setup on the new parasitics
-read_spef [file rootname $::env(ECO_OUT)].spef
+read_corner_spef [file rootname $::env(ECO_OUT)].spef
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3
 report_tns -digits 3

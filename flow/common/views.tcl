@@ -8,3 +8,12 @@ set ::writing_views 1
 trace add execution read_sdc leave [list apply {args {
     set_case_analysis 0 [get_ports test_mode]
 }}]
+
+# parasitics for each corner as sign-off reads them
+source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
+trace add execution read_spef leave [list apply {{command args} {
+    if {![info exists ::scaled_spef]} {
+        set ::scaled_spef 1
+        read_corner_spef [lindex $command end]
+    }
+}}]
