@@ -77,6 +77,8 @@ export GLOBAL_PLACEMENT_ARGS = $(if $(filter %3_3_place_gp,$(MAKECMDGOALS)),-inc
 # the kit's slew limit of 2.5 ns let repair_design leave buf_1 fanout trees with 1.6 ns edges on nets of
 # several hundred um, so it fixes slews down to 30% of that limit (0.75 ns)
 export SLEW_MARGIN = 70
+# wire loads at each corner as sign-off scales them
+export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/common/parasitics.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
@@ -93,9 +95,10 @@ export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/common/cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
-# setup is still far from closed after the tree, so the routed database keeps the tree's repair and later
-# timing fixes go in as an eco on it
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup is repaired once more on the global routes, whose detours the placement estimate does not see. An ECO
+# after the detailed route can only size: on the first route of the repaired RTL it sized 3,074 cells and the
+# route it reopened held 141,848 violations after one pass.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Vertical wiring binds in this block. Metal2 held back by 0.3 and Metal3 by 0.1 cleared global routing's
 # overflow once the dfi registers moved into a low band along the south edge, where 0.45 and 0.2 left about 1,000
 # gcells over by a track.
