@@ -29,6 +29,7 @@ proc read_corner_spef { spef } {
     exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $scaled
     read_spef -corner $corner $scaled
     file delete $scaled
+    utl::report "parasitics of corner $corner: [file tail $spef], capacitance times $scale"
   }
 }
 
