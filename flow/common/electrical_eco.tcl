@@ -87,25 +87,28 @@ foreach net [get_nets *] {
     if { [regexp "\n${check}\\s+(\[0-9.\]+)\n${value}\\s+(\[0-9.\]+)" $text -> most found]
          && $found > $nearness * $most } {
       dict set nets [get_full_name $net] $net
-      if { $value eq "capacitance" && $found > $most && ![[lindex [driver_of $net] 0] is_top_level_port] } {
-        dict set over $net [lindex [driver_of $net] 0]
+      set driver [lindex [driver_of $net] 0]
+      if { $found > $most && ![$driver is_top_level_port]
+           && ($value eq "capacitance" || [get_property $driver slew_max] > $most) } {
+        dict set over $net $driver
       }
     }
   }
 }
 utl::report "nets near a slew or capacitance limit: [dict size $nets]"
 
-# drivers over their capacitance limit on this extraction
+# drivers over their capacitance limit, or over the slew limit at their own output, on this extraction
 # The net repair below judges a net on placement estimates of its wire, which read a tag output register's 1.02 mm
-# net to its port buffer as within the limit that the extraction found it over (305.9 fF against 300), and added
-# no buffer. Such a driver gets a buffer beside it, as a weak driver does, which takes the wire.
+# net to its port buffer as within the limit that the extraction found it over (305.9 fF against 300), and a FIFO
+# read address voter's net to both of its SRAMs as within the slew limit (2.66 ns against 2.507 extracted), and
+# added no buffer. Such a driver gets a buffer beside it, as a weak driver does, which takes the wire.
 set overloaded 0
 dict for {net driver} $over {
   incr overloaded
   buffer_beside $net $driver electrical_eco_load_$overloaded
   dict unset nets [get_full_name $net]
 }
-utl::report "buffers after drivers over their capacitance limit: $overloaded"
+utl::report "buffers after drivers over their capacitance or slew limit: $overloaded"
 
 # repair on placement estimates of the new wires, with the flow's margins, one net at a time
 estimate_parasitics -placement
