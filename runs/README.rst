@@ -552,3 +552,58 @@ routed partition, first whole sign-off run".
      - 0 after pass 39, 24 after three antenna rounds, 0 after the ECO
      - 6,500 x 2,137.12 um
      - -
+   * - Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS
+     - 03f6dea
+     - sched_channel
+     - route chunk 8, then stopped and taken to GDS
+     - -2.856 signed off, slack and electrical groups (-2.197 on the flow's unscaled extraction)
+     - -1,253
+     - +0.033 signed off
+     - 0, 9.94 m
+     - 990, 981, 892, 844 after passes 29 to 32; 943 stopped, 244 antenna nets
+     - 1,422.5 x 1,527.12 um
+     - -
+   * - Wire loads at sign-off's scale, trial reroute of the violations' nets
+     - 03f6dea
+     - sched_channel
+     - 551 nets of chunk 7 unrouted and routed again, stopped after three passes
+     - -
+     - -
+     - -
+     - -
+     - 10,193, 5,580, 4,749
+     - 1,422.5 x 1,527.12 um
+     - -
+   * - Wire loads at sign-off's scale, first ECO round on the stopped route
+     - 03f6dea
+     - sched_channel
+     - first electrical round's detailed route (one pass), stopped
+     - -2.856 before, -0.977 after sizing (scaled)
+     - -1,518.9 before
+     - -
+     - -
+     - 141,848 after one pass
+     - 1,422.5 x 1,527.12 um
+     - 3,074 cells sized, 261 buffers
+   * - Wire loads at sign-off's scale, partition placed and routed again
+     - 03f6dea
+     - sched_channel
+     - global route with repair, detailed route started
+     - -0.163 on the global routes (-0.943 before their repair; -0.16 after the tree), scaled
+     - -3.5
+     - +0.007
+     - 0, 9.96 m
+     - in progress
+     - 1,422.5 x 1,527.12 um
+     - -
+   * - Wire loads at sign-off's scale, top ECO again
+     - 03f6dea
+     - bafoussam_sched
+     - whole ECO with the scaled parasitics, sign-off groups (no drc, lvs) on the partition's clock-stage views
+     - +0.195 signed off, every mode
+     - 0
+     - +0.051 signed off
+     - 0, 3.68 m
+     - 0 after the ECO
+     - 6,500 x 2,137.12 um
+     - -

@@ -11,13 +11,13 @@ from `mc_fast` (137.5 MHz) or `mc_slow` (100 MHz); the rate changes in self-refr
 register ring. The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![partition, repaired RTL, route after pass 24](runs/repaired_rtl_partition_chunk6.png)
+![partition, repaired RTL, global route](runs/partition_signoff_parasitics_grt.png)
 
-The partition `sched_channel` of the repaired RTL after pass 24 of its detailed route (record "Both
-levels laid out again on the repaired RTL"): copy A, B and C flops in red, blue and yellow stripes,
-each bank's flops in one block of rows, four banks under the queue SRAM (purple, north-east) and four
-above the DFI registers along the south edge, the copies' own state in the band between them, and the
-router's 1,270 violations that are left in magenta, in the logic bands on either side of that state.
+The partition `sched_channel` of the repaired RTL at global route, placed again with wire loads at
+sign-off's scale (record "Wire loads at sign-off's scale, and the partition's first route of the
+repaired RTL taken to GDS"): copy A, B and C flops in red, blue and yellow stripes, each bank's flops
+in one block of rows, four banks under the queue SRAM (purple, north-east) and four above the DFI
+registers along the south edge, and the copies' own state in the band between them.
 
 ## Status
 
@@ -31,30 +31,39 @@ disagreement count starts once every copy is out of reset. Each repair has a uni
 top-level bench check that fail on 3f2007a and pass on 03f6dea. An RTL change needs a reason from a
 report, a review or a failing test.
 
-Every layout figure names its RTL. Those of the repaired RTL come from the flow of commit e1a31ab,
+Every layout figure names its RTL. Those of the repaired RTL come from the flow of commit e1a31ab
 with the route and ECO stages of commit a74b04c (record "Both levels laid out again on the repaired
-RTL"). The table keeps the figures of the earlier layouts of 3f2007a where the repaired RTL has none
-yet, with the records that made them.
+RTL"), and from the records named below. The table keeps the figures of the earlier layouts of
+3f2007a where the repaired RTL has none yet, with the records that made them.
 
-**Partition, repaired RTL.** After the clock tree the flow's setup estimate is -0.09 ns (-1.32 ns on
-3f2007a, same flow and machine). Global route is 9.94 m without overflow. The detailed route has not
-converged: 1,270 router violations after pass 24, 1,088 after pass 28 (seventh chunk saved) and 990
-after pass 29 (its chunk not saved when this was written), where
-the route of 3f2007a had 1,730 after pass 24. The violations lie in the two logic bands on either
-side of the copies' state band, where the copies' select logic and voters meet the banks' buses, and
-77% of them are on Metal2. Spreading the cells of those bands on the routed database and routing
-their nets again reopened the route (61,158 markers in the first step) and was dropped. The
-partition's ECO stage, views, sign-off, DRC and LVS wait for its route.
+The flow used to time its wires lighter than sign-off does. The sign-off command scales every
+extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow did not: on the
+top, one clock gate enable read +0.572 ns in the flow and -0.064 ns at sign-off. The ECO rounds and
+the views now read each corner's parasitics with that scale, and the partition's placement and global
+route estimate wires with it (record "Wire loads at sign-off's scale, and the partition's first route
+of the repaired RTL taken to GDS", commits ff74373 and 68e8871).
+
+**Partition, repaired RTL.** The first route (flow of e1a31ab) was stopped after pass 32 with 844
+router violations (943 after the stop's passes, 244 antenna nets) and taken to GDS. The sign-off
+command's slack and electrical groups on it read setup -2.856 ns in mode fast (1,508 of 13,099
+endpoints) and -0.209 ns in mode slow, hold +0.033 ns, and 3 capacitance pins over, behind gates that
+drive long detours (a nor2_2 driving 354 fF at a 2.30 ns slew), where the flow had estimated -0.09 ns
+after the tree. The flow's extraction with sign-off's scale read the same -2.855 ns. The ECO's first round sized 3,074 cells
+and reopened that route (141,848 violations after one pass), so the partition was placed and routed
+again with the changed flow (commit 68e8871), which also repairs setup on the global routes: global
+route 9.96 m without overflow, setup -0.163 ns on the global routes at sign-off's scale (-0.943 ns
+before their repair), hold +0.007 ns. Its detailed route is running. The partition's ECO stage,
+views, sign-off, DRC and LVS wait for that route.
 
 **Top, repaired RTL**, on the partition's clock-stage views (an estimate of the top on the final
-partition): global route 3.68 m without overflow, detailed route clean after pass 39, and 24 router
-markers left by the antenna rounds, which the ECO's first route cleared. After the whole `make eco`,
-18 groups of the sign-off command pass (routing, antenna, clocks, gatesim, power, IR among them), hold
-is met in every mode and corner (+0.028 ns), and capacitance passes. Open are setup at one clock gate
-enable (-0.064 ns in modes fast and slow), 4 slew pins at 2.52 ns against 2.507, the 121 ports that
-join a partition pin without a buffer, and the port budgets of `scan_in[7]` (the listed fault of the
-command in mode fast, and 10 ps in mode slow) and `scan_out[7]` (17 ps in mode fast). DRC, LVS and
-the project's own scripts were not run on this layout.
+partition): global route 3.68 m without overflow, detailed route clean after pass 39, and the 24
+router markers left by the antenna rounds cleared by the ECO's first route. After the whole `make
+eco` with the scaled parasitics (commit ff74373), 19 groups of the sign-off command pass, setup among
+them: +0.195 ns and hold +0.051 ns in every mode and corner. Open are 4 slew pins at 2.662 ns against
+2.507 on one FIFO read address net (the electrical rounds now buffer such a driver, commit 7486a2b,
+not yet run through the whole ECO), the 121 ports that join a partition pin without a buffer, and the
+port budget of `scan_in[7]` in mode fast (the listed fault of the command). DRC, LVS and the
+project's own scripts were not run on this layout.
 
 **Earlier layouts of 3f2007a.** The partition's first routed layout, a route stopped after pass 6
 and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged route"), gave
@@ -73,9 +82,12 @@ The measured outline:
 | `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, RTL 3f2007a) |
 | `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again, RTL 3f2007a) |
 
-**CI.** A run from a clean clone on commit e1a31ab passed ("ci: 11 passed, 0 failed", no listed
-miss) in 52 minutes at the lowest priority beside two layouts. The commits after it change the route,
-ECO and electrical ECO stages and the route chunk ends, which CI does not run, and the documents. On
+**CI.** A run from a clean clone on commit ff74373 passed ("ci: 11 passed, 0 failed", no listed
+miss) in 62 minutes at the lowest priority beside two layouts (52 minutes on e1a31ab). A run on commit 772d030, which adds the partition's scaled wire loads and its repair
+on the global routes, passed 10 of its 11 steps (the partition's flow through global placement and its
+floorplan check, the early sign-off runs and the partition's function checks among them); its last
+step, the top's function checks, which those commits do not touch, had not ended when this was
+written. The commits after it change the ECO stage and the documents, which CI does not run. On
 the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
 and 18 of 20 at the top; coverage is 99.7% of lines and 99.1% of branches at the partition. The
 floorplan check at global placement is a gate in CI (record "Partition floorplan check as a CI gate
@@ -88,17 +100,17 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
-| setup slack, slow corner, mode fast, partition | at least 0 | -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO: -0.064 ns at one clock gate enable, modes fast and slow (estimate). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Both levels laid out again on the repaired RTL; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
-| hold slack | at least 0 | repaired RTL top on the partition's clock-stage views +0.028 ns after the ECO in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Both levels laid out again on the repaired RTL; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
+| setup slack, slow corner, mode fast, partition | at least 0 | repaired RTL: -2.856 ns signed off on the first route stopped after pass 32 (slack and electrical groups only), -0.163 ns on the global routes of the partition placed again (estimate). RTL 3f2007a: -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
+| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO with the scaled parasitics: +0.195 ns signed off in every mode (estimate for the top on the final partition). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
+| hold slack | at least 0 | repaired RTL top on the partition's clock-stage views +0.051 ns after the ECO with the scaled parasitics, in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged. Repaired RTL: 1,088 router violations after pass 28 (1,270 after pass 24). RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL: 4 slew pins at 2.52 ns against 2.507; 121 ports without a buffer | Both levels laid out again on the repaired RTL; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| detailed route, partition | clean | not converged. Repaired RTL: first route stopped after pass 32 with 844 router violations (1,270 after pass 24); placed again with the changed flow, its route is running. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL after the ECO with the scaled parasitics: 4 slew pins at 2.662 ns against 2.507 on one net; 121 ports without a buffer | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
@@ -121,21 +133,20 @@ partition, on the repaired RTL), the constraints of modes fast, slow and shift, 
 at both levels, placement of both levels with copy separation, chains and channels held by the
 floorplan check, global routes of both levels without overflow, the top's layout of 3f2007a on the routed partition's
 abstract, its routing, antenna, macros and static drop checks and its hold in every mode and corner, on the top of the
-repaired RTL after its ECO the command's routing, antenna, clocks, gatesim, power and IR groups and hold (on the partition's
-clock-stage views), the partition's power and IR
+repaired RTL after its ECO the command's routing, antenna, clocks, gatesim, power, IR and slack groups, setup and hold
+in every mode and corner (on the partition's clock-stage views), the partition's power and IR
 drop in the sign-off command, and of the project's own sign-off scripts on the routed layouts: scan
 shift, four-state netlist simulation and IR drop of both levels (each script seen to fail on a bad
 input).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- the partition's detailed route of the repaired RTL (1,088 router violations after pass 28, in the
-  logic bands beside the copies' state), and after it the partition's antenna repair, ECO stage, views,
-  sign-off, DRC and LVS, and the top on the final partition views with its ECO and sign-off;
-- on the top of the repaired RTL (partition clock-stage views): setup at one clock gate enable
-  (-0.064 ns, behind a nand2_1 that drives 246.7 fF at a 2.29 ns slew), 4 slew pins at 2.52 ns, and
-  the port budgets of `scan_in[7]` in mode slow and
-  `scan_out[7]` in mode fast, which met on the earlier tops and are not yet diagnosed;
+- the partition's detailed route of the repaired RTL, placed again with the changed flow (its first
+  route stopped at 844 router violations and -2.856 ns of setup at sign-off), and after it
+  the partition's antenna repair, ECO stage, views, sign-off, DRC and LVS, and the top on the final
+  partition views with its ECO and sign-off;
+- on the top of the repaired RTL (partition clock-stage views): 4 slew pins at 2.662 ns on one FIFO
+  read address net, whose repair (commit 7486a2b) has not been run through the whole ECO;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
   `offset_budget` in its place (it passes only within its 10 ps tolerance);
 - the 121 top ports that join a partition pin without a buffer;
@@ -179,6 +190,10 @@ Weaknesses:
   (`MURPHI_TIME_LIMIT`).
 - The top's figures on the repaired RTL rest on the partition's clock-stage views, so they are
   estimates for the top on the final partition.
+- Only the partition's placement and global route estimate wires at sign-off's scale. The top's
+  stages before its ECO still use the platform's values, since its layout was not built again; its ECO
+  rounds read the scaled parasitics. The electrical rounds' margins (0.3 ns of setup, 30% of a slew or
+  capacitance limit) were set while the flow read its wires unscaled and were not derived again.
 
 Note that the sign-off settings give planned sizes of 34,000 cells for the partition and 24,000
 for the top, twice the specification's 17,000 and 12,000; the specification gives both, and
@@ -201,7 +216,7 @@ needs the Debian package rumur.
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
 | `make LEVEL=... route-chunks` | detailed routing in chunks from the global route, a saved database after each, so that a stopped route resumes at its last chunk; `route` and `final` then go on from its result |
 | `make LEVEL=sched_channel route-stop` | ends a route that has not converged at its last saved chunk (the router's first passes again, no antenna repair), so that `final`, the views and sign-off can run on it |
-| `make LEVEL=... eco` | the ECO on a routed database as flow variant `eco`: two rounds that repair slew, capacitance and the worst setup paths on the extracted wires; at the top a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; hold rounds with the flow's constraints and mode shift's, each sizing setup paths under 0.1 ns after its hold repair; a last round that sizes mode fast's setup paths; then its final report and GDS. Both levels' sign-off configurations, the top's flow (once the partition's ECO views exist) and `make views` read this variant; `ECO_ROUTE_END_ITER` and `ECO_SKIP_ANTENNAS` shorten its routing on a route that has not converged |
+| `make LEVEL=... eco` | the ECO on a routed database as flow variant `eco`: two rounds that repair slew, capacitance and the worst setup paths on the extracted wires (every round reads them with sign-off's capacitance scale at each corner); at the top a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; hold rounds with the flow's constraints and mode shift's, each sizing setup paths under 0.1 ns after its hold repair; a last round that sizes mode fast's setup paths; then its final report and GDS. Both levels' sign-off configurations, the top's flow (once the partition's ECO views exist) and `make views` read this variant; `ECO_ROUTE_END_ITER` and `ECO_SKIP_ANTENNAS` shorten its routing on a route that has not converged |
 | `make LEVEL=sched_channel abstract FLOW_VARIANT=eco ABSTRACT_SOURCE=6_final` | the partition's LEF and Liberty from its ECO, one session a corner |
 | `make LEVEL=sched_channel abstract` | the partition's LEF and Liberty, one session a corner |
 | `make LEVEL=... check-floorplan` | holds a placed database to the floorplan and scan targets |
