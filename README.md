@@ -84,10 +84,9 @@ The measured outline:
 
 **CI.** A run from a clean clone on commit ff74373 passed ("ci: 11 passed, 0 failed", no listed
 miss) in 62 minutes at the lowest priority beside two layouts (52 minutes on e1a31ab). A run on commit 772d030, which adds the partition's scaled wire loads and its repair
-on the global routes, passed 10 of its 11 steps (the partition's flow through global placement and its
-floorplan check, the early sign-off runs and the partition's function checks among them); its last
-step, the top's function checks, which those commits do not touch, had not ended when this was
-written. The commits after it change the ECO stage and the documents, which CI does not run. On
+on the global routes, passed too ("ci: 11 passed, 0 failed", no listed miss), in 110 minutes
+beside two layouts at 14 threads. The commits after it change the ECO stage and the documents, which
+CI does not run. On
 the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
 and 18 of 20 at the top; coverage is 99.7% of lines and 99.1% of branches at the partition. The
 floorplan check at global placement is a gate in CI (record "Partition floorplan check as a CI gate
