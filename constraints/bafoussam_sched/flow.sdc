@@ -72,7 +72,8 @@ proc mean_offsets {clock pin} {
 
 # In mode fast mc_slow reaches only the mux's falling-edge flops, and in mode slow mc_fast likewise, so a budget on
 # such a clock counts from the falling edge at one of those flops. A budget given a pattern of registers counts from
-# the falling edge at the first of them that matches.
+# the falling edge at one of them. Either way the flop is the port's own where scan has joined it, so that the
+# budget holds at the register that the port meets.
 # Where the clock reaches those flops alone, sign-off counts the window from their mean arrival, which lies a few ps
 # from the chosen flop's, so the window is widened by that offset, to the next ps, at each end. This only tightens
 # the budget.
@@ -81,9 +82,21 @@ proc port_budget {direction clock budget ports {registers ""}} {
     set late $budget
     set alone [catch {at_mean_arrival $clock} outside]
     if {$registers ne "" || $alone} {
-        set pins [all_registers -fall_clock $clock -clock_pins]
+        set pins [lmap pin [all_registers -fall_clock $clock -clock_pins] { get_full_name $pin }]
         if {$registers ne ""} {
-            set pins [lsearch -all -inline -glob [lmap pin $pins { get_full_name $pin }] $registers]
+            set pins [lsearch -all -inline -glob $pins $registers]
+        }
+
+        # the port's own register among them, once scan has joined it
+        if {$direction eq "input"} {
+            set reached [get_fanout -from $ports -flat -endpoints_only -only_cells]
+        } else {
+            set reached [get_fanin -to $ports -flat -startpoints_only -only_cells]
+        }
+        set names [lmap cell $reached { get_full_name $cell }]
+        set own [lmap pin $pins { expr {[file dirname $pin] in $names ? $pin : [continue]} }]
+        if {[llength $own]} {
+            set pins $own
         }
         set pin [lindex $pins 0]
         if {$pin eq ""} {

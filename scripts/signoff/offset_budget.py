@@ -15,7 +15,6 @@ from flat_timing import (CORNERS, HERE, ROOT, SDC_ROOT, TOP, Failure, Report, co
 # here, since the sign-off command's sdc check restates every budget against the mean arrival of the whole clock.
 # Its window is restated against the mean arrival at the port's own registers and held to the specification's
 # budget.
-TOLERANCE_NS = 0.01
 MODES = ("fast", "slow")
 
 
@@ -135,7 +134,7 @@ def main():
                     if wanted is None:
                         verdict = "no limit"
                         misses.append(f"{place} {port}: no [[timing.port]] gives its {way} budget")
-                    elif low > wanted[0] + TOLERANCE_NS or high < wanted[1] - TOLERANCE_NS:
+                    elif low > wanted[0] or high < wanted[1]:
                         verdict = "fail"
                         misses.append(f"{place} {port} [{low:.3f}, {high:.3f}] ns against its registers "
                                       f"(min at most {wanted[0]:g}, max at least {wanted[1]:.4g})")
