@@ -6,8 +6,9 @@ only the requirements and the plan. They worked concrete cases through it and re
 that they could show with a failing case. Findings R1 to R14 came from that review, and R15 to R20
 from a second reading of the plan. R21 came from the quick placed estimates of the partition and
 changed the scheduler's pipeline, and R22 from its placement and global route runs. Both change the
-plan and have not yet had an independent reading of their own. The specification carries all the
-fixes.
+plan, and the plan as changed by them was read again in the same way, with only the requirements and
+the plan, which gave R23 to R29. The specification carries the fixes of R1 to R22 and of R27. R23 to
+R26, R28 and R29 are open.
 
 The last column names the tests and runs that cover each finding. Bench runs are those of the
 top-level testbench (``workload``, ``rate_switch``, ``resets`` and ``traffic``). Unit tests are named
@@ -307,6 +308,67 @@ routed or signed-off database, and later work will run them.
        5,351 and 7,615 overflow (Partition outline and routing congestion). Not yet met: the flow's
        global route at 53% did not clear its overflow in an hour (Partition with the command
        register).
+   * - R23
+     - The stripes spread each copy's select-and-vote loop over the whole partition. From the
+       farthest bank's registered flags to a copy's select and on to a command register bit in the
+       far triplet is about 2.0 mm, while the loop leaves about 1.9 ns for wire after skew and derate.
+       The placed estimate with the command register was already -2.09 ns.
+     - serious
+     - None in the plan yet. Gathering the loop's flops of all three copies into a few central
+       triplets would keep the loop under about 0.7 mm, and move the long wire onto the banks'
+       next-flag path, which has about 1 ns of logic slack.
+     - Open. The partition's setup in mode ``fast`` is its worst path: -2.856 ns signed off on the
+       first route of the repaired RTL, -0.163 ns on the global routes of the partition placed again
+       (Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to
+       GDS).
+   * - R24
+     - The refill register at the queue SRAM's pins in the north-east corner loads the look-ahead
+       flops of a bank in the south-west, 1.6 to 2.5 mm away, in one cycle, and the SRAM address
+       from that bank's pointers crosses the same distance. Neither path has a wire budget.
+     - serious
+     - None in the plan yet. The SRAM could sit at mid-height or in the middle of the north edge, or
+       a refill register could stand beside each bank's rows, with LOOKAHEAD derived again.
+     - Open, as R23.
+   * - R25
+     - The Latency table adds up to 5 ``sys_clk`` and 10 controller cycles, 12.75 controller cycles
+       at the fast rate against 12. Counted edge by edge from the handshake edge to the edge that loads
+       the DFI output register, it is 10 (or 11 where the SRAM read needs its own address edge). The
+       fairness bound takes the same pipeline as 12 cycles and 6 columns.
+     - moderate
+     - None yet. The table and the fairness bound are to be counted again edge by edge.
+     - Open. Bench run ``workload`` measures ``idle_activate_mc_cycles`` of 11, at the phases that its
+       requests happen to take.
+   * - R26
+     - The fences hold the three copies of a register bit to one triplet, 120 um across, but not to
+       one band of rows. In a bank's block of rows about 500 um tall, a voter wire can be about 620 um
+       against the 130 um that the plan states.
+     - moderate
+     - None yet. The copies of one bit could be placed in one row by script, and a check could fail
+       any voter net over 130 um.
+     - Open. The floorplan check measures only the 20 um spacing of copies.
+   * - R27
+     - Timers are loaded with the distance less two. The slow set's ``t_rrd`` of 1 would load 15 into
+       a four-bit timer, and the next ACTIVATE to the rank would wait 17 cycles.
+     - minor
+     - No fault in the RTL, whose loads are 0 for a distance of two or less. The specification now
+       says so (section Command register).
+     - The RTL's load function was read. The unit tests run the slow set, but a wait that is too long
+       breaks no DDR2 rule, so they would not catch such an underflow.
+   * - R28
+     - CKE rises in the cycle in which the sequencer decides it, while a command reaches DFI a cycle
+       after its select, so CKE and command distances on DFI may be a cycle shorter than counted. A
+       self-refresh exit decided two cycles after the entry REFRESH would hold CKE low for 2 DRAM
+       clocks against tCKE of 3. The DDR2 checker has no tCKE rule.
+     - minor
+     - Not yet decided. The case has not been worked against the RTL.
+     - Open. No test runs a self-refresh exit this close to its entry.
+   * - R29
+     - Figures of the Floorplan and Size sections disagree: the FIFO stack of two SRAMs a row apart
+       is 277.72 um tall, not 273.94 um; the outline is derived from 75,908 cells and Size gives
+       73,615; the core width is not a whole number of 0.48 um sites.
+     - minor
+     - None yet. The sections are to be derived again from one netlist.
+     - Open.
 
 The review also worked these cases and found no fault: the IR-drop split of 2% plus 1%, the 30 um
 channels, the pin counts per edge and the scan chain lengths at 25 MHz.

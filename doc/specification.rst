@@ -410,7 +410,7 @@ that cycle is lost. The column block costs nothing, because BL8 spaces columns t
 the block after a maintenance command costs a cycle after each PRECHARGE all and REFRESH.
 
 Every timer that a command starts is loaded with the distance less two, because the command reaches
-the timer a cycle after its select. The sequencer's own wait counter starts in the cycle of the
+the timer a cycle after its select. A distance of two or less loads 0. The sequencer's own wait counter starts in the cycle of the
 select, and a rank's CKE rises in the cycle in which the sequencer decides it. The DFI ``cke`` is
 taken from the rank's next state, so a self-refresh entry shows CKE low together with its REFRESH.
 
