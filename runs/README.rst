@@ -607,3 +607,25 @@ routed partition, first whole sign-off run".
      - 0 after the ECO
      - 6,500 x 2,137.12 um
      - -
+   * - Top ECO with a buffer after drivers over the slew limit, and the partition's second route
+     - 03f6dea
+     - bafoussam_sched
+     - whole ECO with the slew-driver rule, sign-off groups (no drc, lvs) on the partition's clock-stage views
+     - +0.196 signed off, every mode
+     - 0
+     - +0.018 signed off (removal, fast corner)
+     - 0, 3.68 m
+     - 0 after the ECO
+     - 6,500 x 2,137.12 um
+     - -
+   * - Top ECO with a buffer after drivers over the slew limit, and the partition's second route
+     - 03f6dea
+     - sched_channel
+     - detailed route, chunk 4 (passes 13 to 16)
+     - -
+     - -
+     - -
+     - 0, 9.96 m
+     - 2,691 after pass 16 (2,430 on the first route); running
+     - 1,422.5 x 1,527.12 um
+     - -

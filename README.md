@@ -52,18 +52,24 @@ after the tree. The flow's extraction with sign-off's scale read the same -2.855
 and reopened that route (141,848 violations after one pass), so the partition was placed and routed
 again with the changed flow (commit 68e8871), which also repairs setup on the global routes: global
 route 9.96 m without overflow, setup -0.163 ns on the global routes at sign-off's scale (-0.943 ns
-before their repair), hold +0.007 ns. Its detailed route is running. The partition's ECO stage,
-views, sign-off, DRC and LVS wait for that route.
+before their repair), hold +0.007 ns. Its detailed route is running (record "Top ECO with a buffer
+after drivers over the slew limit, and the partition's second route"): 2,691 router violations after
+pass 16, against 2,430 on the first route, in the middle of the two logic bands, where the global
+routes load every layer at once. The partition's ECO stage, views, sign-off, DRC and LVS wait for
+that route.
 
 **Top, repaired RTL**, on the partition's clock-stage views (an estimate of the top on the final
 partition): global route 3.68 m without overflow, detailed route clean after pass 39, and the 24
 router markers left by the antenna rounds cleared by the ECO's first route. After the whole `make
 eco` with the scaled parasitics (commit ff74373), 19 groups of the sign-off command pass, setup among
-them: +0.195 ns and hold +0.051 ns in every mode and corner. Open are 4 slew pins at 2.662 ns against
-2.507 on one FIFO read address net (the electrical rounds now buffer such a driver, commit 7486a2b,
-not yet run through the whole ECO), the 121 ports that join a partition pin without a buffer, and the
-port budget of `scan_in[7]` in mode fast (the listed fault of the command). DRC, LVS and the
-project's own scripts were not run on this layout.
+them: +0.195 ns and hold +0.051 ns in every mode and corner. The whole ECO again with the electrical
+rounds of commit 7486a2b (record "Top ECO with a buffer after drivers over the slew limit, and the
+partition's second route") gives setup +0.196 ns and hold +0.018 ns in every mode and corner, and no
+slew pin over (the worst 2.504 ns against 2.507, on the FIFO read address net that read 2.662 ns,
+whose driver the new rule did not select). Open are the 121 ports that join a partition pin without
+a buffer and the port budget of `scan_in[7]` in mode fast (the listed fault of the command), which
+the script `offset_budget` passes on this layout. DRC, LVS and the project's other scripts were not
+run on it.
 
 **Earlier layouts of 3f2007a.** The partition's first routed layout, a route stopped after pass 6
 and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged route"), gave
@@ -85,8 +91,9 @@ The measured outline:
 **CI.** A run from a clean clone on commit ff74373 passed ("ci: 11 passed, 0 failed", no listed
 miss) in 62 minutes at the lowest priority beside two layouts (52 minutes on e1a31ab). A run on commit 772d030, which adds the partition's scaled wire loads and its repair
 on the global routes, passed too ("ci: 11 passed, 0 failed", no listed miss), in 110 minutes
-beside two layouts at 14 threads. The commits after it change the ECO stage and the documents, which
-CI does not run. On
+beside two layouts at 14 threads. A run on commit e319621, which changes the top's port budgets on
+the mux's flops, passed ("ci: 11 passed, 0 failed", no listed miss) in 49 minutes beside two layouts.
+On
 the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
 and 18 of 20 at the top; coverage is 99.7% of lines and 99.1% of branches at the partition. The
 floorplan check at global placement is a gate in CI (record "Partition floorplan check as a CI gate
@@ -100,16 +107,16 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
 | setup slack, slow corner, mode fast, partition | at least 0 | repaired RTL: -2.856 ns signed off on the first route stopped after pass 32 (slack and electrical groups only), -0.163 ns on the global routes of the partition placed again (estimate). RTL 3f2007a: -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO with the scaled parasitics: +0.195 ns signed off in every mode (estimate for the top on the final partition). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
-| hold slack | at least 0 | repaired RTL top on the partition's clock-stage views +0.051 ns after the ECO with the scaled parasitics, in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
+| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO with the scaled parasitics: +0.195 ns signed off in every mode, +0.196 ns after the ECO with the slew-driver rule (estimate for the top on the final partition). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
+| hold slack | at least 0 | repaired RTL top on the partition's clock-stage views +0.051 ns after the ECO with the scaled parasitics, +0.018 ns (a removal check at the fast corner) after the ECO with the slew-driver rule, in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged. Repaired RTL: first route stopped after pass 32 with 844 router violations (1,270 after pass 24); placed again with the changed flow, its route is running. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL after the ECO with the scaled parasitics: 4 slew pins at 2.662 ns against 2.507 on one net; 121 ports without a buffer | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| detailed route, partition | clean | not converged. Repaired RTL: first route stopped after pass 32 with 844 router violations (1,270 after pass 24); placed again with the changed flow, its second route had 2,691 after pass 16 (2,430 on the first) and is running. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL after the ECO with the scaled parasitics: 4 slew pins at 2.662 ns against 2.507 on one net, none after the ECO with the slew-driver rule (2.504 ns); 121 ports without a buffer | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
@@ -123,7 +130,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
 | DRC and LVS, top | clean | no DRC verdict (the kit's maximal deck stopped by the out-of-memory killer at 32.9 GB, three times in all); the other deck parts: the partitions' own violations, 3,072 off-grid Metal1 pins inside the partitions' queue SRAMs, and 5,791 Metal2 spacing markers where the FIFO SRAMs abut; LVS 12 of 13 items pass (the partition's inside is not shown clean while its own run is open) | Top level placed and routed again on the routed partition's abstract |
 
-Closed: the specification and review table (R1 to R22), the protocol models (`make model`), the RTL
+Closed: the specification and review table (R1 to R22 and R27), the protocol models (`make model`), the RTL
 of both levels (frozen at commit 3f2007a, repaired at commit 03f6dea), the testbench and reference model (four runs pass, both figures within bounds; the
 traffic run upsets check and data bits of words in all three SRAM kinds through the bench's own
 models of the macros, and the workload runs most of its controller cycles at the fast period, which
@@ -144,10 +151,8 @@ Open, each listed in `signoff/pending` where a check measures it:
   route stopped at 844 router violations and -2.856 ns of setup at sign-off), and after it
   the partition's antenna repair, ECO stage, views, sign-off, DRC and LVS, and the top on the final
   partition views with its ECO and sign-off;
-- on the top of the repaired RTL (partition clock-stage views): 4 slew pins at 2.662 ns on one FIFO
-  read address net, whose repair (commit 7486a2b) has not been run through the whole ECO;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
-  `offset_budget` in its place (it passes only within its 10 ps tolerance);
+  `offset_budget` in its place (it passes on the top after its last ECO, with no tolerance);
 - the 121 top ports that join a partition pin without a buffer;
 - the partition's floorplan check at detailed placement, where `make signoff` runs it (58.9% after
   repair_design against 53% +- 3; at global placement, where CI runs it, it passes at 52.9%), and the
@@ -159,7 +164,11 @@ Open, each listed in `signoff/pending` where a check measures it:
   0.2);
 - `make signoff` and `make views` from a clean checkout, which have not ended, since the partition's
   route takes longer than a session;
-- the review rows R21 and R22, which change the plan and have not had an independent reading.
+- the design review rows R23 to R26, R28 and R29, from a second reading of the plan as changed by R21
+  and R22: the select-and-vote loop and the refill path stretched across the partition with no wire
+  budget (serious), the latency table's sum and the unenforced 130 um voter bound (moderate), and a
+  possible tCKE shortfall at a self-refresh exit close to its entry and figures of the floorplan
+  (minor).
 
 Weaknesses:
 
@@ -189,6 +198,13 @@ Weaknesses:
   (`MURPHI_TIME_LIMIT`).
 - The top's figures on the repaired RTL rest on the partition's clock-stage views, so they are
   estimates for the top on the final partition.
+- On the top's last ECO the FIFO read address net u_fifo2/read_address[3] meets the slew limit by
+  3.4 ps with its driver unchanged, and why its slew fell by 0.16 ns from the ECO before was not
+  traced. The electrical rounds buffer a driver only where its own output is over the slew limit, not
+  where its loads are.
+- The partition's router violations gather in the middle of the two logic bands, where global routing
+  reports no overflow but loads every layer at once, so a route of this placement may stop short of
+  clean as the first one did.
 - Only the partition's placement and global route estimate wires at sign-off's scale. The top's
   stages before its ECO still use the platform's values, since its layout was not built again; its ECO
   rounds read the scaled parasitics. The electrical rounds' margins (0.3 ns of setup, 30% of a slew or
