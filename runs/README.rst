@@ -629,3 +629,14 @@ routed partition, first whole sign-off run".
      - 2,691 after pass 16 (2,430 on the first route); running
      - 1,422.5 x 1,527.12 um
      - -
+   * - Top ECO with a buffer after drivers over the slew limit, and the partition's second route
+     - 03f6dea
+     - sched_channel
+     - global route again with tighter adjustments over the 12 bins of most violations (two trials)
+     - -
+     - -
+     - -
+     - overflow left after 50 extra iterations in both
+     - -
+     - 1,422.5 x 1,527.12 um
+     - -

@@ -133,9 +133,29 @@ layer there at once:
 (global route guides crossing each 7.2 um gcell, averaged over a bin; a guide that holds only a via
 counts too.) The banks' report and control buses and the copies' select logic cross the middle of
 the bands, so the through traffic meets the local wiring there, and global routing, which has no
-overflow, spreads none of it out. A fix belongs in placement or global routing, for example a
-tighter Metal2 and Metal3 adjustment over the middle of the bands or fewer cells there, and is judged
-by the guides' load in those bins. It was not tried, since the second route was already running.
+overflow, spreads none of it out.
+
+Global routing was run again on the route's starting database (one thread for the router, 4 for
+timing), with tighter adjustments over the 12 bins that held the most violations after pass 9 and the
+flow's own elsewhere (Metal2 0.3, Metal3 0.1, Metal4 and Metal5 0.05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustments over the 12 bins
+     - result
+   * - none (the flow's)
+     - no overflow, 10.03 m; guides per gcell in the 12 bins Metal2 18.3, Metal3 19.1, Metal4 13.4,
+       Metal5 13.5, and 15.5, 15.0, 9.7 and 5.9 in the rest of the core
+   * - Metal2 0.5, Metal3 0.4, Metal4 and Metal5 0.3
+     - overflow left after 50 extra iterations; stopped in the router's retry without the clock
+       nets' non-default rule
+   * - Metal2 0.4, Metal3 0.25, Metal4 and Metal5 0.2
+     - the same
+
+The middle of the bands has no spare capacity around it to take the through traffic, so a fix must
+lower the demand there, by fewer cells or shorter buses in the middle of the bands or a larger
+outline, and not only move wires. None of these was tried.
 
 Design review
 -------------

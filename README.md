@@ -204,7 +204,8 @@ Weaknesses:
   where its loads are.
 - The partition's router violations gather in the middle of the two logic bands, where global routing
   reports no overflow but loads every layer at once, so a route of this placement may stop short of
-  clean as the first one did.
+  clean as the first one did. Tighter global-route adjustments over those bins alone left overflow,
+  so the demand there has to fall.
 - Only the partition's placement and global route estimate wires at sign-off's scale. The top's
   stages before its ECO still use the platform's values, since its layout was not built again; its ECO
   rounds read the scaled parasitics. The electrical rounds' margins (0.3 ns of setup, 30% of a slew or
