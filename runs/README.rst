@@ -621,12 +621,12 @@ routed partition, first whole sign-off run".
    * - Top ECO with a buffer after drivers over the slew limit, and the partition's second route
      - 03f6dea
      - sched_channel
-     - detailed route, chunk 4 (passes 13 to 16)
+     - detailed route, chunk 5 (passes 17 to 20)
      - -
      - -
      - -
      - 0, 9.96 m
-     - 2,691 after pass 16 (2,430 on the first route); running
+     - 2,045 after pass 20 (1,498 on the first route); running
      - 1,422.5 x 1,527.12 um
      - -
    * - Top ECO with a buffer after drivers over the slew limit, and the partition's second route

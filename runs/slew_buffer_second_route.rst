@@ -96,8 +96,11 @@ Violations after each pass of the router, against the first route of the repaire
    * - 13 to 16
      - 3,503, 3,022, 2,760, 2,570, 2,430
      - 4,006, 3,522, 3,135, 2,930, 2,691
+   * - 17 to 20
+     - 2,515, 5,625, 2,453, 1,662, 1,498
+     - 2,754, 5,955, 2,917, 2,496, 2,045
 
-The second route runs about 10 to 15% above the first. Its chunks are faster: 20 minutes for passes
+The second route runs about 10 to 15% above the first, and 37% after pass 20. Its chunks are faster: 20 minutes for passes
 10 to 12 and 27 for passes 13 to 16, against 1 hour 45 minutes and 37 minutes on the first route,
 which ran beside other runs.
 

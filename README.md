@@ -53,8 +53,8 @@ and reopened that route (141,848 violations after one pass), so the partition wa
 again with the changed flow (commit 68e8871), which also repairs setup on the global routes: global
 route 9.96 m without overflow, setup -0.163 ns on the global routes at sign-off's scale (-0.943 ns
 before their repair), hold +0.007 ns. Its detailed route is running (record "Top ECO with a buffer
-after drivers over the slew limit, and the partition's second route"): 2,691 router violations after
-pass 16, against 2,430 on the first route, in the middle of the two logic bands, where the global
+after drivers over the slew limit, and the partition's second route"): 2,045 router violations after
+pass 20, against 1,498 on the first route, in the middle of the two logic bands, where the global
 routes load every layer at once. The partition's ECO stage, views, sign-off, DRC and LVS wait for
 that route.
 
@@ -115,7 +115,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged. Repaired RTL: first route stopped after pass 32 with 844 router violations (1,270 after pass 24); placed again with the changed flow, its second route had 2,691 after pass 16 (2,430 on the first) and is running. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route, partition | clean | not converged. Repaired RTL: first route stopped after pass 32 with 844 router violations (1,270 after pass 24); placed again with the changed flow, its second route had 2,045 after pass 20 (1,498 on the first) and is running. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL after the ECO with the scaled parasitics: 4 slew pins at 2.662 ns against 2.507 on one net, none after the ECO with the slew-driver rule (2.504 ns); 121 ports without a buffer | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
