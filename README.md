@@ -92,7 +92,9 @@ The measured outline:
 miss) in 62 minutes at the lowest priority beside two layouts (52 minutes on e1a31ab). A run on commit 772d030, which adds the partition's scaled wire loads and its repair
 on the global routes, passed too ("ci: 11 passed, 0 failed", no listed miss), in 110 minutes
 beside two layouts at 14 threads. A run on commit e319621, which changes the top's port budgets on
-the mux's flops, passed ("ci: 11 passed, 0 failed", no listed miss) in 49 minutes beside two layouts.
+the mux's flops, passed ("ci: 11 passed, 0 failed", no listed miss) in 49 minutes beside two layouts. A run on
+commit f96f4bd, which adds records and pending rows, passed too ("ci: 11 passed, 0 failed", no listed
+miss), in 37 minutes beside a route.
 On
 the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
 and 18 of 20 at the top; coverage is 99.7% of lines and 99.1% of branches at the partition. The
