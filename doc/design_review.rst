@@ -235,8 +235,8 @@ routed or signed-off database, and later work will run them.
      - serious
      - The blocking rule. A due refresh and an aged head are selected apart, at most one of each, and
        until each is served no column command that would restart a timer it waits for is issued.
-     - Bench run ``traffic`` as for R4, and the DDR2 checker's limit of 8 postponed refreshes in
-       every run. Unit tests ``channel_fairness_la2``, ``channel_refresh_la2``,
+     - Bench run ``traffic`` as for R4, and the DDR2 checker's service bound for a due refresh
+       (Specification, section Refresh) and its limit of 8 postponed refreshes in every run. Unit tests ``channel_fairness_la2``, ``channel_refresh_la2``,
        ``channel_refresh_stall_la2`` and their ``_la3`` forms.
    * - R17
      - A controller reset alone cleared the scheduler's bank and rank state while the DRAM kept its

@@ -552,7 +552,8 @@ Commands keep the spacing of the active timing set, with the rules and values in
 Specification, section DDR2 commands and timing sets. A checker must also hold these rules: a
 READ or WRITE goes only to an open row, an ACTIVATE only to an idle bank, a REFRESH only with all
 banks of the rank precharged and ``t_rp`` met, each rank gets one REFRESH per ``t_refi`` on
-average with at most 8 postponed, and no READ goes to a rank within 100 cycles of an MR write with
+average with at most 8 postponed and within the service bound of the Specification, section
+Refresh, and no READ goes to a rank within 100 cycles of an MR write with
 DLL reset to that rank. The mode-register values, the initialization sequence after
 a controller reset and the self-refresh sequences are in the same section of the Specification.
 No command for a request is issued before ``sts_ready``.

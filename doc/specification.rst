@@ -366,6 +366,13 @@ start when ``sts_ready`` is set. Self-refresh entry issues no separate REFRESH, 
 CKE low counts against the owed count. The counters restart with nothing owed when the channel
 resumes after self-refresh and clears ``sts_self_refresh``.
 
+The two ranks fall due together, and the second is selected when the first has been served. A
+selected refresh waits only for its rank's banks to allow PRECHARGE all, at most the longest of
+``t_ras``, ``t_wr`` and ``t_rtp`` after the rank's last command, then for ``t_rp``, and the
+pipeline adds up to 4 cycles. A due refresh is therefore served within twice the sum of these, 22
+cycles with the slow default set and 28 with the fast one, and from the second REFRESH to a rank
+after the counters start, each follows the one before by at most ``t_refi`` and that bound.
+
 Same-address order
 ~~~~~~~~~~~~~~~~~~
 

@@ -175,6 +175,7 @@ module bafoussam_tb;
   logic [CHANNELS-1:0] channel_resumed;
   longint channel_cycle [CHANNELS];
   longint refresh_gap [CHANNELS];
+  longint refresh_late [CHANNELS];
 
   // channel monitors
   ddr2_checker #(.CHANNEL(0)) u_check0 (
@@ -185,7 +186,8 @@ module bafoussam_tb;
     .we_n_p1(dfi0_we_n_p1), .cs_n_p1(dfi0_cs_n_p1), .cke_p1(dfi0_cke_p1), .odt_p1(dfi0_odt_p1),
     .ready(channel_ready[0]), .all_precharged(channel_precharged[0]), .quiet(channel_quiet[0]),
     .cke_low(channel_cke_low[0]), .in_self_refresh(channel_self_refresh[0]), .resumed(channel_resumed[0]),
-    .cycle(channel_cycle[0]), .refresh_gap_worst(refresh_gap[0]));
+    .cycle(channel_cycle[0]), .refresh_gap_worst(refresh_gap[0]),
+    .refresh_late_worst(refresh_late[0]));
 
   ddr2_checker #(.CHANNEL(1)) u_check1 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
@@ -195,7 +197,8 @@ module bafoussam_tb;
     .we_n_p1(dfi1_we_n_p1), .cs_n_p1(dfi1_cs_n_p1), .cke_p1(dfi1_cke_p1), .odt_p1(dfi1_odt_p1),
     .ready(channel_ready[1]), .all_precharged(channel_precharged[1]), .quiet(channel_quiet[1]),
     .cke_low(channel_cke_low[1]), .in_self_refresh(channel_self_refresh[1]), .resumed(channel_resumed[1]),
-    .cycle(channel_cycle[1]), .refresh_gap_worst(refresh_gap[1]));
+    .cycle(channel_cycle[1]), .refresh_gap_worst(refresh_gap[1]),
+    .refresh_late_worst(refresh_late[1]));
 
   ddr2_checker #(.CHANNEL(2)) u_check2 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
@@ -205,7 +208,8 @@ module bafoussam_tb;
     .we_n_p1(dfi2_we_n_p1), .cs_n_p1(dfi2_cs_n_p1), .cke_p1(dfi2_cke_p1), .odt_p1(dfi2_odt_p1),
     .ready(channel_ready[2]), .all_precharged(channel_precharged[2]), .quiet(channel_quiet[2]),
     .cke_low(channel_cke_low[2]), .in_self_refresh(channel_self_refresh[2]), .resumed(channel_resumed[2]),
-    .cycle(channel_cycle[2]), .refresh_gap_worst(refresh_gap[2]));
+    .cycle(channel_cycle[2]), .refresh_gap_worst(refresh_gap[2]),
+    .refresh_late_worst(refresh_late[2]));
 
   ddr2_checker #(.CHANNEL(3)) u_check3 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .timing(active_timing),
@@ -215,7 +219,8 @@ module bafoussam_tb;
     .we_n_p1(dfi3_we_n_p1), .cs_n_p1(dfi3_cs_n_p1), .cke_p1(dfi3_cke_p1), .odt_p1(dfi3_odt_p1),
     .ready(channel_ready[3]), .all_precharged(channel_precharged[3]), .quiet(channel_quiet[3]),
     .cke_low(channel_cke_low[3]), .in_self_refresh(channel_self_refresh[3]), .resumed(channel_resumed[3]),
-    .cycle(channel_cycle[3]), .refresh_gap_worst(refresh_gap[3]));
+    .cycle(channel_cycle[3]), .refresh_gap_worst(refresh_gap[3]),
+    .refresh_late_worst(refresh_late[3]));
 
   tag_sink #(.CHANNEL(0)) u_sink0 (
     .clk(mc_clk_out), .rst_n(mc_rst_n), .enable(checks_on), .mode(sink_mode[0]),
@@ -985,6 +990,7 @@ module bafoussam_tb;
     $display("FIGURE lines_issued %0d", board.lines_issued);
     $display("FIGURE lines_lost_to_resets %0d", board.lines_lost);
     $display("FIGURE tags_lost_to_resets %0d", board.tags_lost);
+    $display("FIGURE refresh_late_worst_cycles %0d", refresh_late_worst());
     if (error_count > error_limit) $display("%0d further failures not shown", error_count - error_limit);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d failures)", error_count);
@@ -1007,6 +1013,16 @@ module bafoussam_tb;
     worst = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (refresh_gap[channel] > worst) worst = refresh_gap[channel];
+    end
+    return worst;
+  endfunction
+
+  // the latest REFRESH past one t_refi after the one before, over all channels and ranks
+  function automatic longint refresh_late_worst();
+    longint worst;
+    worst = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (refresh_late[channel] > worst) worst = refresh_late[channel];
     end
     return worst;
   endfunction

@@ -33,7 +33,8 @@ module ddr2_checker
   output logic in_self_refresh,
   output logic resumed,
   output longint cycle,
-  output longint refresh_gap_worst
+  output longint refresh_gap_worst,
+  output longint refresh_late_worst
 );
 
   timeunit 1ns;
@@ -41,9 +42,13 @@ module ddr2_checker
 
   localparam longint LONG_AGO = -100000;
 
-  // a due refresh can wait for an aged head that is already selected, so one interval may pass without a
-  // REFRESH, but never two
+  // the refresh counters start at sts_ready or at the resume after self-refresh, later than the checker arms,
+  // so the first REFRESH after arming is held to two intervals and each later one to the service bound below
   localparam int REFRESH_SLACK_INTERVALS = 2;
+
+  // cycles from a refresh becoming due to its selection, and from a PRECHARGE all or REFRESH being allowed to
+  // its phase 0 at the DFI
+  localparam int REFRESH_PIPELINE_CYCLES = 4;
 
   // DDR2 asks for 200 DRAM clocks after a DLL reset before a READ, 100 cycles at the 1:2 ratio
   localparam int DLL_RELOCK_CYCLES = 100;
@@ -80,6 +85,7 @@ module ddr2_checker
   longint refresh_base [RANKS];
   longint refresh_count [RANKS];
   longint last_refresh [RANKS];
+  bit refresh_timed [RANKS];
   logic [2:0] write_history [RANKS];
   int reset_cycles;
 
@@ -90,6 +96,7 @@ module ddr2_checker
     cycle = 0;
     reset_cycles = 0;
     refresh_gap_worst = 0;
+    refresh_late_worst = 0;
     prefix = $sformatf("channel %0d", CHANNEL);
     log_commands = $test$plusargs("dfi_log");
     clear();
@@ -122,6 +129,7 @@ module ddr2_checker
       refresh_base[rank] = 0;
       refresh_count[rank] = 0;
       last_refresh[rank] = 0;
+      refresh_timed[rank] = 0;
       write_history[rank] = '0;
     end
     read_any_at = LONG_AGO;
@@ -231,6 +239,18 @@ module ddr2_checker
     refresh_base[rank] = cycle;
     refresh_count[rank] = 0;
     last_refresh[rank] = cycle;
+    refresh_timed[rank] = 0;
+  endfunction
+
+  // a selected refresh waits for no request command, only for its rank's banks to allow PRECHARGE all
+  // (t_ras, t_wr or t_rtp after the last command) and then t_rp. both ranks fall due together, and the second
+  // waits for the first.
+  function automatic longint refresh_service_bound();
+    longint close_wait;
+    close_wait = longint'(timing.t_ras);
+    if (longint'(timing.t_wr) > close_wait) close_wait = longint'(timing.t_wr);
+    if (longint'(timing.t_rtp) > close_wait) close_wait = longint'(timing.t_rtp);
+    return 2 * (close_wait + longint'(timing.t_rp) + REFRESH_PIPELINE_CYCLES);
   endfunction
 
   // initialization order, one step per expected command (JESD79-2, power-up and initialization sequence).
@@ -351,6 +371,7 @@ module ddr2_checker
             refresh_base[rank_index] = cycle + longint'(timing.t_xsr);
             refresh_count[rank_index] = 0;
             last_refresh[rank_index] = cycle + longint'(timing.t_xsr);
+            refresh_timed[rank_index] = 0;
             board.command(CHANNEL, DRAM_SELF_REFRESH_EXIT, rank_index[0], 3'd0, '0, '0, cycle, launched);
           end else begin
             report($sformatf("cke of rank %0d raised outside initialization and self-refresh", rank_index));
@@ -479,7 +500,11 @@ module ddr2_checker
               end else if (refresh_armed[rank]) begin
                 refresh_count[rank]++;
                 if (cycle - last_refresh[rank] > refresh_gap_worst) refresh_gap_worst = cycle - last_refresh[rank];
+                if (refresh_timed[rank] && cycle - last_refresh[rank] - longint'(timing.t_refi) > refresh_late_worst) begin
+                  refresh_late_worst = cycle - last_refresh[rank] - longint'(timing.t_refi);
+                end
                 last_refresh[rank] = cycle;
+                refresh_timed[rank] = 1;
                 if (!(refresh_count[rank] <= (cycle - refresh_base[rank]) / longint'(timing.t_refi) + 9)) begin
                   report($sformatf("rank %0d refreshed %0d times in %0d cycles of t_refi %0d", rank, refresh_count[rank],
                                cycle - refresh_base[rank], timing.t_refi));
@@ -518,6 +543,11 @@ module ddr2_checker
           report($sformatf("JESD79-2 refresh, rank %0d has more than 8 refreshes postponed (%0d in %0d cycles of t_refi %0d)",
                            rank_index, refresh_count[rank_index], cycle - refresh_base[rank_index], timing.t_refi));
           refresh_armed[rank_index] = 0;
+        end
+        if (refresh_armed[rank_index] && refresh_timed[rank_index] &&
+            cycle - last_refresh[rank_index] == longint'(timing.t_refi) + refresh_service_bound() + 1) begin
+          report($sformatf("a due refresh against traffic, no REFRESH to rank %0d for t_refi %0d and %0d cycles since the last",
+                           rank_index, timing.t_refi, refresh_service_bound()));
         end
       end
 
