@@ -52,11 +52,11 @@ after the tree. The flow's extraction with sign-off's scale read the same -2.855
 and reopened that route (141,848 violations after one pass), so the partition was placed and routed
 again with the changed flow (commit 68e8871), which also repairs setup on the global routes: global
 route 9.96 m without overflow, setup -0.163 ns on the global routes at sign-off's scale (-0.943 ns
-before their repair), hold +0.007 ns. Its detailed route is running (record "Top ECO with a buffer
-after drivers over the slew limit, and the partition's second route"): 2,045 router violations after
-pass 20, against 1,498 on the first route, in the middle of the two logic bands, where the global
-routes load every layer at once. The partition's ECO stage, views, sign-off, DRC and LVS wait for
-that route.
+before their repair), hold +0.007 ns. Its detailed route was stopped with 2,045 router violations
+after pass 20 (record "Top ECO with a buffer after drivers over the slew limit, and the partition's
+second route"), against 1,498 on the first route, in the middle of the two logic bands, where the global
+routes load every layer at once. Its databases are not kept, so the route starts again from
+placement. The partition's ECO stage, views, sign-off, DRC and LVS wait for that route.
 
 **Top, repaired RTL**, on the partition's clock-stage views (an estimate of the top on the final
 partition): global route 3.68 m without overflow, detailed route clean after pass 39, and the 24
@@ -97,7 +97,10 @@ commit f96f4bd, which adds records and pending rows, passed too ("ci: 11 passed,
 miss), in 37 minutes beside a route.
 On
 the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
-and 18 of 20 at the top; coverage is 99.7% of lines and 99.1% of branches at the partition. The
+and 18 of 20 at the top, again on commit c0d079a, whose DDR2 checker holds every REFRESH after a
+rank's first to `t_refi` and the specification's service bound, so that a due refresh that blocks
+the other rank instead of its own fails runs workload and traffic (record "Refresh service bound in
+the DDR2 checker"); coverage is 99.7% of lines and 99.1% of branches at the partition. The
 floorplan check at global placement is a gate in CI (record "Partition floorplan check as a CI gate
 at global placement").
 
@@ -126,7 +129,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | partition cells | 17,000 planned (sign-off setting 34,000, at most 1.5 times) | 78,897 without buffers and ties on the final netlist; 82,386 synthesized cells (RTL 3f2007a) | Partition, first pass to GDS |
 | equivalence, RTL match, structure, crossings, gate-level bench (both levels) | pass | pass on the final netlists of the first routed partition and of the top after its ECO | the two records above |
 | line and branch coverage | 90% | repaired RTL: 99.7% / 99.1% partition, 99.2% / 97.6% top (CI run on e1a31ab); RTL of 3f2007a: 99.7% / 99.1% partition (whole sign-off run), 99.2% / 97.7% top (its sign-off groups on the routed partition's views) | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | repaired RTL: partition 16 of 18 / 16 of 20, top 28 of 30 / 18 of 20 (CI run on e1a31ab); RTL of 3f2007a: partition 19 of 19 / 19 of 20 (whole sign-off run), top 29 of 30 / 18 of 20 (its sign-off groups on the routed partition's views) | sign-off mutants |
+| mutants caught, all / control | 85% / 70% | repaired RTL: partition 16 of 18 / 16 of 20, top 28 of 30 / 18 of 20 (CI run on e1a31ab, and the function groups on c0d079a); RTL of 3f2007a: partition 19 of 19 / 19 of 20 (whole sign-off run), top 29 of 30 / 18 of 20 (its sign-off groups on the routed partition's views) | sign-off mutants |
 | scan shift through every chain, four-state outputs after reset | pass | pass on the final netlists: 8 top chains of 42 to 6,516 flops through the partitions' chains; no control output unknown | own scripts scan_shift and four_state, Top level placed and routed again on the routed partition's abstract |
 | LVS, partition | clean | first routed layout: 544 shorts, 9 of 10 items pass | Partition, first pass to GDS |
 | DRC, partition | clean | first routed layout: 3 of 11 rules pass (Metal2 spacing 2,321 hits, Metal4 spacing 445) | same |
