@@ -94,7 +94,8 @@ on the global routes, passed too ("ci: 11 passed, 0 failed", no listed miss), in
 beside two layouts at 14 threads. A run on commit e319621, which changes the top's port budgets on
 the mux's flops, passed ("ci: 11 passed, 0 failed", no listed miss) in 49 minutes beside two layouts. A run on
 commit f96f4bd, which adds records and pending rows, passed too ("ci: 11 passed, 0 failed", no listed
-miss), in 37 minutes beside a route.
+miss), in 37 minutes beside a route. A run on commit d1097d7, which adds the refresh service bound to
+the bench, passed ("ci: 11 passed, 0 failed", no listed miss) in 37 minutes with nothing beside it.
 On
 the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
 and 18 of 20 at the top, again on commit c0d079a, whose DDR2 checker holds every REFRESH after a
