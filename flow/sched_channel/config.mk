@@ -32,6 +32,8 @@ export CORNERS ?= slow fast
 export DIE_AREA = 0 0 1422.5 1527.12
 export CORE_AREA = 0.96 3.78 1421.54 1523.34
 export MAKE_TRACKS = $(PROJECT_FLOW_DIR)/common/tracks.tcl
+# vertical wiring binds in the middle of the logic bands, and Metal4 reaches no cell pin: 14% more of its tracks
+export METAL4_X_PITCH = 0.42
 export FASTROUTE_TCL = $(PROJECT_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/sched_channel/macros.tcl
@@ -99,10 +101,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
 # after the detailed route can only size: on the first route of the repaired RTL it sized 3,074 cells and the
 # route it reopened held 141,848 violations after one pass.
 export SKIP_INCREMENTAL_REPAIR = 0
-# Vertical wiring binds in this block. Metal2 held back by 0.3 and Metal3 by 0.1 cleared global routing's
-# overflow once the dfi registers moved into a low band along the south edge, where 0.45 and 0.2 left about 1,000
-# gcells over by a track.
-export METAL2_ADJUSTMENT = 0.3
+# Vertical wiring binds in this block, and the detailed router's violations are mostly Metal2 shorts and spacing
+# at pin access. With Metal4 at 0.42 um, Metal2 held back by 0.4 clears global routing's overflow (0.45 with
+# Metal3 at 0.2 left about 1,000 gcells over by a track on the 0.48 um Metal4 grid).
+export METAL2_ADJUSTMENT = 0.4
 export METAL3_ADJUSTMENT = 0.1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # the router reached 8 violations after pass 45 on this block, in a few stubborn tiles where each further
