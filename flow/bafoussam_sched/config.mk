@@ -71,7 +71,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/fences.tcl
-export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/common/rows.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/rows.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/partition_power.tcl
 
