@@ -91,8 +91,7 @@ export IO_PLACER_H = Metal3 Metal5
 export SCAN_CHAINS = 8
 export SYNC_FIRST_STAGE_REGEXP = stage1_q
 # Sign-off's electrical check wants a buffer at each port that switches. The flow's own port buffering is off,
-# and a hook buffers every port but those that join a partition pin straight (the dfi ports, 10 um under the
-# partitions' own output registers).
+# and a hook fixes a buffer under each dfi partition pin in the port buffer rows, then buffers every other port.
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/bafoussam_sched/ports.tcl
 export GPL_TIMING_DRIVEN = 0
