@@ -33,6 +33,19 @@ dict for {channel names} $dfi {
   set_io_pin_constraint -region bottom:$start-$end -pin_names $names
 }
 
+# Under the partitions the grid's VSS straps end in a via stack on the port buffer rows' rail at the die's edge,
+# and place_pins does not see it, so the dfi pins keep 1 um clear of each.
+set excludes {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if { ![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] <= 0 } {
+      lappend excludes -exclude [format "bottom:%.2f-%.2f" [expr { [$box xMin] / double($dbu) - 1 }] \
+        [expr { [$box xMax] / double($dbu) + 1 }]]
+    }
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excludes]
+
 # place_pins only uses the die's edges, so the tag pins are drawn on the notch's north edge here
 set layer [$tech findLayer Metal2]
 set half_width [expr { [$layer getWidth] / 2 }]
