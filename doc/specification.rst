@@ -1004,6 +1004,20 @@ within 3%.
    * - partition
      - DFI on the south edge, all other pins on the north edge
 
+Every top port that switches has a buffer between it and logic. Each DFI output that leaves a
+partition's south edge is buffered in the 10 um margin under the partition, where the keep-out
+otherwise leaves no rows. The two lowest rows (3.78 um each, 7.56 um in all) run the whole length of
+the leg and end 2.44 um under the partitions, which leaves their pins reachable. Each buffer
+(``sg13g2_buf_4``) is fixed in them straight under its partition pin before global placement. The
+phase 1 DFI outputs that the partition ties get no buffer, because they never switch. Ports that
+join a partition pin on its north edge (``mc_rst_n``, ``scan_en``, ``test_mode`` and
+``scan_in[0]`` to ``scan_in[3]``) are buffered at the port like every other port. The rows' rails meet the
+top's TopMetal1 straps in the channels. Under the partitions, the short strap ends that reach those
+rails are carried up onto the partitions' own supply straps at the south edge, as the top's straps
+are at the north edge. The VSS strap ends drop a via stack onto the rail at the die's edge, so the DFI pins are kept 1 um
+clear of them. The floorplan check lets these rows into the partitions' keep-out, at least 2 um
+under the partitions, and allows only those buffers on them.
+
 .. list-table::
    :header-rows: 1
 

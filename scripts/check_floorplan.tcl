@@ -22,6 +22,7 @@ set targets {
     macro_halo 10.0
     partition_margin 10.0
     channel_max 40.0
+    port_rows {port_buffer_row_* 2.0}
   }
 }
 set copy_separation 20.0
@@ -110,6 +111,37 @@ proc next_on_chain { net port depth } {
     }
   }
   return [list none {}]
+}
+
+# a fixed buffer on a port buffer row from a partition pin to a port
+proc is_port_buffer { inst spans } {
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED} || ![is_repeater $inst] } {
+    return 0
+  }
+  set box [$inst getBBox]
+  set on_row 0
+  foreach span $spans {
+    lassign $span x0 y0 x1 y1
+    if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1 } {
+      set on_row 1
+    }
+  }
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+    }
+  }
+  set output [[$inst getFirstOutput] getNet]
+  if { !$on_row || $input in {"" NULL} || $output eq "NULL" || [llength [$output getBTerms]] == 0 } {
+    return 0
+  }
+  foreach iterm [$input getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq "sched_channel" } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc side_of { box } {
@@ -283,14 +315,32 @@ proc check { } {
   }
   # a cell on no row is not legal yet and detailed placement will move it onto one, so such cells are judged
   # by the rows, which must stay out of every keep-out
+  # The top's port buffer rows run under the partitions in their south margin, clear of their edge, and hold
+  # only the fixed buffers between a partition pin and a port.
+  set port_rows {}
+  set clearance 0
+  if { [dict exists $target port_rows] } {
+    lassign [dict get $target port_rows] port_rows clearance
+    set clearance [expr { round($clearance * $::dbu) }]
+  }
   set row_spans [dict create]
+  set port_row_spans {}
   foreach row [$::block getRows] {
     set box [$row getBBox]
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set port_row [expr { $port_rows ne "" && [string match $port_rows [$row getName]] }]
+    if { $port_row } {
+      lappend port_row_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
     foreach macro $macros {
-      if { [box_distance $box [$macro getBBox]] < $halo } {
-        miss "row [$row getName] reaches into the keep-out of [$macro getName]"
+      if { [box_distance $box [$macro getBBox]] >= $halo } {
+        continue
       }
+      if { $port_row && [[$macro getMaster] getName] eq "sched_channel" \
+           && [$box yMax] <= [[$macro getBBox] yMin] - $clearance } {
+        continue
+      }
+      miss "row [$row getName] reaches into the keep-out of [$macro getName]"
     }
   }
   set crowded 0
@@ -314,6 +364,9 @@ proc check { } {
       }
       if { !$legal } {
         incr off_row
+        continue
+      }
+      if { [is_port_buffer $inst $port_row_spans] } {
         continue
       }
       incr crowded
