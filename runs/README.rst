@@ -640,3 +640,14 @@ routed partition, first whole sign-off run".
      - -
      - 1,422.5 x 1,527.12 um
      - -
+   * - Top port buffers in rows under the partitions
+     - 03f6dea
+     - bafoussam_sched
+     - global route, on the partition's clock-stage views
+     - +0.02 after the tree, -0.243 after the global route's repair
+     - 0 after the tree, -0.93 after the global route
+     - +0.05 after the tree, +0.050 after the global route's repair
+     - 0 after 3 iterations, 3.68 m
+     - -
+     - 6,500 x 2,137.12 um
+     - -
