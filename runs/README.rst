@@ -651,3 +651,14 @@ routed partition, first whole sign-off run".
      - -
      - 6,500 x 2,137.12 um
      - -
+   * - Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4
+     - 03f6dea
+     - sched_channel
+     - detailed route, pass 32 (still running)
+     - -0.42 after the tree, -0.231 after the global route's repair
+     - -2.71 after the tree
+     - +0.06 after the tree, +0.050 after the global route's repair
+     - 0, 9.81 m
+     - 9 router violations after pass 32
+     - 1,422.5 x 1,527.12 um
+     - -

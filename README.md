@@ -11,11 +11,11 @@ from `mc_fast` (137.5 MHz) or `mc_slow` (100 MHz); the rate changes in self-refr
 register ring. The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![partition, repaired RTL, global route](runs/partition_signoff_parasitics_grt.png)
+![partition, repaired RTL, detailed route](runs/partition_metal4_pitch_route.png)
 
-The partition `sched_channel` of the repaired RTL at global route, placed again with wire loads at
-sign-off's scale (record "Wire loads at sign-off's scale, and the partition's first route of the
-repaired RTL taken to GDS"): copy A, B and C flops in red, blue and yellow stripes, each bank's flops
+The partition `sched_channel` of the repaired RTL in its detailed route after pass 16, with the
+router's 110 markers left then (record "Partition route with Metal4 at 0.42 um and Metal2 held back
+by 0.4"): copy A, B and C flops in red, blue and yellow stripes, each bank's flops
 in one block of rows, four banks under the queue SRAM (purple, north-east) and four above the DFI
 registers along the south edge, and the copies' own state in the band between them.
 
@@ -54,9 +54,14 @@ again with the changed flow (commit 68e8871), which also repairs setup on the gl
 route 9.96 m without overflow, setup -0.163 ns on the global routes at sign-off's scale (-0.943 ns
 before their repair), hold +0.007 ns. Its detailed route was stopped with 2,045 router violations
 after pass 20 (record "Top ECO with a buffer after drivers over the slew limit, and the partition's
-second route"), against 1,498 on the first route, in the middle of the two logic bands, where the global
-routes load every layer at once. Its databases are not kept, so the route starts again from
-placement. The partition's ECO stage, views, sign-off, DRC and LVS wait for that route.
+second route"), in the middle of the two logic bands, where the global routes load every layer at
+once. With Metal4's tracks at the layer's own 0.42 um pitch and Metal2 held back by 0.4 at global
+routing (commit 46174ed), the partition built again from synthesis routed globally without overflow
+(9.81 m, setup -0.231 ns and hold +0.050 ns after the repair on the global routes), and its detailed
+route left 79,920 violations after pass 0, 911 after pass 9, 35 after pass 20 and 9 after pass 32
+(record "Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4"). That route was still
+running, beyond pass 32, at commit time. Its antenna repair, ECO stage, views, sign-off, DRC and LVS
+have not been run.
 
 **Top, repaired RTL**, on the partition's clock-stage views (an estimate of the top on the final
 partition): global route 3.68 m without overflow, detailed route clean after pass 39, and the 24
@@ -69,7 +74,12 @@ slew pin over (the worst 2.504 ns against 2.507, on the FIFO read address net th
 whose driver the new rule did not select). Open are the 121 ports that join a partition pin without
 a buffer and the port budget of `scan_in[7]` in mode fast (the listed fault of the command), which
 the script `offset_budget` passes on this layout. DRC, LVS and the project's other scripts were not
-run on it.
+run on it. The top flow now places a fixed buffer under each switching DFI partition pin, in two
+rows along the die's south edge that end 2.44 um under the partitions (record "Top port buffers in
+rows under the partitions", commit 5eb6225). Built to global route on the partition's clock-stage
+views, 120 DFI outputs have a buffer beside their pin, global route has no overflow (3.68 m), and setup
+reads -0.243 ns and hold +0.050 ns after the repair on the global routes; the 88 phase 1 DFI outputs,
+held constant, keep none. That layout was not routed, and the sign-off command has not judged it.
 
 **Earlier layouts of 3f2007a.** The partition's first routed layout, a route stopped after pass 6
 and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged route"), gave
@@ -121,7 +131,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not converged. Repaired RTL: first route stopped after pass 32 with 844 router violations (1,270 after pass 24); placed again with the changed flow, its second route had 2,045 after pass 20 (1,498 on the first) and is running. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 46174ed: 9 router violations after pass 32, still running (record "Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4"); first route stopped after pass 32 with 844 router violations; second route stopped with 2,045 after pass 20. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4; Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
 | detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL after the ECO with the scaled parasitics: 4 slew pins at 2.662 ns against 2.507 on one net, none after the ECO with the slew-driver rule (2.504 ns); 121 ports without a buffer | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
@@ -153,13 +163,14 @@ input).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- the partition's detailed route of the repaired RTL, placed again with the changed flow (its first
-  route stopped at 844 router violations and -2.856 ns of setup at sign-off), and after it
-  the partition's antenna repair, ECO stage, views, sign-off, DRC and LVS, and the top on the final
-  partition views with its ECO and sign-off;
+- the partition's detailed route of the repaired RTL with the flow of commit 46174ed (9 router
+  violations after pass 32, still running), and after it the partition's antenna repair, ECO stage,
+  views, sign-off, DRC and LVS, and the top on the final partition views with its ECO and sign-off;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
   `offset_budget` in its place (it passes on the top after its last ECO, with no tolerance);
-- the 121 top ports that join a partition pin without a buffer;
+- the 121 top ports that join a partition pin without a buffer, on every layout that sign-off has
+  judged; the flow now buffers the 120 switching DFI outputs under their pins, seen at global route
+  only, and the 121st port that the command counts has not been identified;
 - the partition's floorplan check at detailed placement, where `make signoff` runs it (58.9% after
   repair_design against 53% +- 3; at global placement, where CI runs it, it passes at 52.9%), and the
   partition's size against the sign-off setting;
@@ -208,10 +219,16 @@ Weaknesses:
   3.4 ps with its driver unchanged, and why its slew fell by 0.16 ns from the ECO before was not
   traced. The electrical rounds buffer a driver only where its own output is over the slew limit, not
   where its loads are.
-- The partition's router violations gather in the middle of the two logic bands, where global routing
-  reports no overflow but loads every layer at once, so a route of this placement may stop short of
-  clean as the first one did. Tighter global-route adjustments over those bins alone left overflow,
-  so the demand there has to fall.
+- The partition's router violations still gather in the middle of the two logic bands, where global
+  routing loads every layer at once; the route with Metal4 at 0.42 um came down to 9 after pass 32,
+  and whether it ends clean is not known yet. A trial with Metal3 held back by 0.25 left fewer
+  violations at each of its first five passes and was stopped to give the route its threads.
+- The top's port buffers are fixed and kept from resizing, so the ECO's electrical rounds cannot
+  size them. The floorplan check lets the two port buffer rows into the partitions' keep-out, at
+  least 2 um under the partitions, and allows only those buffers there. Under the partitions a via
+  stack from Metal1 to TopMetal1 stands about every 20.75 um on each row's rail, and whether the
+  router reaches the partition pins and buffers around them has not been tried. Their supply joins
+  rely on pdngen keeping the strap ends below each partition in line with the partition's straps.
 - Only the partition's placement and global route estimate wires at sign-off's scale. The top's
   stages before its ECO still use the platform's values, since its layout was not built again; its ECO
   rounds read the scaled parasitics. The electrical rounds' margins (0.3 ns of setup, 30% of a slew or
