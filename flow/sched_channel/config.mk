@@ -103,9 +103,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/common/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 # Vertical wiring binds in this block, and the detailed router's violations are mostly Metal2 shorts and spacing
 # at pin access. With Metal4 at 0.42 um, Metal2 held back by 0.4 clears global routing's overflow (0.45 with
-# Metal3 at 0.2 left about 1,000 gcells over by a track on the 0.48 um Metal4 grid).
+# Metal3 at 0.2 left about 1,000 gcells over by a track on the 0.48 um Metal4 grid). Metal3 held back by 0.25
+# rather than 0.1 moves horizontal wiring up to Metal5 (Metal5 29.5% to 36.4% of its tracks) and leaves Metal3
+# room for the Metal2 pins' escapes: from the same clock tree database, the router's passes 0 to 4 left 65,475,
+# 36,632, 36,874, 7,441 and 3,029 violations against 79,920, 49,127, 48,037, 12,786 and 5,570 at 0.1, with no
+# overflow in either.
 export METAL2_ADJUSTMENT = 0.4
-export METAL3_ADJUSTMENT = 0.1
+export METAL3_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 # the router reached 8 violations after pass 45 on this block, in a few stubborn tiles where each further
 # pass of the full area took 10 to 23 minutes; it stops after pass 48 and what is left is repaired on the routed
