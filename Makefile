@@ -7,7 +7,7 @@ RESULTS_DIR = $(BUILD_DIR)/results/$(PLATFORM)/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
   WORK_HOME=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts global-route route route-chunks route-stop final global-place abstract check-floorplan ci clean-level synth-netlist \
+.PHONY: synth floorplan place cts global-route route route-chunks route-finish route-stop final global-place abstract check-floorplan ci clean-level synth-netlist \
   model unit signoff picture eco
 
 synth:
@@ -40,6 +40,15 @@ route-chunks: global-route
 	  input=$$output; start=$$((end + 1)); \
 	done; \
 	[ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ]
+
+# ends the route at the newest saved chunk as its last chunk would end it, with no further pass of the schedule:
+# the nets in the router's violations get new wires, antennas are repaired, and the stage's database is written.
+# For a route whose count has stopped falling.
+route-finish:
+	@chunk=$$(cd $(RESULTS_DIR) && ls -t 5_2_route_chunk*.odb | head -1); [ -n "$$chunk" ] || exit 1; \
+	echo "route-finish: from $$chunk"; \
+	$(ROUTE_CHUNK) RUN_LOG_NAME_STEM=5_2_route_finish ROUTE_CHUNK_IN=$$chunk ROUTE_CHUNK_OUT=5_2_route_finish.odb \
+	  ROUTE_CHUNK_START=1 ROUTE_CHUNK_END=0 ROUTE_CHUNK_LAST=1
 
 # ends the route at the newest saved chunk: the schedule's three first passes, which leave routed nets alone, then
 # the stage's database with the violations that are left and without antenna repair (see route_chunk.tcl). For a

@@ -67,6 +67,8 @@ set schedule {
   {7 -5 16 128 128 800 0.99 0 0}
   {7 -6 16 128 128 800 0.99 0 0}
 }
+# A chunk whose ROUTE_CHUNK_END lies below its ROUTE_CHUNK_START runs no pass of the schedule, only the incremental
+# pass that finds the violations, and then, as the last chunk, the route's end below (make route-finish).
 set start $::env(ROUTE_CHUNK_START)
 if { $start == 0 } {
   log_cmd detailed_route {*}$route_args
@@ -108,22 +110,29 @@ if { $violations > 0 && !$::env(ROUTE_CHUNK_LAST) } {
 # left (ROUTE_CHUNK_SKIP_ANTENNAS=1) keeps its antenna violations and only reports them: on the partition, after
 # pass 6, each diode round legalized the placement again, and the router's first passes, which leave routed nets
 # alone, then ended at 43,221 violations after one round and 68,773 after two, against 19,055 before.
+# A route call on a routed database ends early only once no violation is left. With markers left, each diode
+# round's route ran the router's schedule from pass 3 to ROUTE_CHUNK_END, pass 17 among them, which rips up every
+# net in its windows (45 minutes on the partition). So the nets in the router's violations get new wires first,
+# and the routes of the route's end stop after ROUTE_FINISH_END_ITER, where a level sets it.
+set finish_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter \
+  [expr { [info exists ::env(ROUTE_FINISH_END_ITER)] ? $::env(ROUTE_FINISH_END_ITER) : $::env(ROUTE_CHUNK_END) }]]
 set repair_antennas_iters 1
 if { [info exists ::env(ROUTE_CHUNK_SKIP_ANTENNAS)] && $::env(ROUTE_CHUNK_SKIP_ANTENNAS) } {
   utl::report "route chunk: antenna repair skipped, the route stops with violations left"
 } else {
+  source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
+  reroute_violations $drc_report $finish_args
   if { [repair_antennas] } {
-    detailed_route {*}$route_args
+    detailed_route {*}$finish_args
   }
   while { [check_antennas] && $repair_antennas_iters < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route {*}$finish_args
     incr repair_antennas_iters
   }
 
   # each diode round's route starts the router's schedule again and can end with markers left
-  source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
-  reroute_violations $drc_report $route_args
+  reroute_violations $drc_report $finish_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if { ![design_is_routed] } {

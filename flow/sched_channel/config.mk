@@ -115,6 +115,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # pass of the full area took 10 to 23 minutes; it stops after pass 48 and what is left is repaired on the routed
 # database or listed
 export DETAILED_ROUTE_END_ITERATION = 48
+# the routes at the route's end (antenna rounds and the rerouting of the nets in violation) stop before pass 17,
+# which rips up every net in its windows; the passes before it work only where a marker is
+export ROUTE_FINISH_END_ITER = 16
 
 # finishing
 # decap cells stay out of the fill, which is placed after detailed routing
