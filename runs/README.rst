@@ -654,11 +654,22 @@ routed partition, first whole sign-off run".
    * - Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4
      - 03f6dea
      - sched_channel
-     - detailed route, pass 32 (still running)
+     - detailed route, 6 violations after pass 36, then stopped at the session's end; databases not kept
      - -0.42 after the tree, -0.231 after the global route's repair
      - -2.71 after the tree
      - +0.06 after the tree, +0.050 after the global route's repair
      - 0, 9.81 m
      - 9 router violations after pass 32
+     - 1,422.5 x 1,527.12 um
+     - -
+   * - Partition route with Metal3 held back by 0.25
+     - 03f6dea
+     - sched_channel
+     - detailed route, ended after pass 24; antenna repair running
+     - -0.42 after the tree, -0.264 after the global route's repair
+     - -2.71 after the tree, -5.1 after the global route's repair
+     - +0.06 after the tree, -0.040 after the global route's repair
+     - 0, 9.91 m
+     - 17 router violations after pass 24
      - 1,422.5 x 1,527.12 um
      - -

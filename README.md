@@ -11,13 +11,13 @@ from `mc_fast` (137.5 MHz) or `mc_slow` (100 MHz); the rate changes in self-refr
 register ring. The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![partition, repaired RTL, detailed route](runs/partition_metal4_pitch_route.png)
+![partition, repaired RTL, detailed route](runs/partition_metal3_route.png)
 
-The partition `sched_channel` of the repaired RTL in its detailed route after pass 16, with the
-router's 110 markers left then (record "Partition route with Metal4 at 0.42 um and Metal2 held back
-by 0.4"): copy A, B and C flops in red, blue and yellow stripes, each bank's flops
-in one block of rows, four banks under the queue SRAM (purple, north-east) and four above the DFI
-registers along the south edge, and the copies' own state in the band between them.
+The partition `sched_channel` of the repaired RTL in its detailed route after pass 24, with the
+router's 17 markers left then (record "Partition route with Metal3 held back by 0.25"): copy A, B
+and C flops in red, blue and yellow stripes, each bank's flops in one block of rows, four banks under
+the queue SRAM (purple, north-east) and four above the DFI registers along the south edge, and the
+copies' own state in the band between them.
 
 ## Status
 
@@ -31,65 +31,49 @@ disagreement count starts once every copy is out of reset. Each repair has a uni
 top-level bench check that fail on 3f2007a and pass on 03f6dea. An RTL change needs a reason from a
 report, a review or a failing test.
 
-Every layout figure names its RTL. Those of the repaired RTL come from the flow of commit e1a31ab
-with the route and ECO stages of commit a74b04c (record "Both levels laid out again on the repaired
-RTL"), and from the records named below. The table keeps the figures of the earlier layouts of
-3f2007a where the repaired RTL has none yet, with the records that made them.
+**Where the layout stands.** The last finished layout of both levels, and the hand-off views that
+`make views` collected from it, are of the RTL and flow of commit 3f2007a, which has all six faults.
+The layout of the repaired RTL is not finished at either level: no `signoff run` passes on it, and
+`make views` has not been run on it. Every layout figure below and in the table names its RTL.
 
-The flow used to time its wires lighter than sign-off does. The sign-off command scales every
-extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, and the flow did not: on the
-top, one clock gate enable read +0.572 ns in the flow and -0.064 ns at sign-off. The ECO rounds and
-the views now read each corner's parasitics with that scale, and the partition's placement and global
-route estimate wires with it (record "Wire loads at sign-off's scale, and the partition's first route
-of the repaired RTL taken to GDS", commits ff74373 and 68e8871).
+**Partition, repaired RTL** (flow of commit 077c121; record "Partition route with Metal3 held back
+by 0.25"). Built again from synthesis: after the clock tree the flow estimates setup at -0.42 ns and
+hold at +0.06 ns; global route 9.91 m without overflow, setup -0.264 ns and hold -0.040 ns (one scan
+data pin) after the repair on the global routes. The detailed route left 65,475 router violations
+after pass 0, 369 after pass 9, 21 after pass 20 and 17 after each of passes 22 to 24, and was ended
+there. Its end (`make route-finish`, commit 217a591), which gives the nets in the router's violations
+new wires and then repairs antennas (144 nets over the ratio after pass 24), was running at commit
+time. Fill, the ECO stage, the views, the slack on the routed wires, sign-off, DRC and LVS have not
+been run on this route.
 
-**Partition, repaired RTL.** The first route (flow of e1a31ab) was stopped after pass 32 with 844
-router violations (943 after the stop's passes, 244 antenna nets) and taken to GDS. The sign-off
-command's slack and electrical groups on it read setup -2.856 ns in mode fast (1,508 of 13,099
-endpoints) and -0.209 ns in mode slow, hold +0.033 ns, and 3 capacitance pins over, behind gates that
-drive long detours (a nor2_2 driving 354 fF at a 2.30 ns slew), where the flow had estimated -0.09 ns
-after the tree. The flow's extraction with sign-off's scale read the same -2.855 ns. The ECO's first round sized 3,074 cells
-and reopened that route (141,848 violations after one pass), so the partition was placed and routed
-again with the changed flow (commit 68e8871), which also repairs setup on the global routes: global
-route 9.96 m without overflow, setup -0.163 ns on the global routes at sign-off's scale (-0.943 ns
-before their repair), hold +0.007 ns. Its detailed route was stopped with 2,045 router violations
-after pass 20 (record "Top ECO with a buffer after drivers over the slew limit, and the partition's
-second route"), in the middle of the two logic bands, where the global routes load every layer at
-once. With Metal4's tracks at the layer's own 0.42 um pitch and Metal2 held back by 0.4 at global
-routing (commit 46174ed), the partition built again from synthesis routed globally without overflow
-(9.81 m, setup -0.231 ns and hold +0.050 ns after the repair on the global routes), and its detailed
-route left 79,920 violations after pass 0, 911 after pass 9, 35 after pass 20 and 9 after pass 32
-(record "Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4"). That route was still
-running, beyond pass 32, at commit time. Its antenna repair, ECO stage, views, sign-off, DRC and LVS
-have not been run.
+**Top, repaired RTL**, laid out so far only on the partition's clock-stage views, which makes its
+figures estimates for the top on the final partition. After its whole ECO (electrical rounds of
+commit 7486a2b; record "Top ECO with a buffer after drivers over the slew limit, and the partition's
+second route"), setup is +0.196 ns and hold +0.018 ns in every mode and corner, and the worst slew
+2.504 ns against 2.507. The command's electrical group fails 121 ports that join a partition pin
+with no buffer, and its sdc group fails the port budget of `scan_in[7]` in mode fast, a listed fault
+of the command, which the script `offset_budget` passes. DRC, LVS and the project's other scripts
+were not run on it. The top flow now fixes a buffer under each of the 120 switching DFI partition
+pins, in two rows along the die's south edge (commit 5eb6225; record "Top port buffers in rows under
+the partitions"); built to global route only, on the same views: 3.68 m without overflow, setup
+-0.243 ns and hold +0.050 ns after the repair on the global routes; the 88 phase 1 DFI outputs, held
+constant, keep no buffer. The sign-off command has not judged that layout.
 
-**Top, repaired RTL**, on the partition's clock-stage views (an estimate of the top on the final
-partition): global route 3.68 m without overflow, detailed route clean after pass 39, and the 24
-router markers left by the antenna rounds cleared by the ECO's first route. After the whole `make
-eco` with the scaled parasitics (commit ff74373), 19 groups of the sign-off command pass, setup among
-them: +0.195 ns and hold +0.051 ns in every mode and corner. The whole ECO again with the electrical
-rounds of commit 7486a2b (record "Top ECO with a buffer after drivers over the slew limit, and the
-partition's second route") gives setup +0.196 ns and hold +0.018 ns in every mode and corner, and no
-slew pin over (the worst 2.504 ns against 2.507, on the FIFO read address net that read 2.662 ns,
-whose driver the new rule did not select). Open are the 121 ports that join a partition pin without
-a buffer and the port budget of `scan_in[7]` in mode fast (the listed fault of the command), which
-the script `offset_budget` passes on this layout. DRC, LVS and the project's other scripts were not
-run on it. The top flow now places a fixed buffer under each switching DFI partition pin, in two
-rows along the die's south edge that end 2.44 um under the partitions (record "Top port buffers in
-rows under the partitions", commit 5eb6225). Built to global route on the partition's clock-stage
-views, 120 DFI outputs have a buffer beside their pin, global route has no overflow (3.68 m), and setup
-reads -0.243 ns and hold +0.050 ns after the repair on the global routes; the 88 phase 1 DFI outputs,
-held constant, keep none. That layout was not routed, and the sign-off command has not judged it.
+**Layout of 3f2007a, the hand-off views.** The partition's routed layout, a route stopped after
+pass 6 and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged
+route"), gave `SIGNOFF OPEN` with 21 checks passing and routing, antenna, DRC, LVS, setup in mode
+fast (-2.391 ns) and 6 slew pins open. The top on that partition's abstract was taken through its
+whole ECO (records "Top ECO, a last round that sizes mode fast's setup paths after the shift rounds"
+and "Top level laid out again with a row between each FIFO's SRAMs, on the state-order partition's
+views"), with setup and hold met in every mode and corner. The project's own scripts on those
+layouts: scan shift through all 8 chains, the four-state simulation and IR drop of both levels pass,
+and flat timing and the controller clock script fail.
 
-**Earlier layouts of 3f2007a.** The partition's first routed layout, a route stopped after pass 6
-and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged route"), gave
-`SIGNOFF OPEN` with 21 checks passing and routing, antenna, DRC, LVS, setup in mode fast (-2.391 ns)
-and 6 slew pins open. The top on that partition's abstract was taken through its whole ECO (records
-"Top ECO, a last round that sizes mode fast's setup paths after the shift rounds" and "Top level laid
-out again with a row between each FIFO's SRAMs, on the state-order partition's views"), with setup
-and hold met in every mode and corner. The project's own scripts on those layouts: scan shift through
-all 8 chains, the four-state simulation and IR drop of both levels pass, and flat timing and the
-controller clock script fail. The hand-off views were collected from those databases (`make views`).
+**Wire loads.** The sign-off command scales every extracted capacitance by 1.12 at the slow corner
+and 0.88 at the fast one. The ECO rounds and the views read each corner's parasitics with that scale,
+and the partition's placement and global route estimate wires with it (record "Wire loads at
+sign-off's scale, and the partition's first route of the repaired RTL taken to GDS"); the top's
+stages before its ECO use the platform's values.
 
 The measured outline:
 
@@ -98,22 +82,9 @@ The measured outline:
 | `sched_channel` | 1,422.5 x 1,527.12 um | 1,420.58 x 1,519.56 um from (0.96, 3.78) | 52.9% at global placement from the 53% start (CI run on 25d4439), 59.0% after repair_design and 63.4% routed (first routed layout, RTL 3f2007a) |
 | `bafoussam_sched` | 6,500 x 2,137.12 um | 6,498.08 x 2,133.34 um from (0.96, 0) | 70.7% with the partitions and SRAMs as macros (sign-off placement check on the top laid out again, RTL 3f2007a) |
 
-**CI.** A run from a clean clone on commit ff74373 passed ("ci: 11 passed, 0 failed", no listed
-miss) in 62 minutes at the lowest priority beside two layouts (52 minutes on e1a31ab). A run on commit 772d030, which adds the partition's scaled wire loads and its repair
-on the global routes, passed too ("ci: 11 passed, 0 failed", no listed miss), in 110 minutes
-beside two layouts at 14 threads. A run on commit e319621, which changes the top's port budgets on
-the mux's flops, passed ("ci: 11 passed, 0 failed", no listed miss) in 49 minutes beside two layouts. A run on
-commit f96f4bd, which adds records and pending rows, passed too ("ci: 11 passed, 0 failed", no listed
-miss), in 37 minutes beside a route. A run on commit d1097d7, which adds the refresh service bound to
-the bench, passed ("ci: 11 passed, 0 failed", no listed miss) in 37 minutes with nothing beside it.
-On
-the repaired RTL the mutant check caught 16 of 18 and 16 of 20 mutants at the partition and 28 of 30
-and 18 of 20 at the top, again on commit c0d079a, whose DDR2 checker holds every REFRESH after a
-rank's first to `t_refi` and the specification's service bound, so that a due refresh that blocks
-the other rank instead of its own fails runs workload and traffic (record "Refresh service bound in
-the DDR2 checker"); coverage is 99.7% of lines and 99.1% of branches at the partition. The
-floorplan check at global placement is a gate in CI (record "Partition floorplan check as a CI gate
-at global placement").
+**CI.** The last run of `.ci/run` from a clean clone with an empty HOME, on commit d513aac, passed
+in 38 minutes. The floorplan check at global placement is a gate in CI (record "Partition floorplan
+check as a CI gate at global placement").
 
 Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL.
 
@@ -122,17 +93,17 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | column commands per 100 cycles on row-hit streams | at least 50 | 50 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | AXI accept to ACTIVATE at an idle channel, beyond 3 sys_clk | at most 12 controller cycles | 11 | bench workload, commit 9dab604; again in the partition's whole sign-off run |
 | shortest phase of mc_clk_out over 42 rate switches | at least 3.636 ns | 3.636 ns | bench rate_switch, commit b594da7 |
-| setup slack, slow corner, mode fast, partition | at least 0 | repaired RTL: -2.856 ns signed off on the first route stopped after pass 32 (slack and electrical groups only), -0.163 ns on the global routes of the partition placed again (estimate). RTL 3f2007a: -2.391 ns signed off on the first routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO; -0.25 ns after the clock tree with `test_mode` held | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS and sign-off on an unconverged route; Partition, taller outline and its detailed route |
-| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO with the scaled parasitics: +0.195 ns signed off in every mode, +0.196 ns after the ECO with the slew-driver rule (estimate for the top on the final partition). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
-| hold slack | at least 0 | repaired RTL top on the partition's clock-stage views +0.051 ns after the ECO with the scaled parasitics, +0.018 ns (a removal check at the fast corner) after the ECO with the slew-driver rule, in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
+| setup slack, slow corner, mode fast, partition | at least 0 | repaired RTL: -0.264 ns after the repair on the global routes (flow estimate; not signed off). RTL 3f2007a: -2.391 ns signed off on its routed layout (1,557 of 13,090 endpoints; mode slow +0.255 ns), on nets that the unconverged route left long, with no ECO | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
+| setup slack, slow corner, mode fast, top | at least 0 | repaired RTL on the partition's clock-stage views, after the whole ECO: +0.196 ns signed off in every mode (estimate for the top on the final partition). RTL 3f2007a: +0.014567 ns signed off after the ECO's last round in mode fast (modes slow +0.537 ns and shift +1.863 ns) | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds |
+| hold slack | at least 0 | repaired RTL: partition -0.040 ns after the repair on the global routes (flow estimate, one scan data pin); top on the partition's clock-stage views +0.018 ns (a removal check at the fast corner) after the whole ECO, in every mode and corner (estimate). RTL 3f2007a: partition +0.0115 ns, top +0.036 ns, signed off in every mode and corner; flat timing of both levels -0.067 ns in mode shift at one top port | Partition route with Metal3 held back by 0.25; Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Partition, first pass to GDS; Top ECO, a last round that sizes mode fast's setup paths after the shift rounds; own script flat_timing |
 | controller clock insertion, slow corner | 5.1 ns within 0.1 ns, window 0.8 ns | flat on the routed layouts: 4.982 ns mean, window 0.666 ns (4.994 ns and 0.694 ns with the earlier top; 5.026 ns and 0.720 ns on the placed databases) | own script clock_tree, Top level placed and routed again on the routed partition's abstract |
 | copies of one register, clock arrival | within 0.2 ns | 0.215 ns on the routed layouts (partition's own tree; 0.248 ns placed) | same |
 | partition utilization | 53% at the start | 52.9% at global placement on the taller outline, 59.0% after repair_design, 63% of the core after routing (RTL 3f2007a) | CI run on 30707ad; Partition, first pass to GDS |
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
-| global route overflow | 0 | partition 0 after 17 iterations on the taller outline; top 0 after 6 on it | Partition, taller outline and its detailed route; Top level on the taller partition, with port buffers |
-| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 46174ed: 9 router violations after pass 32, still running (record "Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4"); first route stopped after pass 32 with 844 router violations; second route stopped with 2,045 after pass 20. RTL 3f2007a: 1,730 after pass 24 (clean clone, lost with its machine); first routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal4 at 0.42 um and Metal2 held back by 0.4; Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Both levels laid out again on the repaired RTL; Partition, copy state dealt to the triplets by a trial placement; Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | routing and antenna checks pass after the ECO, on the repaired RTL (24 router markers before it) and on 3f2007a; repaired RTL after the ECO with the scaled parasitics: 4 slew pins at 2.662 ns against 2.507 on one net, none after the ECO with the slew-driver rule (2.504 ns); 121 ports without a buffer | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Wire loads at sign-off's scale, and the partition's first route of the repaired RTL taken to GDS; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| global route overflow | 0 | repaired RTL: partition 0 (9.91 m); top 0 on the partition's clock-stage views (3.68 m, with the port buffer rows) | Partition route with Metal3 held back by 0.25; Top port buffers in rows under the partitions |
+| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 077c121: 17 router violations after passes 22 to 24, route ended there; its end (rerouting of the nets in violation, then antenna repair) running at commit time. RTL 3f2007a: routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route and antenna, top | clean | repaired RTL on the partition's clock-stage views: routing and antenna checks pass after the whole ECO, slew within its limit (2.504 ns against 2.507), 121 ports without a buffer; the same on the top of 3f2007a | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
@@ -163,9 +134,11 @@ input).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- the partition's detailed route of the repaired RTL with the flow of commit 46174ed (9 router
-  violations after pass 32, still running), and after it the partition's antenna repair, ECO stage,
-  views, sign-off, DRC and LVS, and the top on the final partition views with its ECO and sign-off;
+- the partition's layout of the repaired RTL (flow of commit 077c121): the end of its route (17
+  router violations after pass 24; the rerouting of the nets in violation and the antenna repair
+  running at commit time), its ECO
+  stage, views, sign-off, DRC and LVS, and then the top on the final partition views with its ECO
+  and sign-off;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
   `offset_budget` in its place (it passes on the top after its last ECO, with no tolerance);
 - the 121 top ports that join a partition pin without a buffer, on every layout that sign-off has
@@ -219,10 +192,9 @@ Weaknesses:
   3.4 ps with its driver unchanged, and why its slew fell by 0.16 ns from the ECO before was not
   traced. The electrical rounds buffer a driver only where its own output is over the slew limit, not
   where its loads are.
-- The partition's router violations still gather in the middle of the two logic bands, where global
-  routing loads every layer at once; the route with Metal4 at 0.42 um came down to 9 after pass 32,
-  and whether it ends clean is not known yet. A trial with Metal3 held back by 0.25 left fewer
-  violations at each of its first five passes and was stopped to give the route its threads.
+- The partition's router violations still gather in the middle of the upper logic band, where global
+  routing loads every layer at once; the route stood at 17 from pass 22 to pass 24 and was ended
+  there, ahead of the flow's 48 passes, leaving the rest to the nets' rerouting and the ECO.
 - The top's port buffers are fixed and kept from resizing, so the ECO's electrical rounds cannot
   size them. The floorplan check lets the two port buffer rows into the partitions' keep-out, at
   least 2 um under the partitions, and allows only those buffers there. Under the partitions a via
@@ -254,6 +226,7 @@ needs the Debian package rumur.
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
 | `make LEVEL=... route-chunks` | detailed routing in chunks from the global route, a saved database after each, so that a stopped route resumes at its last chunk; `route` and `final` then go on from its result |
+| `make LEVEL=... route-finish` | ends a route whose count has stopped falling at its last saved chunk: the nets in the router's violations get new wires, antennas are repaired, and `final` goes on from it |
 | `make LEVEL=sched_channel route-stop` | ends a route that has not converged at its last saved chunk (the router's first passes again, no antenna repair), so that `final`, the views and sign-off can run on it |
 | `make LEVEL=... eco` | the ECO on a routed database as flow variant `eco`: two rounds that repair slew, capacitance and the worst setup paths on the extracted wires (every round reads them with sign-off's capacitance scale at each corner); at the top a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; hold rounds with the flow's constraints and mode shift's, each sizing setup paths under 0.1 ns after its hold repair; a last round that sizes mode fast's setup paths; then its final report and GDS. Both levels' sign-off configurations, the top's flow (once the partition's ECO views exist) and `make views` read this variant; `ECO_ROUTE_END_ITER` and `ECO_SKIP_ANTENNAS` shorten its routing on a route that has not converged |
 | `make LEVEL=sched_channel abstract FLOW_VARIANT=eco ABSTRACT_SOURCE=6_final` | the partition's LEF and Liberty from its ECO, one session a corner |
