@@ -42,7 +42,7 @@ route-chunks: global-route
 	[ $(RESULTS_DIR)/5_2_route.odb -nt $(RESULTS_DIR)/5_1_grt.odb ]
 
 # ends the route at the newest saved chunk as its last chunk would end it, with no further pass of the schedule:
-# the nets in the router's violations get new wires, antennas are repaired, and the stage's database is written.
+# antennas are repaired, the nets in the router's violations get new wires, and the stage's database is written.
 # For a route whose count has stopped falling.
 route-finish:
 	@chunk=$$(cd $(RESULTS_DIR) && ls -t 5_2_route_chunk*.odb | head -1); [ -n "$$chunk" ] || exit 1; \

@@ -665,7 +665,7 @@ routed partition, first whole sign-off run".
    * - Partition route with Metal3 held back by 0.25
      - 03f6dea
      - sched_channel
-     - detailed route, ended after pass 24; antenna repair running
+     - detailed route, pass 24, passes 25 on running
      - -0.42 after the tree, -0.264 after the global route's repair
      - -2.71 after the tree, -5.1 after the global route's repair
      - +0.06 after the tree, -0.040 after the global route's repair

@@ -99,7 +99,7 @@ first try made chunk 6 the last (``make LEVEL=sched_channel NUM_CORES=14 route-c
 ROUTE_CHUNK_ENDS="6 9 12 16 20 24"``), which repaired antennas first: 144 nets over the ratio in
 the router's own check, 201 diodes. A route call on a routed database ends early only once no
 violation is left, so with the 17 markers still there its route after the diodes would have run the
-schedule from pass 3 to pass 24, pass 17 among them, which had taken 45 minutes in chunk 5, and so
+schedule again up to pass 24, pass 17 among them, which had taken 45 minutes in chunk 5, and so
 in each diode round. It was stopped in its first pass (3,862 violations at 70% of it).
 
 The route's end now gives the nets in the router's violations new wires first, then repairs
@@ -108,8 +108,12 @@ up every net in its windows. ``make LEVEL=sched_channel NUM_CORES=14 route-finis
 from the newest chunk with no further pass of the schedule. On chunk 6, the incremental pass that
 finds the violations on the routed database found 109 (the router's count after pass 24 was 17, and
 each resumed chunk's incremental pass has found more than the last count, 167 after chunk 5's 21).
-The first rerouting took the wires of 56 nets; its route left 522 violations after its first pass
-and 211 and 189 after the next two, and it was still running when this record was written. The
-antenna repair, fill, the final stage, the ECO, the views, the slack on the routed wires, sign-off,
-DRC and LVS of this layout have not been run.
+The first rerouting took the wires of 56 nets. Its route ran the schedule from pass 0 again and
+left 522, 211, 189, 146, 141, 139 and 139 violations after passes 0 to 6, eight times the 17 that
+the router had left on those nets, so new wires from new global routes through the middle of the
+band do worse here than the router's own later passes. It was stopped in pass 7, and the route
+went on in chunks from chunk 6 with the flow's schedule (chunk 7, passes 25 to 28, was running when
+this record was written). The route's end went back to repairing antennas first and giving the
+violations' nets new wires after the antenna rounds, as before; its routes still stop after pass 16. The antenna repair, fill, the final stage, the ECO, the views, the slack
+on the routed wires, sign-off, DRC and LVS of this layout have not been run.
 

@@ -111,17 +111,17 @@ if { $violations > 0 && !$::env(ROUTE_CHUNK_LAST) } {
 # pass 6, each diode round legalized the placement again, and the router's first passes, which leave routed nets
 # alone, then ended at 43,221 violations after one round and 68,773 after two, against 19,055 before.
 # A route call on a routed database ends early only once no violation is left. With markers left, each diode
-# round's route ran the router's schedule from pass 3 to ROUTE_CHUNK_END, pass 17 among them, which rips up every
-# net in its windows (45 minutes on the partition). So the nets in the router's violations get new wires first,
-# and the routes of the route's end stop after ROUTE_FINISH_END_ITER, where a level sets it.
+# round's route runs the router's schedule again up to ROUTE_CHUNK_END, pass 17 among them, which rips up every
+# net in its windows (45 minutes on the partition), so the routes of the route's end stop after
+# ROUTE_FINISH_END_ITER where a level sets it. The nets in the router's violations get new wires only after the
+# antenna rounds: taken first, on the partition's 17 markers after pass 24, the 56 nets' new wires left 139
+# violations after seven passes.
 set finish_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 5 -droute_end_iter \
   [expr { [info exists ::env(ROUTE_FINISH_END_ITER)] ? $::env(ROUTE_FINISH_END_ITER) : $::env(ROUTE_CHUNK_END) }]]
 set repair_antennas_iters 1
 if { [info exists ::env(ROUTE_CHUNK_SKIP_ANTENNAS)] && $::env(ROUTE_CHUNK_SKIP_ANTENNAS) } {
   utl::report "route chunk: antenna repair skipped, the route stops with violations left"
 } else {
-  source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
-  reroute_violations $drc_report $finish_args
   if { [repair_antennas] } {
     detailed_route {*}$finish_args
   }
@@ -132,6 +132,7 @@ if { [info exists ::env(ROUTE_CHUNK_SKIP_ANTENNAS)] && $::env(ROUTE_CHUNK_SKIP_A
   }
 
   # each diode round's route starts the router's schedule again and can end with markers left
+  source $::env(PROJECT_FLOW_DIR)/common/eco_common.tcl
   reroute_violations $drc_report $finish_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

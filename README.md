@@ -41,10 +41,12 @@ by 0.25"). Built again from synthesis: after the clock tree the flow estimates s
 hold at +0.06 ns; global route 9.91 m without overflow, setup -0.264 ns and hold -0.040 ns (one scan
 data pin) after the repair on the global routes. The detailed route left 65,475 router violations
 after pass 0, 369 after pass 9, 21 after pass 20 and 17 after each of passes 22 to 24, and was ended
-there. Its end (`make route-finish`, commit 217a591), which gives the nets in the router's violations
-new wires and then repairs antennas (144 nets over the ratio after pass 24), was running at commit
-time. Fill, the ECO stage, the views, the slack on the routed wires, sign-off, DRC and LVS have not
-been run on this route.
+there for a try at the route's end (`make route-finish`) with the nets in the router's violations
+given new wires first: their 56 nets' new routes left 139 violations after seven passes, and the
+try was stopped. The route went on in chunks with the router's schedule from pass 25, and was
+running at commit time; 144 nets stood over the antenna ratio after pass 24, before any antenna
+repair. Fill, the ECO stage, the views, the slack on the routed wires, sign-off, DRC and LVS have
+not been run on this route.
 
 **Top, repaired RTL**, laid out so far only on the partition's clock-stage views, which makes its
 figures estimates for the top on the final partition. After its whole ECO (electrical rounds of
@@ -102,7 +104,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | repaired RTL: partition 0 (9.91 m); top 0 on the partition's clock-stage views (3.68 m, with the port buffer rows) | Partition route with Metal3 held back by 0.25; Top port buffers in rows under the partitions |
-| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 077c121: 17 router violations after passes 22 to 24, route ended there; its end (rerouting of the nets in violation, then antenna repair) running at commit time. RTL 3f2007a: routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 077c121: 17 router violations after passes 22 to 24 (a try at ending it there with the violations' nets rerouted first left 139); the route goes on from pass 25 and was running at commit time. RTL 3f2007a: routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
 | detailed route and antenna, top | clean | repaired RTL on the partition's clock-stage views: routing and antenna checks pass after the whole ECO, slew within its limit (2.504 ns against 2.507), 121 ports without a buffer; the same on the top of 3f2007a | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
@@ -135,8 +137,7 @@ input).
 Open, each listed in `signoff/pending` where a check measures it:
 
 - the partition's layout of the repaired RTL (flow of commit 077c121): the end of its route (17
-  router violations after pass 24; the rerouting of the nets in violation and the antenna repair
-  running at commit time), its ECO
+  router violations after pass 24, the route running on from pass 25 at commit time), its ECO
   stage, views, sign-off, DRC and LVS, and then the top on the final partition views with its ECO
   and sign-off;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
@@ -193,8 +194,8 @@ Weaknesses:
   traced. The electrical rounds buffer a driver only where its own output is over the slew limit, not
   where its loads are.
 - The partition's router violations still gather in the middle of the upper logic band, where global
-  routing loads every layer at once; the route stood at 17 from pass 22 to pass 24 and was ended
-  there, ahead of the flow's 48 passes, leaving the rest to the nets' rerouting and the ECO.
+  routing loads every layer at once; the route stood at 17 from pass 22 to pass 24, and new global
+  and detailed routes for the nets in those violations made them worse (139 after seven passes).
 - The top's port buffers are fixed and kept from resizing, so the ECO's electrical rounds cannot
   size them. The floorplan check lets the two port buffer rows into the partitions' keep-out, at
   least 2 um under the partitions, and allows only those buffers there. Under the partitions a via
@@ -226,7 +227,7 @@ needs the Debian package rumur.
 | `make model` | the Murphi models (about 8 minutes, outside CI) |
 | `make LEVEL=sched_channel synth floorplan place cts route final` | the flow of one level, a database per stage under `build/` |
 | `make LEVEL=... route-chunks` | detailed routing in chunks from the global route, a saved database after each, so that a stopped route resumes at its last chunk; `route` and `final` then go on from its result |
-| `make LEVEL=... route-finish` | ends a route whose count has stopped falling at its last saved chunk: the nets in the router's violations get new wires, antennas are repaired, and `final` goes on from it |
+| `make LEVEL=... route-finish` | ends a route whose count has stopped falling at its last saved chunk: antennas are repaired, the nets in the router's violations get new wires, and `final` goes on from it |
 | `make LEVEL=sched_channel route-stop` | ends a route that has not converged at its last saved chunk (the router's first passes again, no antenna repair), so that `final`, the views and sign-off can run on it |
 | `make LEVEL=... eco` | the ECO on a routed database as flow variant `eco`: two rounds that repair slew, capacitance and the worst setup paths on the extracted wires (every round reads them with sign-off's capacitance scale at each corner); at the top a clock round that pads the clock of port registers behind the controller clock's wide gate and of the ring clock's status gate and splits clock leaves near the clock slew limit; hold rounds with the flow's constraints and mode shift's, each sizing setup paths under 0.1 ns after its hold repair; a last round that sizes mode fast's setup paths; then its final report and GDS. Both levels' sign-off configurations, the top's flow (once the partition's ECO views exist) and `make views` read this variant; `ECO_ROUTE_END_ITER` and `ECO_SKIP_ANTENNAS` shorten its routing on a route that has not converged |
 | `make LEVEL=sched_channel abstract FLOW_VARIANT=eco ABSTRACT_SOURCE=6_final` | the partition's LEF and Liberty from its ECO, one session a corner |
