@@ -78,10 +78,10 @@ tree database. A resumed chunk's first, incremental pass is not counted as a pas
      - 18, 17, 17, 17
    * - 25 to 28
      - 254, 27, 25, 24
-     - not run
+     - 343, 26, 17, 17
    * - 29 to 32
      - 31, 26, 26, 9
-     - not run
+     - 17, 13, 12, 12
 
 Chunks 2 to 4 took 21 to 33 minutes each. Chunk 5 took 64 minutes, 45 of them in pass 17, which
 rips up every net in its windows, while the top's detailed route ran beside it at 4 threads (load
@@ -112,8 +112,34 @@ The first rerouting took the wires of 56 nets. Its route ran the schedule from p
 left 522, 211, 189, 146, 141, 139 and 139 violations after passes 0 to 6, eight times the 17 that
 the router had left on those nets, so new wires from new global routes through the middle of the
 band do worse here than the router's own later passes. It was stopped in pass 7, and the route
-went on in chunks from chunk 6 with the flow's schedule (chunk 7, passes 25 to 28, was running when
-this record was written). The route's end went back to repairing antennas first and giving the
+went on in chunks from chunk 6 with the flow's schedule: passes 25 to 28 (chunk 7, 45 minutes)
+left 343, 26, 17 and 17, and passes 29 to 32 (chunk 8, 19 minutes) 17, 13, 12 and 12. Chunk 9
+(passes 33 to 36) was running when this record was written. The route's end went back to repairing antennas first and giving the
 violations' nets new wires after the antenna rounds, as before; its routes still stop after pass 16. The antenna repair, fill, the final stage, the ECO, the views, the slack
 on the routed wires, sign-off, DRC and LVS of this layout have not been run.
 
+Markers after pass 28
+---------------------
+
+The 17 markers after pass 28 stand at seven places, most of which also held markers after pass 24:
+
+.. code-block:: text
+
+   (474.7, 798.8)   Metal2 short      u_copy_c/_1409_ and u_copy_c/_1973_ (2)
+   (481.9, 753.8)   Metal3 shorts     u_copy_b/_0012_ with u_copy_c/_1901_ (2), the clock leaf
+                                      clknet_8_98__leaf_clk_regs and state_c[1758]
+   (587.7, 784.1)   Metal2 spacing    state_b[1732] and state_b[1741] (2)
+   (589.3, 773.3)   Metal2            u_copy_c/_1867_ (spacing to itself) and a short with
+                                      u_copy_c/_1868_ (2)
+   (783.9, 742.9)   Metal2 short      next_a[1741] and the clock root net clknet_0_clk (2)
+   (808.2, 863.5)   Metal2 spacing    the clock input net clk and u_input/_165_ (3)
+   (1116.9, 1404.6) Metal2 short      u_sram/delaynet_5_mc_fast and the queue SRAM's own shapes
+
+Three of them touch clock nets (the clock input, the tree's root net and one leaf net), and one
+lies on the queue SRAM's own shapes. Whether the clock nets' routing rules bar the router's way
+there has not been read. The rerouting of the nets in violation takes the nets
+of the incremental pass's report (109 markers, 56 nets), not those of the 17.
+
+After pass 32 the 12 markers stand at four of those places, all on Metal2: (474.7, 798.8) (2),
+(589.3, 773.1) (4), the clock root net at (783.8, 742.9) (3) and the clock input net at (808.2,
+863.5) (3).
