@@ -673,3 +673,14 @@ routed partition, first whole sign-off run".
      - 12 router violations after pass 32
      - 1,422.5 x 1,527.12 um
      - -
+   * - Top with port buffer rows, routed on the partition's clock-stage views
+     - 03f6dea
+     - bafoussam_sched
+     - final stage, no ECO; sign-off's electrical group only
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations, 0 antenna nets
+     - 6,500 x 2,137.12 um
+     - -

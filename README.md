@@ -57,7 +57,10 @@ were not run on it. The top flow now fixes a buffer under each of the 120 switch
 pins, in two rows along the die's south edge (commit 5eb6225; record "Top port buffers in rows under
 the partitions"); built to global route only, on the same views: 3.68 m without overflow, setup
 -0.243 ns and hold +0.050 ns after the repair on the global routes; the 88 phase 1 DFI outputs, held
-constant, keep no buffer. The sign-off command has not judged that layout.
+constant, keep no buffer. Built again to its final stage, without the ECO (record "Top with port
+buffer rows, routed on the partition's clock-stage views"), it routes with no router violation and
+no antenna net, and the command's electrical group finds one port without a buffer, `scan_clk`, in
+place of 121, besides slew and capacitance misses that the ECO's electrical rounds are to repair.
 
 **Layout of 3f2007a, the hand-off views.** The partition's routed layout, a route stopped after
 pass 6 and taken to GDS (record "Partition, first pass to GDS and sign-off on an unconverged
@@ -103,7 +106,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | repaired RTL: partition 0 (9.91 m); top 0 on the partition's clock-stage views (3.68 m, with the port buffer rows) | Partition route with Metal3 held back by 0.25; Top port buffers in rows under the partitions |
 | detailed route, partition | clean | not finished. Repaired RTL, flow of commit 077c121: 17 router violations after pass 24 and 12 after pass 32, running on in passes 33 to 36 at commit time. RTL 3f2007a: routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
-| detailed route and antenna, top | clean | repaired RTL on the partition's clock-stage views: routing and antenna checks pass after the whole ECO, slew within its limit (2.504 ns against 2.507), 121 ports without a buffer; the same on the top of 3f2007a | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds |
+| detailed route and antenna, top | clean | repaired RTL on the partition's clock-stage views: routing and antenna checks pass after the whole ECO, slew within its limit (2.504 ns against 2.507), 121 ports without a buffer; the same on the top of 3f2007a; with the port buffer rows, before the ECO, no router violation and no antenna net, 1 port without a buffer (scan_clk) | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; Top with port buffer rows, routed on the partition's clock-stage views |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
 | top power, mode fast, workload, and static IR drop | figure; 1% per rail | 358.1 mW, 323.0 mW of it in the partitions' and SRAMs' views; drop 0.064% (0.77 mV) with the partitions' straps as top supply pins (1.21% on the earlier top, fed only from the partitions' north edges) | Top level placed and routed again on the routed partition's abstract |
@@ -140,9 +143,9 @@ Open, each listed in `signoff/pending` where a check measures it:
   and sign-off;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
   `offset_budget` in its place (it passes on the top after its last ECO, with no tolerance);
-- the 121 top ports that join a partition pin without a buffer, on every layout that sign-off has
-  judged; the flow now buffers the 120 switching DFI outputs under their pins, seen at global route
-  only, and the 121st port that the command counts has not been identified;
+- the top port `scan_clk`, which meets logic with no buffer (the 120 switching DFI outputs now have
+  theirs, seen by the command's electrical group on a top routed on the partition's clock-stage
+  views, before its ECO);
 - the partition's floorplan check at detailed placement, where `make signoff` runs it (58.9% after
   repair_design against 53% +- 3; at global placement, where CI runs it, it passes at 52.9%), and the
   partition's size against the sign-off setting;
