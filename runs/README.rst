@@ -665,12 +665,12 @@ routed partition, first whole sign-off run".
    * - Partition route with Metal3 held back by 0.25
      - 03f6dea
      - sched_channel
-     - detailed route, pass 32 (passes 33 to 36 running)
+     - detailed route, pass 36 (passes 37 to 40 running)
      - -0.42 after the tree, -0.264 after the global route's repair
      - -2.71 after the tree, -5.1 after the global route's repair
      - +0.06 after the tree, -0.040 after the global route's repair
      - 0, 9.91 m
-     - 12 router violations after pass 32
+     - 10 router violations after pass 36
      - 1,422.5 x 1,527.12 um
      - -
    * - Top with port buffer rows, routed on the partition's clock-stage views

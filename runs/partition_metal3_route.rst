@@ -82,6 +82,9 @@ tree database. A resumed chunk's first, incremental pass is not counted as a pas
    * - 29 to 32
      - 31, 26, 26, 9
      - 17, 13, 12, 12
+   * - 33 to 36
+     - 449, 9, 9, 6
+     - 498, 22, 12, 10
 
 Chunks 2 to 4 took 21 to 33 minutes each. Chunk 5 took 64 minutes, 45 of them in pass 17, which
 rips up every net in its windows, while the top's detailed route ran beside it at 4 threads (load
@@ -113,8 +116,9 @@ left 522, 211, 189, 146, 141, 139 and 139 violations after passes 0 to 6, eight 
 the router had left on those nets, so new wires from new global routes through the middle of the
 band do worse here than the router's own later passes. It was stopped in pass 7, and the route
 went on in chunks from chunk 6 with the flow's schedule: passes 25 to 28 (chunk 7, 45 minutes)
-left 343, 26, 17 and 17, and passes 29 to 32 (chunk 8, 19 minutes) 17, 13, 12 and 12. Chunk 9
-(passes 33 to 36) was running when this record was written. The route's end went back to repairing antennas first and giving the
+left 343, 26, 17 and 17, and passes 29 to 32 (chunk 8, 19 minutes) 17, 13, 12 and 12, and passes 33 to 36 (chunk 9,
+37 minutes) 498, 22, 12 and 10. Chunk 10 (passes 37 to 40) was running when this record was
+written. The route's end went back to repairing antennas first and giving the
 violations' nets new wires after the antenna rounds, as before; its routes still stop after pass 16. The antenna repair, fill, the final stage, the ECO, the views, the slack
 on the routed wires, sign-off, DRC and LVS of this layout have not been run.
 

@@ -40,9 +40,9 @@ The layout of the repaired RTL is not finished at either level: no `signoff run`
 by 0.25"). Built again from synthesis: after the clock tree the flow estimates setup at -0.42 ns and
 hold at +0.06 ns; global route 9.91 m without overflow, setup -0.264 ns and hold -0.040 ns (one scan
 data pin) after the repair on the global routes. The detailed route left 65,475 router violations
-after pass 0, 369 after pass 9, 21 after pass 20, 17 after pass 24 and 12 after pass 32, these at
-four places on Metal2 in the middle of the upper logic band, two of them against the clock's input
-and root nets; it was running on in passes 33 to 36 at commit time. 144 nets stood over the antenna ratio after pass 24, before any
+after pass 0, 369 after pass 9, 21 after pass 20, 17 after pass 24, 12 after pass 32 (at four
+places on Metal2 in the middle of the upper logic band, two of them against the clock's input and
+root nets) and 10 after pass 36; it was running on in passes 37 to 40 at commit time. 144 nets stood over the antenna ratio after pass 24, before any
 antenna repair. Fill, the ECO stage, the views, the slack on the routed wires, sign-off, DRC and LVS
 have not been run on this route.
 
@@ -105,7 +105,7 @@ Figures in the table are of the RTL of 3f2007a unless they name the repaired RTL
 | flops of different copies apart | at least 20 um | 29.8 um partition, 24.0 um top | Partition, taller outline; Top level, timing on the new floorplan |
 | plain channels between partitions | under 40 um | 30.0 um | Top level, north arm and global route |
 | global route overflow | 0 | repaired RTL: partition 0 (9.91 m); top 0 on the partition's clock-stage views (3.68 m, with the port buffer rows) | Partition route with Metal3 held back by 0.25; Top port buffers in rows under the partitions |
-| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 077c121: 17 router violations after pass 24 and 12 after pass 32, running on in passes 33 to 36 at commit time. RTL 3f2007a: routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
+| detailed route, partition | clean | not finished. Repaired RTL, flow of commit 077c121: 17 router violations after pass 24, 12 after pass 32 and 10 after pass 36, running on in passes 37 to 40 at commit time. RTL 3f2007a: routed layout stopped after pass 6 and passes 0 to 2 again, 19,055 router violations, in the command's routing check 17,783 rule hits and 6,167 shorts, 189 antenna nets not repaired | Partition route with Metal3 held back by 0.25; Partition, first pass to GDS and sign-off on an unconverged route |
 | detailed route and antenna, top | clean | repaired RTL on the partition's clock-stage views: routing and antenna checks pass after the whole ECO, slew within its limit (2.504 ns against 2.507), 121 ports without a buffer; the same on the top of 3f2007a; with the port buffer rows, before the ECO, no router violation and no antenna net, 1 port without a buffer (scan_clk) | Top ECO with a buffer after drivers over the slew limit, and the partition's second route; Top ECO, clock leaves cut at their widest gap and setup sized after the hold rounds; Top with port buffer rows, routed on the partition's clock-stage views |
 | partition power, mode fast, workload | figure | 80.6 mW (first routed layout, typical corner; clock 46.2 mW) | Partition, first pass to GDS |
 | static IR drop, partition | 2% per rail | 0.070% (first routed layout) | same |
@@ -137,8 +137,8 @@ input).
 
 Open, each listed in `signoff/pending` where a check measures it:
 
-- the partition's layout of the repaired RTL (flow of commit 077c121): the end of its route (12
-  router violations after pass 32, the route running on at commit time), its ECO
+- the partition's layout of the repaired RTL (flow of commit 077c121): the end of its route (10
+  router violations after pass 36, the route running on at commit time), its ECO
   stage, views, sign-off, DRC and LVS, and then the top on the final partition views with its ECO
   and sign-off;
 - the port budget of `scan_in[7]` in mode fast, listed as a fault of the command, with the script
