@@ -118,7 +118,9 @@ band do worse here than the router's own later passes. It was stopped in pass 7,
 went on in chunks from chunk 6 with the flow's schedule: passes 25 to 28 (chunk 7, 45 minutes)
 left 343, 26, 17 and 17, and passes 29 to 32 (chunk 8, 19 minutes) 17, 13, 12 and 12, and passes 33 to 36 (chunk 9,
 37 minutes) 498, 22, 12 and 10. Chunk 10 (passes 37 to 40) was running when this record was
-written. The route's end went back to repairing antennas first and giving the
+written. From pass 32 on this route is no better than the one with Metal3 at 0.1 (12 against 9
+after pass 32, 10 against 6 after pass 36): the setting took the route to its tail about an hour
+sooner, but does not clear the last places. The route's end went back to repairing antennas first and giving the
 violations' nets new wires after the antenna rounds, as before; its routes still stop after pass 16. The antenna repair, fill, the final stage, the ECO, the views, the slack
 on the routed wires, sign-off, DRC and LVS of this layout have not been run.
 

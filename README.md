@@ -197,6 +197,8 @@ Weaknesses:
 - The partition's router violations still gather in the middle of the upper logic band, where global
   routing loads every layer at once; the route stood at 17 from pass 22 to pass 24, and new global
   and detailed routes for the nets in those violations made them worse (139 after seven passes).
+  Holding Metal3 back by 0.25 brought the route to its tail sooner, but from pass 32 on it stands no
+  lower than the route with 0.1 did (10 against 6 after pass 36).
 - The top's port buffers are fixed and kept from resizing, so the ECO's electrical rounds cannot
   size them. The floorplan check lets the two port buffer rows into the partitions' keep-out, at
   least 2 um under the partitions, and allows only those buffers there. Under the partitions a via
